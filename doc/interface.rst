@@ -1,0 +1,565 @@
+Grayling-EOC interface
+======================
+
+Grayling-EOC reads hits from the 128 double columns of the pixel matrix,
+keeps them for a programmable latency, and sends the hits that a trigger
+selects off chip as frames on a 22-lane link. This document gives what is
+seen at the ports of ``eoc_top`` and of the hardened partition
+``eoc_partition``, and every rule that verification needs. Sizes and codes
+named here are in ``rtl/eoc_pkg.sv``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk_bx``
+     - 25 ns
+     - crossing counter, command input, timestamp output
+   * - ``clk_ro``
+     - 8.474 ns
+     - partitions, configuration, frame builder, derandomizer write side
+   * - ``clk_link``
+     - 10 ns
+     - derandomizer read side, encoder, link lanes
+   * - ``clk_scan``
+     - 50 ns
+     - replaces all three at their roots while ``test_mode`` is high
+
+The functional clocks are mutually asynchronous. One crossing is one
+``clk_bx`` period, so a crossing lasts 2.95 ``clk_ro`` cycles.
+
+Each reset (``rst_bx_n``, ``rst_ro_n``, ``rst_link_n``) is active low,
+asserted asynchronously and released through a two-stage synchronizer of
+its own clock. The ``clk_ro`` reset is registered once more in each
+partition and in the top's ``clk_ro`` units, so that every ``clk_ro``
+register leaves reset in the same cycle. A port never accepts a transfer
+while the logic behind it is in reset.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_bx``, ``clk_ro``, ``clk_link``, ``clk_scan``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``rst_bx_n``, ``rst_ro_n``, ``rst_link_n``
+     - in
+     - 1
+     -
+     - resets, active low
+   * - ``cmd``
+     - in
+     - 4
+     - ``clk_bx``
+     - trigger bit [3] and command symbol [2:0], one per crossing
+   * - ``link_data``
+     - out
+     - 16
+     - ``link_clk``
+     - half of a 32-bit word, upper half first
+   * - ``link_check``
+     - out
+     - 6
+     - ``link_clk``
+     - SEC-DED check bits of ``link_data``
+   * - ``link_frame``
+     - out
+     - 1
+     - ``link_clk``
+     - high with the upper half of a frame header
+   * - ``link_clk``
+     - out
+     - 1
+     -
+     - ``clk_link`` inverted, so that its rising edge is in mid-eye
+   * - ``pP_mx_clk`` (P = 0 to 3)
+     - out
+     - 1
+     -
+     - ``clk_ro`` forwarded to the matrix above partition P
+   * - ``pP_mx_ts``
+     - out
+     - 8
+     - ``clk_bx``
+     - Gray-coded crossing count for the pixels to latch
+   * - ``pP_mx_req``
+     - in
+     - 256
+     - ``pP_mx_clk``
+     - region requests, bit ``16*d + r`` for region r of double column d
+   * - ``pP_mx_ack``
+     - out
+     - 256
+     - ``pP_mx_clk``
+     - region acknowledges, same order
+   * - ``pP_mx_bus``
+     - in
+     - 304
+     - ``pP_mx_clk``
+     - 19-bit bus of double column d at bits ``19*d +: 19``
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - selects ``clk_scan`` and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - ``clk_scan``
+     - chains 0 to 15 in the partitions (4 each, partition P has chains
+       4P to 4P+3), 16 to 19 in the top
+
+A double column's bus carries the pixel index in [3:0], the Gray timestamp
+that the pixel latched in [11:4], the charge in [17:12] and valid in [18].
+
+Partition ports
+---------------
+
+``eoc_partition`` has the matrix ports of one partition without the ``pP_``
+prefix (``mx_clk``, ``mx_ts``, ``mx_req``, ``mx_ack``, ``mx_bus``), and
+these toward the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_ro``, ``clk_bx``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``rst_ro_n``, ``rst_bx_n``
+     - in
+     - 1
+     -
+     - resets, already released synchronously by the top
+   * - ``cfg_mask``
+     - in
+     - 16
+     - ``clk_ro``
+     - bit d high masks double column d; static
+   * - ``cfg_latency``, ``cfg_window``, ``cfg_settle``, ``cfg_age_limit``
+     - in
+     - 8 each
+     - ``clk_ro``
+     - trigger matching settings; static
+   * - ``bx_strobe``
+     - in
+     - 1
+     - ``clk_ro``
+     - one cycle per crossing, with the next three signals valid
+   * - ``bx_now``
+     - in
+     - 8
+     - ``clk_ro``
+     - binary crossing count of this crossing, held between strobes
+   * - ``bx_trigger``
+     - in
+     - 1
+     - ``clk_ro``
+     - an accepted trigger at crossing ``bx_now``
+   * - ``bx_clear``
+     - in
+     - 1
+     - ``clk_ro``
+     - the counter restarted at 0 with this crossing
+   * - ``bx_gray``
+     - in
+     - 8
+     - ``clk_bx``
+     - Gray count from the crossing counter
+   * - ``hit_valid``, ``hit_word``, ``hit_last``
+     - out
+     - 1, 32, 1
+     - ``clk_ro``
+     - one word per cycle at most; ``hit_last`` marks an end word
+   * - ``hit_credit``
+     - in
+     - 1
+     - ``clk_ro``
+     - one pulse for each word the top has taken out of its FIFO
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - ``clk_scan``
+     - scan chains; ``scan_out`` is tied low in the RTL and driven once
+       the chains are stitched
+
+The partition registers ``bx_gray`` on ``clk_bx`` and drives that register
+to ``mx_ts``. The pixels therefore see count n from the second ``clk_bx``
+edge after the counter took the value n, and a hit latched during crossing
+n + 1 carries the stamp n. ``cfg_latency`` absorbs this fixed offset.
+
+Matrix handshake
+----------------
+
+Each double column has one arbiter, running on ``clk_ro``. Edges below are
+``clk_ro`` edges at the partition's port registers.
+
+1. A region raises its request. The request is registered at the north edge,
+   and the arbiter sees it one edge later.
+2. The arbiter raises the acknowledge at edge k. The matrix drives the bus
+   from edge k + 1.
+3. The bus register is taken at edge k + 2 and at no other edge.
+4. The acknowledge falls at edge k + 3, which resets the region in the matrix.
+   The next acknowledge of that double column can rise at edge k + 4.
+5. The region is not granted again until its request has been seen low
+   after its acknowledge fell.
+
+A double column thus delivers at most one hit every 4 cycles (29.5 Mhits/s).
+If valid is low in the capture slot, the grant is empty: nothing is written,
+and the partition counts it.
+
+Requests are served first come, first served, by the order in which the
+arbiter first saw them high. Requests first seen in the same cycle are served
+in ascending region index. The arbiter grants only while the double column's
+staging buffer (``STAGING_DEPTH`` entries) has a free entry, counting the
+grant in progress.
+
+Masking and unmasking
+~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_mask`` bit d set stops new grants in double column d. A grant already
+under way completes, and its hit is staged and sent as usual. The column's
+clock is then stopped once no acknowledge is high, its staging buffer is
+empty, and every region that was acknowledged has been seen with its request
+low. While masked, all of its acknowledges stay low and its requests are
+ignored.
+
+When the bit is cleared, every region whose request is high in the first
+cycle after the clock restarts is acknowledged once through the normal
+handshake, and its hit is discarded and counted as a discarded grant, because
+its timestamp may have wrapped. Regions that raise a request later are served
+normally.
+
+Words
+-----
+
+Every word is 32 bits, with its type in [31:28].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Code
+     - [27:0]
+   * - hit
+     - ``4'h1``
+     - [27:26] partition, [25:22] double column, [21:18] region, [17:14]
+       pixel, [13:6] binary timestamp, [5:0] charge
+   * - end of trigger
+     - ``4'h2``
+     - [27:26] partition, [25] truncated, [24] flushed, [23:16] trigger
+       crossing, [15:8] lost hits, [7:0] empty and discarded grants
+   * - frame header
+     - ``4'hA``
+     - [27:20] trigger crossing, [19:12] frame number, [11:4] triggers
+       refused since the previous header, [3:0] zero
+   * - frame trailer
+     - ``4'hB``
+     - [27:20] trigger crossing, [19:8] hit words in the frame, [7:0]
+       frame number
+   * - idle
+     - ``4'h0``
+     - zero; the whole word is zero
+
+The partition drives zero in the partition field. The frame builder puts the
+number of the FIFO that the word came from there. The counts in an end word
+are those since the partition's previous end word, and saturate at 255. The
+hit count in a trailer saturates at 4095. The frame number counts accepted
+triggers from 0 after the ``clk_ro`` reset and wraps at 256.
+
+Commands
+--------
+
+``cmd`` is sampled at each ``clk_bx`` edge. ``cmd[3]`` is the trigger bit and
+is read in every crossing, whatever ``cmd[2:0]`` carries, so a trigger never
+waits behind a configuration packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd[2:0]``
+     - Meaning
+   * - ``000``
+     - idle
+   * - ``001``
+     - counter clear
+   * - ``010``
+     - start of a configuration packet
+   * - ``011``
+     - reserved, treated as idle
+   * - ``1dd``
+     - data symbol carrying the two bits dd, high bit first
+
+A configuration packet is a start symbol followed by exactly 12 data
+symbols: the 8-bit address, then 16 data bits, most significant first. The
+write is made when the twelfth data symbol arrives. A symbol other than a
+data symbol before that abandons the packet. A clear that abandons a packet
+still clears the counter, and a start symbol begins a new packet. Data
+symbols outside a packet are ignored. Writes to unlisted addresses are
+ignored.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits used
+     - After reset
+   * - ``0x00`` to ``0x03``
+     - ``MASK_P0`` to ``MASK_P3``, masked double columns of partition P
+     - 16
+     - 0
+   * - ``0x04``
+     - ``LATENCY``, crossings from a hit to its trigger
+     - 8
+     - 100
+   * - ``0x05``
+     - ``WINDOW``, crossings a trigger selects
+     - 8
+     - 8
+   * - ``0x06``
+     - ``SETTLE``, crossings a late hit can trail its stamp
+     - 8
+     - 56
+   * - ``0x07``
+     - ``AGE_LIMIT``, crossings a trigger can stay open
+     - 8
+     - 24
+
+The registers are on ``clk_ro`` and are reset by ``rst_ro_n`` alone. A write
+crosses from ``clk_bx`` through a held address and data word and a toggle
+synchronizer, and takes effect within 8 ``clk_ro`` cycles of the last data
+symbol's edge. The settings are legal when ``1 <= WINDOW``, ``SETTLE >= 56``
+and ``LATENCY + AGE_LIMIT <= 127``. With other values the outcome is free.
+A setting should be changed only while no trigger is open.
+
+The minimum of 56 for ``SETTLE`` comes from the merge's share. With all
+eight double columns of a merge busy, each is served once in 8 cycles, so a
+hit can wait behind 15 regions and ``STAGING_DEPTH`` staged words, at 8
+cycles each: 144 cycles at a depth of 2 and 152 at 3, or 49 and 52 crossings.
+The stamp offset, the synchronizer and the pipeline add 3 crossings.
+
+Crossing counter and time
+-------------------------
+
+The counter counts crossings on ``clk_bx`` modulo 256 and broadcasts its
+Gray code on ``bx_gray``. For every crossing it writes one entry into the
+crossing FIFO: the 8-bit count, the trigger bit and the clear flag. The
+``clk_ro`` side takes one entry at a time and presents it for one cycle as
+``bx_strobe`` with ``bx_now``, ``bx_trigger`` and ``bx_clear``. ``bx_now``
+is loaded from the entry and never counted on the ``clk_ro`` side, so after
+any reset it agrees with the stamps.
+
+A clear symbol sampled in crossing n makes the counter 0 in crossing n + 1,
+and that crossing's entry carries the clear flag. The first entry after
+``rst_bx_n`` is released carries count 0 and the clear flag too, so a reset
+of ``clk_bx`` alone acts on the ``clk_ro`` side as a clear.
+
+Triggers
+--------
+
+A trigger bit sampled in crossing T, with ``bx_now`` = T, selects the hits
+whose stamps lie in its window, ``[T - LATENCY, T - LATENCY + WINDOW - 1]``
+modulo 256. The top accepts the trigger only while every partition has fewer
+than ``TRIGGER_QUEUE_DEPTH`` (8) accepted triggers that have not yet ended,
+as counted by end words taken from its FIFO, and while the frame builder's
+own queue has room. An accepted trigger goes to all four partitions on
+``bx_trigger`` and gets a frame. A refused trigger is counted and reported in
+the next frame header, and never gets a frame.
+
+Each partition ends every accepted trigger with exactly one end word, in the
+order in which the triggers were accepted.
+
+Trigger matching
+~~~~~~~~~~~~~~~~
+
+Each merge writes its words into its latency buffer in arrival order.
+Arrival order differs from stamp order by up to ``SETTLE`` crossings. For the
+oldest open trigger, each buffer's matcher reads from the first word that can
+hold a stamp of the window and sends every word whose stamp is inside the
+window. A buffer has finished the trigger when it reads a word stamped later
+than the window's end plus ``SETTLE``, or when ``bx_now`` has passed the
+window's end plus ``SETTLE`` and every word written by then has been read.
+Once both buffers have finished, the partition sends the end word.
+
+Rules that decide where a hit goes:
+
+- A hit goes out at most once, with the oldest accepted trigger whose window
+  holds its stamp.
+- A hit that is inside the window of a trigger that has already ended is not
+  sent. If the matcher reads it, it counts it in the lost field.
+- A hit inside an open window waits for credit, and is never dropped for lack
+  of it.
+- A hit that no open or later trigger can select is released from the buffer
+  without being read. Such hits are expected and are not counted.
+- A trigger that is still open ``AGE_LIMIT`` crossings after T is truncated.
+  It sends nothing more, its end word has the truncated bit set, and the
+  in-window words that its matcher reads afterwards are counted as lost. A
+  trigger that reaches the age limit while still queued is truncated the same
+  way, so every stamp comparison spans less than 128 crossings.
+
+With no hit delayed beyond ``SETTLE`` and no truncation, a frame holds
+exactly the hits whose stamps lie in its window and in no earlier ended
+window. The order of hits inside a frame is free.
+
+A buffer that is full stops its merge. The merge then stops taking staged
+words, the staging buffers fill, and the arbiters stop granting, so hits
+wait in the matrix and none is lost there. A buffer releases words without
+reading them, so its read port is used only by the matcher's reading. At the
+full write rate of one word per cycle, a trigger costs each buffer about
+``(WINDOW + SETTLE) * 2.95`` reads, so sustained triggering faster than one
+in ``WINDOW + SETTLE`` crossings backs up into the matrix.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A clear empties both latency buffers and the partition's trigger queue. The
+partition then sends one end word with the flushed bit set for each accepted
+trigger that it had not yet ended, so every frame still completes and later
+frames keep their triggers apart. Words already in the output register or in
+the top's FIFOs go into their frames as usual.
+
+Hits in flight at the clear (in the matrix, staging buffers and merges) carry
+stamps of the old count. For 128 crossings after a clear, a word whose stamp
+is more than ``bx_now`` + 2 is taken as an old hit: it is discarded when
+written and counted as lost. An old hit whose stamp is not above that bound
+cannot be told apart and is treated as a new one.
+
+Hit port and credits
+~~~~~~~~~~~~~~~~~~~~
+
+The partition sends a word only while it holds credit. It starts with
+``HIT_FIFO_DEPTH`` (8) credits after reset, spends one for each word sent,
+and regains one for each ``hit_credit`` pulse. The top's FIFO for that
+partition has ``HIT_FIFO_DEPTH`` entries, so it never overflows. No ready
+signal crosses between the levels.
+
+Frames
+------
+
+The frame builder serves one accepted trigger at a time, in order. It writes
+the header, then takes words from the four partition FIFOs round robin, one
+word per cycle, skipping a FIFO once that partition's end word for this
+trigger is in. It forwards hit words and the four end words into the frame
+and, once all four end words are in, writes the trailer. A frame is therefore
+a header, the hits and end words of the four partitions interleaved, and a
+trailer. It waits while the derandomizer is full.
+
+The derandomizer holds 1024 words on two 512 x 32 SRAMs, written on
+``clk_ro`` and read on ``clk_link``.
+
+Link
+----
+
+The link sends each word as two 16-bit halves on consecutive ``clk_link``
+cycles, upper half first, so it carries one word every two cycles. When the
+derandomizer is empty, it sends idle words, which are all zero. Lanes change
+on the rising edge of ``clk_link``. ``link_clk`` is ``clk_link`` inverted, so
+each lane is valid from 2.0 ns before to 1.0 ns after every rising edge of
+``link_clk``.
+
+``link_check`` holds a (21, 16) Hamming code with an overall parity bit, in
+the scheme of the TRD readout and data flow document (section 7.2.1, Readout
+scheme). The 16 data bits take the code positions 3, 5, 6, 7, 9 to 15 and 17
+to 21 in order from bit 0. Check bit i (``link_check[i]``, i = 0 to 4) sits at
+position 2^i and is the even parity of the data bits whose position has bit i
+set. ``link_check[5]`` is the even parity of all 16 data bits and the five
+check bits. An all-zero half word has all-zero check bits.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Several regions of one double column request in the same cycle
+     - Granted one by one in ascending region index, after every region
+       first seen earlier
+   * - Staged words of several double columns wait at one merge
+     - Round robin, one word per cycle; the order between columns is free
+   * - Two trigger windows overlap
+     - A hit in the overlap goes out once, with the older trigger
+   * - A trigger finds a partition's queue full
+     - Refused, counted and reported in the next header; no frame
+   * - A latency buffer is full
+     - Its merge waits; hits wait in the matrix
+   * - A frame builder FIFO is full
+     - The partition has no credit and waits; in-window hits are kept
+   * - The derandomizer is full
+     - The frame builder waits
+   * - A clear while a trigger is open
+     - One flushed end word from each partition for each open or queued
+       trigger; hits in flight handled as stated above
+   * - A trigger and a clear in the same crossing
+     - The trigger belongs to the old count; the clear in the next crossing
+       flushes it
+   * - A configuration write during an open trigger
+     - Free outcome for that trigger
+   * - A mask set during a grant
+     - The grant completes and its hit is sent; the clock stops only once
+       every acknowledged region's request has been seen low
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - Outcome
+   * - ``rst_bx_n``
+     - The counter and command decoder restart, and a packet in progress is
+       lost. The crossing FIFO and the configuration crossing are reset on
+       both sides, so no entry and no configuration write is made up. The
+       configuration registers keep their values. The first entry after the
+       release acts as a clear, which flushes the partitions. During the reset
+       no crossing arrives, so ``bx_now`` stands still and no trigger is taken.
+   * - ``rst_ro_n``
+     - Partitions, configuration, frame builder and the derandomizer's write
+       side restart, and the derandomizer is emptied on both sides. All
+       buffered hits, open triggers and frames are lost, and the frame number
+       restarts at 0. The link finishes the word it is sending and then sends
+       idle words, so a frame on the link can end without its trailer.
+       Crossing entries made during the reset are dropped, and ``bx_now``
+       resumes from the next entry's count.
+   * - ``rst_link_n``
+     - The link sends idle words (all lanes low) and the derandomizer is
+       emptied on both sides. The frame builder waits while the derandomizer
+       is in reset and then resumes with its next word, so the link can start
+       with the rest of a frame. A receiver takes frames from the next
+       header on.
