@@ -1,7 +1,8 @@
 Grayling-EOC interface
 ======================
 
-Grayling-EOC reads hits from the 128 double columns of the pixel matrix,
+Grayling-EOC reads hits from the 64 double columns (128 columns) of the pixel
+matrix,
 keeps them for a programmable latency, and sends the hits that a trigger
 selects off chip as frames on a 22-lane link. This document gives what is
 seen at the ports of ``eoc_top`` and of the hardened partition
@@ -35,9 +36,9 @@ The functional clocks are mutually asynchronous. One crossing is one
 
 Each reset (``rst_bx_n``, ``rst_ro_n``, ``rst_link_n``) is active low,
 asserted asynchronously and released through a two-stage synchronizer of
-its own clock. The ``clk_ro`` reset is registered once more in each
-partition and in the top's ``clk_ro`` units, so that every ``clk_ro``
-register leaves reset in the same cycle. A port never accepts a transfer
+its own clock. Each partition registers the synchronized ``clk_ro`` and
+``clk_bx`` resets once more, and the top's own ``clk_ro`` units take the same
+extra stage, so that every ``clk_ro`` register leaves reset in the same cycle. A port never accepts a transfer
 while the logic behind it is in reset.
 
 Top-level ports
@@ -368,9 +369,10 @@ A setting should be changed only while no trigger is open.
 
 The minimum of 56 for ``SETTLE`` comes from the merge's share. With all
 eight double columns of a merge busy, each is served once in 8 cycles, so a
-hit can wait behind 15 regions and ``STAGING_DEPTH`` staged words, at 8
-cycles each: 144 cycles at a depth of 2 and 152 at 3, or 49 and 52 crossings.
-The stamp offset, the synchronizer and the pipeline add 3 crossings.
+hit can wait behind 15 regions and ``STAGING_DEPTH`` staged words and then
+for its own turn, at 8 cycles each: 144 cycles at a depth of 2 and 152 at 3,
+or 49 and 52 crossings. The stamp offset, the synchronizer and the pipeline
+add 3 crossings, which gives 55, and 56 keeps one crossing in hand.
 
 Crossing counter and time
 -------------------------

@@ -1,0 +1,205 @@
+Grayling-EOC design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and were given only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets, which gave faults R1
+to R13, and a second review of the corrected plan, done the same way, gave
+S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Each partition had 12 hits in one window and the frame-builder FIFOs
+       held 6 words. The frame builder drained partition 0 before turning to
+       partition 1, so partitions 1 to 3 sat without credit while their
+       windows closed on time, and 18 of the 48 hits were discarded as
+       expired.
+     - The frame builder takes the four FIFOs round robin within a frame,
+       and a word inside an open window waits for credit instead of being
+       dropped.
+     - test=r1_fifo_depth
+   * - R2
+     - serious
+     - Three regions of double column 0 are hit in crossing 40 and leave one
+       per 4 cycles, while double column 1 is hit in crossing 41, so the
+       buffer holds stamps 40, 40, 41, 40. Matching only at the oldest word,
+       a window of [40, 40] sent two hits, stopped at 41, and the third hit
+       of crossing 40 was later dropped as expired.
+     - The matcher reads ahead to the first word stamped after the window's
+       end plus ``SETTLE`` and skips words inside windows already closed, so
+       each hit goes out once.
+     - test=r2_reorder
+   * - R3
+     - serious
+     - With 3.8 ns on the acknowledge and 4.2 ns on the bus, the bus
+       register still holds region A's valid word in the first cycle of
+       region B's grant. Taking the first valid bus word packs A's data
+       under B's address, ends B's grant and loses B's hit.
+     - The bus is taken in one fixed slot, two edges after the acknowledge
+       rises. Valid low in that slot makes an empty grant, which is counted.
+     - test=r3_handover
+   * - R4
+     - minor
+     - With one staging entry a column needs 5 cycles per hit, 200 hits per
+       1000 cycles against the column figure of 248.
+     - ``STAGING_DEPTH`` is sized at 2 or 3. If neither comes near the
+       planned size, the planned size is corrected.
+     - test=workload (column figure)
+   * - R5
+     - serious
+     - Resetting one domain alone broke each crossing. ``rst_link_n`` with
+       700 words queued made the derandomizer replay 1500 words and
+       overwrite unread ones. ``rst_ro_n`` alone popped phantom triggers in
+       the first cycle after release while the partitions were still in
+       reset. ``rst_bx_n`` alone flipped the configuration toggle and wrote
+       0 into a register.
+     - Every crossing structure is reset when either of its domains is. The
+       top's ``clk_ro`` units take the partitions' extra reset stage, and no
+       port accepts a transfer while the logic behind it is in reset.
+     - test=reset_bx, test=reset_ro, test=reset_link
+   * - R6
+     - serious
+     - Nothing bounded how long a word or a trigger could wait. With the
+       link backlogged, partition 3 had no credit for 520 crossings, and a
+       hit from crossing A + 300, whose 8-bit stamp reads A + 44, went out
+       with a trigger whose window was [A + 40, A + 49].
+     - Expired words are dropped while the output waits, and a trigger open
+       longer than ``AGE_LIMIT`` is closed with the truncated flag and its
+       remaining hits counted, so every comparison spans less than 128
+       crossings.
+     - test=r6_overload
+   * - R7
+     - serious
+     - Masking double column 5 while region 9 held the grant stopped the
+       column's clock with the acknowledge high. The region never reset and
+       its staged word was either sent twice or stranded. Unmasking 300
+       crossings later released hits whose stamps had wrapped.
+     - The clock gate closes only when the column is idle. On unmasking,
+       every waiting region is acknowledged once and its hit discarded and
+       counted.
+     - test=r7_mask
+   * - R8
+     - serious
+     - A counter clear at count 200 changes four Gray bits at once, so a
+       bitwise synchronizer could show ``bx_now`` as 55 or 255 for a cycle.
+       Buffered hits were then dropped as old, and the triggers of the next
+       ``LATENCY`` crossings searched the wrong stamps.
+     - Triggers and clears cross in one FIFO entry per crossing, from which
+       the ``clk_ro`` side takes ``bx_now``. A clear flushes the latency
+       buffers and the trigger queues, and the flush is counted.
+     - test=r8_clear
+   * - R9
+     - serious
+     - A top grid on horizontal TopMetal2 alone, fed at the south edge, has
+       no path to carry current 0.8 to 1.7 mm north to the partitions.
+     - Vertical TopMetal1 straps in the west and east bands and in the
+       channels, joined to TopMetal2.
+     - sign-off grid, ir and lvs at the top, with the south-edge feed
+       points as sources
+   * - R10
+     - serious
+     - A rotated SRAM has horizontal Metal4 supply bars, parallel to the
+       horizontal Metal5 straps, so nothing connects to them and the SRAM
+       is unpowered.
+     - The SRAMs are never rotated. They stand side by side on the
+       partition's south edge, flipped to face north, and the Metal5 straps
+       cross their bars.
+     - CI floorplan check, sign-off grid, ir and lvs at the partition
+   * - R11
+     - serious
+     - The planned structures need about 4,400 scan flops rather than
+       4,000, so the fixed 1250 x 920 um outline came out at 54%
+       utilization, and at 59% with a staging depth of 3.
+     - The partition is sized from its measured area. The SRAMs set its
+       width, and the height follows.
+     - utilization script, on the first placed partition and again at RTL
+       freeze
+   * - R12
+     - serious
+     - The register that re-times the reset in each partition became a scan
+       flop, and a 0 shifting through it reset all four chains in the
+       middle of a pattern.
+     - In test mode the partition takes its reset after that register.
+     - scan shift simulation through every chain, with zeros and ones
+       passing every position
+   * - R13
+     - minor
+     - The lockup-latch rule pointed the wrong way. A chain step from a
+       ``clk_bx`` register to a ``clk_ro`` register misses hold by about
+       2 ns in shift.
+     - Lockup latches go on steps from an earlier clock tree to a later one.
+     - sign-off hold in ``shift`` at both corners, chains stitched
+   * - S1
+     - serious
+     - A counter clear emptied the trigger queues while a partition still
+       had a trigger open, so that partition never sent its end word. The
+       frame builder kept waiting for it, and later frames mixed the hits
+       of two triggers.
+     - On a clear, each partition sends one end word with the flushed bit
+       set for every accepted trigger it has not yet ended.
+     - test=r8_clear
+   * - S2
+     - serious
+     - The settling time assumed one hit per 4 cycles per column. Eight
+       columns share a merge that writes one hit per cycle, so with all
+       eight busy a hit can trail later stamps by about 49 crossings, not
+       20, and such late hits were dropped without a flag.
+     - ``SETTLE`` has a minimum of 56, derived from the merge's share, and
+       the 128-crossing budget is recomputed as ``LATENCY + AGE_LIMIT`` <=
+       127.
+     - test=late_hits
+   * - S3
+     - serious
+     - Expiring a word meant reading it once, which took the whole read
+       port at the full write rate. Rereads for read-ahead then filled the
+       buffer, and with triggers running a partition took 1.33 hits per
+       cycle instead of 2.
+     - The write pointer is recorded at each crossing, and words that no
+       trigger can select are released by moving the oldest pointer,
+       without a read.
+     - test=workload, with triggers
+   * - S4
+     - serious
+     - A trigger could end only on a word stamped after its window plus
+       ``SETTLE``. If one merge's eight columns had no hits, that buffer
+       never saw such a word, so every trigger ran to its age limit and
+       complete events were flagged truncated. No hit is lost, but a quiet
+       half-partition is ordinary at low occupancy, and every frame would
+       wait for the age limit with a flag that no longer marks real
+       losses. We rate it serious for that reason.
+     - A buffer also finishes once ``bx_now`` has passed the window's end
+       plus ``SETTLE`` and every word written by then has been read.
+     - test=late_hits
+   * - S5
+     - serious
+     - After ``rst_ro_n`` alone, ``bx_now`` restarted from 0 while the
+       counter ran on. Stamps and ``bx_now`` then disagreed, and triggers
+       selected the wrong crossings.
+     - Each crossing FIFO entry carries the 8-bit count and ``bx_now`` is
+       loaded from it. The first entry after ``rst_bx_n`` acts as a clear.
+     - test=reset_ro, test=reset_bx
+   * - S6
+     - serious
+     - Masking a column just after a grant let the clock gate close before
+       the arbiter had seen that region's request low. After unmasking the
+       region was never granted again.
+     - The gate closes only once every acknowledged region's request has
+       been seen low.
+     - test=r7_mask
+
+The reviewers found these parts sound: the pin counts (51 per double
+column, 2,240 matrix inputs) against the north edge and the track pitch,
+the SRAM read path (about 1 ns of slack even without the early SRAM
+clock), the SRAM input hold against the 0.8 ns early clock, the link's
+output window against the inverted forwarded clock, the derandomizer's
+depth and its margin against overwriting unread words, the rates and the
+testbench figures, and the hold budget for capture mode at the top.

@@ -1,0 +1,610 @@
+Grayling-EOC plan
+=================
+
+Grayling-EOC is the hit readout periphery of a hybrid pixel readout chip in
+IHP SG13G2. It reads hits from the 64 double columns of the 128-column pixel
+matrix above its north edge, keeps them for a programmable trigger latency,
+and sends the hits that a trigger selects off chip as frames on a 22-lane
+link. The block has two levels. Four copies of the hardened partition
+``eoc_partition`` serve 16 double columns each, and ``eoc_top`` holds the
+crossing counter, the command decoder, the frame builder, the derandomizer
+and the link. Setup is timed at the slow corner (1.08 V, 125 C) with
+``clk_ro`` at 118 MHz, and hold at the slow and fast corners in every mode.
+
+What is seen at the ports, the words, the commands, the registers and the
+rules that decide where a hit goes are given in "Grayling-EOC interface".
+This document explains how the design meets them and where its sizes come
+from.
+
+Data flow
+---------
+
+A hit passes through these stages on its way from the matrix to the link.
+
+1. The pixel latches the Gray crossing count that the partition drives on
+   ``mx_ts``, and its 16-pixel region raises a request.
+2. The double column's arbiter grants its regions first come, first served,
+   and takes the region's bus word in a fixed slot. A handover takes 4
+   ``clk_ro`` cycles.
+3. The packer turns the Gray stamp into binary, adds the pixel address and
+   puts a 32-bit hit word into the column's staging buffer.
+4. A merge takes one staged word per cycle, round robin over its eight
+   double columns, and writes it into its latency buffer, one SRAM filled in
+   arrival order.
+5. When a trigger arrives, each buffer's matcher reads the words that can
+   lie in the trigger's window and sends those that do through the
+   partition's hit port, against credit from the top.
+6. The frame builder gathers the four partitions' words for that trigger
+   between a header and a trailer and writes the frame into the
+   derandomizer.
+7. The link reads the derandomizer on ``clk_link`` and sends each word as
+   two 16-bit halves, each with six SEC-DED check bits.
+
+An example with the reset values (``LATENCY`` 100, ``WINDOW`` 8, ``SETTLE``
+56) shows the timing. A hit in crossing 41 carries stamp 40 and reaches its
+latency buffer in the same or the next crossing if its column is quiet. A
+trigger sampled in crossing 140 selects stamps 40 to 47. Its matcher may stop
+once ``bx_now`` has passed 47 + 56 = 103, which is long over by crossing
+140, so with these settings the matcher never waits for late hits and only
+reads. A setting in which ``WINDOW + SETTLE`` exceeds ``LATENCY +
+AGE_LIMIT`` truncates every trigger, because no trigger can settle before
+its age limit.
+
+First come, first served arbitration avoids the fixed priority of a
+priority encoder, which would favour low region numbers under load. The
+same argument is made for the arbitration tree in "Investigation of Timing
+Properties for an Event Driven with Access and Reset Decoder Readout
+Architecture for a Pixel Array" (section II).
+
+Partition pipeline
+------------------
+
+Every unit of the partition runs on ``clk_ro`` except the register that
+drives ``mx_ts``, which runs on ``clk_bx``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - What it does
+   * - Matrix registers
+     - per port
+     - Register requests and buses at the north edge, and drive
+       acknowledges from registers.
+   * - ``eoc_arbiter``
+     - 16
+     - Keeps the arrival order of its 16 regions in a 16 x 16 age matrix
+       (120 bits) and runs the 4-cycle handshake. It grants only while the
+       staging buffer has room, counting the grant in progress.
+   * - ``eoc_packer``
+     - 16
+     - Builds the hit word and holds ``STAGING_DEPTH`` words (planned 2). A
+       masked column's arbiter and packer sit behind ``eoc_clock_gate``.
+   * - ``eoc_merge``
+     - 2
+     - Round robin over eight staging buffers, one word per cycle. Merge 0
+       takes double columns 0 to 7, merge 1 takes 8 to 15.
+   * - ``eoc_latency_buffer``
+     - 2
+     - One 512 x 32 two-port SRAM each, written through port A and read
+       through port B. A word is never read in the cycle that writes it,
+       because the macro has no collision handling.
+   * - ``eoc_trigger_matcher``
+     - 1
+     - Holds the partition's trigger queue (``TRIGGER_QUEUE_DEPTH``),
+       reads both buffers for the oldest open trigger, and sends the
+       partition's end word once both have finished.
+
+The matcher needs the most care. Arrival order is not
+stamp order, so for each trigger it reads ahead from the first word that
+can hold a stamp of the window and stops at the first word stamped later
+than the window's end plus ``SETTLE``. A quiet buffer also finishes once
+``bx_now`` has passed that point and it has read every word written by
+then, so a half-partition without hits does not hold a trigger to its age
+limit. Words that no open or later trigger can select are released by
+moving the buffer's oldest pointer, without being read. For this the
+matcher records the write pointer at each crossing strobe and keeps it for
+as long as a trigger can still refer to that crossing. The read port is
+therefore spent only on words near a window.
+
+The hit port needs no ready signal. The partition starts with
+``HIT_FIFO_DEPTH`` (8) credits and regains one for each word the top takes
+out of its FIFO. Eight credits cover a round trip of up to eight cycles, so
+the long wires between the partitions and the frame builder can take
+pipeline registers without costing rate.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - What it does
+   * - ``eoc_clock_root``
+     - all
+     - Three ``eoc_clock_mux`` cells that replace the functional clocks by
+       ``clk_scan`` while ``test_mode`` is high.
+   * - ``eoc_reset_sync`` (3)
+     - own
+     - Asynchronous assertion and two-stage synchronized release, passed
+       straight through in test mode.
+   * - ``eoc_crossing_counter``
+     - ``clk_bx``
+     - Counts crossings modulo 256, drives the Gray count to the
+       partitions and writes one crossing FIFO entry per crossing.
+   * - ``eoc_command_decoder``
+     - ``clk_bx``
+     - Takes the trigger bit in every crossing and decodes clears and
+       configuration packets from the other three bits.
+   * - ``eoc_config``
+     - ``clk_ro``
+     - Configuration registers, written through a held address and data
+       word and a toggle synchronizer.
+   * - ``eoc_crossing_sync``
+     - ``clk_bx`` to ``clk_ro``
+     - Gray-pointer FIFO that carries count, trigger and clear of each
+       crossing together, and presents them as ``bx_strobe``, ``bx_now``,
+       ``bx_trigger`` and ``bx_clear``.
+   * - ``eoc_frame_builder``
+     - ``clk_ro``
+     - One 8-entry FIFO per partition. Writes the header, takes the four
+       FIFOs round robin until all four end words are in, then writes the
+       trailer.
+   * - ``eoc_derandomizer``
+     - ``clk_ro`` to ``clk_link``
+     - 1024-word FIFO on two 512 x 32 SRAMs (the pointer's top bit selects
+       the macro), with Gray pointers.
+   * - ``eoc_link_tx``
+     - ``clk_link``
+     - Splits each word into two halves, upper first, adds the check bits
+       from ``eoc_secded_encoder``, and sends idle words when the
+       derandomizer is empty.
+
+The link carries 16 data bits, five Hamming bits and a parity bit per
+half word plus a frame strobe, the same lane budget as the readout ports in
+"TRD readout and data flow" (section 7.2.1, Readout scheme). The
+derandomizer plays the part of the derandomizing buffer in section 7.2.3
+of that document.
+
+Every macro and special cell sits behind a wrapper: ``eoc_sram_2p_512x32``,
+``eoc_clock_gate``, ``eoc_clock_mux``, ``eoc_sync`` and ``eoc_reset_sync``.
+
+Rates and memory
+----------------
+
+One crossing is 25 / 8.474 = 2.95 ``clk_ro`` cycles. The rates follow from
+the handshake, the merges and the link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Derivation
+     - Rate
+   * - Double column
+     - one hit per 4 cycles of 8.474 ns
+     - 29.5 Mhits/s
+   * - Merge
+     - one word per cycle
+     - 118 Mhits/s
+   * - Partition
+     - two merges
+     - 236 Mhits/s
+   * - Frame builder
+     - one word per ``clk_ro`` cycle
+     - 118 Mwords/s
+   * - Link
+     - one 32-bit word per two ``clk_link`` cycles
+     - 50 Mwords/s
+
+The testbench's workload measures these per 1000 cycles. The limits ask for
+1980 partition hits (99% of 2000), 248 column hits (99% of 250) and 495
+link words (99% of 500). A staging depth of 1 would hold a column to one hit
+per 5 cycles (200 per 1000), because the next grant waits for the merge to
+take the single staged word. So ``STAGING_DEPTH`` is 2, with 3 as the
+fallback if the column figure falls short.
+
+Latency buffer
+~~~~~~~~~~~~~~
+
+At the full write rate of one word per cycle, 512 words hold 512 / 2.95 =
+173 crossings. A word must stay until no trigger can still select it. The
+oldest stamp a trigger selects is ``T - LATENCY``, and the trigger can stay
+open until ``T + AGE_LIMIT``, so a word is needed for at most ``LATENCY +
+AGE_LIMIT`` <= 127 crossings after its stamp. That is 375 words at the full
+rate, which leaves 137 words of the 512 spare. A full buffer stops its
+merge, so hits then wait in the matrix rather than being lost.
+
+Settling time
+~~~~~~~~~~~~~
+
+``SETTLE`` must cover the longest time by which a word can arrive after
+words stamped later. With all eight double columns of a merge busy, the
+merge serves each of them once in 8 cycles, so a column drains one word per
+8 cycles. A hit whose region was the last of 16 to request waits for the
+15 regions ahead of it and the ``STAGING_DEPTH`` words already staged, and
+then for its own turn at the merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGING_DEPTH``
+     - Merge turns
+     - Cycles
+     - Crossings
+   * - 2
+     - 15 + 2 + 1 = 18
+     - 144
+     - 49
+   * - 3
+     - 15 + 3 + 1 = 19
+     - 152
+     - 52
+
+The stamp offset (a hit latched in crossing n + 1 carries stamp n), the
+crossing FIFO's synchronizer and the pipeline from the port registers to
+the SRAM add about one crossing each, 3 in all. That gives 52 crossings at
+depth 2 and 55 at depth 3. The register's minimum of 56 covers both
+accepted depths with one crossing to spare. The first plan assumed one hit
+per 4 cycles per column and came to about 20 crossings, which the second
+review showed wrong (S2 in the design review).
+
+Comparison span
+~~~~~~~~~~~~~~~
+
+Stamps are 8 bits and wrap at 256, and the matcher compares them by their
+8-bit difference, which is unambiguous only over less than 128 crossings.
+The stamps compared against one trigger lie between its window start ``T -
+LATENCY`` and ``bx_now``, which is at most ``T + AGE_LIMIT`` while the
+trigger is open. Hence ``LATENCY + AGE_LIMIT`` <= 127. The reset values
+give 100 + 24 = 124.
+
+Read port
+~~~~~~~~~
+
+Because released words are never read, the read port serves only the
+matcher. A trigger reads the words that arrived during ``WINDOW +
+SETTLE`` crossings, so at the full write rate it costs each buffer about
+``(WINDOW + SETTLE) * 2.95`` reads. With the reset values that is 64 x
+2.95 = 189 reads, or 64 crossings of the read port. Triggers faster than
+one per 64 crossings at full occupancy back up into the matrix. At lower
+occupancy the cost falls with the write rate.
+
+Derandomizer and link
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame at full occupancy and the reset window holds 8 crossings x 2.95
+cycles x 8 merges = 189 hits, plus four end words, a header and a trailer,
+195 words in all. The link needs 3.9 us for it, 156 crossings, so at full
+occupancy the link, not the read port, sets the trigger rate. The frame
+builder writes at up to 118 Mwords/s while the link reads 50, so the
+derandomizer fills at 68 Mwords/s during a burst. Its 1024 words absorb
+1024 / (1 - 50/118) = 1777 words of continuous frame building, which is
+more than the eight full frames (1560 words) that the partitions' trigger
+queues can hold. A full derandomizer makes the frame builder wait and loses
+nothing.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Insertion from the block port
+     - Skew
+   * - ``clk_ro``
+     - 8.474 ns
+     - 0.255 ns
+     - at most 5.1 ns (top trunk about 2.3, partition about 2.5)
+     - 0.6 ns over partitions and top
+   * - ``clk_bx``
+     - 25 ns
+     - 0.75 ns
+     - at most 2.7 ns
+     - 0.5 ns
+   * - ``clk_link``
+     - 10 ns
+     - 0.30 ns
+     - at most 2.7 ns
+     - 0.5 ns
+   * - ``clk_scan``
+     - 50 ns
+     - 1.5 ns
+     - through the functional trees
+     -
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5%
+OCV early and late. The three functional clocks are asynchronous, and
+``clk_scan`` replaces all three at their roots in test through the clock
+muxes of ``eoc_clock_root``. Every path between functional clocks goes
+through a synchronizer or a Gray-pointer FIFO and carries a
+``set_max_delay -ignore_clock_latency`` of 8 ns, with hold not checked in
+``func``. The bound lies just under the fastest receiving period (8.474
+ns), so the bits of a Gray pointer arrive within one cycle of each other.
+
+Most registers of the design are on ``clk_ro`` in the partitions. The
+``clk_ro`` root runs north beside the keep-out to the channel under the
+partitions and then as a balanced tree to each partition's clock pin at the
+middle of its south edge. The top's own ``clk_ro`` registers get matching delay, so that the
+0.6 ns skew holds across partitions and top. The 4.8 ns sum of the trunk
+and a partition tree leaves 0.3 ns of the 5.1 ns target.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each partition forwards ``clk_ro`` to the matrix as ``mx_clk`` from a leaf
+of its tree that is balanced with the matrix port registers. The matrix
+ports are timed against ``mx_clk`` at its pin, so the 0.8 ns minimum input
+delay on the 560 inputs of a partition is not eaten by skew between the
+forwarded clock and the registers.
+
+``link_clk`` is ``clk_link`` inverted at a leaf next to the lane
+registers. The lanes change on the rising edge of ``clk_link``, so the
+rising edge of ``link_clk`` falls half a period (5 ns) later, in the middle
+of the eye. Against the window of 2.0 ns before to 1.0 ns after that edge,
+this leaves about 3 ns and 4 ns, less the spread between the lanes and
+``link_clk``.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM read path binds. Clock to ``DOUT`` is 6.62 ns at the slow corner,
+78% of the 8.474 ns period, so ``DOUT`` goes straight into a register at
+the macro's pins. After the setup uncertainty, the 5% derate and the
+register's setup, about 1 ns is left. The SRAM clock pins are therefore
+taken from the tree about 0.8 ns (slow corner) ahead of the surrounding
+registers. This adds 0.8 ns to the read path and moves the macro's input
+hold check, up to 1.0 ns at slow and 0.4 ns at fast, by the same amount in
+our favour. Without it, most of the roughly 110 SRAM input pins of a
+partition would need hold buffers. The input setup paths lose 0.8 ns but
+have several nanoseconds to spare. The derandomizer's SRAMs at the top are
+clocked the same way.
+
+Capture-mode hold
+~~~~~~~~~~~~~~~~~
+
+In ``capture`` every crossing becomes a timed path on ``clk_scan``. The
+``clk_bx`` and ``clk_link`` trees are about 2.5 ns long and ``clk_ro``
+about 4.8 ns, so ``clk_bx`` and ``clk_link`` registers are clocked about
+2.3 ns before ``clk_ro`` registers at slow. Every path from a ``clk_bx`` or
+``clk_link`` register into a ``clk_ro`` register needs that much hold
+delay. There are about 60 such endpoints at the top (crossing FIFO,
+configuration word and derandomizer read pointer), about four delay cells
+each, so about 250 delay cells or 4,100 um2 (``sg13g2_dlygate4sd3_1``).
+The top's 8% budget is about 25,000 um2 if its 11,000 cells average the
+partition's 29 um2, so these fit beside the SRAM inputs and scan shift.
+Paths the other way are launched late and captured early, and have slack
+in both checks.
+
+In a partition the largest hold list is the 560 matrix inputs at the fast
+corner. Even one delay cell on each would be 9,100 um2, 2% of the
+partition's cells, against a budget of 8%.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized on
+     - Resets
+   * - ``rst_bx_n``
+     - ``clk_bx``
+     - counter, command decoder, the write side of the crossing FIFO and
+       of the configuration word, and each partition's ``mx_ts`` register
+   * - ``rst_ro_n``
+     - ``clk_ro``
+     - partitions, configuration registers, the read side of the crossing
+       FIFO, frame builder, derandomizer write side
+   * - ``rst_link_n``
+     - ``clk_link``
+     - derandomizer read side, encoder and link
+
+Each reset is asserted asynchronously and released through its own
+two-stage synchronizer at the top. Every crossing structure (crossing FIFO,
+configuration word, derandomizer) is reset on both sides when either of its
+resets is asserted, so that no side can see a half-reset partner. What a
+reset of one domain does to traffic is given in "Grayling-EOC interface",
+section "Resets of one domain".
+
+The synchronized ``clk_ro`` reset has to reach four partitions across the
+die, so each partition registers it once more, and the top's ``clk_ro``
+units take the same extra stage. Every ``clk_ro`` register then leaves
+reset in the same cycle. In test mode the partition takes its reset after
+that register, so that the register can sit in a scan chain without
+resetting the chains while it shifts (R12 in the design review).
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The two SRAMs (685.49 x 219.77 um each) stand side by side along the
+partition's south edge. They are flipped so that their pins face north
+toward the logic, and are never rotated, because their Metal4 supply bars
+must stay vertical (see Power). An 80 um gap between them takes the
+partition's 116 top-facing pins and the wiring from them into the
+partition. On every second track of Metal2 and Metal4 the pins need about
+56 um. The width is therefore 2 x 685.49 + 80 = 1451 um plus about 5 um of
+margin on each side, about 1460 um.
+
+Inside, merge 0, SRAM 0 and double columns 0 to 7 form the west half, and
+merge 1, SRAM 1 and double columns 8 to 15 the east half. The arbiters and
+packers fill the band under the north edge. The merges sit above their
+SRAMs, and each buffer's read logic and ``DOUT`` registers sit at its
+SRAM's pin edge. Double column d's 51 pins lie in the d-th sixteenth of the
+north edge, west to east, so each double column has 91.25 um (190 Metal2
+tracks) for its 51 pins.
+
+The height follows from the area. The first outline uses the estimate
+below, and the first synthesis replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Cells
+     - 16,000
+     - estimate at ``STAGING_DEPTH`` 2
+   * - Scan flops
+     - about 4,400
+     - age matrices 1,920, matrix port registers 816, staging 1,024,
+       arbiter state about 300, merges, matcher and counters about 350
+   * - Routed cell area
+     - 0.46 mm2
+     - 4,400 x 69 um2 (``sg13g2_sdfrbp_1``) = 0.30 mm2, and 11,600 cells
+       of about 14 um2
+   * - Core outside the SRAMs
+     - 0.885 mm2
+     - 0.46 mm2 at 52% utilization
+   * - SRAMs
+     - 0.301 mm2
+     - 2 x 685.49 x 219.77 um
+   * - Partition
+     - 1.19 mm2
+     - sum of the two rows above
+   * - Height
+     - about 815 um
+     - 1.19 mm2 / 1460 um
+   * - At ``STAGING_DEPTH`` 3
+     - 1.26 mm2, about 863 um
+     - 512 more staging flops
+   * - **measured**
+     - **pending first synthesis**
+     -
+
+The estimate predates the matcher's per-crossing pointer record (S3 in the
+design review), which adds up to 9 bits per crossing per buffer over the
+comparison span. The first synthesis will show its cost.
+
+Top
+~~~
+
+Four partitions with 40 um channels make the die 4 x 1460 + 3 x 40 =
+5960 um wide, and a 3:1 aspect gives 1987 um, about 1990 um. The partitions
+sit flush with the north edge in column order, so the top's matrix ports
+lie exactly on the partitions' pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Die
+     - 5960 x 1990 um
+     - four partitions, three channels, 3:1
+   * - Monitor keep-out
+     - 894 x 795 um
+     - 15% of 5960 wide, 40% of 1987 tall, centred on the south edge
+   * - Gap between keep-out and partitions
+     - about 380 um
+     - 1987 - 815 - 795 (about 330 um at ``STAGING_DEPTH`` 3)
+   * - West and east bands
+     - 2533 x 1172 um each
+     - beside the keep-out, under the partitions
+
+The keep-out is clear of cells, wires and straps on every layer. The gap
+above it carries the top's east-west wiring: the ``clk_ro`` trunk, the
+crossing and configuration signals from the west band, and the four hit
+ports toward the frame builder in the east band. A taller partition narrows
+this gap, because the die's width is fixed by the SRAMs and its height by
+the aspect ratio.
+
+The west band holds the clock, reset, test and command pins, the counter,
+the command decoder, the configuration and the crossing FIFO. The east band
+holds the frame builder, the derandomizer's two SRAMs with their pins
+toward the logic, and the link with its pins.
+
+Power
+-----
+
+A partition routes signals on Metal1 to Metal5 and carries its grid on
+Metal5 (horizontal) and TopMetal1 (vertical), with its supply pins on
+TopMetal1. The horizontal Metal5 straps cross each SRAM's vertical Metal4
+bars (``VDD!``, ``VDDARRAY!``, ``VSS!``). A rotated SRAM would turn its
+bars parallel to the straps and leave it unpowered (R10).
+
+The top routes signals up to TopMetal1 and carries power on TopMetal2
+(horizontal), joined to the partitions' TopMetal1 pins. The supply enters
+at the south edge, west and east of the keep-out, and TopMetal2 alone could
+not carry it north. Vertical TopMetal1 straps in the west and east bands and
+in the channels therefore take the current from the south edge up to
+TopMetal2 (R9).
+
+The static IR drop limit of 3% per rail is split as 1.5% for the top and
+1.5% for each partition. A cell in a partition sees the top's drop from the
+feed points to the partition's pins plus the partition's own drop from its
+pins, so the two add.
+
+Test
+----
+
+Scan flops replace every register after the floorplan. Each partition has
+4 chains of about 1,100 flops, and the top has 4 chains of its own. They
+come out as ``scan_in[19:0]`` and ``scan_out[19:0]``, chains 0 to 15 from
+the partitions (partition P has 4P to 4P + 3) and 16 to 19 from the top.
+``test_mode`` selects ``clk_scan`` at the roots and bypasses the reset
+synchronizers, and ``scan_en`` opens the clock gates.
+
+Two rules apply when chains are stitched. A step from a register on an
+earlier tree to one on a later tree (from ``clk_bx`` or ``clk_link`` to
+``clk_ro``) goes through a lockup latch, because the trees differ by about
+2.3 ns in shift and the step would miss hold by about 2 ns (R13). No chain
+ends on a synchronizer's first stage, because the scan-out wire would load
+the node that has to settle before the second stage. The SRAMs are not
+scanned, and their BIST ports are tied off in the wrapper.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Checked by
+   * - Utilization in the partitions
+     - 52%
+     - own script
+   * - Channels between partitions
+     - at most 40 um
+     - own script
+   * - Hold buffers, each level
+     - under 8% of cell area
+     - own script
+   * - Setup uncertainty
+     - 3% of each period
+     - sign-off
+   * - Hold uncertainty
+     - 50 ps
+     - sign-off
+   * - OCV
+     - 5% early and late
+     - sign-off
+   * - ``clk_ro`` insertion and skew
+     - 5.1 ns, 0.6 ns over both levels
+     - own script
+   * - ``clk_bx`` and ``clk_link`` insertion and skew
+     - 2.7 ns, 0.5 ns
+     - own script
+   * - Static IR drop
+     - 1.5% per level
+     - sign-off
+   * - Cells
+     - at most 32,000 per partition, 22,000 at the top
+     - sign-off
+
+Utilization counts standard cells without fill, decap and taps over the
+core less the SRAM footprints. Hold-buffer area is the area of the cells
+that hold repair inserted over that of all standard cells.
