@@ -154,8 +154,8 @@ S1 to S6.
        eight busy a hit can trail later stamps by about 49 crossings, not
        20, and such late hits were dropped without a flag.
      - ``SETTLE`` has a minimum of 56, derived from the merge's share, and
-       the 128-crossing budget is recomputed as ``LATENCY + AGE_LIMIT`` <=
-       127.
+       the comparison budget is recomputed with it (``LATENCY +
+       AGE_LIMIT - WINDOW - SETTLE`` <= 123).
      - test=late_hits
    * - S3
      - serious

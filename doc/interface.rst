@@ -358,14 +358,28 @@ Configuration registers
    * - ``0x07``
      - ``AGE_LIMIT``, crossings a trigger can stay open
      - 8
-     - 24
+     - 80
 
 The registers are on ``clk_ro`` and are reset by ``rst_ro_n`` alone. A write
 crosses from ``clk_bx`` through a held address and data word and a toggle
 synchronizer, and takes effect within 8 ``clk_ro`` cycles of the last data
-symbol's edge. The settings are legal when ``1 <= WINDOW``, ``SETTLE >= 56``
-and ``LATENCY + AGE_LIMIT <= 127``. With other values the outcome is free.
-A setting should be changed only while no trigger is open.
+symbol's edge. The settings are legal when
+
+- ``WINDOW >= 1`` and ``SETTLE >= 56``,
+- ``WINDOW + SETTLE <= 127``,
+- ``LATENCY + AGE_LIMIT <= 230``, and
+- ``LATENCY + AGE_LIMIT - WINDOW - SETTLE <= 123``.
+
+With other values the outcome is free. A setting should be changed only while
+no trigger is open.
+
+The last two rules keep every comparison inside the 8-bit count. Stamps are
+only compared with a window, and ``bx_now`` only with a window's end plus
+``SETTLE`` and with the trigger crossing, so those differences must stay
+under 128 crossings while the trigger is open. The record of write pointers
+in the latency buffer spans 240 crossings, which bounds how old a window start
+can be. The reset values leave a trigger 80 crossings to finish, which covers
+a scan at the full write rate (see "Trigger matching").
 
 The minimum of 56 for ``SETTLE`` comes from the merge's share. With all
 eight double columns of a merge busy, each is served once in 8 cycles, so a
@@ -428,10 +442,12 @@ Rules that decide where a hit goes:
 - A hit that no open or later trigger can select is released from the buffer
   without being read. Such hits are expected and are not counted.
 - A trigger that is still open ``AGE_LIMIT`` crossings after T is truncated.
-  It sends nothing more, its end word has the truncated bit set, and the
-  in-window words that its matcher reads afterwards are counted as lost. A
-  trigger that reaches the age limit while still queued is truncated the same
-  way, so every stamp comparison spans less than 128 crossings.
+  It sends nothing more and its end word has the truncated bit set. A trigger
+  that reaches the age limit while still queued is truncated the same way
+  and reads nothing. In-window words that a later trigger's scan finds inside
+  the truncated window are counted as lost.
+- Whatever ``AGE_LIMIT`` says, a trigger is truncated once ``bx_now`` is 124
+  crossings past its window's end plus ``SETTLE``, so no comparison wraps.
 
 With no hit delayed beyond ``SETTLE`` and no truncation, a frame holds
 exactly the hits whose stamps lie in its window and in no earlier ended
@@ -442,8 +458,10 @@ words, the staging buffers fill, and the arbiters stop granting, so hits
 wait in the matrix and none is lost there. A buffer releases words without
 reading them, so its read port is used only by the matcher's reading. At the
 full write rate of one word per cycle, a trigger costs each buffer about
-``(WINDOW + SETTLE) * 2.95`` reads, so sustained triggering faster than one
-in ``WINDOW + SETTLE`` crossings backs up into the matrix.
+``(WINDOW + SETTLE) * 2.95`` reads, which take ``WINDOW + SETTLE`` crossings
+(64 at the reset values). Sustained triggering faster than one in
+``WINDOW + SETTLE`` crossings at the full write rate therefore makes the
+queued triggers reach their age limit, and they end truncated.
 
 Counter clear
 ~~~~~~~~~~~~~

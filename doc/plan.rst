@@ -48,7 +48,8 @@ once ``bx_now`` has passed 47 + 56 = 103, which is long over by crossing
 140, so with these settings the matcher never waits for late hits and only
 reads. A setting in which ``WINDOW + SETTLE`` exceeds ``LATENCY +
 AGE_LIMIT`` truncates every trigger, because no trigger can settle before
-its age limit.
+its age limit. At the full write rate the scan itself takes ``WINDOW +
+SETTLE`` crossings, which is why ``AGE_LIMIT`` is 80 after reset.
 
 First come, first served arbitration avoids the fixed priority of a
 priority encoder, which would favour low region numbers under load. The
@@ -212,11 +213,15 @@ Latency buffer
 
 At the full write rate of one word per cycle, 512 words hold 512 / 2.95 =
 173 crossings. A word must stay until no trigger can still select it. The
-oldest stamp a trigger selects is ``T - LATENCY``, and the trigger can stay
-open until ``T + AGE_LIMIT``, so a word is needed for at most ``LATENCY +
-AGE_LIMIT`` <= 127 crossings after its stamp. That is 375 words at the full
-rate, which leaves 137 words of the 512 spare. A full buffer stops its
-merge, so hits then wait in the matrix rather than being lost.
+oldest stamp a trigger selects is ``T - LATENCY``, and the head trigger holds
+its window's words until it ends. At the full rate its scan takes ``WINDOW +
+SETTLE`` = 64 crossings (see "Read port" below), so a trigger that starts at
+once keeps 100 + 64 = 164 crossings of words, or 484 of the 511 usable
+words. A trigger that runs to its age limit would keep 100 + 80 = 180
+crossings (531 words), so at full occupancy a slow trigger fills the buffer.
+A full buffer stops its merge, so hits then wait in the matrix rather than
+being lost, and they come out later than ``SETTLE`` allows only in that
+overload.
 
 Settling time
 ~~~~~~~~~~~~~
@@ -257,10 +262,17 @@ Comparison span
 
 Stamps are 8 bits and wrap at 256, and the matcher compares them by their
 8-bit difference, which is unambiguous only over less than 128 crossings.
-The stamps compared against one trigger lie between its window start ``T -
-LATENCY`` and ``bx_now``, which is at most ``T + AGE_LIMIT`` while the
-trigger is open. Hence ``LATENCY + AGE_LIMIT`` <= 127. The reset values
-give 100 + 24 = 124.
+Stamps are only compared with a window, and the words a scan reads lie
+within ``SETTLE`` of it, so ``WINDOW + SETTLE`` <= 127 keeps those apart.
+``bx_now`` is compared with the window's end plus ``SETTLE`` (to end a scan
+in a quiet half) and with the trigger crossing (the age limit). The first
+difference reaches ``LATENCY + AGE_LIMIT - WINDOW - SETTLE`` while the
+trigger is open, hence the rule that it stays at or below 123. As a safety
+net, the matcher truncates a trigger at 124 whatever the settings. The
+write-pointer record in each buffer has 16 entries, one for every 16
+crossings, so it spans 240 crossings and a window start can be at most that
+old: ``LATENCY + AGE_LIMIT`` <= 230. The reset values give 100 + 80 - 8 - 56
+= 116 and 180.
 
 Read port
 ~~~~~~~~~
