@@ -39,6 +39,6 @@ package eoc_pkg;
   localparam logic [7:0] RESET_LATENCY = 8'd100;
   localparam logic [7:0] RESET_WINDOW = 8'd8;
   localparam logic [7:0] RESET_SETTLE = 8'd56;
-  localparam logic [7:0] RESET_AGE_LIMIT = 8'd24;
+  localparam logic [7:0] RESET_AGE_LIMIT = 8'd80;
 
 endpackage
