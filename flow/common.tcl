@@ -1,0 +1,212 @@
+# Kit views, corners and helpers shared by every stage
+
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count $threads
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef $sram_dir/lef/$sram_master.lef
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# corners: cell library suffix and SRAM library suffix
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C   typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# scan twins of the kit's flops
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# cells that utilization leaves out
+set physical_only_patterns {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
+
+proc fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}
+
+proc required_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc required_file {path} {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+  return $path
+}
+
+proc read_kit_lefs {args} {
+  foreach lef [list $::tech_lef $::cell_lef $::sram_lef {*}$args] {
+    read_lef [required_file $lef]
+  }
+}
+
+proc read_corner_libraries {corner args} {
+  lassign [dict get $::corners $corner] cell_suffix sram_suffix
+  read_liberty [required_file $::platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib]
+  read_liberty [required_file $::sram_dir/lib/${::sram_master}_$sram_suffix.lib]
+  foreach lib $args {
+    read_liberty [required_file $lib]
+  }
+}
+
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+}
+
+# The kit's cells sit on a 0.48 x 0.42 grid on Metal1 to Metal5, which the
+# platform's own tracks miss.
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# SDC getters that match nothing stop the run. A constraint on a port or
+# pin that synthesis renamed would else be dropped with only a warning.
+proc read_sdc_strict {path} {
+  set getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
+  foreach getter $getters {
+    rename ::$getter ::unchecked_$getter
+    proc ::$getter {args} [string map [list GETTER $getter] {
+      set objects [::unchecked_GETTER {*}$args]
+      if {[llength $objects] == 0 && [lsearch -exact $args -quiet] < 0} {
+        error "GETTER $args matches nothing"
+      }
+      return $objects
+    }]
+  }
+  set status [catch {read_sdc [required_file $path]} message]
+  foreach getter $getters {
+    rename ::$getter {}
+    rename ::unchecked_$getter ::$getter
+  }
+  if {$status} {
+    fail "$path: $message"
+  }
+}
+
+# check_setup lists three kinds of pin that are no data endpoints: the output
+# port of a forwarded clock, which carries its generated clock; a scan flop's
+# SCD before the chains are stitched, which is on no net; and a pin or port
+# fed straight from a pin that a hardened block's model leaves untimed, such
+# as an output that the block ties to a constant. These are taken off the
+# findings and listed; every other finding stops the run.
+proc check_constraints {report} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report.raw
+  set findings {}
+  set skipped {}
+  set heading ""
+  foreach line [split [read_text $report.raw] "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && [skipped_endpoint $name $clock_ports]} {
+      lappend skipped $name
+      continue
+    }
+    if {[regexp {^\s+\S} $line]} {
+      lappend findings $heading $line
+      set heading ""
+    } elseif {[string trim $line] ne ""} {
+      set heading $line
+    }
+  }
+  set channel [open $report w]
+  puts $channel [join [lsearch -all -inline -not -exact $findings ""] "\n"]
+  close $channel
+  puts "constraint check: [llength $skipped] endpoints taken off: [lrange $skipped 0 5] ..."
+  if {[llength $findings] > 0} {
+    puts [read_text $report]
+    fail "constraint check found gaps, see $report"
+  }
+}
+
+proc skipped_endpoint {name clock_ports} {
+  if {$name in $clock_ports} {
+    return 1
+  }
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {$net in {"" NULL}} {
+    return 1
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  return [expr {[get_property [get_cells -of_objects $drivers] is_macro] \
+    && [llength [get_timing_edges -to $drivers]] == 0}]
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Every supply pin of every instance must be on a net after global_connect.
+proc check_supply_pins {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose] > 0} {
+    fail "[llength $loose] unconnected supply pins, first: [lrange $loose 0 9]"
+  }
+}
+
+proc load_stage {results stage corner args} {
+  read_db [required_file $results/$stage.odb]
+  read_corner_libraries $corner {*}$args
+}
+
+proc save_stage {results stage} {
+  write_db $results/$stage.odb
+  write_def $results/$stage.def
+}
+
+proc report_slack {report} {
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+  report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+  report_tns -digits 3 >> $report
+  report_wns -digits 3 >> $report
+  report_worst_slack -max -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_design_area >> $report
+  puts [format "timing: setup worst slack %.3f ns, tns %.3f ns, hold worst slack %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}

@@ -1,0 +1,124 @@
+# Layout stages of both levels, from the synthesized netlists through placement
+# PNR (the layout tool's batch command) comes from tools/tools.mk.
+
+ifndef PNR
+$(error PNR is not set: include tools/tools.mk first)
+endif
+
+OPENROAD ?= openroad -no_init -exit
+SIGNOFF ?= signoff
+FLOW_THREADS ?= 8
+
+PARTITION_NETLIST ?= build/synth/eoc_partition/synth.v
+TOP_NETLIST ?= build/synth/eoc_top/synth.v
+PARTITION_FUNC_SDC ?= constraints/eoc_partition_func.sdc
+TOP_FUNC_SDC ?= constraints/eoc_top_func.sdc
+PARTITION_DIR := build/eoc_partition
+TOP_DIR := build/eoc_top
+
+FLOW_COMMON := flow/common.tcl
+PARTITION_SETTINGS := flow/partition/settings.tcl
+TOP_SETTINGS := flow/top/settings.tcl
+PARTITION_CONSTRAINTS := $(PARTITION_FUNC_SDC) constraints/eoc_partition_ports.sdc
+TOP_CONSTRAINTS := $(TOP_FUNC_SDC) constraints/eoc_top_ports.sdc
+PARTITION_VIEWS := $(PARTITION_DIR)/eoc_partition.lef \
+  $(foreach corner,slow typ fast,$(PARTITION_DIR)/eoc_partition_$(corner).lib)
+
+PARTITION_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(PARTITION_DIR) FLOW_SETTINGS=$(PARTITION_SETTINGS) \
+  FLOW_NETLIST=$(PARTITION_NETLIST) FLOW_SDC=$(PARTITION_FUNC_SDC)
+TOP_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(TOP_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) \
+  FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_FUNC_SDC) FLOW_PARTITION_VIEWS=$(PARTITION_DIR)
+
+# $(call run_stage,ENVIRONMENT,SCRIPT,LOG): runs one stage and shows the log's end if it fails
+define run_stage
+	@mkdir -p $(dir $(3))
+	@echo "stage $(2) -> $(3)"
+	@env $(1) $(PNR) $(2) > $(3) 2>&1 || { tail -40 $(3); echo "stage $(2) failed, see $(3)"; exit 1; }
+endef
+
+.PHONY: flow-partition flow-partition-views flow-top flow-check flow-check-bad flow-pictures flow-early flow-ci
+
+flow-partition: $(PARTITION_DIR)/place.odb
+flow-partition-views: $(PARTITION_VIEWS)
+flow-top: $(TOP_DIR)/place.odb
+flow-ci: flow-partition flow-check-partition flow-early
+
+# partition
+$(PARTITION_DIR)/floorplan.odb: flow/partition/floorplan.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
+    $(PARTITION_NETLIST) $(PARTITION_CONSTRAINTS)
+	$(call run_stage,$(PARTITION_ENV),flow/partition/floorplan.tcl,$(PARTITION_DIR)/logs/floorplan.log)
+
+$(PARTITION_DIR)/scan.odb: flow/scan_swap.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) $(PARTITION_DIR)/floorplan.odb
+	$(call run_stage,$(PARTITION_ENV),flow/scan_swap.tcl,$(PARTITION_DIR)/logs/scan_swap.log)
+
+$(PARTITION_DIR)/pdn.odb: flow/partition/pdn.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) $(PARTITION_DIR)/scan.odb
+	$(call run_stage,$(PARTITION_ENV),flow/partition/pdn.tcl,$(PARTITION_DIR)/logs/pdn.log)
+
+$(PARTITION_DIR)/place.odb: flow/partition/place.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
+    $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/pdn.odb
+	$(call run_stage,$(PARTITION_ENV),flow/partition/place.tcl,$(PARTITION_DIR)/logs/place.log)
+
+# Each view is written in a session of its own.
+$(PARTITION_DIR)/eoc_partition.lef: flow/partition/abstract.tcl $(PARTITION_DIR)/place.odb
+	$(call run_stage,$(PARTITION_ENV) FLOW_VIEW=lef,flow/partition/abstract.tcl,$(PARTITION_DIR)/logs/abstract_lef.log)
+
+$(PARTITION_DIR)/eoc_partition_%.lib: flow/partition/abstract.tcl $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/place.odb
+	$(call run_stage,$(PARTITION_ENV) FLOW_VIEW=$*,flow/partition/abstract.tcl,$(PARTITION_DIR)/logs/abstract_$*.log)
+
+# top
+$(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_NETLIST) \
+    $(TOP_CONSTRAINTS) $(PARTITION_DIR)/eoc_partition.lef $(PARTITION_DIR)/eoc_partition_slow.lib
+	$(call run_stage,$(TOP_ENV),flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
+
+$(TOP_DIR)/scan.odb: flow/scan_swap.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_DIR)/floorplan.odb
+	$(call run_stage,$(TOP_ENV),flow/scan_swap.tcl,$(TOP_DIR)/logs/scan_swap.log)
+
+$(TOP_DIR)/pdn.odb: flow/top/pdn.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_DIR)/scan.odb
+	$(call run_stage,$(TOP_ENV),flow/top/pdn.tcl,$(TOP_DIR)/logs/pdn.log)
+
+$(TOP_DIR)/place.odb: flow/top/place.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+    $(PARTITION_DIR)/eoc_partition_slow.lib $(TOP_DIR)/pdn.odb
+	$(call run_stage,$(TOP_ENV),flow/top/place.tcl,$(TOP_DIR)/logs/place.log)
+
+# floorplan and scan targets
+.PHONY: flow-check-partition flow-check-top
+flow-check: flow-check-partition flow-check-top
+
+flow-check-partition: $(PARTITION_DIR)/place.odb
+	CHECK_LEVEL=partition CHECK_DEF=$(PARTITION_DIR)/place.def $(OPENROAD) scripts/check_floorplan.tcl
+
+flow-check-top: $(TOP_DIR)/place.odb
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_DIR)/place.def CHECK_LEFS=$(PARTITION_DIR)/eoc_partition.lef \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a partition whose west SRAM is turned by 90 degrees.
+flow-check-bad: $(PARTITION_DIR)/place.odb
+	@mkdir -p build/flow/cases
+	tclsh tests/cases/turn_sram.tcl $(PARTITION_DIR)/place.def build/flow/cases/turned_sram.def
+	@if CHECK_LEVEL=partition CHECK_DEF=build/flow/cases/turned_sram.def $(OPENROAD) scripts/check_floorplan.tcl \
+	    > build/flow/cases/turned_sram.log 2>&1; then \
+	  echo "the floorplan check passed a turned SRAM"; exit 1; \
+	else \
+	  grep -E "^FAIL|passed" build/flow/cases/turned_sram.log; \
+	fi
+
+flow-early: $(PARTITION_DIR)/place.odb
+	$(SIGNOFF) run signoff/eoc_partition.toml --early $(PARTITION_DIR)/place.def
+
+# pictures of the placed levels
+flow-pictures: $(PARTITION_DIR)/place.png $(TOP_DIR)/place.png
+
+$(PARTITION_DIR)/place.png: flow/picture.tcl $(PARTITION_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(PARTITION_DIR)/place.def FLOW_PICTURE_WIDTH=1000 \
+	  FLOW_PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(PARTITION_DIR)/logs/picture.log 2>&1
+
+$(TOP_DIR)/place.png: flow/picture.tcl $(TOP_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(TOP_DIR)/place.def FLOW_PICTURE_LEFS=$(PARTITION_DIR)/eoc_partition.lef \
+	  FLOW_PICTURE_WIDTH=3000 FLOW_PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+# scan chains, stitched by location after global placement
+$(PARTITION_DIR)/stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(PARTITION_DIR)/place.odb
+	$(call run_stage,$(PARTITION_ENV),flow/scan_stitch.tcl,$(PARTITION_DIR)/logs/scan_stitch.log)
+
+$(TOP_DIR)/stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(TOP_DIR)/place.odb
+	$(call run_stage,$(TOP_ENV),flow/scan_stitch.tcl,$(TOP_DIR)/logs/scan_stitch.log)

@@ -1,0 +1,37 @@
+# eoc_partition settings by stage
+
+set design eoc_partition
+
+# floorplan
+set utilization 0.52
+set sram_gap 80.0
+set core_margin_x 4.80
+set core_margin_y 3.78
+set sram_halo_x 10.0
+set sram_halo_y 5.04
+set matrix_pin_layer Metal2
+set matrix_pin_pitch 1.44
+set south_pin_layers {Metal2 Metal4}
+set south_pin_pitch 0.48
+
+# scan
+set scan_enable_port scan_en
+
+# power grid
+set rail_width 0.44
+set topmetal1_strap_width 2.20
+set topmetal1_strap_pitch 75.60
+set topmetal1_strap_offset 13.60
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 6.0
+
+# routing
+set signal_layers {Metal2 Metal5}
+set grid_layers {Metal1 Metal5 TopMetal1}
+set supply_pin_layer TopMetal1
+
+# placement
+set place_density 0.62
+set place_timing_driven 1
+set place_seed 1

@@ -1,0 +1,43 @@
+# eoc_top settings by stage
+
+set design eoc_top
+set partition_master eoc_partition
+
+# floorplan
+set channel_width 39.84
+set aspect_ratio 3.0
+set keepout_width_share 0.15
+set keepout_height_share 0.40
+set keepout_row_halo 2.4
+set sram_halo_x 10.0
+set sram_halo_y 5.04
+set sram_gap 20.16
+set sram_margin 19.2
+set pin_layer Metal2
+set pin_pitch 1.92
+set keepout_pin_margin 20.0
+
+# scan
+set scan_enable_port scan_en
+
+# power grid
+set rail_width 0.44
+set topmetal1_strap_width 4.0
+set topmetal1_strap_spacing 8.0
+set topmetal1_straps_per_column 24
+set topmetal2_strap_width 4.0
+set topmetal2_strap_pitch 50.4
+set topmetal2_strap_offset 10.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 6.0
+
+# routing
+set signal_layers {Metal2 TopMetal1}
+set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+set supply_pin_layer TopMetal2
+
+# placement
+set place_density 0.60
+set place_timing_driven 1
+set place_seed 1

@@ -1,0 +1,447 @@
+# Holds a placed level and the flow's settings to the floorplan and scan targets
+
+source flow/common.tcl
+
+# CHECK_LEVEL (partition or top) and CHECK_DEF name the layout, from the
+# project's root; CHECK_LEFS adds the partition's LEF at the top.
+set level [required_env CHECK_LEVEL]
+if {$level ni {partition top}} {
+  fail "CHECK_LEVEL is partition or top, not $level"
+}
+source [required_file flow/$level/settings.tcl]
+set extra_lefs [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : ""}]
+read_kit_lefs {*}$extra_lefs
+read_def [required_file [required_env CHECK_DEF]]
+
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+  fail "no placed design in $::env(CHECK_DEF)"
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set passed 0
+set failed 0
+proc result {name ok detail} {
+  if {$ok} {
+    puts "PASS $name: $detail"
+    incr ::passed
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failed
+  }
+}
+
+proc um {value} {
+  return [format %.2f [expr {$value / double($::dbu)}]]
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+  return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+proc routing_level {name} {
+  return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
+}
+
+proc pin_box {bterm} {
+  return [[lindex [$bterm getBPins] 0] getBBox]
+}
+
+proc pin_layer {bterm} {
+  return [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# targets
+if {$level eq "partition"} {
+  set target_utilization 0.52
+  # Placement adds tie cells and buffers to the area that sized the floorplan.
+  set utilization_window {0.51 0.55}
+  set target_signal_top Metal5
+  set target_grid_layers {Metal5 TopMetal1}
+  set target_supply_pin_layer TopMetal1
+} else {
+  set target_signal_top TopMetal1
+  set target_grid_layers {TopMetal1 TopMetal2}
+  set target_supply_pin_layer TopMetal2
+  set target_aspect {2.9 3.1}
+  set target_channel_max 40.0
+  set target_keepout_share {0.15 0.40}
+}
+
+# settings
+set missing {}
+foreach layer $target_grid_layers {
+  if {$layer ni $grid_layers} {
+    lappend missing $layer
+  }
+}
+result settings:grid [expr {[llength $missing] == 0}] "grid layers $grid_layers"
+result settings:signal [expr {[lindex $signal_layers end] eq $target_signal_top}] "signal layers $signal_layers"
+result settings:supply_pins [expr {$supply_pin_layer eq $target_supply_pin_layer}] "supply pins on $supply_pin_layer"
+if {$level eq "partition"} {
+  result settings:utilization [expr {abs($utilization - $target_utilization) < 1e-6}] "floorplan sized for $utilization"
+}
+
+# routing layers
+set signal_top [routing_level $target_signal_top]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    if {[pin_layer $bterm] ne $target_supply_pin_layer} {
+      lappend high_pins [$bterm getName]
+    }
+  } elseif {[llength [$bterm getBPins]] == 0 || [routing_level [pin_layer $bterm]] > $signal_top} {
+    lappend high_pins [$bterm getName]
+  }
+}
+result layers:pins [expr {[llength $high_pins] == 0}] "[llength $high_pins] pins missing or off their layers [lrange $high_pins 0 4]"
+
+set high_wires {}
+set wire_decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $wire_decoder begin $wire
+  while {[set opcode [$wire_decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      if {[[$wire_decoder getLayer] getRoutingLevel] > $signal_top} {
+        lappend high_wires [$net getName]
+        break
+      }
+    }
+  }
+}
+result layers:signal_wires [expr {[llength $high_wires] == 0}] "[llength $high_wires] nets above $target_signal_top"
+
+set stray {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer ni $grid_layers} {
+        dict incr stray $layer
+      }
+    }
+  }
+}
+result layers:grid [expr {[dict size $stray] == 0}] "supply shapes off the grid layers: $stray"
+
+# utilization
+# Standard cells without fill, decap and taps, over the core less the SRAMs.
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    set physical 0
+    foreach pattern $physical_only_patterns {
+      if {[string match $pattern [$master getName]]} {
+        set physical 1
+      }
+    }
+    if {!$physical} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set measured [expr {$cell_area / ($core_area - $sram_area)}]
+if {$level eq "partition"} {
+  lassign $utilization_window low high
+  result utilization [expr {$measured >= $low && $measured <= $high}] \
+    [format "%.1f%% (sized for %.0f%%, placed within %.0f%% to %.0f%%)" [expr {100 * $measured}] \
+      [expr {100 * $target_utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+} else {
+  puts [format "note utilization: %.1f%% of the core less macros" [expr {100 * $measured}]]
+}
+
+# scan
+# Every flop is a scan twin, and each SCE reaches the scan enable port
+# through buffers and an even number of inverters. Chains are stitched
+# later, so SCD is not judged.
+set plain 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $scan_twins $master]} {
+    incr plain
+  }
+  if {$master in [dict values $scan_twins]} {
+    lappend scan_flops $inst
+  }
+}
+result scan:swapped [expr {$plain == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, $plain plain flops"
+
+proc driven_by_port {net port} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return [expr {$inversions % 2 == 0}]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set loose_enable 0
+set checked_nets {}
+foreach inst $scan_flops {
+  set net [[$inst findITerm SCE] getNet]
+  if {![dict exists $checked_nets $net]} {
+    dict set checked_nets $net [driven_by_port $net $scan_enable_port]
+  }
+  if {![dict get $checked_nets $net]} {
+    incr loose_enable
+  }
+}
+result scan:enable [expr {$loose_enable == 0}] "$loose_enable scan flops whose SCE is off $scan_enable_port"
+
+# SRAMs
+# Unrotated, so that their Metal4 supply bars stay vertical, and mirrored
+# about the x axis, so that their pins on the bottom edge face north.
+set srams [instances_of $sram_master]
+set wrong {}
+foreach inst $srams {
+  if {[$inst getOrient] ne "MX"} {
+    lappend wrong "[$inst getName] [$inst getOrient]"
+  }
+}
+result sram:orientation [expr {[llength $srams] == 2 && [llength $wrong] == 0}] \
+  "[llength $srams] SRAMs, wrong: $wrong"
+
+# level outline and pins
+set north [$die yMax]
+set south [$die yMin]
+set unplaced_pins {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced_pins [$bterm getName]
+  }
+}
+result pins:placed [expr {[llength $unplaced_pins] == 0}] "[llength $unplaced_pins] ports without a pin"
+
+proc side_of {bterm} {
+  set box [pin_box $bterm]
+  if {[$box yMax] == [$::die yMax]} {
+    return north
+  }
+  if {[$box yMin] == [$::die yMin]} {
+    return south
+  }
+  return other
+}
+
+if {$level eq "partition"} {
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] west east
+  set gap_x1 [[$west getBBox] xMax]
+  set gap_x2 [[$east getBBox] xMin]
+  set sram_south 1
+  foreach inst $srams {
+    if {[[$inst getBBox] yMin] != [$core yMin]} {
+      set sram_south 0
+    }
+  }
+  result sram:south [expr {$sram_south && $gap_x2 - $gap_x1 >= 70 * $dbu && $gap_x2 - $gap_x1 <= 90 * $dbu}] \
+    "SRAMs on the core's south edge, gap [um [expr {$gap_x2 - $gap_x1}]] um"
+
+  # double column d's requests, acknowledges and bus bits in the d-th sixteenth
+  set slot [expr {[$die dx] / 16.0}]
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set box [pin_box $bterm]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {[regexp {^mx_(req|ack)\[(\d+)\]$} $name -> kind bit]} {
+      set column [expr {$bit / 16}]
+    } elseif {[regexp {^mx_bus\[(\d+)\]$} $name -> bit]} {
+      set column [expr {$bit / 19}]
+    } elseif {[regexp {^mx_(clk|ts)} $name]} {
+      set column {}
+    } elseif {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    } else {
+      if {[side_of $bterm] ne "south" || $x < $gap_x1 || $x > $gap_x2} {
+        lappend misplaced $name
+      }
+      continue
+    }
+    if {[side_of $bterm] ne "north"} {
+      lappend misplaced $name
+    } elseif {$column ne "" && ($x < $column * $slot || $x > ($column + 1) * $slot)} {
+      lappend misplaced $name
+    }
+  }
+  result pins:sides [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] pins off their side or slot [lrange $misplaced 0 4]"
+} else {
+  set ratio [expr {[$die dx] / double([$die dy])}]
+  result outline [expr {$ratio >= [lindex $target_aspect 0] && $ratio <= [lindex $target_aspect 1]}] \
+    "die [um [$die dx]] x [um [$die dy]] um, ratio [format %.2f $ratio]"
+
+  set partitions [instances_of $partition_master]
+  set flush 1
+  set order 1
+  set widest 0
+  set previous {}
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box yMax] != $north || [$inst getOrient] ne "R0"} {
+      set flush 0
+    }
+    if {$previous ne ""} {
+      set channel [expr {[$box xMin] - [[$previous getBBox] xMax]}]
+      if {$channel <= 0} {
+        set order 0
+      }
+      set widest [expr {max($widest, $channel)}]
+    }
+    set previous $inst
+  }
+  result partitions [expr {[llength $partitions] == 4 && $flush && $order}] \
+    "[llength $partitions] partitions, flush with the north edge: $flush, in column order: $order"
+  result channels [expr {$widest <= $target_channel_max * $dbu}] "widest channel [um $widest] um"
+
+  # monitor keep-out, worked out from the die
+  lassign $target_keepout_share width_share height_share
+  set keepout_x1 [expr {[$die xMin] + (1 - $width_share) / 2.0 * [$die dx]}]
+  set keepout_x2 [expr {[$die xMin] + (1 + $width_share) / 2.0 * [$die dx]}]
+  set keepout_y2 [expr {[$die yMin] + $height_share * [$die dy]}]
+  set keepout [list $keepout_x1 [$die yMin] $keepout_x2 $keepout_y2]
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] {*}$keepout]} {
+      lappend intruders [$inst getName]
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[overlaps $sbox {*}$keepout]} {
+          lappend intruders "[$net getName] strap"
+          break
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[overlaps $box {*}$keepout]} {
+          lappend intruders "[$bterm getName] pin"
+        }
+      }
+    }
+  }
+  result keepout:clear [expr {[llength $intruders] == 0}] \
+    "[um [expr {$keepout_x2 - $keepout_x1}]] x [um [expr {$keepout_y2 - [$die yMin]}]] um, intruders: [lrange $intruders 0 4]"
+
+  proc covers {box x1 y1 x2 y2} {
+    return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
+  }
+  set placement_blocked 0
+  foreach blockage [$block getBlockages] {
+    if {[covers [$blockage getBBox] {*}$keepout]} {
+      set placement_blocked 1
+    }
+  }
+  set open_layers {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+      if {[[$obstruction getBBox] getTechLayer] eq $layer && [covers [$obstruction getBBox] {*}$keepout]} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      lappend open_layers [$layer getName]
+    }
+  }
+  result keepout:blockages [expr {$placement_blocked && [llength $open_layers] == 0}] \
+    "placement blockage: $placement_blocked, layers without a routing blockage: $open_layers"
+
+  # pins by side
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} {
+      continue
+    }
+    set box [pin_box $bterm]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set side [side_of $bterm]
+    if {[regexp {^p(\d)_mx_} $name -> index]} {
+      # exactly over the partition's own pin on its layer
+      set over 0
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] eq [[lindex $partitions $index] getName]} {
+          set pin [$iterm getBBox]
+          set over [expr {abs(([$pin xMin] + [$pin xMax]) / 2.0 - $x) <= 5 \
+            && [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName] eq [pin_layer $bterm]}]
+        }
+      }
+      set ok [expr {$side eq "north" && $over}]
+    } elseif {[string match cmd* $name]} {
+      set ok [expr {$side eq "south" && $x < $keepout_x1}]
+    } elseif {[string match link_* $name]} {
+      set ok [expr {$side eq "south" && $x > $keepout_x2}]
+    } else {
+      set ok [expr {$side eq "south"}]
+    }
+    if {!$ok} {
+      lappend misplaced $name
+    }
+  }
+  result pins:sides [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] pins off their side or place [lrange $misplaced 0 4]"
+}
+
+puts "$level: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
