@@ -180,10 +180,10 @@ foreach flop $flops {
 set flops $marked
 
 # A scan output that the RTL ties low: a tie cell, or buffers and inverter
-# pairs from one, as repair leaves them
+# pairs from one, as fanout repair leaves them (18 deep has been seen)
 proc tied_low {net} {
   set inverted 0
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq ""} {
       return [expr {[input_port $net] eq ""}]

@@ -1,0 +1,81 @@
+# Layout stages of both levels from the clock tree to GDS and the partition's
+# hand-off views. Included after flow/flow.mk, whose directories, stage
+# environments and run_stage it uses. GDS_MERGE (the GDS merge's command)
+# comes from tools/tools.mk.
+
+ifndef GDS_MERGE
+$(error GDS_MERGE is not set: include tools/tools.mk first)
+endif
+
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/RM_IHPSG13_2P_512x32_c2_bm_bist
+KIT_SRAM_LEF := $(dir $(KIT_SRAM))lef/$(notdir $(KIT_SRAM)).lef
+KIT_SRAM_GDS := $(dir $(KIT_SRAM))gds/$(notdir $(KIT_SRAM)).gds
+KIT_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM_LEF)
+KIT_GDS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_SRAM_GDS)
+KIT_MAP := $(KIT_PLATFORM)/sg13g2.map
+
+# The top's stages from the clock tree on time it against the routed
+# partition's views.
+HANDOFF_DIR := $(PARTITION_DIR)/views
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS := $(HANDOFF_DIR)/eoc_partition.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/eoc_partition_$(corner).lib)
+TOP_BACKEND_ENV = $(TOP_ENV) FLOW_PARTITION_VIEWS=$(HANDOFF_DIR)
+
+.PHONY: layout layout-partition layout-top
+layout: layout-partition layout-top
+layout-partition: $(PARTITION_DIR)/final.gds $(HANDOFF_VIEWS)
+layout-top: $(TOP_DIR)/final.gds
+
+# partition
+$(PARTITION_DIR)/cts.odb: flow/partition/cts.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
+    $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/stitch.odb
+	$(call run_stage,$(PARTITION_ENV),flow/partition/cts.tcl,$(PARTITION_DIR)/logs/cts.log)
+
+$(PARTITION_DIR)/route.odb: flow/partition/route.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
+    $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/cts.odb
+	$(call run_stage,$(PARTITION_ENV),flow/partition/route.tcl,$(PARTITION_DIR)/logs/route.log)
+
+$(PARTITION_DIR)/eco.odb: flow/partition/eco.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
+    $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/route.odb
+	$(call run_stage,$(PARTITION_ENV),flow/partition/eco.tcl,$(PARTITION_DIR)/logs/eco.log)
+
+$(PARTITION_DIR)/final.odb: flow/partition/finish.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
+    $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/eco.odb
+	$(call run_stage,$(PARTITION_ENV),flow/partition/finish.tcl,$(PARTITION_DIR)/logs/finish.log)
+
+$(PARTITION_DIR)/final.gds: flow/gds.py $(PARTITION_DIR)/final.odb
+	$(GDS_MERGE) --def $(PARTITION_DIR)/final.def --top eoc_partition --map $(KIT_MAP) \
+	  --lef $(KIT_LEFS) --gds $(KIT_GDS) --out $@ > $(PARTITION_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(PARTITION_DIR)/logs/gds.log; exit 1; }
+
+# Each view is written in a session of its own.
+$(HANDOFF_DIR)/eoc_partition.lef: flow/partition/views.tcl $(PARTITION_DIR)/final.odb
+	$(call run_stage,$(PARTITION_ENV) FLOW_VIEW=lef,flow/partition/views.tcl,$(PARTITION_DIR)/logs/views_lef.log)
+
+$(HANDOFF_DIR)/eoc_partition_%.lib: flow/partition/views.tcl $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/final.odb
+	$(call run_stage,$(PARTITION_ENV) FLOW_VIEW=$*,flow/partition/views.tcl,$(PARTITION_DIR)/logs/views_$*.log)
+
+# top
+$(TOP_DIR)/cts.odb: flow/top/cts.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+    $(TOP_DIR)/stitch.odb $(HANDOFF_VIEWS)
+	$(call run_stage,$(TOP_BACKEND_ENV),flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log)
+
+$(TOP_DIR)/route.odb: flow/top/route.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+    $(TOP_DIR)/cts.odb
+	$(call run_stage,$(TOP_BACKEND_ENV),flow/top/route.tcl,$(TOP_DIR)/logs/route.log)
+
+$(TOP_DIR)/eco.odb: flow/top/eco.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+    $(TOP_DIR)/route.odb
+	$(call run_stage,$(TOP_BACKEND_ENV),flow/top/eco.tcl,$(TOP_DIR)/logs/eco.log)
+
+$(TOP_DIR)/final.odb: flow/top/finish.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+    $(TOP_DIR)/eco.odb
+	$(call run_stage,$(TOP_BACKEND_ENV),flow/top/finish.tcl,$(TOP_DIR)/logs/finish.log)
+
+# The partition's own GDS takes the place of its abstract.
+$(TOP_DIR)/final.gds: flow/gds.py $(TOP_DIR)/final.odb $(PARTITION_DIR)/final.gds $(HANDOFF_DIR)/eoc_partition.lef
+	$(GDS_MERGE) --def $(TOP_DIR)/final.def --top eoc_top --map $(KIT_MAP) \
+	  --lef $(KIT_LEFS) $(HANDOFF_DIR)/eoc_partition.lef --gds $(KIT_GDS) $(PARTITION_DIR)/final.gds \
+	  --out $@ > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }

@@ -1,0 +1,132 @@
+# eoc_partition ECO on the routed database: the last setup and hold misses
+
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/settings.tcl
+
+set results [required_env FLOW_RESULTS]
+set sdc [required_env FLOW_SDC]
+file mkdir $results/reports
+
+read_db [required_file $results/route.odb]
+define_corners slow fast
+foreach corner {slow fast} {
+  lassign [dict get $corners $corner] cell_suffix sram_suffix
+  read_liberty -corner $corner [required_file $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib]
+  read_liberty -corner $corner [required_file $sram_dir/lib/${sram_master}_$sram_suffix.lib]
+}
+set ::clock_tree_built 1
+read_sdc_strict $sdc
+set_wire_values
+
+set block [ord::get_db_block]
+set hold_margin 0.1
+set diode sg13g2_antennanp
+
+# parasitics
+# Sign-off's own extraction where FLOW_SPEF_DIR names a run that left one
+# SPEF per corner, else the platform's rules.
+proc read_parasitics {} {
+  if {[info exists ::env(FLOW_SPEF_DIR)] && $::env(FLOW_SPEF_DIR) ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner [required_file $::env(FLOW_SPEF_DIR)/$corner.spef]
+    }
+  } else {
+    extract_parasitics -for_timing -ext_model_file [required_file $::platform_dir/rcx_patterns.rules]
+  }
+}
+
+# Each net's pins with the place of their cells, so that the nets that an
+# edit touched can be found afterwards.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+read_parasitics
+report_slack $results/reports/eco_before_timing.rpt
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+
+set before [net_pins]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# repair
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that the repair left alone are locked while the new and resized ones
+# find legal places.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lrange [dict get $placed $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# The wires of every net whose pins changed or moved are taken out, so that
+# the router makes them anew from the updated global routes.
+set after [net_pins]
+set touched {}
+dict for {name terms} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $name
+  }
+}
+global_route -end_incremental
+puts "ECO: [llength $touched] nets to route again, [expr {[llength [$block getInsts]] - [dict size $placed]}] cells more"
+
+# detailed route
+# Rerouted nets can break antenna rules again, so diodes and routing repeat
+# until the check is clean.
+if {[llength $touched] > 0} {
+  detailed_route -output_drc $results/reports/eco_drc.rpt -or_seed 1 -verbose 1
+  for {set round 0} {[check_antennas] > 0} {incr round} {
+    if {$round == 3} {
+      fail "antenna violations left after $round rounds"
+    }
+    global_route -start_incremental
+    repair_antennas $diode -ratio_margin 30
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $results/reports/eco_drc.rpt -or_seed 1 -verbose 1
+  }
+}
+
+check_placement -verbose -report_file_name $results/reports/eco_placement.rpt
+check_supply_pins
+save_stage $results eco
+
+# The SPEF of an earlier run lacks the new wires, so the check after the ECO
+# extracts them with the platform's rules.
+extract_parasitics -for_timing -ext_model_file [required_file $platform_dir/rcx_patterns.rules]
+report_slack $results/reports/eco_timing.rpt
+puts [format "ECO: setup worst slack %.3f to %.3f ns, hold worst slack %.3f to %.3f ns" \
+  $setup_before [sta::worst_slack -max] $hold_before [sta::worst_slack -min]]
