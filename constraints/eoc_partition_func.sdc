@@ -16,7 +16,16 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan data is idle in functional mode and is timed in shift and capture.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
+# Crossings
+# The only path from clk_bx to clk_ro is a scan chain's step through its
+# lockup latch into a clk_ro flop's scan input, which functional mode never
+# uses. It keeps a bound as a crossing, with no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_bx] -to [get_clocks clk_ro]
+# Hold between the asynchronous clocks is not defined.
+set_false_path -hold -from [get_clocks clk_bx] -to [get_clocks clk_ro]
+
 set ro_clock clk_ro
 set bx_clock clk_bx
 set matrix_clock mx_clk
+set timestamp_hold 0.0
 source [file join [file dirname [info script]] eoc_partition_ports.sdc]

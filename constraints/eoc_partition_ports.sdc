@@ -31,7 +31,7 @@ set_output_delay {*}$matrix_reference -min 0.0 [get_ports {mx_ack[*]}]
 
 # Timestamp to the matrix
 set_output_delay {*}$bx_registers -max 10.0 [get_ports {mx_ts[*]}]
-set_output_delay {*}$bx_registers -min 0.0 [get_ports {mx_ts[*]}]
+set_output_delay {*}$bx_registers -min $timestamp_hold [get_ports {mx_ts[*]}]
 
 # Toward the top on clk_ro
 # Each side gets half the period, and half of the 0.6 ns clk_ro skew between

@@ -18,6 +18,9 @@ set bx_clock clk_scan
 # The matrix ports reach only data pins that shift bypasses, so here they
 # count from the registers' mean clock.
 set matrix_clock {}
+# The tester strobes the timestamp in the middle of the 50 ns scan period,
+# and the clk_bx tree is shorter than the mean of all registers' clocks.
+set timestamp_hold -2.0
 source [file join [file dirname [info script]] eoc_partition_ports.sdc]
 
 # Scan chains

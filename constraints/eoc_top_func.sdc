@@ -28,6 +28,7 @@ set ro_clock clk_ro
 set link_clock clk_link
 set matrix_by_pin 1
 set link_by_pin 1
+set timestamp_hold 0.0
 source [file join [file dirname [info script]] eoc_top_ports.sdc]
 
 # Scan chains end on clk_ro registers. In functional mode the outputs carry no

@@ -40,7 +40,7 @@ foreach partition {0 1 2 3} {
 
 # Timestamp to the matrix
 set_output_delay {*}$bx_registers -max 10.0 [get_ports {p*_mx_ts[*]}]
-set_output_delay {*}$bx_registers -min 0.0 [get_ports {p*_mx_ts[*]}]
+set_output_delay {*}$bx_registers -min $timestamp_hold [get_ports {p*_mx_ts[*]}]
 
 # Commands
 set_input_delay {*}$bx_registers -max 13.75 [get_ports {cmd[*]}]

@@ -25,6 +25,9 @@ set link_clock clk_scan
 set matrix_by_pin 0
 # link_clk is clk_scan inverted here, so the lanes count from the registers' mean clock.
 set link_by_pin 0
+# The tester strobes the timestamp in the middle of the 50 ns scan period,
+# and the clk_bx tree is shorter than the mean of all registers' clocks.
+set timestamp_hold -2.0
 source [file join [file dirname [info script]] eoc_top_ports.sdc]
 
 # Scan chains and resets from the tester

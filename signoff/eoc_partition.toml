@@ -56,7 +56,7 @@ load_ff = 20
 [[timing.port]]
 name = "mx_ts*"
 modes = ["shift", "capture"]
-output_ns = [0.0, 10.0]
+output_ns = [-2.0, 10.0]
 load_ff = 20
 
 [[timing.port]]
