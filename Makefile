@@ -1,0 +1,34 @@
+# Grayling-EOC: RTL to GDS and sign-off of eoc_partition and eoc_top
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/backend.mk
+include scripts/checks.mk
+
+.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks
+
+all: flow-partition flow-top
+
+# testbench in Verilator, every run
+bench:
+	tb/run_bench.sh
+
+# continuous integration
+ci: ci-bench ci-flow ci-equiv ci-early ci-checks
+
+ci-bench:
+	$(SIGNOFF) run signoff/eoc_top.toml --only lock,design,bench --out build/ci/top_bench
+
+ci-flow: $(PARTITION_DIR)/stitch.odb
+
+ci-equiv: equiv-partition-placed
+
+ci-early:
+	$(SIGNOFF) run signoff/eoc_partition.toml --early $(PARTITION_DIR)/stitch.def --out build/ci/partition_early
+	$(SIGNOFF) run signoff/eoc_top.toml --early build/synth/eoc_top/synth.v --out build/ci/top_early
+
+ci-checks: flow-check-partition flow-check-bad checks-bad
