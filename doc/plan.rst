@@ -491,13 +491,16 @@ below, and the first synthesis replaces it.
    * - At ``STAGING_DEPTH`` 3
      - 1.26 mm2, about 863 um
      - 512 more staging flops
-   * - **measured**
-     - **pending first synthesis**
-     -
+   * - Measured, first synthesis
+     - 31,876 cells, 5,529 flip-flops, 0.49 mm2 of cells
+     - ``runs/synthesis.rst``; the count is twice the estimate, the area
+       close to it
 
 The estimate predates the matcher's per-crossing pointer record (S3 in the
-design review), which adds up to 9 bits per crossing per buffer over the
-comparison span. The first synthesis will show its cost.
+design review). It is kept coarse, one 10-bit write pointer for every 16
+crossings, so each buffer adds 160 flip-flops. The measured partition is
+1460.64 x 1001.70 um: the synthesized cell area plus the scan flops' growth,
+at 52% outside the SRAMs, gives a core 994 um tall (``runs/partition_placement.rst``).
 
 Top
 ~~~

@@ -40,38 +40,45 @@ estimate of the layout.
      - SRAM area (um2)
      - Slack (ns)
    * - Partition, depth 2
-     - 32,175
-     - 29,759
-     - 5,795
-     - 2,412
-     - 506,883
+     - 31,876
+     - 29,617
+     - 5,529
+     - 2,257
+     - 492,164
      - 301,300
-     - +0.34
+     - +0.09
    * - Partition, depth 3
-     - 33,910
-     - 31,353
-     - 6,163
-     - 2,553
-     - 536,356
+     - 33,598
+     - 31,137
+     - 5,897
+     - 2,459
+     - 521,996
      - 301,300
-     - +0.03
+     - +0.07
    * - Top (partitions as boxes)
-     - 7,743
-     - 7,193
+     - 7,746
+     - 7,178
      - 2,071
-     - 542
-     - 151,513
+     - 566
+     - 151,499
      - 301,300
-     - +0.28
+     - +0.49
 
 Against the plan's estimates, the partition is twice its 16,000 cells at
 either depth, and the top is 70% of its 11,000. Both levels pass the size
-check (29,759 of 48,000 at the partition, 7,193 of 33,000 at the top). The
-partition's cell count lies just over the 32,000 that its limits call a
-ceiling, while its logic cells stay under it. Depth 2 is the nearer to the
-estimate, and depth 3 adds 1,735 cells and 6% of cell area.
+check (29,617 of 48,000 at the partition, 7,178 of 33,000 at the top), and
+the partition stays under the 32,000 cells that its limits call a ceiling.
+Depth 2 is the nearer to the estimate, and depth 3 adds 1,722 cells and 6%
+of cell area, so ``STAGING_DEPTH`` stays at 2. The cell area, 0.49 mm2
+before scan, is close to the plan's 0.46 mm2 of routed cells: the count is
+high because most cells are small, not because the logic is larger than
+planned.
 
-The partition has 5,795 flip-flops where the floorplan assumed about 4,400.
+The figures in the table are from the RTL as committed with the widened
+age-limit budget; an earlier run of the RTL before the last partition
+changes gave 32,175 cells and 5,795 flip-flops.
+
+The partition has 5,529 flip-flops where the floorplan assumed about 4,400.
 Each double column holds 248 of them: 194 in the arbiter (its age matrix
 alone 120) and 54 in the packer (its two staging entries 44). That gives
 3,968 for 16 columns. The two latency buffers and merges hold 524, the
