@@ -15,14 +15,6 @@ KIT_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdce
 KIT_GDS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_SRAM_GDS)
 KIT_MAP := $(KIT_PLATFORM)/sg13g2.map
 
-# The top's stages from the clock tree on time it against the routed
-# partition's views.
-HANDOFF_DIR := $(PARTITION_DIR)/views
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_VIEWS := $(HANDOFF_DIR)/eoc_partition.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/eoc_partition_$(corner).lib)
-TOP_BACKEND_ENV = $(TOP_ENV) FLOW_PARTITION_VIEWS=$(HANDOFF_DIR)
-
 .PHONY: layout layout-partition layout-top
 layout: layout-partition layout-top
 layout-partition: $(PARTITION_DIR)/final.gds $(HANDOFF_VIEWS)
@@ -30,7 +22,7 @@ layout-top: $(TOP_DIR)/final.gds
 
 # partition
 $(PARTITION_DIR)/cts.odb: flow/partition/cts.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
-    $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/stitch.odb
+    $(PARTITION_CONSTRAINTS) $(PARTITION_SHIFT_SDC) $(PARTITION_DIR)/stitch.odb
 	$(call run_stage,$(PARTITION_ENV),flow/partition/cts.tcl,$(PARTITION_DIR)/logs/cts.log)
 
 $(PARTITION_DIR)/route.odb: flow/partition/route.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
@@ -38,7 +30,7 @@ $(PARTITION_DIR)/route.odb: flow/partition/route.tcl $(PARTITION_SETTINGS) $(FLO
 	$(call run_stage,$(PARTITION_ENV),flow/partition/route.tcl,$(PARTITION_DIR)/logs/route.log)
 
 $(PARTITION_DIR)/eco.odb: flow/partition/eco.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
-    $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/route.odb
+    $(PARTITION_CONSTRAINTS) $(PARTITION_SHIFT_SDC) $(PARTITION_DIR)/route.odb
 	$(call run_stage,$(PARTITION_ENV),flow/partition/eco.tcl,$(PARTITION_DIR)/logs/eco.log)
 
 $(PARTITION_DIR)/final.odb: flow/partition/finish.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
@@ -58,24 +50,36 @@ $(HANDOFF_DIR)/eoc_partition_%.lib: flow/partition/views.tcl $(PARTITION_CONSTRA
 	$(call run_stage,$(PARTITION_ENV) FLOW_VIEW=$*,flow/partition/views.tcl,$(PARTITION_DIR)/logs/views_$*.log)
 
 # top
-$(TOP_DIR)/cts.odb: flow/top/cts.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+$(TOP_DIR)/cts.odb: flow/top/cts.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC) \
     $(TOP_DIR)/stitch.odb $(HANDOFF_VIEWS)
-	$(call run_stage,$(TOP_BACKEND_ENV),flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log)
+	$(call run_stage,$(TOP_ENV),flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log)
 
 $(TOP_DIR)/route.odb: flow/top/route.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
     $(TOP_DIR)/cts.odb
-	$(call run_stage,$(TOP_BACKEND_ENV),flow/top/route.tcl,$(TOP_DIR)/logs/route.log)
+	$(call run_stage,$(TOP_ENV),flow/top/route.tcl,$(TOP_DIR)/logs/route.log)
 
-$(TOP_DIR)/eco.odb: flow/top/eco.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+$(TOP_DIR)/eco.odb: flow/top/eco.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC) \
     $(TOP_DIR)/route.odb
-	$(call run_stage,$(TOP_BACKEND_ENV),flow/top/eco.tcl,$(TOP_DIR)/logs/eco.log)
+	$(call run_stage,$(TOP_ENV),flow/top/eco.tcl,$(TOP_DIR)/logs/eco.log)
 
 $(TOP_DIR)/final.odb: flow/top/finish.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
     $(TOP_DIR)/eco.odb
-	$(call run_stage,$(TOP_BACKEND_ENV),flow/top/finish.tcl,$(TOP_DIR)/logs/finish.log)
+	$(call run_stage,$(TOP_ENV),flow/top/finish.tcl,$(TOP_DIR)/logs/finish.log)
 
 # The partition's own GDS takes the place of its abstract.
 $(TOP_DIR)/final.gds: flow/gds.py $(TOP_DIR)/final.odb $(PARTITION_DIR)/final.gds $(HANDOFF_DIR)/eoc_partition.lef
 	$(GDS_MERGE) --def $(TOP_DIR)/final.def --top eoc_top --map $(KIT_MAP) \
 	  --lef $(KIT_LEFS) $(HANDOFF_DIR)/eoc_partition.lef --gds $(KIT_GDS) $(PARTITION_DIR)/final.gds \
 	  --out $@ > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# pictures of the routed levels
+.PHONY: flow-pictures
+flow-pictures: $(PARTITION_DIR)/final.png $(TOP_DIR)/final.png
+
+$(PARTITION_DIR)/final.png: flow/picture.tcl $(PARTITION_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(PARTITION_DIR)/final.def FLOW_PICTURE_WIDTH=1200 \
+	  FLOW_PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(PARTITION_DIR)/logs/picture.log 2>&1
+
+$(TOP_DIR)/final.png: flow/picture.tcl $(TOP_DIR)/final.odb $(HANDOFF_DIR)/eoc_partition.lef
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(TOP_DIR)/final.def FLOW_PICTURE_LEFS=$(HANDOFF_DIR)/eoc_partition.lef \
+	  FLOW_PICTURE_WIDTH=1200 FLOW_PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1

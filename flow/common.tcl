@@ -189,6 +189,101 @@ proc check_supply_pins {} {
   }
 }
 
+proc is_buffer_master {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+# A net that a tie cell drives, directly or through buffers and inverters
+proc tied_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# A port whose net holds nothing but the port and one buffer
+proc port_buffered {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  return [expr {[llength $iterms] == 1 && [is_buffer_master [[[lindex $iterms 0] getInst] getMaster]]}]
+}
+
+# Every port gets a buffer of its own at its pin: buffer_ports places most,
+# and insert_buffer those that it leaves out (inputs under case analysis
+# such as test_mode, scan_en and scan_in). These take master unless masters
+# (a dict of port and cell) names another. Clock inputs are left to the
+# clock tree, tied outputs and inputs that nothing reads yet (free scan
+# inputs) to scan stitching, and dont_touch nets to whoever marked them.
+# Timing repair removes and remaps buffers that it did not place itself, so
+# every port buffer is dont_touch. Returns the ports that insert_buffer took.
+proc buffer_every_port {master {masters {}}} {
+  buffer_ports -inputs -outputs -buffer_cell $master
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inserted {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports
+        || [$net isDoNotTouch] || [llength [$net getITerms]] == 0 || [tied_net $net]} {
+      continue
+    }
+    if {![port_buffered $bterm]} {
+      set cell [expr {[dict exists $masters $name] ? [dict get $masters $name] : $master}]
+      lassign [$bterm getFirstPinLocation] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set label [string map {[ _ ] _} $name]
+      if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
+          -buffer_name ${label}_port_buffer -net_name ${label}_port_net
+      } else {
+        insert_buffer -buffer_cell $cell -load_pins [get_ports $name] -location $location \
+          -buffer_name ${label}_port_buffer -net_name ${label}_port_net
+      }
+      lappend inserted $name
+    }
+    [[lindex [[$bterm getNet] getITerms] 0] getInst] setDoNotTouch 1
+  }
+  return $inserted
+}
+
+# The scan shift constraints in place of the functional ones, for hold
+# repair. The functional constraints hold scan_en at 0, so no chain step has
+# a hold check under them. Ports in skip_ports are left out of the repair.
+# Parasitics stay as they are.
+proc read_shift_constraints {skip_ports} {
+  set_mode shift
+  read_sdc_strict [required_env FLOW_SHIFT_SDC]
+  if {[llength $skip_ports] > 0} {
+    set_false_path -hold -to [get_ports $skip_ports]
+  }
+}
+
 proc load_stage {results stage corner args} {
   read_db [required_file $results/$stage.odb]
   read_corner_libraries $corner {*}$args

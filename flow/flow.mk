@@ -21,13 +21,21 @@ PARTITION_SETTINGS := flow/partition/settings.tcl
 TOP_SETTINGS := flow/top/settings.tcl
 PARTITION_CONSTRAINTS := $(PARTITION_FUNC_SDC) constraints/eoc_partition_ports.sdc
 TOP_CONSTRAINTS := $(TOP_FUNC_SDC) constraints/eoc_top_ports.sdc
-PARTITION_VIEWS := $(PARTITION_DIR)/eoc_partition.lef \
-  $(foreach corner,slow typ fast,$(PARTITION_DIR)/eoc_partition_$(corner).lib)
+PARTITION_SHIFT_SDC ?= constraints/eoc_partition_shift.sdc
+TOP_SHIFT_SDC ?= constraints/eoc_top_shift.sdc
+
+# The top is floorplanned, placed and timed against the routed partition's
+# views, so the partition is finished first.
+HANDOFF_DIR := $(PARTITION_DIR)/views
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS := $(HANDOFF_DIR)/eoc_partition.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/eoc_partition_$(corner).lib)
 
 PARTITION_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(PARTITION_DIR) FLOW_SETTINGS=$(PARTITION_SETTINGS) \
-  FLOW_NETLIST=$(PARTITION_NETLIST) FLOW_SDC=$(PARTITION_FUNC_SDC)
+  FLOW_NETLIST=$(PARTITION_NETLIST) FLOW_SDC=$(PARTITION_FUNC_SDC) FLOW_SHIFT_SDC=$(PARTITION_SHIFT_SDC)
 TOP_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(TOP_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) \
-  FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_FUNC_SDC) FLOW_PARTITION_VIEWS=$(PARTITION_DIR)
+  FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_FUNC_SDC) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+  FLOW_PARTITION_VIEWS=$(HANDOFF_DIR)
 
 # $(call run_stage,ENVIRONMENT,SCRIPT,LOG): runs one stage and shows the log's end if it fails
 define run_stage
@@ -36,10 +44,10 @@ define run_stage
 	@env $(1) $(PNR) $(2) > $(3) 2>&1 || { tail -40 $(3); echo "stage $(2) failed, see $(3)"; exit 1; }
 endef
 
-.PHONY: flow-partition flow-partition-views flow-top flow-check flow-check-bad flow-pictures flow-early flow-ci
+.PHONY: flow-partition flow-partition-views flow-top flow-check flow-check-bad flow-early flow-ci
 
 flow-partition: $(PARTITION_DIR)/place.odb
-flow-partition-views: $(PARTITION_VIEWS)
+flow-partition-views: $(HANDOFF_VIEWS)
 flow-top: $(TOP_DIR)/place.odb
 flow-ci: flow-partition flow-check-partition flow-early
 
@@ -58,16 +66,9 @@ $(PARTITION_DIR)/place.odb: flow/partition/place.tcl $(PARTITION_SETTINGS) $(FLO
     $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/pdn.odb
 	$(call run_stage,$(PARTITION_ENV),flow/partition/place.tcl,$(PARTITION_DIR)/logs/place.log)
 
-# Each view is written in a session of its own.
-$(PARTITION_DIR)/eoc_partition.lef: flow/partition/abstract.tcl $(PARTITION_DIR)/place.odb
-	$(call run_stage,$(PARTITION_ENV) FLOW_VIEW=lef,flow/partition/abstract.tcl,$(PARTITION_DIR)/logs/abstract_lef.log)
-
-$(PARTITION_DIR)/eoc_partition_%.lib: flow/partition/abstract.tcl $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/place.odb
-	$(call run_stage,$(PARTITION_ENV) FLOW_VIEW=$*,flow/partition/abstract.tcl,$(PARTITION_DIR)/logs/abstract_$*.log)
-
 # top
 $(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_NETLIST) \
-    $(TOP_CONSTRAINTS) $(PARTITION_DIR)/eoc_partition.lef $(PARTITION_DIR)/eoc_partition_slow.lib
+    $(TOP_CONSTRAINTS) $(HANDOFF_DIR)/eoc_partition.lef $(HANDOFF_DIR)/eoc_partition_slow.lib
 	$(call run_stage,$(TOP_ENV),flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
 
 $(TOP_DIR)/scan.odb: flow/scan_swap.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_DIR)/floorplan.odb
@@ -77,7 +78,7 @@ $(TOP_DIR)/pdn.odb: flow/top/pdn.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_DIR)/s
 	$(call run_stage,$(TOP_ENV),flow/top/pdn.tcl,$(TOP_DIR)/logs/pdn.log)
 
 $(TOP_DIR)/place.odb: flow/top/place.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
-    $(PARTITION_DIR)/eoc_partition_slow.lib $(TOP_DIR)/pdn.odb
+    $(HANDOFF_DIR)/eoc_partition_slow.lib $(TOP_DIR)/pdn.odb
 	$(call run_stage,$(TOP_ENV),flow/top/place.tcl,$(TOP_DIR)/logs/place.log)
 
 # floorplan and scan targets
@@ -88,7 +89,7 @@ flow-check-partition: $(PARTITION_DIR)/place.odb
 	CHECK_LEVEL=partition CHECK_DEF=$(PARTITION_DIR)/place.def $(OPENROAD) scripts/check_floorplan.tcl
 
 flow-check-top: $(TOP_DIR)/place.odb
-	CHECK_LEVEL=top CHECK_DEF=$(TOP_DIR)/place.def CHECK_LEFS=$(PARTITION_DIR)/eoc_partition.lef \
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_DIR)/place.def CHECK_LEFS=$(HANDOFF_DIR)/eoc_partition.lef \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a partition whose west SRAM is turned by 90 degrees.
@@ -104,17 +105,6 @@ flow-check-bad: $(PARTITION_DIR)/place.odb
 
 flow-early: $(PARTITION_DIR)/place.odb
 	$(SIGNOFF) run signoff/eoc_partition.toml --early $(PARTITION_DIR)/place.def
-
-# pictures of the placed levels
-flow-pictures: $(PARTITION_DIR)/place.png $(TOP_DIR)/place.png
-
-$(PARTITION_DIR)/place.png: flow/picture.tcl $(PARTITION_DIR)/place.odb
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(PARTITION_DIR)/place.def FLOW_PICTURE_WIDTH=1000 \
-	  FLOW_PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(PARTITION_DIR)/logs/picture.log 2>&1
-
-$(TOP_DIR)/place.png: flow/picture.tcl $(TOP_DIR)/place.odb
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(TOP_DIR)/place.def FLOW_PICTURE_LEFS=$(PARTITION_DIR)/eoc_partition.lef \
-	  FLOW_PICTURE_WIDTH=3000 FLOW_PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
 # scan chains, stitched by location after global placement
 $(PARTITION_DIR)/stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(PARTITION_DIR)/place.odb

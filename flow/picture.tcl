@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF
+# Picture of a routed level, from its DEF
 
 source [file dirname [info script]]/common.tcl
 

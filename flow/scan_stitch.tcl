@@ -110,6 +110,15 @@ proc place_beside {inst anchor} {
   $inst setPlacementStatus PLACED
 }
 
+# A chain's port buffer stands at its pin. Timing repair removes buffers
+# that it did not place itself, so these are dont_touch.
+proc place_port_buffer {inst bterm} {
+  lassign [$bterm getFirstPinLocation] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
+
 # A register's Q net, made where only Q_N is used
 proc output_net {inst} {
   set iterm [$inst findITerm Q]
@@ -308,11 +317,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set report {}
 set order_lines {}
 foreach order $chains bit $chain_inputs {
+  # A buffer at the input pin drives the chain's first register.
   set in_bterm [$block findBTerm "scan_in\[$bit\]"]
   if {[$in_bterm getNet] eq "NULL"} {
     $in_bterm connect [unique_net "scan_in\[$bit\]"]
   }
-  set previous_net [$in_bterm getNet]
+  set in_buffer [unique_inst $port_buffer_master "scan_in_buffer_$bit"]
+  set previous_net [unique_net "scan_in_drive_$bit"]
+  [$in_buffer findITerm A] connect [$in_bterm getNet]
+  [$in_buffer findITerm X] connect $previous_net
+  place_port_buffer $in_buffer $in_bterm
   set previous ""
   set latches 0
   set position 0
@@ -347,7 +361,7 @@ foreach order $chains bit $chain_inputs {
     incr position
   }
 
-  # The tie on the output goes; a buffer beside the last register drives it.
+  # The tie on the output goes; a buffer at the pin drives it.
   set out_bterm [$block findBTerm "scan_out\[$bit\]"]
   set out_net [$out_bterm getNet]
   if {$out_net ne "NULL"} {
@@ -359,7 +373,7 @@ foreach order $chains bit $chain_inputs {
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm X] connect $port_net
   $out_bterm connect $port_net
-  place_beside $buffer [dict get $previous inst]
+  place_port_buffer $buffer $out_bterm
 
   set first [[dict get [lindex $order 0] inst] getName]
   set last [[dict get [lindex $order end] inst] getName]
@@ -372,12 +386,16 @@ check_placement -verbose -report_file_name $results/reports/stitch_placement.rpt
 check_supply_pins
 
 # check
-# Each chain is walked from its input port through SCD pins and lockup
+# Each chain is walked from its input buffer through SCD pins and lockup
 # latches to its output port, and must hold its share of the registers.
 set visited 0
 foreach line $report {
   lassign $line bit length
-  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set in_buffer [$block findInst "scan_in_buffer_$bit"]
+  if {[[$in_buffer findITerm A] getNet] ne [[$block findBTerm "scan_in\[$bit\]"] getNet]} {
+    fail "chain $bit does not start at scan_in\[$bit\]"
+  }
+  set net [[$in_buffer findITerm X] getNet]
   set count 0
   while {1} {
     set next {}

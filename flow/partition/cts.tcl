@@ -1,4 +1,5 @@
 # eoc_partition clock trees, early SRAM clocks, timing repair at both corners
+# in functional and shift mode
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
@@ -200,13 +201,14 @@ proc hang_on_tap {name loads clock tree probe target fast_limit} {
         break
       }
     }
-    set neighbour_before [edge_arrival $neighbour $clock slow 0]
+    # A net whose only load was one of the pins being hung has no neighbour.
+    set neighbour_before [expr {$neighbour eq "" ? 0.0 : [edge_arrival $neighbour $clock slow 0]}]
     $input connect $net
     foreach place [list [list $x $y] [driver_location $net]] {
       $buffer setLocation {*}$place
       estimate_parasitics -placement
       set arrival [edge_arrival $probe $clock slow 0]
-      set shift [expr {[edge_arrival $neighbour $clock slow 0] - $neighbour_before}]
+      set shift [expr {$neighbour eq "" ? 0.0 : [edge_arrival $neighbour $clock slow 0] - $neighbour_before}]
       set fast [edge_arrival $probe $clock fast 0]
       if {$shift < $::tap_shift && $fast <= $fast_limit
           && ($best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target))} {
@@ -283,11 +285,16 @@ foreach inst [get_cells -filter "ref_name == $sram_master" *] {
 }
 
 # Matrix clock gate
-# mx_clk leaves through the always-enabled gate u_mx_clk_gate. It is moved
-# next to the mx_clk pin on the north edge, so that the forwarded clock has
-# no long wire of its own after the gate.
+# mx_clk leaves through the always-enabled gate u_mx_clk_gate and the port
+# buffer. Both are moved next to the mx_clk pin on the north edge, so that
+# the forwarded clock has no long wire of its own after the gate.
 set forward_driver [lindex [get_pins -of_objects [get_nets -of_objects [get_ports mx_clk]] -filter "direction == output"] 0]
 set forward_gate [sta::sta_to_db_inst [get_cells -of_objects $forward_driver]]
+set forward_buffers {}
+while {[is_buffer_master [$forward_gate getMaster]]} {
+  lappend forward_buffers $forward_gate
+  set forward_gate [[sta::sta_to_db_pin [net_driver [[$forward_gate findITerm A] getNet]]] getInst]
+}
 set forward_clock_pins {}
 foreach iterm [$forward_gate getITerms] {
   if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
@@ -298,8 +305,12 @@ if {[llength $forward_clock_pins] != 1} {
   fail "[$forward_gate getName] drives mx_clk with [llength $forward_clock_pins] clock inputs"
 }
 lassign [term_location [$block findBTerm mx_clk]] x y
-set gate_box [$forward_gate getBBox]
-$forward_gate setLocation [expr {$x - [$gate_box getDX] / 2}] [expr {$y - [$gate_box getDY] - 2 * round($row_height * $microns)}]
+set rows 2
+foreach cell [list {*}$forward_buffers $forward_gate] {
+  set box [$cell getBBox]
+  $cell setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] - $rows * round($row_height * $microns)}]
+  incr rows
+}
 detailed_placement
 
 # trees
@@ -466,22 +477,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -hold -hold_margin $hold_margin
-set hold_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend hold_cells $inst
-  }
-}
+set functional_hold_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
 
 detailed_placement
-global_connect
-
-# checks
-check_placement -verbose -report_file_name $results/reports/cts_placement.rpt
-check_supply_pins
 estimate_parasitics -placement
 
-# reports
+# functional reports
 proc area {insts} {
   set total 0.0
   foreach inst $insts {
@@ -492,12 +493,6 @@ proc area {insts} {
   }
   return [expr {$total / 1e6}]
 }
-
-set channel [open $results/reports/cts_hold_cells.txt w]
-puts $channel [join [lmap inst $hold_cells {$inst getName}] "\n"]
-close $channel
-puts [format "hold cells: %d, %.0f um2, %.2f%% of cell area" \
-  [llength $hold_cells] [area $hold_cells] [expr {100.0 * [area $hold_cells] / [area [$block getInsts]]}]]
 
 set channel [open $results/reports/cts_clocks.rpt w]
 foreach scene {slow fast} {
@@ -517,5 +512,35 @@ foreach scene {slow fast} {
 close $channel
 puts [read_text $results/reports/cts_clocks.rpt]
 report_slack $results/reports/cts_timing.rpt
+
+# shift hold repair at both corners
+read_shift_constraints $shift_hold_skip_ports
+estimate_parasitics -placement
+report_slack $results/reports/cts_shift_before_timing.rpt
+set shift_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set shift_hold_cells [expr {[llength [$block getInsts]] - $shift_before}]
+
+detailed_placement
+global_connect
+
+# checks
+check_placement -verbose -report_file_name $results/reports/cts_placement.rpt
+check_supply_pins
+estimate_parasitics -placement
+report_slack $results/reports/cts_shift_timing.rpt
+
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend hold_cells $inst
+  }
+}
+set channel [open $results/reports/cts_hold_cells.txt w]
+puts $channel [join [lmap inst $hold_cells {$inst getName}] "\n"]
+close $channel
+puts [format "hold cells: %d (%d functional, %d shift), %.0f um2, %.2f%% of cell area" \
+  [llength $hold_cells] $functional_hold_cells $shift_hold_cells [area $hold_cells] \
+  [expr {100.0 * [area $hold_cells] / [area [$block getInsts]]}]]
 
 save_stage $results cts

@@ -65,8 +65,21 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# Slew on the extracted wires first: a few long nets pass on the global
+# routes' estimate and miss the limit once extracted.
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# shift hold
+# The extracted clock trees differ from the clock tree stage's estimates:
+# at the top, crossings padded for shift there missed hold by up to 0.43 ns
+# once extracted. Hold is repaired in shift once more on these wires.
+set functional_setup [sta::worst_slack -max]
+read_shift_constraints $shift_hold_skip_ports
+report_slack $results/reports/eco_shift_before_timing.rpt
+set shift_before [sta::worst_slack -min]
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that the repair left alone are locked while the new and resized ones
@@ -125,8 +138,10 @@ check_supply_pins
 save_stage $results eco
 
 # The SPEF of an earlier run lacks the new wires, so the check after the ECO
-# extracts them with the platform's rules.
+# extracts them with the platform's rules. The session is in shift mode now;
+# the finish stage reports the functional mode.
 extract_parasitics -for_timing -ext_model_file [required_file $platform_dir/rcx_patterns.rules]
-report_slack $results/reports/eco_timing.rpt
-puts [format "ECO: setup worst slack %.3f to %.3f ns, hold worst slack %.3f to %.3f ns" \
-  $setup_before [sta::worst_slack -max] $hold_before [sta::worst_slack -min]]
+report_slack $results/reports/eco_shift_timing.rpt
+puts [format "ECO: functional setup worst slack %.3f to %.3f ns, hold worst slack %.3f ns before" \
+  $setup_before $functional_setup $hold_before]
+puts [format "ECO: shift hold worst slack %.3f to %.3f ns" $shift_before [sta::worst_slack -min]]

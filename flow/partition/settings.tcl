@@ -17,6 +17,9 @@ set south_pin_pitch 0.48
 # scan
 set scan_enable_port scan_en
 
+# clock tree and repair
+set shift_hold_skip_ports {}
+
 # power grid
 set rail_width 0.44
 set topmetal1_strap_width 2.20
@@ -35,3 +38,5 @@ set supply_pin_layer TopMetal1
 set place_density 0.62
 set place_timing_driven 1
 set place_seed 1
+set port_buffer sg13g2_buf_2
+set matrix_band_fill 0.7

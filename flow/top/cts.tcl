@@ -1,5 +1,6 @@
 # eoc_top clock trees balanced with the partitions, early SRAM clocks, the
-# forwarded link clock, timing repair at both corners
+# forwarded link clock, timing repair at both corners in functional and shift
+# mode
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
@@ -203,13 +204,14 @@ proc hang_on_tap {name loads clock tree probe target fast_limit} {
         break
       }
     }
-    set neighbour_before [edge_arrival $neighbour $clock slow 0]
+    # A net whose only load was one of the pins being hung has no neighbour.
+    set neighbour_before [expr {$neighbour eq "" ? 0.0 : [edge_arrival $neighbour $clock slow 0]}]
     $input connect $net
     foreach place [list [list $x $y] [driver_location $net]] {
       $buffer setLocation {*}$place
       estimate_parasitics -placement
       set arrival [edge_arrival $probe $clock slow 0]
-      set shift [expr {[edge_arrival $neighbour $clock slow 0] - $neighbour_before}]
+      set shift [expr {$neighbour eq "" ? 0.0 : [edge_arrival $neighbour $clock slow 0] - $neighbour_before}]
       set fast [edge_arrival $probe $clock fast 0]
       if {$shift < $::tap_shift && $fast <= $fast_limit
           && ($best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target))} {
@@ -327,9 +329,15 @@ if {[llength $sram_clock_pins] != 4} {
 
 # Link clock inverter
 # link_clk is clk_link inverted at a leaf, so that its rising edge lies in
-# the middle of the lanes' eye. The inverter stands next to the link_clk pin.
+# the middle of the lanes' eye. The inverter and the port buffer after it
+# stand next to the link_clk pin.
 set forward_driver [lindex [get_pins -of_objects [get_nets -of_objects [get_ports link_clk]] -filter "direction == output"] 0]
 set forward_cell [sta::sta_to_db_inst [get_cells -of_objects $forward_driver]]
+set forward_buffers {}
+while {[is_buffer_master [$forward_cell getMaster]]} {
+  lappend forward_buffers $forward_cell
+  set forward_cell [[sta::sta_to_db_pin [net_driver [[$forward_cell findITerm A] getNet]]] getInst]
+}
 set forward_input {}
 foreach iterm [$forward_cell getITerms] {
   if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -340,8 +348,12 @@ if {[llength $forward_input] != 1} {
   fail "[$forward_cell getName] drives link_clk with [llength $forward_input] inputs"
 }
 lassign [term_location [$block findBTerm link_clk]] x y
-set cell_box [$forward_cell getBBox]
-$forward_cell setLocation [expr {$x - [$cell_box getDX] / 2}] [expr {$y + 2 * round($row_height * $microns)}]
+set rows 2
+foreach cell [list {*}$forward_buffers $forward_cell] {
+  set box [$cell getBBox]
+  $cell setLocation [expr {$x - [$box getDX] / 2}] [expr {$y + $rows * round($row_height * $microns)}]
+  incr rows
+}
 detailed_placement
 
 # trees
@@ -383,15 +395,17 @@ estimate_parasitics -placement
 # Each clock pin hangs on a buffer of its own, fed from the tap that puts it
 # nearest the lead ahead of the mean of its clock's registers. The trunks of
 # the top are long, so the lead reached can fall short; it is reported, and
-# hold repair covers the rest.
+# hold repair covers the rest. Taps are taken only behind the clock muxes:
+# a net ahead of one carries no scan clock.
 set trees {}
 foreach clock $functional_clocks {
-  dict set trees $clock [tree_nets [[$block findBTerm $clock] getNet]]
+  dict set trees $clock [tree_nets [clock_source_net $clock]]
 }
 foreach entry $sram_clock_pins {
   lassign $entry iterm clock
   set target [expr {[mean_clock_arrival $clock slow] - $sram_lead}]
-  set name [string map {/ _ . _ [ _ ] _} [[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
+  # The database keeps the escapes of the instance's name, which a SPEF name can't hold.
+  set name [string map {\\ {} / _ . _ [ _ ] _} [[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
   set arrival [hang_on_tap $name [list $iterm] $clock [dict get $trees $clock] [sta::db_to_sta_pin $iterm] $target \
     [mean_clock_arrival $clock fast]]
   if {$arrival - $target > $sram_lead_tolerance} {
@@ -475,22 +489,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -hold -hold_margin $hold_margin
-set hold_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend hold_cells $inst
-  }
-}
+set functional_hold_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
 
 detailed_placement
-global_connect
-
-# checks
-check_placement -verbose -report_file_name $results/reports/cts_placement.rpt
-check_supply_pins
 estimate_parasitics -placement
 
-# reports
+# functional reports
 proc area {insts} {
   set total 0.0
   foreach inst $insts {
@@ -501,12 +505,6 @@ proc area {insts} {
   }
   return [expr {$total / 1e6}]
 }
-
-set channel [open $results/reports/cts_hold_cells.txt w]
-puts $channel [join [lmap inst $hold_cells {$inst getName}] "\n"]
-close $channel
-puts [format "hold cells: %d, %.0f um2, %.2f%% of cell area" \
-  [llength $hold_cells] [area $hold_cells] [expr {100.0 * [area $hold_cells] / [area [$block getInsts]]}]]
 
 # Insertion from the top's clock ports: the top's own registers, and each
 # partition's registers as its pin's arrival plus the latency that the
@@ -557,5 +555,35 @@ foreach scene {slow fast} {
 close $channel
 puts [read_text $results/reports/cts_clocks.rpt]
 report_slack $results/reports/cts_timing.rpt
+
+# shift hold repair at both corners
+read_shift_constraints $shift_hold_skip_ports
+estimate_parasitics -placement
+report_slack $results/reports/cts_shift_before_timing.rpt
+set shift_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set shift_hold_cells [expr {[llength [$block getInsts]] - $shift_before}]
+
+detailed_placement
+global_connect
+
+# checks
+check_placement -verbose -report_file_name $results/reports/cts_placement.rpt
+check_supply_pins
+estimate_parasitics -placement
+report_slack $results/reports/cts_shift_timing.rpt
+
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend hold_cells $inst
+  }
+}
+set channel [open $results/reports/cts_hold_cells.txt w]
+puts $channel [join [lmap inst $hold_cells {$inst getName}] "\n"]
+close $channel
+puts [format "hold cells: %d (%d functional, %d shift), %.0f um2, %.2f%% of cell area" \
+  [llength $hold_cells] $functional_hold_cells $shift_hold_cells [area $hold_cells] \
+  [expr {100.0 * [area $hold_cells] / [area [$block getInsts]]}]]
 
 save_stage $results cts

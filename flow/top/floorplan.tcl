@@ -17,7 +17,9 @@ check_constraints $results/reports/floorplan_check_setup.rpt
 
 # outline
 # Four partitions and three channels set the width, and the height follows
-# from the 3:1 outline.
+# from the 3:1 outline. The core keeps a margin inside the die, so that no
+# rail or grid via reaches past its edge. The partitions sit outside the
+# core's west, east and north margins, against the die's edges.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition_master" *] {get_full_name $cell}]]
@@ -33,19 +35,24 @@ set die_height [expr {$rows * $row_height}]
 puts [format "partition %.2f x %.2f um, die %.2f x %.2f um" $partition_width $partition_height $die_width $die_height]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 make_kit_tracks
 set_routing_layers -signal [join $signal_layers -]
 
 # partitions
 # Flush with the north edge in column order, so that the matrix ports lie
-# on the partitions' own pins.
+# on the partitions' own pins. They reach over the core's margins to the
+# die's edges, where place_macro refuses to put a macro, so they are placed
+# in the database directly.
+set dbu [$block getDbUnitsPerMicron]
 set partition_y [expr {$die_height - $partition_height}]
 set column 0
 foreach name $partitions {
   set x [expr {$column * ($partition_width + $channel_width)}]
-  place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($partition_y * $dbu)}]
+  $inst setPlacementStatus FIRM
   incr column
 }
 
@@ -54,7 +61,6 @@ foreach name $partitions {
 # layer.
 set keepout_width [expr {$keepout_width_share * $die_width}]
 set keepout_height [expr {$keepout_height_share * $die_height}]
-set dbu [$block getDbUnitsPerMicron]
 set x1 [expr {int(floor(($die_width - $keepout_width) / 2.0 * $dbu / 5)) * 5}]
 set x2 [expr {int(ceil(($die_width + $keepout_width) / 2.0 * $dbu / 5)) * 5}]
 set y1 0
@@ -106,8 +112,9 @@ foreach row [$block getRows] {
 }
 
 # derandomizer SRAMs
-# Side by side on the south edge at the east end of the east band, unrotated
-# and mirrored so that their pins face the frame builder and link above them.
+# Side by side on the core's south edge at the east end of the east band,
+# unrotated and mirrored so that their pins face the frame builder and link
+# above them.
 set srams [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $sram_master" *] {get_full_name $cell}]]
 if {[llength $srams] != 2} {
   fail "expected 2 instances of $sram_master, found [llength $srams]"
@@ -117,7 +124,7 @@ set sram_width [expr {[$sram getWidth] / 1e3}]
 set sram_step [expr {ceil(($sram_width + $sram_gap) / $site_width) * $site_width}]
 set sram_x [expr {floor(($die_width - $sram_margin - $sram_step - $sram_width) / $site_width) * $site_width}]
 foreach name $srams {
-  place_macro -macro_name $name -location [list $sram_x 0] -orientation MX -exact
+  place_macro -macro_name $name -location [list $sram_x $core_margin_y] -orientation MX -exact
   [$block findInst $name] setPlacementStatus FIRM
   set sram_x [expr {$sram_x + $sram_step}]
 }
@@ -145,9 +152,9 @@ foreach name $partitions {
 }
 
 # south pins
-# Clocks, resets, test and commands sit just west of the keep-out, with
-# clk_ro nearest to it, where its root turns north to the channel. The link
-# sits just east of it.
+# Clocks, resets, test, commands and the top's own chains sit just west of
+# the keep-out, with clk_ro nearest to it, where its root turns north to the
+# channel. The link sits just east of it.
 proc bus_bits {name width} {
   set bits {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -164,8 +171,37 @@ proc place_pin_row {ports x pitch layer y} {
   }
 }
 
+# The partitions' chains run out on the south edge straight below each
+# partition's own scan pins, since a detour to the west group would cost
+# clk_ro time in functional mode (over 3 mm from the east partition).
+set partition_scan_ports {}
+foreach name $partitions {
+  set ports {}
+  set xs {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  set ports [lsort -dictionary $ports]
+  set first [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - ([llength $ports] - 1) * $pin_pitch / 2.0}]
+  set last [expr {$first + ([llength $ports] - 1) * $pin_pitch}]
+  if {$last > $keepout_x1 - $keepout_pin_margin && $first < $keepout_x2 + $keepout_pin_margin} {
+    fail "scan pins of $name would fall within $keepout_pin_margin um of the keep-out"
+  }
+  place_pin_row $ports $first $pin_pitch $pin_layer 0
+  lappend partition_scan_ports {*}$ports
+}
+
 set west_ports [concat [bus_bits scan_in 20] [bus_bits scan_out 20] test_mode scan_en \
   rst_link_n rst_bx_n rst_ro_n [bus_bits cmd 4] clk_scan clk_link clk_bx clk_ro]
+set west_ports [lmap port $west_ports {expr {$port in $partition_scan_ports ? [continue] : $port}}]
 set east_ports [concat link_clk link_frame [bus_bits link_data 16] [bus_bits link_check 6]]
 set west_first [expr {$keepout_x1 - $keepout_pin_margin - ([llength $west_ports] - 1) * $pin_pitch}]
 place_pin_row $west_ports $west_first $pin_pitch $pin_layer 0

@@ -21,13 +21,14 @@ set_voltage_domain -power VDD -ground VSS
 # The horizontal TopMetal2 straps alone could not carry current north from
 # the south edge, so vertical TopMetal1 straps run through the bands and up
 # the channels. Their pitch divides the partition pitch, which puts one
-# VDD and VSS pair in the middle of every channel.
+# VDD and VSS pair in the middle of every channel. Offsets count from the
+# core's west edge.
 set block [ord::get_db_block]
 set partition [[ord::get_db] findMaster $partition_master]
 set column_pitch [expr {[$partition getWidth] / 1e3 + $channel_width}]
 set topmetal1_pitch [expr {round($column_pitch / $topmetal1_straps_per_column / 0.005) * 0.005}]
 set pair_width [expr {2 * $topmetal1_strap_width + $topmetal1_strap_spacing}]
-set first_channel_centre [expr {$column_pitch - $channel_width / 2.0}]
+set first_channel_centre [expr {$column_pitch - $channel_width / 2.0 - $core_margin_x}]
 set topmetal1_offset [expr {round(fmod($first_channel_centre - $pair_width / 2.0, $topmetal1_pitch) / 0.005) * 0.005}]
 
 define_pdn_grid -name core -pins $supply_pin_layer

@@ -1,4 +1,4 @@
-# eoc_top global placement, buffering and legalization
+# eoc_top global placement, port buffers, buffering and legalization
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
@@ -16,6 +16,34 @@ if {$place_timing_driven} {
   lappend options -timing_driven
 }
 global_placement {*}$options
+
+# port buffers
+# Each port that switches gets a buffer at its pin. A matrix port lies on a
+# partition's own pin, whose buffer stands inside the partition, so its net
+# is kept as it is. clk_scan is held at 0 in these constraints, but it is
+# the test modes' clock and runs to all three clock muxes, so its buffer is
+# a strong one.
+set block [ord::get_db_block]
+set matrix_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$pin xMin] >= [$box xMin] && [$pin xMax] <= [$box xMax]
+      && [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMax]} {
+    $net setDoNotTouch 1
+    incr matrix_nets
+  }
+}
+puts "matrix nets kept as they are: $matrix_nets"
+
+estimate_parasitics -placement
+set inserted [buffer_every_port $port_buffer [dict create clk_scan $clock_port_buffer]]
+puts "ports buffered by insert_buffer: $inserted"
 
 # buffering and legalization
 estimate_parasitics -placement

@@ -6,6 +6,8 @@ set partition_master eoc_partition
 # floorplan
 set channel_width 39.84
 set aspect_ratio 3.0
+set core_margin_x 4.80
+set core_margin_y 3.78
 set keepout_width_share 0.15
 set keepout_height_share 0.40
 set keepout_row_halo 2.4
@@ -19,6 +21,13 @@ set keepout_pin_margin 20.0
 
 # scan
 set scan_enable_port scan_en
+
+# clock tree and repair
+# The lanes' shift budget counts from the mean of all registers, about 1 ns
+# after the link registers' own tree. Padding them for it breaks their
+# functional setup against link_clk, and the route stage's setup repair then
+# strips the pads of other paths too, so shift hold repair leaves them out.
+set shift_hold_skip_ports {link_data[*] link_check[*] link_frame}
 
 # power grid
 set rail_width 0.44
@@ -41,3 +50,5 @@ set supply_pin_layer TopMetal2
 set place_density 0.60
 set place_timing_driven 1
 set place_seed 1
+set port_buffer sg13g2_buf_2
+set clock_port_buffer sg13g2_buf_8
