@@ -9,9 +9,9 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 
-.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks
+.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks signoff
 
-all: flow-partition flow-top
+all: layout
 
 # testbench in Verilator, every run
 bench:
@@ -27,8 +27,17 @@ ci-flow: $(PARTITION_DIR)/stitch.odb
 
 ci-equiv: equiv-partition-placed
 
-ci-early:
+ci-early: $(PARTITION_DIR)/stitch.odb $(HANDOFF_VIEWS) build/synth/eoc_top/synth.v
 	$(SIGNOFF) run signoff/eoc_partition.toml --early $(PARTITION_DIR)/stitch.def --out build/ci/partition_early
 	$(SIGNOFF) run signoff/eoc_top.toml --early build/synth/eoc_top/synth.v --out build/ci/top_early
 
 ci-checks: flow-check-partition flow-check-bad checks-bad
+
+# Sign-off of both levels from the layouts, then the project's own checks.
+# Every part runs; the target fails if any part fails.
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run signoff/eoc_partition.toml || status=1; \
+	$(SIGNOFF) run signoff/eoc_top.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status

@@ -17,8 +17,9 @@ set ro_clock clk_scan
 set bx_clock clk_scan
 set matrix_clock mx_clk
 # The tester strobes the timestamp in the middle of the 50 ns scan period,
-# and the clk_bx tree is shorter than the mean of all registers' clocks.
-set timestamp_hold -2.0
+# so it may change up to 2 ns before the mean clock edge: the clk_bx tree
+# that launches it is shorter than the mean of all registers' clocks.
+set timestamp_hold 2.0
 source [file join [file dirname [info script]] eoc_partition_ports.sdc]
 
 # Scan chains

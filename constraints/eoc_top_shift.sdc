@@ -23,11 +23,13 @@ set link_clock clk_scan
 # The matrix ports reach only data pins that shift bypasses, so here they
 # count from the registers' mean clock.
 set matrix_by_pin 0
-# link_clk is clk_scan inverted here, so the lanes count from the registers' mean clock.
-set link_by_pin 0
+# link_clk is clk_scan inverted here, and the lanes count from it at its pin
+# as in functional mode.
+set link_by_pin 1
 # The tester strobes the timestamp in the middle of the 50 ns scan period,
-# and the clk_bx tree is shorter than the mean of all registers' clocks.
-set timestamp_hold -2.0
+# so it may change up to 2 ns before the mean clock edge: the clk_bx tree
+# that launches it is shorter than the mean of all registers' clocks.
+set timestamp_hold 2.0
 source [file join [file dirname [info script]] eoc_top_ports.sdc]
 
 # Scan chains and resets from the tester

@@ -197,7 +197,7 @@ checks-bad-flat:
 	@mkdir -p $(foreach level,partition top,$(FLAT_CASE)/$(level)/layout $(FLAT_CASE)/$(level)/parasitics)
 	$(call placed_inputs,partition,$(PARTITION_DIR)) $(CHECK_RUN) tests/cases/flat/estimated_parasitics.tcl \
 	  > $(FLAT_CASE)/partition.log 2>&1
-	$(call placed_inputs,top,$(TOP_DIR),$(PARTITION_DIR)/eoc_partition_CORNER.lib) \
+	$(call placed_inputs,top,$(TOP_DIR),$(PARTITION_DIR)/views/eoc_partition_CORNER.lib) \
 	  $(CHECK_RUN) tests/cases/flat/estimated_parasitics.tcl > $(FLAT_CASE)/top.log 2>&1
 	$(call expect_failure,flat_timing_placed,CHECK_MODE=func $(call flat_inputs,slow,$(FLAT_CASE)/partition,$(FLAT_CASE)/top) \
 	  CHECK_WORK=$(FLAT_CASE)/timing $(CHECK_RUN) scripts/flat_timing.tcl)

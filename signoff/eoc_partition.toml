@@ -56,7 +56,7 @@ load_ff = 20
 [[timing.port]]
 name = "mx_ts*"
 modes = ["shift", "capture"]
-output_ns = [-2.0, 10.0]
+output_ns = [2.0, 10.0]
 load_ff = 20
 
 [[timing.port]]
@@ -155,3 +155,8 @@ driver = "sg13g2_buf_2"
 what = "constant_output"
 names = ["hit_word[31]", "hit_word[30]", "hit_word[27]", "hit_word[26]"]
 reason = "the partition sends only hit and end words, whose type keeps bits 31:30 at 0, and drives zero in the partition field"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on scan chain steps from the clk_bx tree to the later clk_ro tree"

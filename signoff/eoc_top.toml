@@ -24,9 +24,9 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "eoc_partition"
-lef = "build/eoc_partition/eoc_partition.lef"
+lef = "build/eoc_partition/views/eoc_partition.lef"
 gds = "build/eoc_partition/final.gds"
-lib = { slow = "build/eoc_partition/eoc_partition_slow.lib", typical = "build/eoc_partition/eoc_partition_typ.lib", fast = "build/eoc_partition/eoc_partition_fast.lib" }
+lib = { slow = "build/eoc_partition/views/eoc_partition_slow.lib", typical = "build/eoc_partition/views/eoc_partition_typ.lib", fast = "build/eoc_partition/views/eoc_partition_fast.lib" }
 model = ["rtl/eoc_partition.sv"]
 
 [[inserted]]
@@ -102,7 +102,7 @@ load_ff = 20
 [[timing.port]]
 name = "p*_mx_ts*"
 modes = ["shift", "capture"]
-output_ns = [-2.0, 10.0]
+output_ns = [2.0, 10.0]
 load_ff = 20
 
 [[timing.port]]
@@ -119,18 +119,21 @@ driver = "sg13g2_buf_2"
 name = "link_data*"
 modes = ["shift", "capture"]
 output_ns = [-1.0, 2.0]
+against = "pin"
 load_ff = 20
 
 [[timing.port]]
 name = "link_check*"
 modes = ["shift", "capture"]
 output_ns = [-1.0, 2.0]
+against = "pin"
 load_ff = 20
 
 [[timing.port]]
 name = "link_frame"
 modes = ["shift", "capture"]
 output_ns = [-1.0, 2.0]
+against = "pin"
 load_ff = 20
 
 [[timing.port]]
@@ -182,3 +185,8 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "scan_en"
 driver = "sg13g2_buf_2"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on scan chain steps from the clk_bx and clk_link trees to the later clk_ro tree"
