@@ -13,7 +13,7 @@ package eoc_model;
   localparam int DEFAULT_LATENCY = 100;
   localparam int DEFAULT_WINDOW = 8;
   localparam int DEFAULT_SETTLE = 56;
-  localparam int DEFAULT_AGE_LIMIT = 24;
+  localparam int DEFAULT_AGE_LIMIT = 80;
 
   localparam int TRIGGER_QUEUE_DEPTH = 8;
 
@@ -78,9 +78,11 @@ package eoc_model;
     int state;
     bit optional;
     bit free;
+    bit truncation_ok;
     bit flush_allowed;
     int frame_number;
-    longint sent_cycle;
+    bit [3:0] flushed_ends;
+    bit [3:0] truncated_ends;
   } trigger_t;
 
   // ------------------------------------------------------------------
@@ -111,7 +113,7 @@ package eoc_model;
     group_errors[name]++;
     total_errors++;
     if (printed_errors < 60) begin
-      $display("ERROR %0t ns %s: %s", $time, name, message);
+      $display("ERROR at %0.1f ns, %s: %s", $realtime, name, message);
       printed_errors++;
     end
   endfunction
@@ -124,9 +126,14 @@ package eoc_model;
   endfunction
 
   function automatic void print_summary();
-    foreach (group_names[i])
-      $display("SUMMARY %-16s checks %7d  failures %5d", group_names[i],
-               group_checks[group_names[i]], group_errors[group_names[i]]);
+    foreach (group_names[i]) begin
+      string name;
+      name = group_names[i];
+      while (name.len() < 14)
+        name = {name, " "};
+      $display("SUMMARY %s checks %0d, failures %0d", name, group_checks[group_names[i]],
+               group_errors[group_names[i]]);
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -139,15 +146,15 @@ package eoc_model;
   int previous_epoch = 0;
   int previous_crossing = 0;
   bit previous_valid = 0;
-  longint clear_cycle = -1000000;
+  realtime bx_edge_time = 0.0;
 
   int ro_epoch = 0;
   bit ro_in_reset = 1;
   longint ro_release_cycle = 0;
   longint ro_assert_cycle = -1000000;
-  int ro_release_crossing = 0;
-  int ro_release_epoch = 0;
 
+  bit verbose = 0;
+  bit truncation_allowed = 0;   // the load may back up the matchers
   bit exact_run = 1;            // load keeps delays under SETTLE
   bit count_conservation = 1;   // every end word and header is seen
 
@@ -168,7 +175,6 @@ package eoc_model;
 
   write_t pending_writes[$];
   longint window_change_cycle = -1000000;
-  int writes_made = 0;
 
   // Per double column: no new acknowledge may rise inside
   // (strict_from, strict_until); an unmask at unmask_cycle discards the
@@ -192,29 +198,35 @@ package eoc_model;
   trigger_t triggers[$];
   int trigger_cursor = 0;
 
+  typedef struct {
+    int index;
+    int number;
+    int serial;
+    longint checked_cycle;
+    bit [3:0] exact;
+  } checked_t;
+
+  checked_t checked_frames[$];
+
   int expected_frame = 0;
   bit frame_gap_allowed = 0;
   int frames_checked = 0;
-  int hits_in_frames = 0;
   int refused_reported[int];
-  int refused_expected_total = 0;
 
   int empty_expected [4];
+  int discards [4];
   int empty_reported [4];
   int lost_reported [4];
   int truncated_ends = 0;
   int flushed_ends = 0;
 
-  // figures the workload reads
-  int frame_hits_by_partition [4];
-
   function automatic void reset_all();
     for (int p = 0; p < 4; p++) begin
       mask[p] = '0;
       empty_expected[p] = 0;
+      discards[p] = 0;
       empty_reported[p] = 0;
       lost_reported[p] = 0;
-      frame_hits_by_partition[p] = 0;
       for (int d = 0; d < 16; d++) begin
         mask_strict_from[p][d] = 64'h7fffffffffffffff;
         mask_strict_until[p][d] = 64'h7fffffffffffffff;
@@ -295,7 +307,6 @@ package eoc_model;
   // may still be open. Mask writes leave trigger matching alone.
   function automatic void config_write(int address, int data);
     write_t w;
-    writes_made++;
     if (address > 7)
       return;
     if (address < 4) begin
@@ -427,8 +438,6 @@ package eoc_model;
   function automatic void ro_reset_released(longint release_cycle);
     ro_in_reset = 0;
     ro_release_cycle = release_cycle;
-    ro_release_crossing = crossing;
-    ro_release_epoch = epoch;
   endfunction
 
   function automatic void link_reset();
@@ -439,7 +448,6 @@ package eoc_model;
   // clears
 
   function automatic void note_clear();
-    clear_cycle = cycle;
     foreach (hits[i]) begin
       if (hits[i].epoch < epoch && !hits[i].ambiguous
           && (hits[i].state == HIT_WAITING
@@ -477,6 +485,10 @@ package eoc_model;
     h.abs_stamp = previous_crossing;
     if (!crossing_valid || !previous_valid) begin
       h.ambiguous = 1;
+    end else if (h.stamp == (crossing & 255) && $realtime - bx_edge_time < 0.05) begin
+      // latched just after the edge, before the model's count moved
+      h.epoch = epoch;
+      h.abs_stamp = crossing;
     end else if (h.stamp != (previous_crossing & 255)) begin
       h.ambiguous = 1;
       fail("timestamp", $sformatf("partition %0d latched stamp %0d, crossing %0d expects %0d",
@@ -493,13 +505,17 @@ package eoc_model;
 
   function automatic void remove_captured(int id);
     int key;
+    int ids[$];
     key = hit_key(id);
-    if (captured_by_key.exists(key))
-      foreach (captured_by_key[key][j])
-        if (captured_by_key[key][j] == id) begin
-          captured_by_key[key].delete(j);
-          break;
-        end
+    if (!captured_by_key.exists(key))
+      return;
+    ids = captured_by_key[key];
+    foreach (ids[j])
+      if (ids[j] == id) begin
+        ids.delete(j);
+        break;
+      end
+    captured_by_key[key] = ids;
   endfunction
 
   // The bus register took the hit's word in its capture slot.
@@ -530,6 +546,7 @@ package eoc_model;
       return;
     hits[id].state = HIT_DISCARDED;
     empty_expected[hits[id].partition]++;
+    discards[hits[id].partition]++;
   endfunction
 
   // A grant cut short by a reset.
@@ -558,11 +575,22 @@ package eoc_model;
     t.optional = ro_in_reset || (cycle - ro_release_cycle < 40)
                  || (cycle - ro_assert_cycle < 40);
     t.free = (pending_writes.size() > 0) || (cycle - window_change_cycle <= CONFIG_DELAY + 2);
+    t.truncation_ok = truncation_allowed;
     t.flush_allowed = 0;
     t.frame_number = -1;
-    t.sent_cycle = cycle;
+    t.flushed_ends = '0;
+    t.truncated_ends = '0;
     if (ro_in_reset)
       t.state = TRIGGER_VOID;
+    if (verbose) begin
+      string note;
+      note = "";
+      if (t.state == TRIGGER_VOID)
+        note = ", clk_ro in reset";
+      else if (t.optional)
+        note = ", may be dropped";
+      $display("trigger in crossing %0d (%0d) at %0.1f ns%s", crossing, crossing & 255, $realtime, note);
+    end
     triggers.push_back(t);
   endfunction
 
@@ -631,8 +659,9 @@ package eoc_model;
     bit truncated [4];
     bit flushed [4];
     int frame_hit_count;
-    int sent_ids[$];
+    string end_text;
 
+    end_text = "";
     header = words[0];
     trailer = words[words.size() - 1];
     frames_checked++;
@@ -677,7 +706,6 @@ package eoc_model;
           skipped++;
         end else begin
           triggers[i].state = TRIGGER_REFUSED;
-          refused_expected_total++;
         end
       end
       if (frame_gap_allowed)
@@ -713,6 +741,8 @@ package eoc_model;
         end_seen[p] = 1;
         expect_true("end_words", word[23:16] == header[27:20],
                     $sformatf("frame %0d end word %08h names another trigger", number, word));
+        end_text = {end_text, $sformatf(" p%0d:%s%s lost %0d empty %0d", p, word[25] ? "T" : "-",
+                                        word[24] ? "F" : "-", word[15:8], word[7:0])};
         truncated[p] = word[25];
         flushed[p] = word[24];
         lost_reported[p] += int'(word[15:8]);
@@ -722,13 +752,15 @@ package eoc_model;
         if (word[24])
           flushed_ends++;
         if (index >= 0) begin
+          triggers[index].flushed_ends[p] = word[24];
+          triggers[index].truncated_ends[p] = word[25];
           if (word[24])
             expect_true("end_words", triggers[index].flush_allowed,
                         $sformatf("frame %0d partition %0d flushed without a clear", number, p));
           if (word[25])
-            expect_true("end_words", !exact_run || triggers[index].free,
-                        $sformatf("frame %0d partition %0d truncated in a run that keeps triggers short",
-                                  number, p));
+            expect_true("end_words", !exact_run || triggers[index].free || triggers[index].truncation_ok,
+                        $sformatf("frame %0d (crossing %0d) partition %0d truncated where the load keeps the trigger short",
+                                  number, stamp8, p));
         end
       end else if (word[31:28] == WORD_HIT) begin
         int id;
@@ -749,9 +781,6 @@ package eoc_model;
         pass("hit_identity");
         hits[id].state = HIT_SENT;
         hits[id].frame = frames_checked;
-        hits_in_frames++;
-        frame_hit_by_partition_add(p);
-        sent_ids.push_back(id);
         if (index >= 0 && !triggers[index].free) begin
           int owner;
           expect_true("hit_window", in_window(index, id),
@@ -775,13 +804,23 @@ package eoc_model;
                 $sformatf("frame %0d trailer counts %0d hits, the frame holds %0d",
                           number, trailer[19:8], frame_hit_count));
 
-    // exactly the predicted hits, partition by partition
-    if (index >= 0 && exact_run && !triggers[index].free)
-      check_exact(index, number, end_seen, truncated, flushed);
-  endfunction
+    if (verbose)
+      $display("frame %0d at %0.1f ns: crossing %0d (sent at crossing %0d, now %0d), %0d hits, refused %0d, ends %s",
+               number, $realtime, stamp8, index >= 0 ? triggers[index].abs_crossing : -1, crossing,
+               frame_hit_count, refused, end_text);
 
-  function automatic void frame_hit_by_partition_add(int p);
-    frame_hits_by_partition[p]++;
+    // exactly the predicted hits, partition by partition
+    if (index >= 0 && exact_run && !triggers[index].free) begin
+      checked_t entry;
+      check_exact(index, number, end_seen, truncated, flushed, -1);
+      entry.index = index;
+      entry.number = number;
+      entry.serial = frames_checked;
+      entry.checked_cycle = cycle;
+      for (int p = 0; p < 4; p++)
+        entry.exact[p] = end_seen[p] && !truncated[p] && !flushed[p];
+      checked_frames.push_back(entry);
+    end
   endfunction
 
   function automatic bit must_send(int index, int id);
@@ -800,27 +839,35 @@ package eoc_model;
     return older_owner(index, id) < 0;
   endfunction
 
+  // With after_cycle >= 0, only hits captured after that cycle are looked
+  // at: an on-time hit captured after its frame was checked shows that the
+  // partition ended the trigger too early.
   function automatic void check_exact(int index, int number, bit end_seen [4],
-                                      bit truncated [4], bit flushed [4]);
+                                      bit truncated [4], bit flushed [4], longint after_cycle,
+                                      int serial = -1);
     int start;
     int stop;
     start = window_start(index);
     stop = window_end(index);
     for (int s = start; s <= stop; s++) begin
       longint key;
+      int ids[$];
       key = stamp_key(triggers[index].epoch, s);
       if (!hits_by_stamp.exists(key))
         continue;
-      foreach (hits_by_stamp[key][j]) begin
+      ids = hits_by_stamp[key];
+      foreach (ids[j]) begin
         int id;
         int p;
-        id = hits_by_stamp[key][j];
+        id = ids[j];
         p = hits[id].partition;
         if (!end_seen[p] || truncated[p] || flushed[p])
           continue;
         if (!must_send(index, id))
           continue;
-        if (hits[id].state == HIT_SENT && hits[id].frame == frames_checked)
+        if (after_cycle >= 0 && hits[id].capture_cycle <= after_cycle)
+          continue;
+        if (hits[id].state == HIT_SENT && hits[id].frame == (serial < 0 ? frames_checked : serial))
           pass("exact_set");
         else
           fail("exact_set", $sformatf("frame %0d (crossing %0d) lacks hit p%0d c%0d r%0d px%0d stamp %0d charge %0d captured at crossing %0d",
@@ -838,6 +885,18 @@ package eoc_model;
   function automatic void final_checks();
     int unresolved [int];
     int lost_bound [4];
+    foreach (checked_frames[i]) begin
+      bit end_seen [4];
+      bit truncated [4];
+      bit flushed [4];
+      for (int p = 0; p < 4; p++) begin
+        end_seen[p] = checked_frames[i].exact[p];
+        truncated[p] = 0;
+        flushed[p] = 0;
+      end
+      check_exact(checked_frames[i].index, checked_frames[i].number, end_seen, truncated, flushed,
+                  checked_frames[i].checked_cycle, checked_frames[i].serial);
+    end
     if (count_conservation) begin
       foreach (triggers[i])
         if (triggers[i].state == TRIGGER_SENT && !triggers[i].optional) begin
