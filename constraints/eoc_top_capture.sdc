@@ -21,9 +21,12 @@ set bx_clock clk_scan
 set ro_clock clk_scan
 set link_clock clk_scan
 set matrix_by_pin 1
-# link_clk is clk_scan inverted here, and the lanes count from it at its pin
-# as in functional mode.
-set link_by_pin 1
+# link_clk is clk_scan inverted here, so the lanes count from the registers'
+# mean clock. The tester strobes them in the middle of the 50 ns scan period,
+# so they may change up to 2 ns before that mean edge, where the shorter
+# clk_link tree launches them.
+set link_by_pin 0
+set lane_hold 2.0
 # The tester strobes the timestamp in the middle of the 50 ns scan period,
 # so it may change up to 2 ns before the mean clock edge: the clk_bx tree
 # that launches it is shorter than the mean of all registers' clocks.

@@ -28,6 +28,7 @@ set ro_clock clk_ro
 set link_clock clk_link
 set matrix_by_pin 1
 set link_by_pin 1
+set lane_hold -1.0
 set timestamp_hold 0.0
 source [file join [file dirname [info script]] eoc_top_ports.sdc]
 

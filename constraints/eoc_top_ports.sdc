@@ -54,4 +54,4 @@ if {$link_by_pin} {
 }
 set lanes [get_ports {link_data[*] link_check[*] link_frame}]
 set_output_delay {*}$link_reference -max 2.0 $lanes
-set_output_delay {*}$link_reference -min -1.0 $lanes
+set_output_delay {*}$link_reference -min $lane_hold $lanes

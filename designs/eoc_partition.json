@@ -13,15 +13,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ro", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "clk_bx", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk_ro",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "clk_bx",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_ro_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_ro_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_bx_n", "active": "low", "sync": false}
+    {
+      "port": "rst_bx_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "eoc_tb",
+    "timescale": "1ns/1ps",
+    "seconds": 10,
     "files": [
       "rtl/eoc_sync.sv",
       "rtl/eoc_reset_sync.sv",
@@ -36,16 +54,42 @@
       "rtl/eoc_secded_encoder.sv",
       "rtl/eoc_link_tx.sv",
       "rtl/eoc_top.sv",
+      "model/eoc_model.sv",
+      "tb/eoc_stimulus.sv",
+      "tb/eoc_matrix_model.sv",
       "tb/eoc_tb.sv"
     ],
-    "instance": "dut.u_partition_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fifo_depth +seed=2",
+      "+test=reorder +seed=3",
+      "+test=handover +seed=4",
+      "+test=reset_bx +seed=5",
+      "+test=reset_ro +seed=6",
+      "+test=reset_link +seed=7",
+      "+test=backlog +seed=8",
+      "+test=mask +seed=9",
+      "+test=clear +seed=10",
+      "+test=late_quiet +seed=11",
+      "+test=commands +seed=12"
+    ],
+    "instance": "dut.u_partition_0"
   },
   "spec": "doc/interface.rst",
   "model": "model/eoc_model.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/partition/settings.tcl", "sdc": ["constraints/eoc_partition_func.sdc"]},
+  "flow": {
+    "config": "flow/partition/settings.tcl",
+    "sdc": [
+      "constraints/eoc_partition_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -118,22 +118,19 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "link_data*"
 modes = ["shift", "capture"]
-output_ns = [-1.0, 2.0]
-against = "pin"
+output_ns = [2.0, 2.0]
 load_ff = 20
 
 [[timing.port]]
 name = "link_check*"
 modes = ["shift", "capture"]
-output_ns = [-1.0, 2.0]
-against = "pin"
+output_ns = [2.0, 2.0]
 load_ff = 20
 
 [[timing.port]]
 name = "link_frame"
 modes = ["shift", "capture"]
-output_ns = [-1.0, 2.0]
-against = "pin"
+output_ns = [2.0, 2.0]
 load_ff = 20
 
 [[timing.port]]
