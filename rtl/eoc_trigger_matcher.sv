@@ -1,9 +1,9 @@
 // Trigger matcher of one partition.
 // Accepted triggers wait in a queue, and the oldest is matched in both latency buffers at once. Each buffer is read
 // ahead from its release pointer through a three-stage pipeline, in-window words go out, and the scan ends at the
-// first word stamped past the window end plus the settling time, or once that time has passed and every written
-// word has been read. A word that finds its output slot taken is read again later. Once both buffers have finished,
-// the end word follows with the lost and empty grant counts since the previous one.
+// first word stamped past the window end plus the settling time, or once it has read every word written by the time
+// that crossing has passed. A word that finds its output slot taken is read again later. Once both buffers have
+// finished, the end word follows with the lost and empty grant counts since the previous one.
 module eoc_trigger_matcher
   import eoc_pkg::*;
 (
@@ -55,6 +55,12 @@ module eoc_trigger_matcher
   // cycles in START while the release pointer settles on the new head
   localparam logic [1:0] START_CYCLES = 2'd2;
 
+  // Write pointers are noted every 8 crossings over the last 128. A scan at the full write rate reads up to one
+  // step more than it needs, and a step of 16 makes it outlast the age limit at the reset settings.
+  localparam int RECORD_STEP = 8;
+  localparam int STEP_BITS = $clog2(RECORD_STEP);
+  localparam int RECORDS = 128 / RECORD_STEP;
+
   typedef enum logic [1:0] {
     IDLE,
     START,
@@ -93,6 +99,8 @@ module eoc_trigger_matcher
   // scan pipeline
   logic [9:0]                     read_pointer_q [BUFFERS];
   logic [9:0]                     check_pointer_q [BUFFERS];
+  logic [9:0]                     end_pointer_q [BUFFERS];
+  logic                           end_known_q;
   logic [BUFFERS-1:0]             fetch_valid_q;
   logic [BUFFERS-1:0]             load_valid_q;
   logic [BUFFERS-1:0]             check_valid_q;
@@ -102,6 +110,11 @@ module eoc_trigger_matcher
   logic [BUFFERS-1:0]             scan_done_q;
   logic [BUFFERS-1:0]             hold_q;
   logic [BUFFERS-1:0]             lost_q;
+
+  // write pointer record
+  logic [9:0]                     record_q [BUFFERS][RECORDS];
+  logic [9:0]                     recorded_pointer_q [BUFFERS];
+  logic                           recorded_q;
 
   // output
   logic [BUFFERS-1:0]             outgoing_valid_q;
@@ -127,6 +140,12 @@ module eoc_trigger_matcher
   logic [7:0]                     finish_distance;
   logic [7:0]                     previous_age;
   logic [BUFFERS-1:0]             scanning;
+  logic [9:0]                     read_limit [BUFFERS];
+  logic [9:0]                     read_gap [BUFFERS];
+  logic [9:0]                     end_gap [BUFFERS];
+  logic                           record_now;
+  logic [7:0]                     record_crossing;
+  logic [7:0]                     record_age;
   logic [BUFFERS-1:0]             issue;
   logic [BUFFERS-1:0]             checking;
   logic [BUFFERS-1:0]             in_previous;
@@ -308,13 +327,85 @@ module eoc_trigger_matcher
     end
   end
 
+  // write pointer record
+  // A clear sets every entry to the write pointer, so a crossing of the old count never reaches back into words
+  // that the buffers have already flushed.
+  assign record_now = bx_strobe && (bx_now[STEP_BITS-1:0] == '0);
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_record
+    for (genvar r = 0; r < RECORDS; r++) begin : g_entry
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          record_q[b][r] <= '0;
+        end else if (clear || (record_now && (bx_now[6:STEP_BITS] == (7 - STEP_BITS)'(r)))) begin
+          record_q[b][r] <= write_pointer[b];
+        end
+      end
+    end
+  end
+
+  // The head's entry is the first one noted after bx_now has passed its window end plus the settling time. It is
+  // used only from the next crossing on, because the entry is written in the strobe cycle itself.
+  assign record_crossing = {head_finish_q[7:STEP_BITS] + {{(7 - STEP_BITS){1'b0}}, |head_finish_q[STEP_BITS-1:0]},
+                            {STEP_BITS{1'b0}}};
+  assign record_age = bx_now - record_crossing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recorded_q <= 1'b0;
+    end else begin
+      recorded_q <= !record_age[7] && (record_age != 8'd0);
+    end
+  end
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_recorded
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        recorded_pointer_q[b] <= '0;
+      end else begin
+        recorded_pointer_q[b] <= record_q[b][record_crossing[6:STEP_BITS]];
+      end
+    end
+  end
+
+  // scan end
+  // Each buffer's scan ends at the write pointer of the moment bx_now passed the window end plus the settling time.
+  // A head that starts after that moment takes the record entry, or the live pointers while that entry is not yet
+  // written. Otherwise the pointers are taken live in the first cycle after the moment. Words written later are
+  // stamped later or are late, so they belong to later triggers, and a merge that writes every cycle cannot hold
+  // the scan open.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_known_q <= 1'b0;
+    end else if (start_done) begin
+      end_known_q <= passed_q;
+    end else if (state_q == SCAN) begin
+      end_known_q <= end_known_q | passed_q;
+    end
+  end
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_end
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        end_pointer_q[b] <= '0;
+      end else if (start_done && recorded_q) begin
+        end_pointer_q[b] <= recorded_pointer_q[b];
+      end else if (start_done || !end_known_q) begin
+        end_pointer_q[b] <= write_pointer[b];
+      end
+    end
+  end
+
   // scan
   // A word is classified against the last ended window first, then against the head's window, and words past the
   // head's window and its settling time stop the scan without being consumed.
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       scanning[b] = (state_q == SCAN) && !scan_done_q[b];
-      issue[b] = scanning[b] && !(hold_q[b] && outgoing_valid_q[b]) && (read_pointer_q[b] != write_pointer[b]);
+      read_limit[b] = end_known_q ? end_pointer_q[b] : write_pointer[b];
+      read_gap[b] = read_pointer_q[b] - read_limit[b];
+      end_gap[b] = check_pointer_q[b] - end_pointer_q[b];
+      issue[b] = scanning[b] && !(hold_q[b] && outgoing_valid_q[b]) && read_gap[b][9];
       checking[b] = check_valid_q[b] && scanning[b] && !abort;
       stop_distance[b] = check_pointer_q[b] - stop_pointer_q[b];
       stop_lag[b] = stop_pointer_q[b] - release_pointer[b];
@@ -329,7 +420,7 @@ module eoc_trigger_matcher
       stop[b] = checking[b] && !in_previous[b] && !in_window[b] && beyond[b];
       consume[b] = checking[b] && !rewind[b] && !stop[b];
       flush[b] = rewind[b] || stop[b] || abort || (state_q != SCAN);
-      drained[b] = scanning[b] && passed_q && (check_pointer_q[b] == write_pointer[b]);
+      drained[b] = scanning[b] && end_known_q && !end_gap[b][9];
       read_enable[b] = issue[b];
       read_address[b] = read_pointer_q[b][8:0];
     end
@@ -477,11 +568,24 @@ module eoc_trigger_matcher
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers hold random values until the first reset, so the checks wait until a reset has been seen.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top passes a trigger only while the queue has room, and returns no more credit than it was given.
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && !pop && (count_q == (QUEUE_BITS + 1)'(TRIGGER_QUEUE_DEPTH))));
-  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_bound : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credit_q <= 4'(HIT_FIFO_DEPTH));
+`endif
 
   // hit port
   assign hit_valid = hit_valid_q;
