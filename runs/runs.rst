@@ -37,3 +37,57 @@ placed standard-cell area without fill, decap and taps.
      - not routed
      - 205,909
      - ``top_placement.rst``
+   * - eoc_partition
+     - synthesis
+     - +0.09 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 492,164
+     - ``synthesis.rst``
+   * - eoc_top
+     - synthesis
+     - +0.49 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 151,499
+     - ``synthesis.rst``
+   * - eoc_partition
+     - routed, ECO, GDS (first)
+     - +0.197 (lockup path)
+     - 0
+     - -0.430 (fast, lockup)
+     - 0
+     - 0
+     - not recorded
+     - ``partition_clock_tree.rst``, ``partition_route.rst``
+   * - eoc_top
+     - routed, ECO, GDS (first)
+     - +2.042
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - not recorded
+     - ``top_clock_tree.rst``
+   * - eoc_partition
+     - sign-off timing, layout, logic
+     - +1.602
+     - 0
+     - +0.118 (func, shift, capture)
+     - 0.0991
+     - 0
+     - 611,703
+     - ``layout_signoff.rst``
+   * - eoc_top
+     - sign-off timing, layout, logic
+     - +0.853
+     - 0
+     - +0.138 func; -1.517 shift and capture (lanes)
+     - 0.0990
+     - 0
+     - 212,969
+     - ``layout_signoff.rst``

@@ -187,3 +187,6 @@ driver = "sg13g2_buf_2"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on scan chain steps from the clk_bx and clk_link trees to the later clk_ro tree"
+
+[decks]
+extra_rules = false   # as at a release: the extra rules run on one core and take hours on a die of 11.9 mm2
