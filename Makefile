@@ -21,7 +21,7 @@ bench:
 ci: ci-bench ci-flow ci-equiv ci-early ci-checks
 
 ci-bench:
-	$(SIGNOFF) run signoff/eoc_top.toml --only lock,design,bench --out build/ci/top_bench
+	$(SIGNOFF) run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
 
 ci-flow: $(PARTITION_DIR)/stitch.odb
 

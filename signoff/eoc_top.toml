@@ -188,5 +188,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on scan chain steps from the clk_bx and clk_link trees to the later clk_ro tree"
 
+# The supply enters at the south edge, west and east of the monitor keep-out:
+# one feed point every fourth TopMetal1 strap pair, 20 um from the edge.
+[power]
+sources.VDD = [["TopMetal1", 46.60, 20.0], ["TopMetal1", 296.68, 20.0], ["TopMetal1", 546.76, 20.0], ["TopMetal1", 796.84, 20.0], ["TopMetal1", 1046.92, 20.0], ["TopMetal1", 1297.00, 20.0], ["TopMetal1", 1547.08, 20.0], ["TopMetal1", 1797.16, 20.0], ["TopMetal1", 2047.24, 20.0], ["TopMetal1", 2297.32, 20.0], ["TopMetal1", 3485.20, 20.0], ["TopMetal1", 3735.28, 20.0], ["TopMetal1", 3985.36, 20.0], ["TopMetal1", 4235.44, 20.0], ["TopMetal1", 4485.52, 20.0], ["TopMetal1", 4735.60, 20.0], ["TopMetal1", 4985.68, 20.0], ["TopMetal1", 5235.76, 20.0], ["TopMetal1", 5485.84, 20.0], ["TopMetal1", 5735.92, 20.0]]
+sources.VSS = [["TopMetal1", 34.60, 20.0], ["TopMetal1", 284.68, 20.0], ["TopMetal1", 534.76, 20.0], ["TopMetal1", 784.84, 20.0], ["TopMetal1", 1034.92, 20.0], ["TopMetal1", 1285.00, 20.0], ["TopMetal1", 1535.08, 20.0], ["TopMetal1", 1785.16, 20.0], ["TopMetal1", 2035.24, 20.0], ["TopMetal1", 2285.32, 20.0], ["TopMetal1", 3473.20, 20.0], ["TopMetal1", 3723.28, 20.0], ["TopMetal1", 3973.36, 20.0], ["TopMetal1", 4223.44, 20.0], ["TopMetal1", 4473.52, 20.0], ["TopMetal1", 4723.60, 20.0], ["TopMetal1", 4973.68, 20.0], ["TopMetal1", 5223.76, 20.0], ["TopMetal1", 5473.84, 20.0], ["TopMetal1", 5723.92, 20.0]]
+
 [decks]
 extra_rules = false   # as at a release: the extra rules run on one core and take hours on a die of 11.9 mm2
