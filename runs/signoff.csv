@@ -1,0 +1,17 @@
+name,figure,value
+eoc_partition,bench_column_hits_per_1000_cycles,248
+eoc_partition,bench_link_words_per_1000_cycles,500
+eoc_partition,bench_partition_hits_per_1000_cycles,1998
+eoc_partition,cell_area_um2,645925
+eoc_partition,core_area_um2,1.47545e+06
+eoc_partition,die_area_um2,1.49625e+06
+eoc_partition,excepted_endpoints,2
+eoc_partition,exceptions,9
+eoc_partition,hold_slack_ns,0.109259
+eoc_partition,max_delays_ns,8
+eoc_partition,period_ns,8.474
+eoc_partition,power_mw,36.0021
+eoc_partition,setup_slack_ns,1.89286
+eoc_partition,synth_cells,33554
+eoc_partition,timed_endpoints,54278
+eoc_partition,wire_length_um,1.71781e+06
