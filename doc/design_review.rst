@@ -26,7 +26,7 @@ S1 to S6.
      - The frame builder takes the four FIFOs round robin within a frame,
        and a word inside an open window waits for credit instead of being
        dropped.
-     - test=r1_fifo_depth
+     - test=fifo_depth
    * - R2
      - serious
      - Three regions of double column 0 are hit in crossing 40 and leave one
@@ -37,7 +37,7 @@ S1 to S6.
      - The matcher reads ahead to the first word stamped after the window's
        end plus ``SETTLE`` and skips words inside windows already closed, so
        each hit goes out once.
-     - test=r2_reorder
+     - test=reorder
    * - R3
      - serious
      - With 3.8 ns on the acknowledge and 4.2 ns on the bus, the bus
@@ -46,13 +46,15 @@ S1 to S6.
        under B's address, ends B's grant and loses B's hit.
      - The bus is taken in one fixed slot, two edges after the acknowledge
        rises. Valid low in that slot makes an empty grant, which is counted.
-     - test=r3_handover
+     - test=handover
    * - R4
      - minor
      - With one staging entry a column needs 5 cycles per hit, 200 hits per
        1000 cycles against the column figure of 248.
      - ``STAGING_DEPTH`` is sized at 2 or 3. If neither comes near the
-       planned size, the planned size is corrected.
+       planned size, the planned size is corrected. Depth 2 gave 31,876
+       cells and depth 3 33,598 against 16,000, so the depth is 2 and the
+       plan carries the measured size.
      - test=workload (column figure)
    * - R5
      - serious
@@ -76,7 +78,7 @@ S1 to S6.
        longer than ``AGE_LIMIT`` is closed with the truncated flag and its
        remaining hits counted, so every comparison spans less than 128
        crossings.
-     - test=r6_overload
+     - test=backlog
    * - R7
      - serious
      - Masking double column 5 while region 9 held the grant stopped the
@@ -86,7 +88,7 @@ S1 to S6.
      - The clock gate closes only when the column is idle. On unmasking,
        every waiting region is acknowledged once and its hit discarded and
        counted.
-     - test=r7_mask
+     - test=mask
    * - R8
      - serious
      - A counter clear at count 200 changes four Gray bits at once, so a
@@ -96,7 +98,7 @@ S1 to S6.
      - Triggers and clears cross in one FIFO entry per crossing, from which
        the ``clk_ro`` side takes ``bx_now``. A clear flushes the latency
        buffers and the trigger queues, and the flush is counted.
-     - test=r8_clear
+     - test=clear
    * - R9
      - serious
      - A top grid on horizontal TopMetal2 alone, fed at the south edge, has
@@ -146,7 +148,7 @@ S1 to S6.
        of two triggers.
      - On a clear, each partition sends one end word with the flushed bit
        set for every accepted trigger it has not yet ended.
-     - test=r8_clear
+     - test=clear
    * - S2
      - serious
      - The settling time assumed one hit per 4 cycles per column. Eight
@@ -156,16 +158,16 @@ S1 to S6.
      - ``SETTLE`` has a minimum of 56, derived from the merge's share, and
        the comparison budget is recomputed with it (``LATENCY +
        AGE_LIMIT - WINDOW - SETTLE`` <= 123).
-     - test=late_hits
+     - test=late_quiet
    * - S3
      - serious
      - Expiring a word meant reading it once, which took the whole read
        port at the full write rate. Rereads for read-ahead then filled the
        buffer, and with triggers running a partition took 1.33 hits per
        cycle instead of 2.
-     - The write pointer is recorded at each crossing, and words that no
-       trigger can select are released by moving the oldest pointer,
-       without a read.
+     - The write pointer is recorded every 16 crossings, and words that no
+       trigger can select are released by moving the oldest pointer to a
+       recorded position, without a read.
      - test=workload, with triggers
    * - S4
      - serious
@@ -178,7 +180,7 @@ S1 to S6.
        losses. We rate it serious for that reason.
      - A buffer also finishes once ``bx_now`` has passed the window's end
        plus ``SETTLE`` and every word written by then has been read.
-     - test=late_hits
+     - test=late_quiet
    * - S5
      - serious
      - After ``rst_ro_n`` alone, ``bx_now`` restarted from 0 while the
@@ -194,7 +196,7 @@ S1 to S6.
        region was never granted again.
      - The gate closes only once every acknowledged region's request has
        been seen low.
-     - test=r7_mask
+     - test=mask
 
 The reviewers found these parts sound: the pin counts (51 per double
 column, 2,240 matrix inputs) against the north edge and the track pitch,
