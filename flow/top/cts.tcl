@@ -256,20 +256,33 @@ proc hang_on_tap {name loads clock tree probe target fast_limit} {
   return $arrival
 }
 
-# The first net behind a clock port that fans out, past the clock mux and
-# the tree's root cells
+# The output net of the clock mux that a clock port feeds, found through the
+# buffers that the tree builder may have put ahead of the mux. A tap ahead of
+# the mux would carry no scan clock, so every tap is taken behind it.
 proc clock_source_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  while {[llength [$net getITerms]] == 1} {
-    set outputs [lmap iterm [[[lindex [$net getITerms] 0] getInst] getITerms] {
-      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
-    }]
-    if {[llength $outputs] != 1} {
-      break
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set outputs [lmap output [$inst getITerms] {
+        expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? [$output getNet] : [continue]}
+      }]
+      if {[string match sg13g2_mux2_* $master]} {
+        return [lindex $outputs 0]
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} $master] && [llength $outputs] == 1 && [lindex $outputs 0] ni $seen} {
+        lappend queue [lindex $outputs 0]
+      }
     }
-    set net [lindex $outputs 0]
   }
-  return $net
+  fail "no clock mux behind port $port"
 }
 
 set fanout_limit 8
