@@ -83,6 +83,8 @@ package eoc_model;
     int frame_number;
     bit [3:0] flushed_ends;
     bit [3:0] truncated_ends;
+    int lost_field [4];
+    int empty_field [4];
   } trigger_t;
 
   // ------------------------------------------------------------------
@@ -580,6 +582,10 @@ package eoc_model;
     t.frame_number = -1;
     t.flushed_ends = '0;
     t.truncated_ends = '0;
+    for (int p = 0; p < 4; p++) begin
+      t.lost_field[p] = -1;
+      t.empty_field[p] = -1;
+    end
     if (ro_in_reset)
       t.state = TRIGGER_VOID;
     if (verbose) begin
@@ -754,6 +760,8 @@ package eoc_model;
         if (index >= 0) begin
           triggers[index].flushed_ends[p] = word[24];
           triggers[index].truncated_ends[p] = word[25];
+          triggers[index].lost_field[p] = int'(word[15:8]);
+          triggers[index].empty_field[p] = int'(word[7:0]);
           if (word[24])
             expect_true("end_words", triggers[index].flush_allowed,
                         $sformatf("frame %0d partition %0d flushed without a clear", number, p));

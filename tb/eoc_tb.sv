@@ -66,10 +66,12 @@ module eoc_tb;
     end
   end
 
+  real period_link = 10.0;
+
   initial begin
     #(2.1);
     forever begin
-      #(5.0);
+      #(period_link / 2.0);
       clk_link = ~clk_link;
     end
   end
@@ -171,15 +173,18 @@ module eoc_tb;
   logic [2:0] symbol_queue[$];
   bit trigger_request = 0;
   bit bx_checking = 0;
+  bit command_driver_on = 1;
 
   // Symbols change in mid-crossing, away from the sampling edge.
   always @(negedge clk_bx) begin
     logic [2:0] symbol;
-    symbol = 3'b000;
-    if (symbol_queue.size() > 0)
-      symbol = symbol_queue.pop_front();
-    cmd = {trigger_request, symbol};
-    trigger_request = 0;
+    if (command_driver_on) begin
+      symbol = 3'b000;
+      if (symbol_queue.size() > 0)
+        symbol = symbol_queue.pop_front();
+      cmd = {trigger_request, symbol};
+      trigger_request = 0;
+    end
   end
 
   // The model's count moves just after the edge, so a hit latched in the
@@ -203,6 +208,26 @@ module eoc_tb;
       else
         fail("timestamp", $sformatf("mx_ts %02h %02h %02h %02h in crossing %0d, expected %02h",
                                     p0_mx_ts, p1_mx_ts, p2_mx_ts, p3_mx_ts, crossing, expected));
+    end
+  end
+
+  // The counter holds 0 through a clk_bx reset, so from the second edge
+  // after the assertion until the count moves again the pixels see 0.
+  int bx_reset_edges = -1;
+
+  always @(posedge clk_bx)
+    if (bx_reset_edges >= 0)
+      bx_reset_edges++;
+
+  always @(negedge clk_bx) begin
+    if (bx_reset_edges >= 0 && crossing_valid && previous_valid)
+      bx_reset_edges = -1;
+    if (bx_reset_edges >= 2 && !test_mode) begin
+      if ({p0_mx_ts, p1_mx_ts, p2_mx_ts, p3_mx_ts} === '0)
+        pass("timestamp");
+      else
+        fail("timestamp", $sformatf("mx_ts %02h %02h %02h %02h %0d clk_bx edges after the clk_bx reset fell, expected 00",
+                                    p0_mx_ts, p1_mx_ts, p2_mx_ts, p3_mx_ts, bx_reset_edges));
     end
   end
 
@@ -396,6 +421,7 @@ module eoc_tb;
     @(negedge clk_bx);
     #(0.1);
     rst_bx_n = 1'b0;
+    bx_reset_edges = 0;
     bx_reset_asserted();
   endtask
 
@@ -512,6 +538,7 @@ module eoc_tb;
     rst_bx_n = 1'b0;
     rst_ro_n = 1'b0;
     rst_link_n = 1'b0;
+    bx_reset_edges = 0;
     bx_reset_asserted();
     ro_reset_asserted();
     link_in_reset = 1;
@@ -526,6 +553,20 @@ module eoc_tb;
     release_bx_reset();
     bx_checking = 1;
     wait_crossings(3);
+  endtask
+
+  task automatic wait_matrix_idle(int limit, output bit idle);
+    longint start;
+    int pending;
+    start = cycle;
+    do begin
+      wait_cycles(8);
+      pending = 0;
+      for (int p = 0; p < 4; p++)
+        pending += pending_requests[p] + directed_waiting(p);
+    end while (pending > 0 && cycle - start < limit);
+    idle = (pending == 0);
+    expect_true("matrix", idle, $sformatf("%0d requests still waiting after %0d cycles", pending, cycle - start));
   endtask
 
   task automatic background(int rate);
@@ -620,6 +661,8 @@ module eoc_tb;
     end_run();
   end
 
+  localparam int STAGING_SLACK = 4;
+
   // Sustained load. Partition 0 has every column saturated, so its merges
   // limit; partition 1 has four busy columns per merge, so their arbiters
   // limit. Captures at the matrix ports count the words each partition
@@ -656,6 +699,19 @@ module eoc_tb;
     join
     $display("capture interval %0d cycles: partition 0 %0d hits", cycle - measure_start,
              captures_partition[0]);
+
+    // Each merge is round robin, so every saturated column is served once
+    // in 8 cycles; its captures can lead that by its staging entries and
+    // the grant in progress.
+    for (int d = 0; d < 16; d++) begin
+      real share;
+      share = (cycle - measure_start) / 8.0;
+      $display("  partition 0 column %0d: %0d hits", d, captures_column[0][d]);
+      expect_true("fairness", captures_column[0][d] >= share - STAGING_SLACK
+                              && captures_column[0][d] <= share + STAGING_SLACK,
+                  $sformatf("partition 0 column %0d captured %0d hits in %0d cycles of a saturated merge, expected %0.1f",
+                            d, captures_column[0][d], cycle - measure_start, share));
+    end
     stop_all();
     background(8);
     truncation_allowed = 0;
@@ -789,7 +845,45 @@ module eoc_tb;
         end
       end
     join
+    wait_crossings(20);
+    arrival_rounds();
     finish_run();
+  endtask
+
+  // First come, first served in all 64 double columns at once, and the
+  // matrix model checks the order of every grant. In the first round all 16
+  // regions ask in the same cycle. In each later round they ask one cycle
+  // apart, along a path that visits every region once; the 8 zigzag paths
+  // k, k+1, k-1, k+2, ... (modulo 16) and their reverses make every pair
+  // of regions the two oldest requests of some grant, in both orders.
+  task automatic arrival_rounds();
+    bit idle;
+    for (int round = 0; round < 17; round++) begin
+      int order [16];
+      wait_matrix_idle(1500, idle);
+      if (!idle)
+        return;
+      if (round == 0) begin
+        for (int r = 0; r < 16; r++)
+          order[r] = 0;
+      end else begin
+        int start;
+        start = (round - 1) % 8;
+        for (int position = 0; position < 16; position++) begin
+          int step;
+          int region;
+          step = (position + 1) / 2;
+          region = (position % 2 == 1) ? start + step : start - step;
+          region = (region + 16) % 16;
+          order[region] = (round > 8) ? 15 - position : position;
+        end
+      end
+      for (int p = 0; p < 4; p++)
+        for (int d = 0; d < 16; d++)
+          for (int r = 0; r < 16; r++)
+            hit(p, d, r, (r + round) % 16, (4 * d + r + round) % 64, order[r]);
+    end
+    wait_matrix_idle(1500, idle);
   endtask
 
   // rst_bx_n alone in mid-traffic, with a packet in progress and a trigger
@@ -825,6 +919,7 @@ module eoc_tb;
   // matrix through the reset and a request rises in the first cycle after.
   task automatic run_reset_ro();
     int late_base;
+    int after_reset_index;
     startup();
     write_register(5, 5);
     background(20);
@@ -835,7 +930,13 @@ module eoc_tb;
           hit(p, (3 * k + c + p) % 16, (5 * c + k) % 16, random_below(16), random_below(64));
       wait_crossings(1);
     end
-    wait_crossings(95);
+    // hits in the window of the trigger 24 crossings after the reset, which
+    // the reset empties from the latency buffers
+    wait_crossings(63);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++)
+        hit(p, 5 * k + p, 7 + k, k, 50 + k);
+    wait_crossings(32);
     send_trigger();
     wait_crossings(40);
     // a hit latched now, held in the matrix past the reset
@@ -857,6 +958,11 @@ module eoc_tb;
     ro_reset_released(cycle);
     wait_crossings(1);
     send_trigger();
+    // The window's end plus SETTLE lies before the reset, so the trigger
+    // ends at once, with no hits and no truncation.
+    wait_crossing(late_base + 24);
+    after_reset_index = triggers.size();
+    send_trigger();
     wait_crossing(late_base + 99);
     send_trigger();
     wait_crossings(3);
@@ -867,6 +973,10 @@ module eoc_tb;
                 "the hit that waited in the matrix through the clk_ro reset is missing");
     expect_true("scenario", hit_sent(0, 3, 3, 17),
                 "the request raised in the first cycle after the clk_ro reset is missing");
+    expect_true("scenario", triggers[after_reset_index].state == TRIGGER_FRAMED
+                            && triggers[after_reset_index].truncated_ends == 4'b0000,
+                $sformatf("the trigger 24 crossings after the clk_ro reset ended in state %0d, truncated %b",
+                          triggers[after_reset_index].state, triggers[after_reset_index].truncated_ends));
   endtask
 
   function automatic bit hit_sent(int p, int d, int r, int charge);
@@ -880,6 +990,7 @@ module eoc_tb;
   // rst_link_n alone with a backlog in the derandomizer and frames still
   // being built.
   task automatic run_reset_link();
+    int first;
     startup();
     configure(60, 40, 56, 67);
     count_conservation = 0;
@@ -904,7 +1015,39 @@ module eoc_tb;
         end
       end
     join
+    queued_past_age(first);
     finish_run();
+    $display("triggers held behind the link reset: truncated end words %b and %b",
+             triggers[first].truncated_ends, triggers[first + 1].truncated_ends);
+    for (int i = first; i < first + 2; i++)
+      expect_true("end_words", triggers[i].state == TRIGGER_FRAMED && triggers[i].truncated_ends == 4'b1111,
+                  $sformatf("trigger %0d held behind the link reset ended in state %0d, truncated %b, expected 1111",
+                            i - first, triggers[i].state, triggers[i].truncated_ends));
+  endtask
+
+  // A trigger that reaches its age limit while still queued ends truncated
+  // and reads nothing. With the link in reset the frame builder waits, so
+  // every partition runs out of credit inside the first of two triggers,
+  // which then stays open past the age limit of the second.
+  task automatic queued_past_age(output int first);
+    longint limit;
+    limit = cycle + 20000;
+    while (unresolved_triggers() > 0 && cycle < limit)
+      wait_cycles(32);
+    wait_link_quiet(100);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 12; k++)
+        hit(p, k, 3, k, 40 + k);
+    wait_crossings(45);
+    truncation_allowed = 1;
+    assert_link_reset();
+    wait_crossings(1);
+    first = triggers.size();
+    send_trigger();
+    send_trigger();
+    wait_crossings(age_limit + 12);
+    release_link_reset();
+    truncation_allowed = 0;
   endtask
 
   // Link backlogged for several hundred crossings: windows wrap while
@@ -917,13 +1060,22 @@ module eoc_tb;
         hit_rate[p][d] = (d % 2 == 0) ? 400 : 60;
     wait_crossings(100);
     trigger_train(95, 9);
+
+    // The link then runs at half its rate for a while. The derandomizer,
+    // full by now, stays full, and its read pointer rests between reads, so
+    // the write side decides full against a pointer that stands still.
+    period_link = 20.0;
+    trigger_train(40, 9);
+    period_link = 10.0;
     finish_run();
-    // a word takes 0.8 crossings on the link
+    // a word takes 0.8 crossings on the link at its own rate
     $display("link busy for %0d words in a row; truncated end words %0d", longest_busy_words,
              truncated_ends);
     expect_true("scenario", longest_busy_words * 4 > 256 * 5,
                 $sformatf("the link was backlogged for only %0d words", longest_busy_words));
   endtask
+
+  int column_discards;
 
   // Masking a busy column and unmasking it 300 crossings later; a mask
   // that lands just after a grant.
@@ -983,18 +1135,141 @@ module eoc_tb;
     // Contiguous windows, so that a stale hit, whose stamp has wrapped,
     // would fall in one of them.
     trigger_train(16, 8);
+    column_discards = discards[0];
+
+    planned_triggers.delete();
+    planning_done = 0;
+    fork
+      planned_trigger_sender();
+      begin
+        mask_patterns();
+        mask_during_grants();
+        planning_done = 1;
+      end
+    join
     finish_run();
-    $display("discarded on unmask: partition 0 %0d, partition 1 %0d", discards[0], discards[1]);
-    expect_true("scenario", discards[0] == 16,
+    $display("discarded on unmask of column 5: partition 0 %0d", column_discards);
+    $display("discarded in the run: %0d %0d %0d %0d", discards[0], discards[1], discards[2], discards[3]);
+    expect_true("scenario", column_discards == 16,
                 $sformatf("%0d regions of the masked column were waiting at the unmask, expected 16",
-                          discards[0]));
+                          column_discards));
+  endtask
+
+  int planned_triggers[$];
+  bit planning_done = 0;
+
+  // one trigger in each crossing that the queue names, in order
+  task automatic planned_trigger_sender();
+    while (!planning_done || planned_triggers.size() > 0) begin
+      if (planned_triggers.size() > 0 && crossing >= planned_triggers[0]) begin
+        void'(planned_triggers.pop_front());
+        send_trigger();
+      end else begin
+        wait_crossings(1);
+      end
+    end
+  endtask
+
+  // a trigger whose window holds the stamps of hits latched now
+  task automatic plan_trigger_for_now();
+    planned_triggers.push_back(crossing - 1 - window / 2 + latency);
+  endtask
+
+  // Clears a partition's mask with no new hit in its columns around the
+  // moment the clock restarts, whose discards would be a race.
+  task automatic clear_mask(int p);
+    for (int d = 0; d < 16; d++)
+      freeze[p][d] = 1;
+    wait_crossings(2);
+    write_register(p, 0);
+    wait_crossings(4);
+    for (int d = 0; d < 16; d++)
+      freeze[p][d] = 0;
+  endtask
+
+  // A different mask in each partition and two requests in every double
+  // column: masked columns never acknowledge, the others are served, and
+  // the waiting regions are discarded once the mask is cleared. The mask
+  // is cleared within SETTLE of the stamps, and a trigger covers them, so
+  // that a discarded hit written to the latency buffer would be sent.
+  task automatic mask_patterns();
+    logic [15:0] patterns [4];
+    patterns = '{16'h5a3c, 16'ha5c3, 16'h0ff0, 16'hf00f};
+    for (int p = 0; p < 4; p++)
+      write_register(p, patterns[p]);
+    wait_crossings(2);
+    for (int p = 0; p < 4; p++) begin
+      for (int d = 0; d < 16; d++) begin
+        hit(p, d, (d + p) % 16, d % 16, (3 * d + p) % 64);
+        hit(p, d, (d + p + 8) % 16, (d + 7) % 16, (5 * d + p) % 64);
+      end
+      plan_trigger_for_now();
+      wait_crossings(4);
+      clear_mask(p);
+    end
+    wait_crossings(20);
+  endtask
+
+  // A mask that lands while a column is granting, in every double column
+  // in turn, two columns per merge at a time so that the staging buffers
+  // drain at once. Every region asks twice, so the region granted last
+  // asks again while its column is masked; it is discarded with the
+  // others when the mask is cleared.
+  task automatic mask_during_grants();
+    for (int group = 0; group < 4; group++)
+      for (int p = 0; p < 4; p++) begin
+        queue_packet(p, 16'h1111 << group);
+        while (symbol_queue.size() > 2)
+          @(negedge clk_bx);
+        #(0.2);
+        for (int k = 0; k < 4; k++) begin
+          int d;
+          d = group + 4 * k;
+          for (int r = 0; r < 16; r++) begin
+            hit(p, d, r, r, (d + 3 * r + group) % 64);
+            hit(p, d, r, (r + 5) % 16, (d + 5 * r + group) % 64);
+          end
+        end
+        plan_trigger_for_now();
+        drain_symbols();
+        wait_crossings(4);
+        clear_mask(p);
+      end
+    wait_crossings(30);
+  endtask
+
+  int old_hits [4] = '{70, 129, 64, 256};
+  int old_hits_lost [4] = '{70, 129, 64, 255};
+
+  // Hits latched at stamp 199 whose requests rise only after a clear are
+  // written above bx_now + 2, so each is discarded and counted as lost in
+  // the partition's next end word; 256 of them saturate the field.
+  task automatic old_hits_after_clear(output int index);
+    longint limit;
+    bit idle;
+    stop_all();
+    wait_matrix_idle(6000, idle);
+    limit = cycle + 20000;
+    while (unresolved_triggers() > 0 && cycle < limit)
+      wait_cycles(32);
+    while ((crossing & 255) != 200)
+      wait_crossings(1);
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < old_hits[p]; n++)
+        hit(p, n / 16, n % 16, n % 16, (7 * n + p) % 64, 60);
+    send_clear();
+    wait_crossings(80);
+    index = triggers.size();
+    send_trigger();
   endtask
 
   // Clears in mid-traffic: one while partition 1 still reads trigger 7 and
-  // partition 0 has ended it, and one sent with a trigger.
+  // partition 0 has ended it, one sent with a trigger, and one that finds
+  // old hits still in the matrix.
   task automatic run_clear();
     int base;
     int index7;
+    int old_hits_index;
     startup();
     send_clear();
     background(10);
@@ -1023,7 +1298,19 @@ module eoc_tb;
     drain_symbols();
     wait_crossing(110);
     trigger_train(5, 10);
+    old_hits_after_clear(old_hits_index);
     finish_run();
+    $display("end words after the old hits: lost %0d %0d %0d %0d, empty %0d %0d %0d %0d",
+             triggers[old_hits_index].lost_field[0], triggers[old_hits_index].lost_field[1],
+             triggers[old_hits_index].lost_field[2], triggers[old_hits_index].lost_field[3],
+             triggers[old_hits_index].empty_field[0], triggers[old_hits_index].empty_field[1],
+             triggers[old_hits_index].empty_field[2], triggers[old_hits_index].empty_field[3]);
+    for (int p = 0; p < 4; p++)
+      expect_true("counts", triggers[old_hits_index].lost_field[p] == old_hits_lost[p]
+                            && triggers[old_hits_index].empty_field[p] == 0,
+                  $sformatf("partition %0d end word after %0d old hits counts %0d lost and %0d empty, expected %0d and 0",
+                            p, old_hits[p], triggers[old_hits_index].lost_field[p],
+                            triggers[old_hits_index].empty_field[p], old_hits_lost[p]));
     $display("trigger at crossing %0d got frame %0d, flushed end words %b; flushed end words in the run %0d",
              triggers[index7].abs_crossing, triggers[index7].frame_number,
              triggers[index7].flushed_ends, flushed_ends);
@@ -1171,8 +1458,8 @@ module eoc_tb;
                 $sformatf("%0d triggers of a burst accepted, at most %0d can be open", accepted,
                           TRIGGER_QUEUE_DEPTH));
 
-    // In test mode clk_scan drives every root; the run checks nothing else
-    // after this.
+    // In test mode clk_scan drives every root; only the test-mode checks
+    // run after this.
     matrix_active = 0;
     link_active = 0;
     clock_checking = 0;
@@ -1189,7 +1476,109 @@ module eoc_tb;
       expect_true("clocks", {p0_mx_clk, p1_mx_clk, p2_mx_clk, p3_mx_clk, link_clk} === 5'b00001,
                   "mx_clk and link_clk do not follow clk_scan in test mode");
     end
+    test_mode_frame();
     test_mode = 1'b0;
+  endtask
+
+  // In test mode the resets bypass their synchronizers: the counter leaves
+  // reset at the first clk_scan edge after the release, and the pixels see
+  // count n from the second edge after the counter took it. A trigger then
+  // gets a whole frame on the link, all of it clocked by clk_scan.
+  task automatic test_mode_frame();
+    int trigger_crossing;
+    logic [31:0] words[$];
+    logic [15:0] upper;
+    bit aligned_here;
+    bit have_upper_here;
+    bit done;
+    bit [3:0] ends_seen;
+    logic [7:0] expected;
+
+    trigger_crossing = 24;
+    command_driver_on = 0;
+    cmd = '0;
+    @(negedge clk_scan);
+    rst_bx_n = 1'b0;
+    rst_ro_n = 1'b0;
+    rst_link_n = 1'b0;
+    repeat (3) @(negedge clk_scan);
+    expect_true("test_mode", {p0_mx_ts, p1_mx_ts, p2_mx_ts, p3_mx_ts} === '0,
+                $sformatf("mx_ts %02h %02h %02h %02h while rst_bx_n is low in test mode",
+                          p0_mx_ts, p1_mx_ts, p2_mx_ts, p3_mx_ts));
+    rst_bx_n = 1'b1;
+    rst_ro_n = 1'b1;
+    rst_link_n = 1'b1;
+    for (int k = 1; k <= trigger_crossing; k++) begin
+      @(negedge clk_scan);
+      expected = gray_of(k - 1);
+      if ({p0_mx_ts, p1_mx_ts, p2_mx_ts, p3_mx_ts} === {4{expected}})
+        pass("test_mode");
+      else
+        fail("test_mode", $sformatf("mx_ts %02h %02h %02h %02h after clk_scan edge %0d of test mode, expected %02h",
+                                    p0_mx_ts, p1_mx_ts, p2_mx_ts, p3_mx_ts, k, expected));
+    end
+
+    // trigger bit sampled at the next edge, in the crossing of count 24
+    cmd = 4'b1000;
+    @(negedge clk_scan);
+    cmd = 4'b0000;
+
+    // the link's lanes change on clk_scan's rising edge
+    aligned_here = 0;
+    have_upper_here = 0;
+    done = 0;
+    for (int i = 0; i < 400 && !done; i++) begin
+      logic [31:0] word;
+      @(posedge link_clk);
+      if (link_check === check_bits(link_data))
+        pass("link_code");
+      else
+        fail("link_code", $sformatf("half word %04h has check bits %02h in test mode", link_data, link_check));
+      if (!aligned_here) begin
+        if (link_frame === 1'b1) begin
+          aligned_here = 1;
+          upper = link_data;
+          have_upper_here = 1;
+        end
+        continue;
+      end
+      if (!have_upper_here) begin
+        upper = link_data;
+        have_upper_here = 1;
+        continue;
+      end
+      have_upper_here = 0;
+      word = {upper, link_data};
+      if (word == 32'h0)
+        continue;
+      words.push_back(word);
+      if (word[31:28] == WORD_TRAILER)
+        done = 1;
+    end
+    expect_true("test_mode", done, $sformatf("no whole frame within 400 clk_scan cycles of a trigger in test mode (%0d words)",
+                                             words.size()));
+    if (!done)
+      return;
+
+    // header, one end word from each partition, trailer
+    ends_seen = '0;
+    expect_true("test_mode", words[0] == {WORD_HEADER, 8'(trigger_crossing), 8'd0, 8'd0, 4'h0},
+                $sformatf("test mode frame header %08h", words[0]));
+    expect_true("test_mode", words.size() == 6, $sformatf("test mode frame of %0d words, expected 6", words.size()));
+    for (int w = 1; w < words.size() - 1; w++) begin
+      int p;
+      p = int'(words[w][27:26]);
+      if (words[w][31:28] == WORD_END && words[w][25:0] == {2'b00, 8'(trigger_crossing), 16'h0000}
+          && !ends_seen[p]) begin
+        ends_seen[p] = 1;
+        pass("test_mode");
+      end else begin
+        fail("test_mode", $sformatf("test mode frame holds %08h", words[w]));
+      end
+    end
+    expect_true("test_mode", ends_seen == 4'b1111, $sformatf("test mode frame has end words of partitions %b", ends_seen));
+    expect_true("test_mode", words[words.size() - 1] == {WORD_TRAILER, 8'(trigger_crossing), 12'd0, 8'd0},
+                $sformatf("test mode frame trailer %08h", words[words.size() - 1]));
   endtask
 
 endmodule

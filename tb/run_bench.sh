@@ -1,6 +1,7 @@
 #!/bin/sh
 # Build the testbench in Verilator and run every bench run as sign-off does.
 # Usage: tb/run_bench.sh [NAME ...]   (NAME as in +test=NAME; default: all)
+# BENCH_DIR names the build folder (default build/tb/verilator).
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -8,7 +9,7 @@ cd "$(dirname "$0")/.."
 command -v verilator >/dev/null || { echo "verilator not found" >&2; exit 1; }
 command -v python3 >/dev/null || { echo "python3 not found" >&2; exit 1; }
 
-out=build/tb/verilator
+out=${BENCH_DIR:-build/tb/verilator}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 bench="tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v model/eoc_model.sv tb/eoc_stimulus.sv
        tb/eoc_matrix_model.sv tb/eoc_tb.sv"
