@@ -189,10 +189,10 @@ names = ["scan_lockup_*"]
 reason = "lockup latches on scan chain steps from the clk_bx and clk_link trees to the later clk_ro tree"
 
 # The supply enters at the south edge, west and east of the monitor keep-out:
-# one feed point every fourth TopMetal1 strap pair, 20 um from the edge.
+# 20 feed points per rail, each on a band strap, 20 um from the edge.
 [power]
-sources.VDD = [["TopMetal1", 46.60, 20.0], ["TopMetal1", 296.68, 20.0], ["TopMetal1", 546.76, 20.0], ["TopMetal1", 796.84, 20.0], ["TopMetal1", 1046.92, 20.0], ["TopMetal1", 1297.00, 20.0], ["TopMetal1", 1547.08, 20.0], ["TopMetal1", 1797.16, 20.0], ["TopMetal1", 2047.24, 20.0], ["TopMetal1", 2297.32, 20.0], ["TopMetal1", 3485.20, 20.0], ["TopMetal1", 3735.28, 20.0], ["TopMetal1", 3985.36, 20.0], ["TopMetal1", 4235.44, 20.0], ["TopMetal1", 4485.52, 20.0], ["TopMetal1", 4735.60, 20.0], ["TopMetal1", 4985.68, 20.0], ["TopMetal1", 5235.76, 20.0], ["TopMetal1", 5485.84, 20.0], ["TopMetal1", 5735.92, 20.0]]
-sources.VSS = [["TopMetal1", 34.60, 20.0], ["TopMetal1", 284.68, 20.0], ["TopMetal1", 534.76, 20.0], ["TopMetal1", 784.84, 20.0], ["TopMetal1", 1034.92, 20.0], ["TopMetal1", 1285.00, 20.0], ["TopMetal1", 1535.08, 20.0], ["TopMetal1", 1785.16, 20.0], ["TopMetal1", 2035.24, 20.0], ["TopMetal1", 2285.32, 20.0], ["TopMetal1", 3473.20, 20.0], ["TopMetal1", 3723.28, 20.0], ["TopMetal1", 3973.36, 20.0], ["TopMetal1", 4223.44, 20.0], ["TopMetal1", 4473.52, 20.0], ["TopMetal1", 4723.60, 20.0], ["TopMetal1", 4973.68, 20.0], ["TopMetal1", 5223.76, 20.0], ["TopMetal1", 5473.84, 20.0], ["TopMetal1", 5723.92, 20.0]]
+sources.VDD = [["TopMetal1", 56.20, 20.0], ["TopMetal1", 283.00, 20.0], ["TopMetal1", 509.80, 20.0], ["TopMetal1", 812.20, 20.0], ["TopMetal1", 1039.00, 20.0], ["TopMetal1", 1265.80, 20.0], ["TopMetal1", 1556.68, 20.0], ["TopMetal1", 1783.48, 20.0], ["TopMetal1", 2010.28, 20.0], ["TopMetal1", 2312.68, 20.0], ["TopMetal1", 3510.76, 20.0], ["TopMetal1", 3737.56, 20.0], ["TopMetal1", 3964.36, 20.0], ["TopMetal1", 4266.76, 20.0], ["TopMetal1", 4490.52, 20.0], ["TopMetal1", 4708.84, 20.0], ["TopMetal1", 5011.24, 20.0], ["TopMetal1", 5238.04, 20.0], ["TopMetal1", 5464.84, 20.0], ["TopMetal1", 5767.24, 20.0]]
+sources.VSS = [["TopMetal1", 18.40, 20.0], ["TopMetal1", 320.80, 20.0], ["TopMetal1", 547.60, 20.0], ["TopMetal1", 774.40, 20.0], ["TopMetal1", 1001.20, 20.0], ["TopMetal1", 1303.60, 20.0], ["TopMetal1", 1518.88, 20.0], ["TopMetal1", 1821.28, 20.0], ["TopMetal1", 2048.08, 20.0], ["TopMetal1", 2274.88, 20.0], ["TopMetal1", 3472.96, 20.0], ["TopMetal1", 3699.76, 20.0], ["TopMetal1", 4002.16, 20.0], ["TopMetal1", 4228.96, 20.0], ["TopMetal1", 4472.52, 20.0], ["TopMetal1", 4746.64, 20.0], ["TopMetal1", 4973.44, 20.0], ["TopMetal1", 5200.24, 20.0], ["TopMetal1", 5502.64, 20.0], ["TopMetal1", 5729.44, 20.0]]
 
 [decks]
 extra_rules = false   # as at a release: the extra rules run on one core and take hours on a die of 11.9 mm2

@@ -31,12 +31,12 @@ set shift_hold_skip_ports {link_data[*] link_check[*] link_frame}
 
 # power grid
 set rail_width 0.44
-set topmetal1_strap_width 4.0
-set topmetal1_strap_spacing 8.0
-set topmetal1_straps_per_column 24
-set topmetal2_strap_width 4.0
+set band_strap_width 12.0
+set channel_strap_width 14.0
+set channel_strap_spacing 4.0
+set feed_overlap 3.9
+set topmetal2_strap_width 8.0
 set topmetal2_strap_pitch 50.4
-set topmetal2_strap_offset 10.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 6.0
