@@ -555,7 +555,11 @@ The top routes signals up to TopMetal1 and carries power on TopMetal2
 at the south edge, west and east of the keep-out, and TopMetal2 alone could
 not carry it north. Vertical TopMetal1 straps in the west and east bands and
 in the channels therefore take the current from the south edge up to
-TopMetal2 (R9).
+TopMetal2 (R9). The channels alone were too narrow for four partitions: the
+first routed top dropped 5.1%. So under every TopMetal1 supply strap of a
+partition, a 12 um band strap of the same net runs up from the south edge
+and joins the partition's strap through a TopMetal2 pad at the partition's
+edge (``runs/top_power_grid.rst``).
 
 The static IR drop limit of 3% per rail is split as 1.5% for the top and
 1.5% for each partition. A cell in a partition sees the top's drop from the
@@ -566,7 +570,7 @@ Test
 ----
 
 Scan flops replace every register after the floorplan. Each partition has
-4 chains of about 1,100 flops, and the top has 4 chains of its own. They
+4 chains of about 1,470 flops, and the top has 4 chains of about 520. They
 come out as ``scan_in[19:0]`` and ``scan_out[19:0]``, chains 0 to 15 from
 the partitions (partition P has 4P to 4P + 3) and 16 to 19 from the top.
 ``test_mode`` selects ``clk_scan`` at the roots and bypasses the reset

@@ -91,3 +91,21 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 212,969
      - ``layout_signoff.rst``
+   * - eoc_partition
+     - whole sign-off, SIGNOFF PASS
+     - +1.893
+     - 0
+     - +0.109 (all modes and corners)
+     - 0.0991
+     - 0
+     - 645,925
+     - ``signoff.csv``
+   * - eoc_top
+     - power grid, IR drop
+     - +0.920 (flow)
+     - 0
+     - +0.114 (flow)
+     - n/a
+     - 0
+     - not recorded
+     - ``top_power_grid.rst``
