@@ -15,3 +15,19 @@ eoc_partition,setup_slack_ns,1.89286
 eoc_partition,synth_cells,33554
 eoc_partition,timed_endpoints,54278
 eoc_partition,wire_length_um,1.71781e+06
+eoc_top,bench_column_hits_per_1000_cycles,248
+eoc_top,bench_link_words_per_1000_cycles,500
+eoc_top,bench_partition_hits_per_1000_cycles,1998
+eoc_top,cell_area_um2,210031
+eoc_top,core_area_um2,1.17902e+07
+eoc_top,die_area_um2,1.18543e+07
+eoc_top,excepted_endpoints,322
+eoc_top,exceptions,21
+eoc_top,hold_slack_ns,0.103084
+eoc_top,max_delays_ns,8
+eoc_top,period_ns,8.474
+eoc_top,power_mw,157.509
+eoc_top,setup_slack_ns,0.864524
+eoc_top,synth_cells,7740
+eoc_top,timed_endpoints,29779
+eoc_top,wire_length_um,1.26202e+06

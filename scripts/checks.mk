@@ -102,8 +102,11 @@ FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
 # $(call flat_inputs,CORNER,PARTITION_RUN,TOP_RUN): the netlists and parasitics
 # that sign-off left in its run folders
+# Sign-off names its parasitics after the kit's corners.
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_fast := fast_1p32V_m40C
 flat_inputs = CHECK_CORNER=$(1) CHECK_PARTITION_NETLIST=$(2)/layout/final.v CHECK_TOP_NETLIST=$(3)/layout/final.v \
-  CHECK_PARTITION_SPEF=$(2)/parasitics/$(1).spef CHECK_TOP_SPEF=$(3)/parasitics/$(1).spef
+  CHECK_PARTITION_SPEF=$(2)/parasitics/$(SPEF_CORNER_$(1)).spef CHECK_TOP_SPEF=$(3)/parasitics/$(SPEF_CORNER_$(1)).spef
 
 check-flat-timing:
 	@failed=0; \
