@@ -109,3 +109,21 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - not recorded
      - ``top_power_grid.rst``
+   * - eoc_top
+     - whole sign-off, SIGNOFF OPEN
+     - +0.865
+     - 0
+     - +0.103 (all modes and corners)
+     - 0.0990
+     - 0
+     - 210,031
+     - ``whole_signoff.rst``
+   * - both
+     - flat timing across levels
+     - +0.873
+     - 0
+     - +0.075 (shift, fast)
+     - n/a
+     - n/a
+     - n/a
+     - ``whole_signoff.rst``
