@@ -97,3 +97,16 @@ Not run
 
 The top's DRC left out the kit's extra rules, as a release run of this size
 does. Density was not checked at either level.
+
+Clean checkout
+--------------
+
+``make signoff`` was then run on a fresh clone of the repository with an
+empty home folder and an empty ``build/``. It rebuilt both levels from the
+RTL and repeated the results above in 42 minutes: ``SIGNOFF PASS
+eoc_partition`` (30 checks, ``record`` within 2% of ``runs/signoff.csv``),
+``SIGNOFF OPEN eoc_top`` (29 checks, the same two open items), flat timing
+passing in every mode and corner, and the utilization check failing at
+55.01%. The make target therefore ends with an error, as it should while
+that item is open. ``make ci`` on another fresh clone passed in 12 minutes
+43 seconds.
