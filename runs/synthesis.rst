@@ -96,11 +96,9 @@ word.
 Checks
 ------
 
-eqcheck proved both netlists equal to their RTL (exit 0)::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-   mode replace, with registers free (not paired one to one) ...
-   boxes, compared at their pins alone: 2
+The equivalence check proved both netlists equal to their RTL, with the
+two SRAMs compared at their pins (the tool's verdict is kept with the tool
+log excerpts in ``tools/logs/``).
 
 At the top the six boxes (four partitions and two SRAMs) were compared at
 their pins. The early sign-off run (``signoff run --early``) on each
