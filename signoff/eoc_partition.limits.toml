@@ -1,7 +1,7 @@
 # Grayling-EOC partition: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000                     # a ceiling: twice the estimate of 16,000
+cells = 32000                     # twice the estimate of 16,000; the size check allows 1.5 times this
 
 [timing]
 max_delay_ns = 8.0                # longest bound on a crossing or an asynchronous input
@@ -72,3 +72,7 @@ min = 1980
 [[goal]]
 figure = "bench_column_hits_per_1000_cycles"
 min = 248
+
+[[goal]]
+figure = "die_area_um2"           # outline at 52% utilization outside the SRAMs: 1460.64 x 1073.52 um, and two rows
+max = 1580000

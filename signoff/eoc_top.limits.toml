@@ -1,7 +1,7 @@
 # Grayling-EOC top level: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 22000                     # a ceiling: twice the estimate of 11,000 for the top's own logic
+cells = 22000                     # twice the estimate of 11,000 for the top's own logic; the size check allows 1.5 times this
 
 [timing]
 max_delay_ns = 8.0                # longest bound on a crossing or an asynchronous input
@@ -108,3 +108,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_link_words_per_1000_cycles"
 min = 495
+
+[[goal]]
+figure = "die_area_um2"           # four partitions, three 39.84 um channels, 3:1: 5962.08 x 1988.28 um
+max = 11860000
