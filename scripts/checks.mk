@@ -25,7 +25,7 @@ PARTITION_FINAL_NETLIST ?= $(PARTITION_DIR)/final.v
 TOP_FINAL_NETLIST ?= $(TOP_DIR)/final.v
 PARTITION_CHAINS ?= $(PARTITION_DIR)/reports/scan_chains.tsv
 TOP_CHAINS ?= $(TOP_DIR)/reports/scan_chains.tsv
-UTILIZATION_WINDOW ?= 0.51 0.55
+UTILIZATION_WINDOW ?= 0.51 0.53
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MODEL_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -35,8 +35,9 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The SRAMs fix the width. The height gives the cells, scan growth included,
-# the target utilization over the core less both SRAM footprints.
+# The SRAMs fix the width. The height gives the cells, scan growth and the
+# layout's growth included, the target utilization over the core less both
+# SRAM footprints.
 set srams [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $sram_master" *] {get_full_name $cell}]]
 if {[llength $srams] != 2} {
   fail "expected 2 instances of $sram_master, found [llength $srams]"
@@ -46,13 +47,14 @@ set sram_width [expr {[$sram getWidth] / 1e3}]
 set sram_height [expr {[$sram getHeight] / 1e3}]
 set sites [expr {int(ceil((2 * $sram_width + $sram_gap) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set core_area [expr {($cell_area + $scan_growth) / $utilization + 2 * $sram_width * $sram_height}]
+set core_area [expr {($cell_area + $scan_growth) * $layout_growth / $utilization + 2 * $sram_width * $sram_height}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
-puts [format "cells %.0f um2, %d flops add %.0f um2 as scan flops" $cell_area $flops $scan_growth]
+puts [format "cells %.0f um2, %d flops add %.0f um2 as scan flops, %.0f um2 expected after routing" \
+  $cell_area $flops $scan_growth [expr {($cell_area + $scan_growth) * $layout_growth}]]
 puts [format "core %.2f x %.2f um (%d rows), die %.2f x %.2f um" \
   $core_width $core_height $rows $die_width $die_height]
 

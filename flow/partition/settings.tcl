@@ -4,6 +4,10 @@ set design eoc_partition
 
 # floorplan
 set utilization 0.52
+# Routed standard-cell area over the synthesized area with scan flops: the
+# clock trees, timing and design repair, port and hold buffers (Partition
+# outline in the implementation plan).
+set layout_growth 1.063
 set sram_gap 80.0
 set core_margin_x 4.80
 set core_margin_y 3.78
