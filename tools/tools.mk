@@ -27,14 +27,14 @@ VERILATE = $(POPPY) verilate
 PARTITION_SDC = constraints/eoc_partition_func.sdc constraints/eoc_partition_ports.sdc
 TOP_SDC = constraints/eoc_top_func.sdc constraints/eoc_top_ports.sdc
 
-build/synth/eoc_partition/synth.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
+build/synth/eoc_partition/synth.v: $(call content,$(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl)
 	rm -rf $(@D) && mkdir -p $(@D)
 	SYNTH_RESETS="rst_ro_n rst_bx_n" \
 	  $(SYNTH) eoc_partition $(@D) $(firstword $(PARTITION_SDC)) $(PARTITION_RTL) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h FLOW-040 $(@D)/synth.log
 
-build/synth/eoc_top/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+build/synth/eoc_top/synth.v: $(call content,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl)
 	rm -rf $(@D) && mkdir -p $(@D)
 	SYNTH_RESETS="rst_ro_n rst_bx_n rst_link_n" SYNTH_BLACKBOXES=eoc_partition \
 	  $(SYNTH) eoc_top $(@D) $(firstword $(TOP_SDC)) $(TOP_RTL) > $(@D)/synth.log 2>&1 \
