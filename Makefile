@@ -4,6 +4,20 @@ SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+# Stages follow the content of their committed inputs, not their dates, so
+# that a build folder kept over a fresh checkout is rebuilt only where a file
+# changed. Each input is stood in for by a stamp that changes with its hash.
+STAMPS := build/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk

@@ -52,32 +52,32 @@ flow-top: $(TOP_DIR)/place.odb
 flow-ci: flow-partition flow-check-partition flow-early
 
 # partition
-$(PARTITION_DIR)/floorplan.odb: flow/partition/floorplan.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
-    $(PARTITION_NETLIST) $(PARTITION_CONSTRAINTS)
+$(PARTITION_DIR)/floorplan.odb: $(call content,flow/partition/floorplan.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)) \
+    $(call content,$(PARTITION_CONSTRAINTS)) $(PARTITION_NETLIST)
 	$(call run_stage,$(PARTITION_ENV),flow/partition/floorplan.tcl,$(PARTITION_DIR)/logs/floorplan.log)
 
-$(PARTITION_DIR)/scan.odb: flow/scan_swap.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) $(PARTITION_DIR)/floorplan.odb
+$(PARTITION_DIR)/scan.odb: $(call content,flow/scan_swap.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)) $(PARTITION_DIR)/floorplan.odb
 	$(call run_stage,$(PARTITION_ENV),flow/scan_swap.tcl,$(PARTITION_DIR)/logs/scan_swap.log)
 
-$(PARTITION_DIR)/pdn.odb: flow/partition/pdn.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) $(PARTITION_DIR)/scan.odb
+$(PARTITION_DIR)/pdn.odb: $(call content,flow/partition/pdn.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)) $(PARTITION_DIR)/scan.odb
 	$(call run_stage,$(PARTITION_ENV),flow/partition/pdn.tcl,$(PARTITION_DIR)/logs/pdn.log)
 
-$(PARTITION_DIR)/place.odb: flow/partition/place.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON) \
-    $(PARTITION_CONSTRAINTS) $(PARTITION_DIR)/pdn.odb
+$(PARTITION_DIR)/place.odb: $(call content,flow/partition/place.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)) \
+    $(call content,$(PARTITION_CONSTRAINTS)) $(PARTITION_DIR)/pdn.odb
 	$(call run_stage,$(PARTITION_ENV),flow/partition/place.tcl,$(PARTITION_DIR)/logs/place.log)
 
 # top
-$(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_NETLIST) \
-    $(TOP_CONSTRAINTS) $(HANDOFF_DIR)/eoc_partition.lef $(HANDOFF_DIR)/eoc_partition_slow.lib
+$(TOP_DIR)/floorplan.odb: $(call content,flow/top/floorplan.tcl $(TOP_SETTINGS) $(FLOW_COMMON)) $(TOP_NETLIST) \
+    $(call content,$(TOP_CONSTRAINTS)) $(HANDOFF_DIR)/eoc_partition.lef $(HANDOFF_DIR)/eoc_partition_slow.lib
 	$(call run_stage,$(TOP_ENV),flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
 
-$(TOP_DIR)/scan.odb: flow/scan_swap.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_DIR)/floorplan.odb
+$(TOP_DIR)/scan.odb: $(call content,flow/scan_swap.tcl $(TOP_SETTINGS) $(FLOW_COMMON)) $(TOP_DIR)/floorplan.odb
 	$(call run_stage,$(TOP_ENV),flow/scan_swap.tcl,$(TOP_DIR)/logs/scan_swap.log)
 
-$(TOP_DIR)/pdn.odb: flow/top/pdn.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_DIR)/scan.odb
+$(TOP_DIR)/pdn.odb: $(call content,flow/top/pdn.tcl $(TOP_SETTINGS) $(FLOW_COMMON)) $(TOP_DIR)/scan.odb
 	$(call run_stage,$(TOP_ENV),flow/top/pdn.tcl,$(TOP_DIR)/logs/pdn.log)
 
-$(TOP_DIR)/place.odb: flow/top/place.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+$(TOP_DIR)/place.odb: $(call content,flow/top/place.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS)) \
     $(HANDOFF_DIR)/eoc_partition_slow.lib $(TOP_DIR)/pdn.odb
 	$(call run_stage,$(TOP_ENV),flow/top/place.tcl,$(TOP_DIR)/logs/place.log)
 
@@ -107,8 +107,8 @@ flow-early: $(PARTITION_DIR)/place.odb
 	$(SIGNOFF) run signoff/eoc_partition.toml --early $(PARTITION_DIR)/place.def
 
 # scan chains, stitched by location after global placement
-$(PARTITION_DIR)/stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(PARTITION_DIR)/place.odb
+$(PARTITION_DIR)/stitch.odb: $(call content,flow/scan_stitch.tcl $(FLOW_COMMON)) $(PARTITION_DIR)/place.odb
 	$(call run_stage,$(PARTITION_ENV),flow/scan_stitch.tcl,$(PARTITION_DIR)/logs/scan_stitch.log)
 
-$(TOP_DIR)/stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(TOP_DIR)/place.odb
+$(TOP_DIR)/stitch.odb: $(call content,flow/scan_stitch.tcl $(FLOW_COMMON)) $(TOP_DIR)/place.odb
 	$(call run_stage,$(TOP_ENV),flow/scan_stitch.tcl,$(TOP_DIR)/logs/scan_stitch.log)
