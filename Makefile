@@ -22,8 +22,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
-.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks signoff
+.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks signoff handoff
 
 all: layout
 
@@ -45,7 +46,7 @@ ci-early: $(PARTITION_DIR)/stitch.odb $(HANDOFF_VIEWS) build/synth/eoc_top/synth
 	$(SIGNOFF) run signoff/eoc_partition.toml --early $(PARTITION_DIR)/stitch.def --out build/ci/partition_early
 	$(SIGNOFF) run signoff/eoc_top.toml --early build/synth/eoc_top/synth.v --out build/ci/top_early
 
-ci-checks: flow-check-partition flow-check-bad checks-bad
+ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad
 
 # Sign-off of both levels from the layouts, then the project's own checks.
 # Every part runs; the target fails if any part fails.

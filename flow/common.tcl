@@ -305,3 +305,61 @@ proc report_slack {report} {
   puts [format "timing: setup worst slack %.3f ns, tns %.3f ns, hold worst slack %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
+
+# Parasitics for the hand-off views
+# The flow's wire values set via resistance to a tenth of the kit's, and the
+# extraction takes it from the database, so the technology LEF's cut
+# resistance is put back first. The kit's extraction rules are nominal only,
+# so a corner scales their capacitance by the spread of the kit's min and
+# max rule sets, as sign-off does: max RC at slow, min RC at fast.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_capacitance {slow 1.12 typ 1.00 fast 0.88}
+
+proc restore_cut_resistance {} {
+  set layer ""
+  set cuts {}
+  foreach line [split [read_text $::tech_lef] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && ![dict exists $cuts $layer] \
+                && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    }
+  }
+  set reset 0
+  foreach tech_layer [[ord::get_db_tech] getLayers] {
+    set name [$tech_layer getName]
+    if {[$tech_layer getType] eq "CUT" && [dict exists $cuts $name]} {
+      $tech_layer setResistance [dict get $cuts $name]
+      incr reset
+    }
+  }
+  if {$reset == 0} {
+    fail "no cut resistance found in $::tech_lef"
+  }
+  puts "cut resistance from the technology LEF: $cuts"
+}
+
+# Copies a nominal SPEF with its capacitance unit scaled for one corner
+proc write_corner_spef {nominal corner path} {
+  set scale [dict get $::corner_capacitance $corner]
+  set input [open $nominal]
+  set output [open $path w]
+  set found 0
+  while {!$found && [gets $input line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      set line "*C_UNIT $scale PF"
+      set found 1
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  if {!$found} {
+    fail "$nominal has no *C_UNIT 1 PF line to scale"
+  }
+  puts "wrote $path with capacitance times $scale"
+}

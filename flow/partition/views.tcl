@@ -31,8 +31,12 @@ read_sdc_strict [required_env FLOW_SDC]
 rename ::set_driving_cell {}
 rename ::held_set_driving_cell ::set_driving_cell
 
-set_wire_values
-extract_parasitics -for_timing -ext_model_file [required_file $platform_dir/rcx_patterns.rules]
+restore_cut_resistance
+extract_parasitics -ext_model_file [required_file $extraction_rules]
+write_spef $views/${design}_$view.nominal.spef
+write_corner_spef $views/${design}_$view.nominal.spef $view $views/${design}_$view.spef
+file delete $views/${design}_$view.nominal.spef
+read_spef $views/${design}_$view.spef
 write_timing_model -library_name ${design}_$view $views/${design}_$view.lib
 
 # Register clock latency inside the block at this corner, for the top's
