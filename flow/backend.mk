@@ -50,7 +50,7 @@ $(HANDOFF_DIR)/eoc_partition_%.lib: $(call content,flow/partition/views.tcl $(PA
 	$(call run_stage,$(PARTITION_ENV) FLOW_VIEW=$*,flow/partition/views.tcl,$(PARTITION_DIR)/logs/views_$*.log)
 
 # top
-$(TOP_DIR)/cts.odb: $(call content,flow/top/cts.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC)) \
+$(TOP_DIR)/cts.odb: $(call content,flow/top/cts.tcl flow/top/crossings.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC)) \
     $(TOP_DIR)/stitch.odb $(HANDOFF_VIEWS)
 	$(call run_stage,$(TOP_ENV),flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log)
 
@@ -58,7 +58,7 @@ $(TOP_DIR)/route.odb: $(call content,flow/top/route.tcl $(TOP_SETTINGS) $(FLOW_C
     $(TOP_DIR)/cts.odb
 	$(call run_stage,$(TOP_ENV),flow/top/route.tcl,$(TOP_DIR)/logs/route.log)
 
-$(TOP_DIR)/eco.odb: $(call content,flow/top/eco.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC)) \
+$(TOP_DIR)/eco.odb: $(call content,flow/top/eco.tcl flow/top/crossings.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC)) \
     $(TOP_DIR)/route.odb
 	$(call run_stage,$(TOP_ENV),flow/top/eco.tcl,$(TOP_DIR)/logs/eco.log)
 

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/crossings.tcl
 
 set results [required_env FLOW_RESULTS]
 set sdc [required_env FLOW_SDC]
@@ -40,6 +41,60 @@ proc edge_arrival {object clock scene {upright 1}} {
     }
   }
   return ""
+}
+
+# Worst slew at a pin in one scene
+proc pin_slew {pin scene} {
+  with_output_to_variable text {report_slews -scene $scene $pin}
+  set worst ""
+  foreach value [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {
+    foreach slew [split $value :] {
+      if {$worst eq "" || $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$worst eq ""} {
+    fail "no slew at [get_full_name $pin]"
+  }
+  return $worst
+}
+
+proc worst_load_slew {net scene} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [pin_slew [sta::db_to_sta_pin $iterm] $scene])}]
+    }
+  }
+  return $worst
+}
+
+# A leaf of the tree may be a small cell that reaches the new buffer in time
+# but cannot drive its wire, which slows the edge at the leaf's own
+# registers. Its driver is then swapped for a stronger one of the same kind
+# until the slew at every load is within the tap slew.
+proc strengthen_tap {net} {
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [net_driver $net]]]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} {
+    return
+  }
+  foreach stronger {2 4 8 16} {
+    if {[worst_load_slew $net slow] <= $::tap_slew} {
+      break
+    }
+    if {$stronger <= $size} {
+      continue
+    }
+    set new [[ord::get_db] findMaster ${kind}_$stronger]
+    if {$new eq "NULL"} {
+      continue
+    }
+    $driver swapMaster $new
+    estimate_parasitics -placement
+    puts [format "%s: %s now %s, slew %.3f ns" [$net getName] [$driver getName] [$new getName] [worst_load_slew $net slow]]
+  }
 }
 
 proc mean_arrival {pins clock scene} {
@@ -170,8 +225,10 @@ proc drop_clock_buffer {buffer} {
 # loads the new wire delays by the given shift or more is refused, as that
 # would move registers too, and so is one that brings the probe later than
 # the limit at the fast corner: wire delay hardly shrinks there, while the
-# tree's cells take half the time. Returns the latency reached at the slow
-# corner; the probe's edge may be inverted.
+# tree's cells take half the time. A buffer far from its pins is refused
+# where its wire slows their edge beyond the tap slew at the slow corner.
+# Returns the latency reached at the slow corner; the probe's edge may be
+# inverted.
 proc hang_on_tap {name loads clock tree probe target fast_limit} {
   set buffer [new_clock_buffer $::tap_buffer $name $loads]
   set input [$buffer findITerm A]
@@ -213,7 +270,8 @@ proc hang_on_tap {name loads clock tree probe target fast_limit} {
       set arrival [edge_arrival $probe $clock slow 0]
       set shift [expr {$neighbour eq "" ? 0.0 : [edge_arrival $neighbour $clock slow 0] - $neighbour_before}]
       set fast [edge_arrival $probe $clock fast 0]
-      if {$shift < $::tap_shift && $fast <= $fast_limit
+      set slew [worst_load_slew [[$buffer findITerm X] getNet] slow]
+      if {$shift < $::tap_shift && $fast <= $fast_limit && $slew <= $::tap_slew
           && ($best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target))} {
         set best [list $net $arrival $place]
       }
@@ -252,6 +310,7 @@ proc hang_on_tap {name loads clock tree probe target fast_limit} {
   $input connect $net
   set_dont_touch [get_cells $name]
   estimate_parasitics -placement
+  strengthen_tap $net
   puts [format "%s: tap %s, arrival %.3f ns for a target of %.3f ns" $name [$net getName] $arrival $target]
   return $arrival
 }
@@ -291,6 +350,7 @@ set leaf_buffer sg13g2_buf_4
 set tap_delay 0.15
 set tap_price 0.002
 set tap_shift 0.05
+set tap_slew 0.25
 set sram_lead 0.8
 set sram_lead_tolerance 0.2
 set hold_margin 0.1
@@ -570,7 +630,9 @@ puts [read_text $results/reports/cts_clocks.rpt]
 report_slack $results/reports/cts_timing.rpt
 
 # shift hold repair at both corners
+set bounds [crossing_bounds $sdc]
 read_shift_constraints $shift_hold_skip_ports
+set_crossing_bounds $bounds
 estimate_parasitics -placement
 report_slack $results/reports/cts_shift_before_timing.rpt
 set shift_before [llength [$block getInsts]]

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/crossings.tcl
 
 set results [required_env FLOW_RESULTS]
 set sdc [required_env FLOW_SDC]
@@ -79,7 +80,9 @@ repair_timing -hold -hold_margin $hold_margin
 # at the top, crossings padded for shift there missed hold by up to 0.43 ns
 # once extracted. Hold is repaired in shift once more on these wires.
 set functional_setup [sta::worst_slack -max]
+set bounds [crossing_bounds $sdc]
 read_shift_constraints $shift_hold_skip_ports
+set_crossing_bounds $bounds
 report_slack $results/reports/eco_shift_before_timing.rpt
 set shift_before [sta::worst_slack -min]
 repair_timing -hold -hold_margin $hold_margin
