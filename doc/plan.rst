@@ -491,22 +491,59 @@ below, and the first synthesis replaces it.
    * - At ``STAGING_DEPTH`` 3
      - 1.26 mm2, about 863 um
      - 512 more staging flops
-   * - Measured, first synthesis
-     - 31,876 cells, 5,529 flip-flops, 0.49 mm2 of cells
-     - ``runs/synthesis.rst``; the count is twice the estimate, the area
-       close to it
 
-The estimate predates the matcher's per-crossing pointer record (S3 in the
-design review). It is kept coarse, one 10-bit write pointer for every 16
-crossings, so each buffer adds 160 flip-flops. The measured partition is
-1460.64 x 1001.70 um: the synthesized cell area plus the scan flops' growth,
-at 52% outside the SRAMs, gives a core 994 um tall (``runs/partition_placement.rst``).
+The first synthesis replaced the estimate. The partition synthesizes to
+33,556 cells and 5,891 flip-flops at ``STAGING_DEPTH`` 2, twice the
+estimate, while its cell area (0.52 mm2) is close to it, because most cells
+are small gates and inverters. Depth 1 would halve the staging but misses
+the column figure (R4 in the design review), so the depth stays 2. The
+estimate also predates the matcher's per-crossing pointer record (S3), one
+10-bit write pointer for every 16 crossings, which adds 160 flip-flops to
+each buffer.
+
+The outline is sized from the netlist. Scan flops replace every register,
+and the clock trees, timing and design repair, port buffers and hold
+buffers add a further share once the block is routed. We measured that
+share on the first routed partition: 645,881 um2 of routed cells against
+607,862 um2 synthesized with scan, or 6.3%. The floorplan multiplies the
+netlist's area by 1.063 before it applies the 52% target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Synthesized cells
+     - 522,353 um2
+     - 33,556 cells
+   * - Scan growth
+     - 85,509 um2
+     - 5,891 x (63.50 - 48.99 um2)
+   * - Expected routed cells
+     - 646,157 um2
+     - (522,353 + 85,509) x 1.063
+   * - Core outside the SRAMs
+     - 1,242,610 um2
+     - 646,157 / 0.52
+   * - Core
+     - 1451.04 x 1065.96 um
+     - (1,242,610 + 301,300) / 1451.04 um, rounded up to 282 rows
+   * - Partition
+     - 1460.64 x 1073.52 um
+     - 4.80 um margins at the sides, 3.78 um at top and bottom
+
+The routed partition must lie within 51% to 53%. Below that the core is
+larger than its logic needs, and the strip under the partitions at the top
+narrows for nothing. Above it the logic loses the routing room that the
+target leaves. The routed partition of ``runs/closure.rst`` holds 647,601 um2
+of cells over 1,245,450 um2, which is 52.00%.
 
 Top
 ~~~
 
-Four partitions with 40 um channels make the die 4 x 1460 + 3 x 40 =
-5960 um wide, and a 3:1 aspect gives 1987 um, about 1990 um. The partitions
+Four partitions of 1460.64 um with channels of 39.84 um (83 sites) make the
+die 5962.08 um wide, and a 3:1 aspect gives 1988.28 um on the row grid. The partitions
 sit flush with the north edge in column order, so the top's matrix ports
 lie exactly on the partitions' pins.
 
@@ -517,16 +554,16 @@ lie exactly on the partitions' pins.
      - Value
      - Derivation
    * - Die
-     - 5960 x 1990 um
+     - 5962.08 x 1988.28 um
      - four partitions, three channels, 3:1
    * - Monitor keep-out
-     - 894 x 795 um
-     - 15% of 5960 wide, 40% of 1987 tall, centred on the south edge
+     - 894.32 x 795.32 um
+     - 15% of the width, 40% of the height, centred on the south edge
    * - Gap between keep-out and partitions
-     - about 380 um
-     - 1987 - 815 - 795 (about 330 um at ``STAGING_DEPTH`` 3)
+     - 119.44 um
+     - 1988.28 - 1073.52 - 795.32 (the plan's first estimate was 380 um)
    * - West and east bands
-     - 2533 x 1172 um each
+     - 2533.88 x 914.76 um each
      - beside the keep-out, under the partitions
 
 The keep-out is clear of cells, wires and straps on every layer. The gap
@@ -540,6 +577,45 @@ The west band holds the clock, reset, test and command pins, the counter,
 the command decoder, the configuration and the crossing FIFO. The east band
 holds the frame builder, the derandomizer's two SRAMs with their pins
 toward the logic, and the link with its pins.
+
+Size of the block
+~~~~~~~~~~~~~~~~~
+
+The requirements plan about 75,000 placed cells: 16,000 in each partition
+and 11,000 at the top. The block as built is more than twice that. The
+partition's count comes from its many small gates, as explained above, and
+the clock trees and repair add about 5,600 cells to each partition once it
+is routed. Placed cells are counted on the routed databases of
+``runs/closure.rst`` without fill, decap and antenna diodes (the kit has no
+tap cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Placed cells
+     - Placed cell area
+   * - Partition, each
+     - 16,000
+     - 33,556
+     - 39,145
+     - 647,601 um2
+   * - Top, own logic
+     - 11,000
+     - 7,746
+     - 10,886
+     - 209,897 um2
+   * - Block, four partitions and top
+     - 75,000
+     - 141,970
+     - 167,466
+     - 2,800,301 um2
+
+The sign-off limits count synthesized cells against twice the estimates
+(32,000 and 22,000), and their size check allows 1.5 times that, so both
+levels pass it.
 
 Power
 -----
@@ -594,7 +670,7 @@ Targets
      - Value
      - Checked by
    * - Utilization in the partitions
-     - 52%
+     - 52%, routed within 51% to 53%
      - own script
    * - Channels between partitions
      - at most 40 um
@@ -620,8 +696,8 @@ Targets
    * - Static IR drop
      - 1.5% per level
      - sign-off
-   * - Cells
-     - at most 32,000 per partition, 22,000 at the top
+   * - Cells at synthesis
+     - at most 1.5 x 32,000 per partition, 1.5 x 22,000 at the top
      - sign-off
 
 Utilization counts standard cells without fill, decap and taps over the

@@ -2,32 +2,32 @@ name,figure,value
 eoc_partition,bench_column_hits_per_1000_cycles,248
 eoc_partition,bench_link_words_per_1000_cycles,500
 eoc_partition,bench_partition_hits_per_1000_cycles,1998
-eoc_partition,cell_area_um2,645925
-eoc_partition,core_area_um2,1.47545e+06
-eoc_partition,die_area_um2,1.49625e+06
+eoc_partition,cell_area_um2,647666
+eoc_partition,core_area_um2,1.54675e+06
+eoc_partition,die_area_um2,1.56803e+06
 eoc_partition,excepted_endpoints,2
 eoc_partition,exceptions,9
-eoc_partition,hold_slack_ns,0.109259
+eoc_partition,hold_slack_ns,0.124831
 eoc_partition,max_delays_ns,8
 eoc_partition,period_ns,8.474
-eoc_partition,power_mw,36.0021
-eoc_partition,setup_slack_ns,1.89286
+eoc_partition,power_mw,36.8241
+eoc_partition,setup_slack_ns,1.6916
 eoc_partition,synth_cells,33554
 eoc_partition,timed_endpoints,54278
-eoc_partition,wire_length_um,1.71781e+06
+eoc_partition,wire_length_um,1.71902e+06
 eoc_top,bench_column_hits_per_1000_cycles,248
 eoc_top,bench_link_words_per_1000_cycles,500
 eoc_top,bench_partition_hits_per_1000_cycles,1998
-eoc_top,cell_area_um2,210031
+eoc_top,cell_area_um2,212385
 eoc_top,core_area_um2,1.17902e+07
 eoc_top,die_area_um2,1.18543e+07
 eoc_top,excepted_endpoints,322
 eoc_top,exceptions,21
-eoc_top,hold_slack_ns,0.103084
+eoc_top,hold_slack_ns,0.115113
 eoc_top,max_delays_ns,8
 eoc_top,period_ns,8.474
-eoc_top,power_mw,157.509
-eoc_top,setup_slack_ns,0.864524
+eoc_top,power_mw,160.429
+eoc_top,setup_slack_ns,1.26584
 eoc_top,synth_cells,7740
 eoc_top,timed_endpoints,29779
-eoc_top,wire_length_um,1.26202e+06
+eoc_top,wire_length_um,1.26818e+06
