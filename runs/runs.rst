@@ -127,3 +127,48 @@ placed standard-cell area without fill, decap and taps.
      - n/a
      - n/a
      - ``whole_signoff.rst``
+   * - eoc_partition
+     - resized to 52%, whole sign-off, SIGNOFF PASS
+     - +1.692
+     - 0
+     - +0.125 (all modes and corners)
+     - 0.0993
+     - 0
+     - 647,601
+     - ``closure.rst``
+   * - eoc_top
+     - rebuilt on the resized partition, whole sign-off, failed clock slew
+     - +0.182 (crossing bound)
+     - 0
+     - +0.116
+     - 0.0997
+     - 0
+     - not recorded
+     - ``closure.rst``
+   * - eoc_top
+     - tap drivers and crossing bounds fixed, whole sign-off, SIGNOFF OPEN
+     - +1.266
+     - 0
+     - +0.115 (all modes and corners)
+     - 0.0997
+     - 0
+     - 209,897
+     - ``closure.rst``
+   * - both
+     - flat timing across levels, resized partition
+     - +1.265
+     - 0
+     - +0.119 (shift, fast)
+     - n/a
+     - n/a
+     - n/a
+     - ``closure.rst``
+   * - both
+     - hand-off views; top timed over the partition's Liberty
+     - +1.182 (estimate, func slow)
+     - 0
+     - +0.113 (estimate, fast)
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff.rst``
