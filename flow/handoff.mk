@@ -157,6 +157,9 @@ handoff-abstract: $(call content,flow/handoff/compare_abstract.py) $(foreach run
 	python3 flow/handoff/compare_abstract.py --abstract $(HANDOFF_LOGS)/abstract --flat $(CHECKS)/flat \
 	  --newer-than $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb --out $(HANDOFF)/reports/abstract_comparison.txt
 	$(call handoff_record,flow/handoff/compare_abstract.py,$(HANDOFF)/reports/abstract_comparison.txt)
+	python3 flow/handoff/manifest.py $(HANDOFF) --stamps $(HANDOFF_STAMPS) --out $(HANDOFF)/MANIFEST.tsv \
+	  > $(HANDOFF_LOGS)/manifest.log 2>&1 || { tail -40 $(HANDOFF_LOGS)/manifest.log; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/manifest.log
 
 abstract_mode = $(word 1,$(subst -, ,$(1)))
 abstract_corner = $(word 2,$(subst -, ,$(1)))

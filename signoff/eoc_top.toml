@@ -191,8 +191,8 @@ reason = "lockup latches on scan chain steps from the clk_bx and clk_link trees 
 # The supply enters at the south edge, west and east of the monitor keep-out:
 # 20 feed points per rail, each on a band strap, 20 um from the edge.
 [power]
-sources.VDD = [["TopMetal1", 56.20, 20.0], ["TopMetal1", 283.00, 20.0], ["TopMetal1", 509.80, 20.0], ["TopMetal1", 812.20, 20.0], ["TopMetal1", 1039.00, 20.0], ["TopMetal1", 1265.80, 20.0], ["TopMetal1", 1556.68, 20.0], ["TopMetal1", 1783.48, 20.0], ["TopMetal1", 2010.28, 20.0], ["TopMetal1", 2312.68, 20.0], ["TopMetal1", 3510.76, 20.0], ["TopMetal1", 3737.56, 20.0], ["TopMetal1", 3964.36, 20.0], ["TopMetal1", 4266.76, 20.0], ["TopMetal1", 4490.52, 20.0], ["TopMetal1", 4708.84, 20.0], ["TopMetal1", 5011.24, 20.0], ["TopMetal1", 5238.04, 20.0], ["TopMetal1", 5464.84, 20.0], ["TopMetal1", 5767.24, 20.0]]
-sources.VSS = [["TopMetal1", 18.40, 20.0], ["TopMetal1", 320.80, 20.0], ["TopMetal1", 547.60, 20.0], ["TopMetal1", 774.40, 20.0], ["TopMetal1", 1001.20, 20.0], ["TopMetal1", 1303.60, 20.0], ["TopMetal1", 1518.88, 20.0], ["TopMetal1", 1821.28, 20.0], ["TopMetal1", 2048.08, 20.0], ["TopMetal1", 2274.88, 20.0], ["TopMetal1", 3472.96, 20.0], ["TopMetal1", 3699.76, 20.0], ["TopMetal1", 4002.16, 20.0], ["TopMetal1", 4228.96, 20.0], ["TopMetal1", 4472.52, 20.0], ["TopMetal1", 4746.64, 20.0], ["TopMetal1", 4973.44, 20.0], ["TopMetal1", 5200.24, 20.0], ["TopMetal1", 5502.64, 20.0], ["TopMetal1", 5729.44, 20.0]]
+sources.VDD = [["TopMetal1", 56.20, 1.89], ["TopMetal1", 283.00, 1.89], ["TopMetal1", 509.80, 1.89], ["TopMetal1", 812.20, 1.89], ["TopMetal1", 1039.00, 1.89], ["TopMetal1", 1265.80, 1.89], ["TopMetal1", 1556.68, 1.89], ["TopMetal1", 1783.48, 1.89], ["TopMetal1", 2010.28, 1.89], ["TopMetal1", 2312.68, 1.89], ["TopMetal1", 3510.76, 1.89], ["TopMetal1", 3737.56, 1.89], ["TopMetal1", 3964.36, 1.89], ["TopMetal1", 4266.76, 1.89], ["TopMetal1", 4490.52, 1.89], ["TopMetal1", 4708.84, 1.89], ["TopMetal1", 5011.24, 1.89], ["TopMetal1", 5238.04, 1.89], ["TopMetal1", 5464.84, 1.89], ["TopMetal1", 5767.24, 1.89]]
+sources.VSS = [["TopMetal1", 18.40, 1.89], ["TopMetal1", 320.80, 1.89], ["TopMetal1", 547.60, 1.89], ["TopMetal1", 774.40, 1.89], ["TopMetal1", 1001.20, 1.89], ["TopMetal1", 1303.60, 1.89], ["TopMetal1", 1518.88, 1.89], ["TopMetal1", 1821.28, 1.89], ["TopMetal1", 2048.08, 1.89], ["TopMetal1", 2274.88, 1.89], ["TopMetal1", 3472.96, 1.89], ["TopMetal1", 3699.76, 1.89], ["TopMetal1", 4002.16, 1.89], ["TopMetal1", 4228.96, 1.89], ["TopMetal1", 4472.52, 1.89], ["TopMetal1", 4746.64, 1.89], ["TopMetal1", 4973.44, 1.89], ["TopMetal1", 5200.24, 1.89], ["TopMetal1", 5502.64, 1.89], ["TopMetal1", 5729.44, 1.89]]
 
 [decks]
 extra_rules = false   # as at a release: the extra rules run on one core and take hours on a die of 11.9 mm2

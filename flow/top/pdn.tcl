@@ -221,6 +221,45 @@ if {$pad_vias != 2 * $pads} {
 }
 puts "feed pads: $pads, with $pad_vias vias"
 
+# supply pins at the south edge
+# The supply enters at the south edge, so every vertical TopMetal1 strap
+# that begins within 25 um of it is carried on to the die's edge and ends
+# there in a pin of its net. The chip's grid meets the block on these pins,
+# and sign-off feeds the grid there. The straps begin at the first rail of
+# their own net, a row apart for VDD and VSS, and over the derandomizer's
+# SRAMs at their first Metal5 strap, 19 um up.
+set south_reach [expr {[$die yMin] + round(25.0 * $dbu)}]
+set edge_pins 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [lindex [$net getBTerms] 0]
+  if {$bterm eq ""} {
+    fail "$net_name has no pin"
+  }
+  set ends {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $topmetal1 && [$sbox yMin] <= $south_reach
+          && [$sbox getDY] > [$sbox getDX]} {
+        lappend ends [list [$sbox xMin] [$sbox xMax] [$sbox yMin]]
+      }
+    }
+  }
+  if {[llength $ends] == 0} {
+    fail "no TopMetal1 strap of $net_name begins near the south edge"
+  }
+  set edge [odb::dbSWire_create $net ROUTED]
+  foreach end [lsort -unique $ends] {
+    lassign $end xlo xhi ylo
+    odb::dbSBox_create $edge $topmetal1 $xlo [$die yMin] $xhi [expr {$ylo + $overlap}] STRIPE
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $topmetal1 $xlo [$die yMin] $xhi $ylo
+    $bpin setPlacementStatus FIRM
+    incr edge_pins
+  }
+}
+puts "supply pins at the south edge: $edge_pins"
+
 # checks
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $results/reports/pdn_$net.rpt
