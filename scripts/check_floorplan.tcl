@@ -66,8 +66,11 @@ proc instances_of {master} {
 # targets
 if {$level eq "partition"} {
   set target_utilization 0.52
-  # Placement adds tie cells and buffers to the area that sized the floorplan.
-  set utilization_window {0.51 0.55}
+  # The outline is sized for 52% once routed, with the growth that the clock
+  # trees and repair bring. Placement has only part of that growth, so the
+  # placed partition lies between the share before any growth, less one
+  # point, and the top of the routed window.
+  set utilization_window [list [expr {$target_utilization / $layout_growth - 0.01}] 0.53]
   set target_signal_top Metal5
   set target_grid_layers {Metal5 TopMetal1}
   set target_supply_pin_layer TopMetal1
