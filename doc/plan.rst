@@ -631,7 +631,9 @@ The top routes signals up to TopMetal1 and carries power on TopMetal2
 at the south edge, west and east of the keep-out, and TopMetal2 alone could
 not carry it north. Vertical TopMetal1 straps in the west and east bands and
 in the channels therefore take the current from the south edge up to
-TopMetal2 (R9). The channels alone were too narrow for four partitions: the
+TopMetal2 (R9). Each of these straps that begins near the south edge ends
+at the die's edge in a supply pin, and the chip's supply meets the block on
+those pins. The channels alone were too narrow for four partitions: the
 first routed top dropped 5.1%. So under every TopMetal1 supply strap of a
 partition, a 12 um band strap of the same net runs up from the south edge
 and joins the partition's strap through a TopMetal2 pad at the partition's

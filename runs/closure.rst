@@ -141,17 +141,18 @@ stays inside them.
      - 2.77% of cell area
      - 2.75%
 
-With both fixes, the top's whole sign-off ended with only the two items that
-the sign-off command cannot judge at abutted ports::
+With both fixes, and with the supply pins at the south edge described
+below, the top's whole sign-off ended with only the two items that the
+sign-off command cannot judge at abutted ports::
 
-   OPEN  parasitics   0 of 3 items passed, 68 s
+   OPEN  parasitics   0 of 3 items passed
          fail slow_1p08V_125C: 3300 of 14448 loaded nets have no or partial parasitics (unrouted or open?): p0_mx_ack[0], ...
-   OPEN  electrical   27 of 28 items passed, 73 s
+   OPEN  electrical   27 of 28 items passed
          fail port_buffers: 3300 ports meet logic with no buffer or pad between: p0_mx_ack[0], ...
-   PASS  slack        72 of 72 items passed, 75 s
-   PASS  ir           2 of 2 items passed, 330 s
-   PASS  clocks       21 of 21 items passed, 468 s
-   PASS  drc          3 of 3 items passed, 984 s
+   PASS  slack        72 of 72 items passed
+   PASS  ir           2 of 2 items passed, 676 s
+   PASS  clocks       21 of 21 items passed, 616 s
+   PASS  drc          3 of 3 items passed, 996 s
    SIGNOFF OPEN eoc_top (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, rebuilt, faults, record
 
 Both open items were run again with this version of the command and fail
@@ -159,6 +160,21 @@ as before, on the 3,300 matrix ports alone. They stay in ``signoff/pending``
 as tool rows, with the floorplan check (``pins:sides``, each port exactly on
 its partition's pin) and the partition's own parasitics and port-buffer
 items standing in.
+
+Supply pins
+-----------
+
+The hand-off abstract of the top showed its supply pins on the TopMetal2
+straps alone, while sign-off fed the grid on TopMetal1 straps 20 um above
+the south edge, where the LEF showed obstructions. A chip team working from
+the LEF could not reach the points that the drop figures assume. The grid
+stage now carries every vertical TopMetal1 strap that begins within 25 um of
+the south edge on to the die's edge and ends it there in a pin of its net
+(``supply pins at the south edge: 136``, 66 of ``VDD`` and 70 of ``VSS``),
+and sign-off feeds the grid at 20 of those pins per rail, 1.89 um from the
+edge. Over the derandomizer's SRAMs the straps begin 19 um up, at the
+SRAMs' first Metal5 strap, so the first try, which took only the straps
+that reach the first row, left the ten eastern feed points without a pin.
 
 Own checks
 ----------
@@ -178,7 +194,7 @@ Own checks
    * - ``clk_bx``, slow / fast
      - insertion 1.381 / 0.633 ns, skew 0.080 / 0.047 ns
    * - ``clk_link``, slow / fast
-     - insertion 2.082 / 0.897 ns, skew 0.166 / 0.081 ns
+     - insertion 2.085 / 0.898 ns, skew 0.166 / 0.081 ns
    * - Hold-buffer area
      - partition 0.64% (4,164 of 647,601 um2), top 2.75% (5,782 of 209,897 um2)
    * - Channels
@@ -216,7 +232,7 @@ Before and after
      - +1.265 / +0.119 ns
    * - IR drop, partition / top (VDD)
      - 0.06% / 0.98%
-     - 0.10% / 1.02%
+     - 0.10% / 1.04% (fed at the south-edge pins)
    * - Hold-buffer area, partition / top
      - 0.60% / 1.53%
      - 0.64% / 2.75%
@@ -227,8 +243,9 @@ Before and after
 The top's hold cells grew with the later ``clk_ro`` tree in capture mode,
 within the plan's estimate for capture-mode padding (about 4,100 um2 of
 delay cells). The top's drop is largest at the supply pins of
-``u_partition_1`` (12.2 mV at 2237.08, 1451.52 um), and stays within the
-top's share of 1.5%.
+``u_partition_1`` (12.4 mV at 2237.08, 1451.52 um once fed at the
+south-edge pins, 12.2 mV before), and stays within the top's share of
+1.5%.
 
 Not run
 -------

@@ -82,8 +82,8 @@ the abstract are estimates.
      - +0.058
    * - func
      - fast
-     - 1.975
-     - 1.970
+     - 1.976
+     - 1.971
      - +0.005
      - 0.113
      - 0.124

@@ -146,7 +146,7 @@ placed standard-cell area without fill, decap and taps.
      - not recorded
      - ``closure.rst``
    * - eoc_top
-     - tap drivers and crossing bounds fixed, whole sign-off, SIGNOFF OPEN
+     - tap drivers, crossing bounds and south-edge supply pins, whole sign-off, SIGNOFF OPEN
      - +1.266
      - 0
      - +0.115 (all modes and corners)

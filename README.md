@@ -49,9 +49,9 @@ in `runs/signoff.csv` at commit 06646bd, and from the project's own checks
 | Utilization in the partition | 52%, routed within 51% to 53% | 52.00% | `make check-utilization` | 06646bd |
 | Channels between partitions | <= 40 um | 39.84 um | `make check-channels` | 06646bd |
 | `clk_ro` insertion / skew over both levels | <= 5.1 / 0.6 ns | 2.721 / 0.280 ns at slow | `make check-clock-tree` | 06646bd |
-| `clk_bx`, `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 1.381 / 0.080, 2.082 / 0.166 ns at slow | `make check-clock-tree` | 06646bd |
+| `clk_bx`, `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 1.381 / 0.080, 2.085 / 0.166 ns at slow | `make check-clock-tree` | 06646bd |
 | Hold-buffer area per level | < 8% | 0.64% partition, 2.75% top | `make check-hold-buffers` | 06646bd |
-| Static IR drop per rail and level | <= 1.5% | partition 0.10%, top 1.02% | sign-off `ir` | 06646bd |
+| Static IR drop per rail and level | <= 1.5% | partition 0.10%, top 1.04% | sign-off `ir` | 06646bd |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` | 06646bd |
 | Scan shift through every chain | every bit out after its chain length | 20 chains pass | `make check-scan` | 06646bd |
 | No unknown output after reset (four-state) | none | none in 20,800 samples | `make check-reset` | 06646bd |
