@@ -19,6 +19,10 @@ module eoc_matrix_model (
   localparam int REQUEST = 3;
   localparam int GRANTED = 4;
 
+  // A masked column stops its clock once its staging buffer has drained,
+  // which takes well under this many cycles after its last acknowledge.
+  localparam int STOP_SLACK = 32;
+
   // Loop bounds are variables, so that the region loops stay loops when
   // the simulator compiles them.
   int column_count = 16;
@@ -32,8 +36,11 @@ module eoc_matrix_model (
   longint raise_index [256];
   bit tied [256];
   bit exempt [256];
+  bit unseen [256];
   int previous_high [16];
+  int column_highs [16];
   longint unmask_seen [16];
+  longint quiet_from [16];
   longint sample_index;
   int seen_ro_epoch;
   bit seen_ro_reset;
@@ -53,10 +60,13 @@ module eoc_matrix_model (
       raise_index[r] = 0;
       tied[r] = 0;
       exempt[r] = 0;
+      unseen[r] = 0;
     end
     for (int d = 0; d < column_count; d++) begin
       previous_high[d] = -1;
+      column_highs[d] = 0;
       unmask_seen[d] = -1;
+      quiet_from[d] = 0;
     end
     sample_index = 0;
     seen_ro_epoch = 0;
@@ -76,6 +86,7 @@ module eoc_matrix_model (
       track_resets();
       sample_acknowledges();
       handle_unmask();
+      track_stopped_columns();
       make_hits();
     end else begin
       request_drive <= '0;
@@ -189,6 +200,7 @@ module eoc_matrix_model (
         endcase
       end
       previous_high[d] = high_region;
+      column_highs[d] = highs;
     end
   endtask
 
@@ -224,8 +236,26 @@ module eoc_matrix_model (
       if (in_order)
         pass("fcfs");
     end
+    // Requests raised after a masked column stopped its clock are first seen
+    // together when it restarts, so their discards go in region order.
+    if (exempt[i] && unseen[i]) begin
+      bit in_order;
+      in_order = 1;
+      for (int q = 0; q < r; q++) begin
+        int k;
+        k = 16 * d + q;
+        if (state[k] == REQUEST && exempt[k] && unseen[k]) begin
+          in_order = 0;
+          fail("masking", $sformatf("partition %0d column %0d discarded region %0d before region %0d, though both asked while its clock was stopped",
+                                    partition, d, r, q));
+        end
+      end
+      if (in_order)
+        pass("masking");
+    end
     tied[i] = 0;
     exempt[i] = 0;
+    unseen[i] = 0;
   endtask
 
   task automatic captured(int i, int d);
@@ -249,10 +279,18 @@ module eoc_matrix_model (
           if (state[i] == REQUEST) begin
             note_discard(hit_id[i]);
             exempt[i] = 1;
+            unseen[i] = raise_index[i] > quiet_from[d];
           end
         end
       end
     end
+  endtask
+
+  // the earliest sample from which a masked column's clock has stopped
+  task automatic track_stopped_columns();
+    for (int d = 0; d < column_count; d++)
+      if (!column_masked_strict(partition, d, cycle) || column_highs[d] != 0)
+        quiet_from[d] = sample_index + STOP_SLACK;
   endtask
 
   task automatic start_hit(int i, int pixel, int charge, int delay, bit empty, bit must);
@@ -272,6 +310,7 @@ module eoc_matrix_model (
     end
     tied[i] = 0;
     exempt[i] = 0;
+    unseen[i] = 0;
   endtask
 
   task automatic make_hits();

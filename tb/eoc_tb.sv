@@ -921,6 +921,7 @@ module eoc_tb;
     int late_base;
     int after_reset_index;
     startup();
+    windows_before_ro_reset();
     write_register(5, 5);
     background(20);
     wait_crossings(20);
@@ -977,6 +978,57 @@ module eoc_tb;
                             && triggers[after_reset_index].truncated_ends == 4'b0000,
                 $sformatf("the trigger 24 crossings after the clk_ro reset ended in state %0d, truncated %b",
                           triggers[after_reset_index].state, triggers[after_reset_index].truncated_ends));
+  endtask
+
+  // Triggers taken after a clk_ro reset whose window end plus SETTLE passed
+  // before the reset end at once and send nothing, because no word was
+  // written by then. Every buffer holds one hit of each window from before
+  // the reset and gets nothing new until the triggers have ended, so a scan
+  // that reached back into the old words would send them. LATENCY 177 with
+  // AGE_LIMIT 10 puts a window end 114 crossings before its trigger, so one
+  // round of eight triggers covers 64 crossings of window ends, and a
+  // second round 192 crossings later covers the other 64 of every 128.
+  task automatic windows_before_ro_reset();
+    int base;
+    base = crossing + 1;
+    fork
+      stale_round(base);
+      begin
+        wait_crossing(base + 192);
+        stale_round(base + 192);
+      end
+    join
+    write_register(4, 100);
+    write_register(7, 80);
+  endtask
+
+  task automatic stale_round(int base);
+    int first;
+    for (int j = 0; j < 8; j++) begin
+      wait_crossing(base + 8 * j);
+      for (int p = 0; p < 4; p++)
+        for (int h = 0; h < 2; h++)
+          hit(p, 8 * h + j, 5 + h, j, 16 * p + 8 * h + j);
+    end
+
+    // hit j is stamped base + 8j - 1, and trigger k's window is
+    // [base + 8k - 4, base + 8k + 3]
+    wait_crossing(base + 130);
+    assert_ro_reset();
+    wait_cycles(8);
+    release_ro_reset();
+    write_register(7, 10);
+    write_register(4, 177);
+    first = triggers.size();
+    for (int k = 0; k < 8; k++) begin
+      wait_crossing(base + 173 + 8 * k);
+      send_trigger();
+    end
+    wait_crossings(20);
+    for (int i = first; i < first + 8; i++)
+      expect_true("scenario", triggers[i].state == TRIGGER_FRAMED && triggers[i].truncated_ends == 4'b0000,
+                  $sformatf("trigger at crossing %0d, whose window ended before the clk_ro reset, ended in state %0d, truncated %b",
+                            triggers[i].abs_crossing, triggers[i].state, triggers[i].truncated_ends));
   endtask
 
   function automatic bit hit_sent(int p, int d, int r, int charge);
@@ -1191,7 +1243,10 @@ module eoc_tb;
   // column: masked columns never acknowledge, the others are served, and
   // the waiting regions are discarded once the mask is cleared. The mask
   // is cleared within SETTLE of the stamps, and a trigger covers them, so
-  // that a discarded hit written to the latency buffer would be sent.
+  // that a discarded hit written to the latency buffer would be sent. The
+  // higher region asks 3 cycles before the lower one. A masked column has
+  // stopped its clock by then, so it sees both at once when unmasked and
+  // discards them in region order.
   task automatic mask_patterns();
     logic [15:0] patterns [4];
     patterns = '{16'h5a3c, 16'ha5c3, 16'h0ff0, 16'hf00f};
@@ -1200,8 +1255,12 @@ module eoc_tb;
     wait_crossings(2);
     for (int p = 0; p < 4; p++) begin
       for (int d = 0; d < 16; d++) begin
-        hit(p, d, (d + p) % 16, d % 16, (3 * d + p) % 64);
-        hit(p, d, (d + p + 8) % 16, (d + 7) % 16, (5 * d + p) % 64);
+        int first;
+        int second;
+        first = (d + p) % 16;
+        second = (d + p + 8) % 16;
+        hit(p, d, first, d % 16, (3 * d + p) % 64, (first < second) ? 3 : 0);
+        hit(p, d, second, (d + 7) % 16, (5 * d + p) % 64, (second < first) ? 3 : 0);
       end
       plan_trigger_for_now();
       wait_crossings(4);
@@ -1364,11 +1423,41 @@ module eoc_tb;
     send_trigger();
     wait_crossings(20);
     stop_all();
+    full_buffer();
     finish_run();
     expect_true("exact_set", hits[directed_ids[0]].state == HIT_SENT,
                 "the hit requested 50 crossings after its stamp is missing");
     expect_true("hit_window", hits[directed_ids[1]].state != HIT_SENT,
                 "the hit requested 70 crossings after its stamp was sent after its trigger ended");
+  endtask
+
+  // With LATENCY 150 an open trigger keeps every word from 152 crossings
+  // before it, and a buffer holds 173 crossings at the full write rate, so a
+  // busy buffer fills before the first trigger reaches its age limit (its
+  // scan needs about 107 crossings). Hits then wait in the matrix, and the
+  // second trigger's window, which lies in that time, must hold every hit
+  // taken on time. SETTLE 99 keeps the settings legal.
+  task automatic full_buffer();
+    longint limit;
+    int first_crossing;
+    limit = cycle + 20000;
+    while (unresolved_triggers() > 0 && cycle < limit)
+      wait_cycles(32);
+    write_register(6, 99);
+    write_register(4, 150);
+    for (int p = 0; p < 4; p++)
+      for (int d = 0; d < 8; d++)
+        saturate[p][8 * (p % 2) + d] = 1;
+    wait_crossings(160);
+    first_crossing = crossing;
+    truncation_allowed = 1;
+    send_trigger();
+    truncation_allowed = 0;
+    wait_crossing(first_crossing + 80);
+    stop_all();
+    wait_crossing(first_crossing + 175);
+    send_trigger();
+    wait_crossings(20);
   endtask
 
   // Configuration packets, abandoned ones among them, refused triggers and
