@@ -252,3 +252,28 @@ Not run
 
 The top's DRC leaves out the kit's extra rules, as before. Density was not
 checked at either level.
+
+Clean checkout
+--------------
+
+``make signoff`` and then ``make handoff`` were run on a fresh clone at
+commit 06646bd, with an empty home folder and an empty ``build/``, beside
+other runs on the same machine. The clone rebuilt both levels from the RTL
+and repeated the figures above exactly: ``SIGNOFF PASS eoc_partition`` (29
+passed, ``record`` 18 of 18 within 2% of ``runs/signoff.csv``), ``SIGNOFF
+OPEN eoc_top`` on the same two items, and every own check passing with the
+same worst slacks, clock figures and hold-buffer shares. ``lock`` was not
+applicable there, as in CI, because the clone has no locked copy beside it.
+``make signoff`` took 63 minutes and ``make handoff`` 216 seconds (29
+files). That commit predates the south-edge supply pins, which changed the
+top's grid alone.
+
+``make ci`` on another fresh clone at the same commit failed in the
+floorplan check, after 17.7 minutes::
+
+   FAIL utilization: 51.0% (sized for 52%, placed within 51% to 55%)
+
+The check held the placed partition to a window set for the old sizing,
+which left no room for the layout's growth. Its window now runs from the
+share before any growth, less one point, to the routed window's top (48% to
+53%), and the placed partition passes at 51.0%.

@@ -172,3 +172,12 @@ placed standard-cell area without fill, decap and taps.
      - n/a
      - n/a
      - ``handoff.rst``
+   * - both
+     - bench and mutants only, surviving mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants.rst``
