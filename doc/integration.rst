@@ -599,6 +599,15 @@ which meet the partitions' pins by abutment. Both stand in
        partition's own ``port_buffers`` item passes. The top cannot see
        inside a hardened block.
 
+Two findings of the testbench are open, and neither is a sign-off item
+(``runs/mutants.rst``). With all 16 columns of a partition saturated and
+the reset settings, a trigger is truncated at the age limit of 80
+crossings with 46 or 47 of its 48 in-window hits sent, where "Grayling-EOC
+interface" says that 80 crossings cover a scan at the full write rate. And
+the arbiter of a masked column still records, in arrival order, requests
+that arrive before the column's clock stops, where the specification says
+that requests to a masked column are ignored.
+
 Some things were left out of the runs that did pass. The top's DRC ran
 without the kit's extra rules, as a release run of this size does, density
 was checked at neither level, and the top's DRC and LVS take the partitions

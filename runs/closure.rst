@@ -146,7 +146,7 @@ below, the top's whole sign-off ended with only the two items that the
 sign-off command cannot judge at abutted ports::
 
    OPEN  parasitics   0 of 3 items passed
-         fail slow_1p08V_125C: 3300 of 14448 loaded nets have no or partial parasitics (unrouted or open?): p0_mx_ack[0], ...
+         fail slow_1p08V_125C: 3300 of 14427 loaded nets have no or partial parasitics (unrouted or open?): p0_mx_ack[0], ...
    OPEN  electrical   27 of 28 items passed
          fail port_buffers: 3300 ports meet logic with no buffer or pad between: p0_mx_ack[0], ...
    PASS  slack        72 of 72 items passed
