@@ -2,14 +2,15 @@ Hand-off views and the partition abstract
 =========================================
 
 ``make handoff`` built the hand-off views of both levels from the routed
-databases of ``closure.rst`` (commit 06646bd), into ``build/handoff``::
+databases, into ``build/handoff``. The figures below are from the clean
+checkout of release 1.0 (commit cf37de8, ``release.rst``)::
 
    make handoff
    make handoff-abstract
 
-The manifest check passed on 29 files::
+The manifest check passed on 30 files, the comparison below included::
 
-   PASS hand-off manifest build/handoff/MANIFEST.tsv: 29 files
+   PASS hand-off manifest build/handoff/MANIFEST.tsv: 30 files
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +20,11 @@ The manifest check passed on 29 files::
      - eoc_top
    * - GDS
      - 45.0 MB
-     - 82.5 MB, partitions and SRAMs merged in
+     - 82.6 MB, partitions and SRAMs merged in
    * - LEF abstract
      - 0.61 MB
-     - 2.25 MB, keep-out free of obstructions on every layer
+     - 2.26 MB, south-edge supply pins, keep-out free of obstructions on
+       every layer
    * - Liberty, slow / typ / fast
      - 3.2 MB each
      - 10.8 MB each

@@ -181,3 +181,21 @@ placed standard-cell area without fill, decap and taps.
      - n/a
      - n/a
      - ``mutants.rst``
+   * - eoc_partition
+     - release 1.0, clean checkout, release bars, SIGNOFF PASS
+     - +1.692
+     - 0
+     - +0.125 (all modes and corners)
+     - 0.0993
+     - 0
+     - 647,601
+     - ``release.rst``
+   * - eoc_top
+     - release 1.0, clean checkout; SIGNOFF OPEN, release bars SIGNOFF FAIL (two tool rows)
+     - +1.266
+     - 0
+     - +0.115 (all modes and corners)
+     - 0.0997
+     - 0
+     - 209,897
+     - ``release.rst``

@@ -1,0 +1,115 @@
+Release 1.0
+===========
+
+Release 1.0 is commit cf37de8. Three fresh clones of it were run side by
+side on one machine, each with an empty home folder and an empty
+``build/``, and ``make ci`` once more on a fourth clone with less beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clone
+     - Commands
+     - Result
+   * - A
+     - ``make signoff``, ``make handoff``, ``make handoff-abstract``
+     - partition SIGNOFF PASS, top SIGNOFF OPEN on two items, every own
+       check passing; 30 hand-off files
+   * - B
+     - ``make layout``, ``signoff run signoff/eoc_partition.toml --release``,
+       ``signoff run signoff/eoc_top.toml --release``
+     - partition SIGNOFF PASS, top SIGNOFF FAIL on two items
+   * - C
+     - ``.ci/run`` (``make ci``)
+     - passed in 1342 s, beside clones A and B
+   * - D
+     - ``.ci/run`` (``make ci``)
+     - passed in 899 s, beside clone A alone
+
+``lock`` is not applicable in a clone, as in CI, because no locked copy
+lies beside it.
+
+Release bars
+------------
+
+The release bars allow nothing open, so the top's two pending items fail
+there::
+
+   SIGNOFF PASS eoc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  parasitics   0 of 3 items passed, 248 s
+         fail slow_1p08V_125C: 3300 of 14427 loaded nets have no or partial parasitics (unrouted or open?): p0_mx_ack[0], ...
+   FAIL  electrical   27 of 28 items passed, 257 s
+         fail port_buffers: 3300 ports meet logic with no buffer or pad between: p0_mx_ack[0], ...
+   PASS  slack        72 of 72 items passed, 261 s
+   PASS  ir           2 of 2 items passed, 973 s
+   PASS  drc          3 of 3 items passed, 1547 s
+   PASS  lvs          11 of 11 items passed, 1759 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL eoc_top (not signed off): 28 passed; failed: parasitics, electrical; not applicable: lock, frozen, rebuilt, faults
+
+Both are the tool rows of ``signoff/pending``: the 3,300 matrix ports meet
+the partitions' pins by abutment, with no top-level wire to extract and
+their port buffers inside the partitions.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup at slow
+     - +1.692 ns
+     - +1.266 ns
+   * - Hold, every mode and corner
+     - +0.125 ns
+     - +0.115 ns
+   * - IR drop, ``VDD``
+     - 0.10%
+     - 1.04%
+   * - Power in the workload
+     - 36.8 mW
+     - 160.4 mW, whole block
+   * - Mutants, all / control
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 17 of 20
+   * - Coverage, lines / branches
+     - 100% / 99.4%
+     - 100% / 99.3%
+   * - Die area
+     - 1,568,026 um2
+     - 11,854,284 um2
+   * - DRC
+     - clean, with the kit's extra rules
+     - clean, without them
+
+Clean checkout
+--------------
+
+On clone A, ``make signoff`` rebuilt both levels from the RTL and ended
+with exit code 0 after 5296 s, beside clones B, C and D::
+
+   SIGNOFF PASS eoc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN eoc_top (not signed off): 28 passed; open: parasitics, electrical; not applicable: lock, frozen, rebuilt, faults
+   PASS flat timing func slow: setup WNS 1.265 ns TNS 0.000 ns, hold WNS 0.330 ns TNS 0.000 ns
+   PASS flat timing shift fast: setup WNS 22.999 ns TNS 0.000 ns, hold WNS 0.119 ns TNS 0.000 ns
+   PASS clock tree clk_ro slow: insertion 2.721 ns (limit 5.1), skew 0.280 ns (limit 0.6), 25136 registers
+   PASS utilization: within 51% to 53%
+   PASS hold buffers eoc_top: 2.75% of standard cell area (5782 of 209897 um2), limit 8%
+   scan shift: eoc_top passes, 20 chains
+   xcheck_reset: every output of the top is known from reset on
+
+Both ``record`` checks passed (18 of 18 figures within 2% of
+``runs/signoff.csv``), and every figure of the README's table came out as
+in the closure runs. ``make handoff`` then built every view in 228 s, and
+``make handoff-abstract`` added the comparison in 12 s::
+
+   PASS keep-out in build/handoff/lef/eoc_top.lef: open on all 7 obstructed layers (Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2), obstructions cover the rest of the die
+   PASS hand-off manifest build/handoff/MANIFEST.tsv: 30 files
+
+Every file of the manifest names commit cf37de8. The comparison of the top
+timed over the partition's Liberty with flat timing equals the one in
+``handoff.rst``.

@@ -12,50 +12,57 @@ The readout clock runs at 118 MHz at the slow corner (1.08 V, 125 C).
 
 ![eoc_top after routing: four partitions along the north edge, the monitor keep-out on the south edge, the frame builder and derandomizer SRAMs in the east band](doc/images/eoc_top.png)
 
-The block is **not signed off**. The partition's sign-off run ends SIGNOFF
-PASS, and the top's ends SIGNOFF OPEN on two items that the sign-off
-command cannot judge: the 3,300 matrix ports meet the partitions' pins by
-abutment, as the requirements place the partitions against the north edge,
-so they have no top-level wire to extract and their port buffers sit inside
-the partitions. The command skips such nets only at pads. For them the
-floorplan check (`pins:sides`, each port exactly on its partition's pin)
-and the partition's own parasitics and port-buffer items stand in.
-`signoff/pending` lists both with their reasons. Every check of the
-project's own passes.
+The block is **not signed off**. Release 1.0 (commit cf37de8,
+`doc/release.rst`) was signed off on clean checkouts: the partition ends
+SIGNOFF PASS, also under the release bars, and the top ends SIGNOFF OPEN on
+two items that the sign-off command cannot judge (SIGNOFF FAIL under the
+release bars, which allow nothing open). The 3,300 matrix ports meet the
+partitions' pins by abutment, as the requirements place the partitions
+against the north edge, so they have no top-level wire to extract and their
+port buffers sit inside the partitions. The command skips such nets only at
+pads. For them the floorplan check (`pins:sides`, each port exactly on its
+partition's pin) and the partition's own parasitics and port-buffer items
+stand in. `signoff/pending` lists both with their reasons. Every check of
+the project's own passes. Two findings of the testbench are open as well
+(`runs/mutants.rst`): a saturated partition is truncated at the reset age
+limit with 46 or 47 of 48 hits sent, against the specification's claim
+that the reset values cover a scan at the full write rate, and the
+specification's wording on masked columns.
 
 The RTL is frozen at commit 7b657e4. Later commits change only the
 testbench, constraints, layout scripts and documents.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `runs/closure.rst`, recorded
-in `runs/signoff.csv` at commit 06646bd, and from the project's own checks
-(`make checks`) on the same layouts, unless the row says otherwise.
+Figures come from `make signoff`, `make handoff` and `make handoff-abstract`
+on a clean checkout of the release commit cf37de8 (`runs/release.rst`):
+the whole sign-off of both levels and the project's own checks on the same
+layouts. They equal those of the closure runs (`runs/closure.rst`).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at slow, `clk_ro` 8.474 ns | WNS >= 0 | partition +1.692 ns, top +1.266 ns | sign-off `slack` | 06646bd |
-| Hold, func/shift/capture, slow and fast | >= 0 | partition +0.125 ns, top +0.115 ns | sign-off `slack` | 06646bd |
-| Flat timing across both levels, every mode, slow and fast | >= 0 | setup +1.265 ns, hold +0.119 ns | `make check-flat-timing` | 06646bd |
-| Partition hits per 1000 cycles | >= 1980 | 1998 | bench `test=workload` | 06646bd |
-| Column hits per 1000 cycles | >= 248 | 248 | bench `test=workload` | 06646bd |
-| Link words per 1000 cycles | >= 495 | 500 | bench `test=workload` | 06646bd |
-| Mutants caught (top draw, all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off `mutants` | 06646bd |
-| Coverage, lines / branches | 90% / 90% | 100% / 99% | sign-off `coverage` | 06646bd |
-| Cells at synthesis, partition / top | at most 1.5 x 32,000 / 1.5 x 22,000 | 33,554 / 7,740 | sign-off `size` | 06646bd |
-| Placed cells, whole block | about 75,000 | 167,466 (4 x 39,145 + 10,886), see the plan's "Size of the block" | `make check-utilization` | 06646bd |
-| Partition outline | at most 1,580,000 um2 | 1460.64 x 1073.52 um, 1,568,026 um2 | sign-off `goals` | 06646bd |
-| Top outline | at most 11,860,000 um2 | 5962.08 x 1988.28 um, 11,854,284 um2 | sign-off `goals` | 06646bd |
-| Utilization in the partition | 52%, routed within 51% to 53% | 52.00% | `make check-utilization` | 06646bd |
-| Channels between partitions | <= 40 um | 39.84 um | `make check-channels` | 06646bd |
-| `clk_ro` insertion / skew over both levels | <= 5.1 / 0.6 ns | 2.721 / 0.280 ns at slow | `make check-clock-tree` | 06646bd |
-| `clk_bx`, `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 1.381 / 0.080, 2.085 / 0.166 ns at slow | `make check-clock-tree` | 06646bd |
-| Hold-buffer area per level | < 8% | 0.64% partition, 2.75% top | `make check-hold-buffers` | 06646bd |
-| Static IR drop per rail and level | <= 1.5% | partition 0.10%, top 1.04% | sign-off `ir` | 06646bd |
-| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` | 06646bd |
-| Scan shift through every chain | every bit out after its chain length | 20 chains pass | `make check-scan` | 06646bd |
-| No unknown output after reset (four-state) | none | none in 20,800 samples | `make check-reset` | 06646bd |
-| Top timed over the partition's Liberty against flat timing | recorded | setup within 83 ps, hold within 59 ps (estimates) | `make handoff-abstract`, `runs/handoff.rst` | 06646bd |
+| Setup at slow, `clk_ro` 8.474 ns | WNS >= 0 | partition +1.692 ns, top +1.266 ns | sign-off `slack` | cf37de8 |
+| Hold, func/shift/capture, slow and fast | >= 0 | partition +0.125 ns, top +0.115 ns | sign-off `slack` | cf37de8 |
+| Flat timing across both levels, every mode, slow and fast | >= 0 | setup +1.265 ns, hold +0.119 ns | `make check-flat-timing` | cf37de8 |
+| Partition hits per 1000 cycles | >= 1980 | 1998 | bench `test=workload` | cf37de8 |
+| Column hits per 1000 cycles | >= 248 | 248 | bench `test=workload` | cf37de8 |
+| Link words per 1000 cycles | >= 495 | 500 | bench `test=workload` | cf37de8 |
+| Mutants caught (top draw, all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 | sign-off `mutants` | cf37de8 |
+| Coverage, lines / branches | 90% / 90% | 100% / 99% | sign-off `coverage` | cf37de8 |
+| Cells at synthesis, partition / top | at most 1.5 x 32,000 / 1.5 x 22,000 | 33,554 / 7,740 | sign-off `size` | cf37de8 |
+| Placed cells, whole block | about 75,000 | 167,466 (4 x 39,145 + 10,886), see the plan's "Size of the block" | `make check-utilization` | cf37de8 |
+| Partition outline | at most 1,580,000 um2 | 1460.64 x 1073.52 um, 1,568,026 um2 | sign-off `goals` | cf37de8 |
+| Top outline | at most 11,860,000 um2 | 5962.08 x 1988.28 um, 11,854,284 um2 | sign-off `goals` | cf37de8 |
+| Utilization in the partition | 52%, routed within 51% to 53% | 52.00% | `make check-utilization` | cf37de8 |
+| Channels between partitions | <= 40 um | 39.84 um | `make check-channels` | cf37de8 |
+| `clk_ro` insertion / skew over both levels | <= 5.1 / 0.6 ns | 2.721 / 0.280 ns at slow | `make check-clock-tree` | cf37de8 |
+| `clk_bx`, `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 1.381 / 0.080, 2.085 / 0.166 ns at slow | `make check-clock-tree` | cf37de8 |
+| Hold-buffer area per level | < 8% | 0.64% partition, 2.75% top | `make check-hold-buffers` | cf37de8 |
+| Static IR drop per rail and level | <= 1.5% | partition 0.10%, top 1.04% | sign-off `ir` | cf37de8 |
+| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` | cf37de8 |
+| Scan shift through every chain | every bit out after its chain length | 20 chains pass | `make check-scan` | cf37de8 |
+| No unknown output after reset (four-state) | none | none in 20,800 samples | `make check-reset` | cf37de8 |
+| Top timed over the partition's Liberty against flat timing | recorded | setup within 83 ps, hold within 59 ps (estimates) | `make handoff-abstract`, `runs/handoff.rst` | cf37de8 |
 
 The top's DRC leaves out the kit's extra rules, as a release run of a
 design of this size does. Power in the workload is 36.8 mW for a partition
@@ -98,6 +105,6 @@ The project needs:
 | `flow/` | layout stages, from floorplan to GDS and hand-off views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | plan, interface specification, integration notes, design review |
+| `doc/` | plan, interface specification, integration notes, design review, release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | every command line of the four tools, and their versions |
