@@ -23,6 +23,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks signoff handoff
 
@@ -35,8 +36,9 @@ bench:
 # continuous integration
 ci: ci-bench ci-flow ci-equiv ci-early ci-checks
 
-ci-bench:
+ci-bench: $(ECO1)/design.json
 	$(SIGNOFF) run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
+	$(SIGNOFF) run signoff/eoc_top_eco1.toml --only design,bench --out build/ci/top_eco1_bench
 
 ci-flow: $(PARTITION_DIR)/stitch.odb
 
@@ -48,11 +50,41 @@ ci-early: $(PARTITION_DIR)/stitch.odb $(HANDOFF_VIEWS) build/synth/eoc_top/synth
 
 ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad
 
-# Sign-off of both levels from the layouts, then the project's own checks.
-# Every part runs; the target fails if any part fails.
-signoff: layout
-	status=0; \
-	$(SIGNOFF) run signoff/eoc_partition.toml || status=1; \
-	$(SIGNOFF) run signoff/eoc_top.toml || status=1; \
-	$(MAKE) -k checks || status=1; \
-	exit $$status
+# Sign-off of both levels of release 1.0 and of ECO 1, from their layouts,
+# then the project's own checks on each. Every part runs, and those of a
+# release or ECO go side by side under make -j; the target fails if any
+# part fails. A top runs after its partition, whose report it reads.
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_PARTS := partition top checks eco1-partition eco1-top eco1-checks
+
+# $(call signoff_part,NAME,COMMAND): runs one part and notes its exit status
+define signoff_part
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/$(1)
+	$(2); echo $$? > $(SIGNOFF_STATUS)/$(1)
+endef
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS))
+signoff-partition: layout-partition
+	$(call signoff_part,partition,$(SIGNOFF) run signoff/eoc_partition.toml)
+
+signoff-top: layout-top signoff-partition
+	$(call signoff_part,top,$(SIGNOFF) run signoff/eoc_top.toml)
+
+signoff-checks: signoff-top
+	$(call signoff_part,checks,$(MAKE) -k checks)
+
+signoff-eco1-partition: eco1-layout-partition
+	$(call signoff_part,eco1-partition,$(SIGNOFF) run signoff/eoc_partition_eco1.toml)
+
+signoff-eco1-top: eco1-layout-top signoff-eco1-partition
+	$(call signoff_part,eco1-top,$(SIGNOFF) run signoff/eoc_top_eco1.toml)
+
+signoff-eco1-checks: signoff-eco1-top
+	$(call signoff_part,eco1-checks,$(MAKE) -k eco1-checks)
+
+signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
+	@status=0; for part in $(SIGNOFF_PARTS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
+	  echo "$$part: exit $$result"; [ "$$result" = 0 ] || status=1; \
+	done; exit $$status

@@ -26,6 +26,7 @@ TOP_FINAL_NETLIST ?= $(TOP_DIR)/final.v
 PARTITION_CHAINS ?= $(PARTITION_DIR)/reports/scan_chains.tsv
 TOP_CHAINS ?= $(TOP_DIR)/reports/scan_chains.tsv
 UTILIZATION_WINDOW ?= 0.51 0.53
+RESET_DESIGN ?= design.json
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MODEL_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -93,7 +94,7 @@ check-scan-stitched:
 
 # reset
 check-reset: $(CELL_MODELS)
-	$(call run_check,$(CHECKS)/reset/reset.log,python3 scripts/xcheck_reset.py --models $(CELL_MODELS) \
+	$(call run_check,$(CHECKS)/reset/reset.log,python3 scripts/xcheck_reset.py --design $(RESET_DESIGN) --models $(CELL_MODELS) \
 	  --models scripts/clock_gate_models.v $(addprefix --models ,$(SRAM_MODELS)) \
 	  --work $(CHECKS)/reset --simulator '$(CHECK_SIM)')
 
