@@ -74,10 +74,10 @@ signoff-top: layout-top signoff-partition
 signoff-checks: signoff-top
 	$(call signoff_part,checks,$(MAKE) -k checks)
 
-signoff-eco1-partition: eco1-layout-partition
+signoff-eco1-partition: eco1-partition
 	$(call signoff_part,eco1-partition,$(SIGNOFF) run signoff/eoc_partition_eco1.toml)
 
-signoff-eco1-top: eco1-layout-top signoff-eco1-partition
+signoff-eco1-top: eco1-top signoff-eco1-partition
 	$(call signoff_part,eco1-top,$(SIGNOFF) run signoff/eoc_top_eco1.toml)
 
 signoff-eco1-checks: signoff-eco1-top

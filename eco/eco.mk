@@ -72,23 +72,15 @@ eco1-scan-cost: $(call content,eco/scan_cost.patch $(ECO1_RTL_PATCH) $(ECO1_MODE
 
 # The project's own checks on the ECO'd levels, from their databases and
 # their sign-off runs
-ECO1_PARTITION_DIR := $(ECO1)/eoc_partition
-ECO1_TOP_DIR := $(ECO1)/eoc_top
 ECO1_CHECK_INPUTS = CHECKS=build/checks/eco1 RESET_DESIGN=$(ECO1)/design.json \
-  PARTITION_LAYOUT=$(ECO1_PARTITION_DIR)/final.odb TOP_LAYOUT=$(ECO1_TOP_DIR)/final.odb \
-  PARTITION_FINAL_NETLIST=$(ECO1_PARTITION_DIR)/final.v TOP_FINAL_NETLIST=$(ECO1_TOP_DIR)/final.v \
-  PARTITION_CHAINS=$(ECO1_PARTITION_DIR)/reports/scan_chains.tsv TOP_CHAINS=$(ECO1_TOP_DIR)/reports/scan_chains.tsv \
+  PARTITION_LAYOUT=$(ECO1)/eoc_partition/final.odb TOP_LAYOUT=$(ECO1)/eoc_top/final.odb \
+  PARTITION_FINAL_NETLIST=$(ECO1)/eoc_partition/final.v TOP_FINAL_NETLIST=$(ECO1)/eoc_top/final.v \
+  PARTITION_CHAINS=$(ECO1)/eoc_partition/reports/scan_chains.tsv TOP_CHAINS=$(ECO1)/eoc_top/reports/scan_chains.tsv \
   PARTITION_SIGNOFF=build/signoff/eoc_partition_eco1 TOP_SIGNOFF=build/signoff/eoc_top_eco1
 
 .PHONY: eco1-checks
 eco1-checks: $(ECO1)/design.json
 	$(MAKE) -k checks $(ECO1_CHECK_INPUTS)
 
-# ECO stages on the routed 1.0 databases (flow/eco/eco_flow.mk)
-ECO1_PARTITION_VIEWS := $(ECO1_PARTITION_DIR)/views/eoc_partition.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_PARTITION_DIR)/views/eoc_partition_$(corner).lib)
-
-.PHONY: eco1-layout eco1-layout-partition eco1-layout-top
-eco1-layout: eco1-layout-partition eco1-layout-top
-eco1-layout-partition: $(ECO1_PARTITION_DIR)/final.gds $(ECO1_PARTITION_VIEWS)
-eco1-layout-top: $(ECO1_TOP_DIR)/final.gds
+# ECO stages on the routed 1.0 databases
+include flow/eco/eco_flow.mk

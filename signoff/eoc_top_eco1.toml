@@ -21,7 +21,24 @@ start = "build/eoc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the block's abstract and its pins at the chip stay those of release 1.0"
 
-# Targets of the ECO, set before its sign-off run
+# Targets of the ECO, set before its sign-off run from the ECO stage's own
+# count: no release cell moves, and little more than the patch is added
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 110
