@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-20 19:32:50.627440282 +0000
-+++ b/design.json	2026-12-20 19:32:50.639741268 +0000
+--- a/design.json
++++ b/design.json
 @@ -76,8 +76,8 @@
      ],
      "plusargs": [
@@ -13,8 +13,8 @@ diff -ruN a/design.json b/design.json
        "+test=reset_bx +seed=5",
        "+test=reset_ro +seed=6",
 diff -ruN a/designs/eoc_partition.json b/designs/eoc_partition.json
---- a/designs/eoc_partition.json	2026-12-20 19:32:50.630545381 +0000
-+++ b/designs/eoc_partition.json	2026-12-20 19:32:50.642503807 +0000
+--- a/designs/eoc_partition.json
++++ b/designs/eoc_partition.json
 @@ -61,8 +61,8 @@
      ],
      "plusargs": [
@@ -27,8 +27,8 @@ diff -ruN a/designs/eoc_partition.json b/designs/eoc_partition.json
        "+test=reset_bx +seed=5",
        "+test=reset_ro +seed=6",
 diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
---- a/tb/eoc_matrix_model.sv	2026-12-20 19:32:50.623927041 +0000
-+++ b/tb/eoc_matrix_model.sv	2026-12-20 19:32:50.636321781 +0000
+--- a/tb/eoc_matrix_model.sv
++++ b/tb/eoc_matrix_model.sv
 @@ -18,11 +18,15 @@
    localparam int HOLD = 2;
    localparam int REQUEST = 3;
@@ -45,12 +45,13 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
    // Loop bounds are variables, so that the region loops stay loops when
    // the simulator compiles them.
    int column_count = 16;
-@@ -37,9 +41,14 @@
+@@ -37,9 +41,15 @@
    bit tied [256];
    bit exempt [256];
    bit unseen [256];
 +  bit recorded [256];
 +  bit withdrawn [256];
++  longint kept_rise [256];
    int previous_high [16];
    int column_highs [16];
 +  bit column_holding [16];
@@ -60,12 +61,13 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
    longint quiet_from [16];
    longint sample_index;
    int seen_ro_epoch;
-@@ -61,11 +70,16 @@
+@@ -61,11 +71,17 @@
        tied[r] = 0;
        exempt[r] = 0;
        unseen[r] = 0;
 +      recorded[r] = 0;
 +      withdrawn[r] = 0;
++      kept_rise[r] = -1;
      end
      for (int d = 0; d < column_count; d++) begin
        previous_high[d] = -1;
@@ -77,7 +79,7 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
        quiet_from[d] = 0;
      end
      sample_index = 0;
-@@ -87,6 +101,7 @@
+@@ -87,6 +103,7 @@
        sample_acknowledges();
        handle_unmask();
        track_stopped_columns();
@@ -85,7 +87,7 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
        make_hits();
      end else begin
        request_drive <= '0;
-@@ -106,11 +121,14 @@
+@@ -106,11 +123,14 @@
        int unsigned noise;
        noise = random32();
        word = {1'b0, noise[17:0]};
@@ -101,7 +103,7 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
          if (state[i] == GRANTED) begin
            int id;
            id = hit_id[i];
-@@ -182,9 +200,21 @@
+@@ -182,9 +202,21 @@
                if (high_samples[i] < 3)
                  note_lost(hit_id[i]);
                state[i] = COOL;
@@ -123,7 +125,7 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
            REQUEST: begin
              if (ack) begin
                granted(i, d, r);
-@@ -193,7 +223,10 @@
+@@ -193,7 +225,10 @@
              end
            end
            default: begin
@@ -135,7 +137,7 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
                fail("handshake", $sformatf("partition %0d column %0d region %0d acknowledged without a request",
                                            partition, d, r));
            end
-@@ -236,26 +269,55 @@
+@@ -236,26 +271,55 @@
        if (in_order)
          pass("fcfs");
      end
@@ -198,7 +200,7 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
    endtask
  
    task automatic captured(int i, int d);
-@@ -273,12 +335,14 @@
+@@ -273,24 +337,58 @@
      for (int d = 0; d < column_count; d++) begin
        if (unmask_cycle[partition][d] >= 0 && unmask_cycle[partition][d] != unmask_seen[d]) begin
          unmask_seen[d] = unmask_cycle[partition][d];
@@ -212,8 +214,9 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
 +            recorded[i] = raise_index[i] <= running_until[d];
              unseen[i] = raise_index[i] > quiet_from[d];
            end
++          kept_rise[i] = -1;
          end
-@@ -286,11 +350,38 @@
+       end
      end
    endtask
  
@@ -233,7 +236,9 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
 +    end
 +  endtask
 +
-+  // waiting requests that the stimulus lowers before their grant
++  // Waiting requests that the stimulus lowers before their grant. A
++  // recorded request that falls while its column's clock has surely stopped
++  // stays recorded in the arbiter, which never sees it low.
 +  task automatic withdraw_requests();
 +    for (int k = 0; k < withdrawals.size(); k++) begin
 +      int i;
@@ -241,6 +246,8 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
 +        continue;
 +      i = withdrawals[k] % 256;
 +      if (state[i] == REQUEST) begin
++        if (sample_index >= quiet_from[i / 16] && raise_index[i] <= running_until[i / 16])
++          kept_rise[i] = raise_index[i];
 +        note_lost(hit_id[i]);
 +        hit_id[i] = -1;
 +        state[i] = COOL;
@@ -255,18 +262,45 @@ diff -ruN a/tb/eoc_matrix_model.sv b/tb/eoc_matrix_model.sv
    endtask
  
    task automatic start_hit(int i, int pixel, int charge, int delay, bit empty, bit must);
-@@ -311,6 +402,8 @@
+@@ -305,12 +403,20 @@
+       state[i] = HOLD;
+       hold_count[i] = delay;
+     end else begin
+-      state[i] = REQUEST;
+-      raise_index[i] = sample_index + 1;
++      raise_request(i);
+     end
      tied[i] = 0;
      exempt[i] = 0;
      unseen[i] = 0;
 +    recorded[i] = 0;
 +    withdrawn[i] = 0;
++  endtask
++
++  // A request that rises again before the restart takes its kept place.
++  task automatic raise_request(int i);
++    state[i] = REQUEST;
++    raise_index[i] = (kept_rise[i] >= 0) ? kept_rise[i] : sample_index + 1;
++    kept_rise[i] = -1;
    endtask
  
    task automatic make_hits();
+@@ -318,10 +424,8 @@
+     for (int i = 0; i < cell_count; i++)
+       if (state[i] == HOLD) begin
+         hold_count[i]--;
+-        if (hold_count[i] <= 0) begin
+-          state[i] = REQUEST;
+-          raise_index[i] = sample_index + 1;
+-        end
++        if (hold_count[i] <= 0)
++          raise_request(i);
+       end
+ 
+     // directed hits, each waiting for its region to be free
 diff -ruN a/tb/eoc_stimulus.sv b/tb/eoc_stimulus.sv
---- a/tb/eoc_stimulus.sv	2026-12-20 19:32:50.624028567 +0000
-+++ b/tb/eoc_stimulus.sv	2026-12-20 19:32:50.636418414 +0000
+--- a/tb/eoc_stimulus.sv
++++ b/tb/eoc_stimulus.sv
 @@ -31,6 +31,15 @@
    bit freeze [4][16];
    bit matrix_active = 0;
@@ -303,8 +337,8 @@ diff -ruN a/tb/eoc_stimulus.sv b/tb/eoc_stimulus.sv
      int count;
      count = 0;
 diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
---- a/tb/eoc_tb.sv	2026-12-20 19:32:50.624071691 +0000
-+++ b/tb/eoc_tb.sv	2026-12-20 19:32:50.636795261 +0000
+--- a/tb/eoc_tb.sv
++++ b/tb/eoc_tb.sv
 @@ -638,8 +638,8 @@
      $display("run %s, clk_ro period %0.3f ns", test_name, period_ro);
      case (test_name)
@@ -344,61 +378,109 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
  
      column_sum = 0;
      column_min = 1000000;
-@@ -757,11 +756,132 @@
+@@ -757,11 +756,180 @@
      $display("FIGURE link_words_per_1000_cycles %0d", $rtoi(workload_link_figure + 0.5));
    endtask
  
-+  // Every double column of partition 0 saturated at the reset settings, and
-+  // one trigger at a time. The matcher notes its scan end at coarse crossing
-+  // steps, so the triggers fall on several phases of the count modulo 16.
-+  int saturated_phases [5] = '{8, 3, 7, 11, 15};
++  // Every double column of one partition saturated at the reset settings,
++  // one partition after another, and one trigger at a time. The matcher
++  // notes write pointers at coarse crossing steps, so the triggers fall on
++  // several phases of the count modulo 16. At phases 5 and 13 a scan starts
++  // 7 crossings before its window's first write and the next note lies 7
++  // crossings past its end moment, so a scan that read on to that note
++  // would outlast the age limit. Each partition's first trigger has phase
++  // 13 and finds the buffers written at the full rate through its scan.
++  localparam int FIRST_PHASE = 13;
++  int saturated_phases [7] = '{8, 3, 7, 11, 15, 0, 5};
 +
-+  // An open trigger holds the buffers from the crossing mark before its
-+  // window start on, so they can fill about 60 crossings after it and keep
-+  // hits in the matrix until it ends. Triggers 100 to 107 crossings apart
-+  // keep each window ahead of that.
++  // Above AGE_LIMIT, so that each trigger finds no other open trigger. With
++  // the rounding to a phase, the gaps are 100 to 113 crossings.
 +  localparam int SATURATED_SPACING = 100;
++
++  // Gaps from a saturated trigger to the next that put the next window's
++  // end moment about where the scan before it ends. The buffers must keep
++  // releasing behind that scan: held at its window start, they fill about
++  // 60 crossings in and stop the merges, and the next window's timely hits
++  // are then written after its end moment and missed.
++  int following_gaps [2] = '{115, 125};
++
++  // A newly saturated partition's first window starts 50 crossings after
++  // its load, when its buffers have long written one word per cycle.
++  localparam int LOAD_LEAD = 150;
++
++  // Hits in every double column that is not saturated, about 0.35 words per
++  // crossing and merge. Each latency buffer writes well over its 512 words
++  // in the run and goes on writing for hundreds of crossings after its
++  // partition's first saturated trigger, so it must keep releasing the words
++  // that no trigger can select.
++  localparam int BACKGROUND_RATE = 60;
 +
 +  task automatic run_saturated();
 +    int first;
 +    int next;
++    int loaded[$];
 +    startup();
-+    for (int d = 0; d < 16; d++)
-+      saturate[0][d] = 1;
-+
-+    // The first window starts 100 crossings after the load, long after both
-+    // buffers reached one write per cycle. The second trigger comes exactly
-+    // AGE_LIMIT after the first, with its window still ahead of any stall,
-+    // and the next one twice the spacing later, once the load is steady.
-+    wait_crossings(200);
 +    first = triggers.size();
-+    next = crossing + 1;
-+    while ((next & 15) != 0)
-+      next++;
-+    wait_crossing(next);
-+    send_trigger();
++    background(BACKGROUND_RATE);
++
++    // Partition 0 first. Its first window starts about 100 crossings after
++    // the load. The next two triggers follow at the gaps above, and the
++    // last comes exactly AGE_LIMIT after the one before.
++    saturate_only(0);
++    next = crossing;
++    phased_trigger(next, 200, FIRST_PHASE);
++    loaded = '{0};
++    foreach (following_gaps[k]) begin
++      next += following_gaps[k];
++      wait_crossing(next);
++      send_trigger();
++      loaded.push_back(0);
++    end
 +    next += age_limit;
 +    wait_crossing(next);
 +    send_trigger();
++    loaded.push_back(0);
++
++    // The other partitions in turn, and partition 0 again for the other
++    // phases. Each load starts with the previous partition's last trigger,
++    // whose scan reads only words written before.
++    for (int p = 1; p < 4; p++) begin
++      saturate_only(p);
++      phased_trigger(next, LOAD_LEAD, FIRST_PHASE);
++      loaded.push_back(p);
++    end
++    saturate_only(0);
 +    foreach (saturated_phases[k]) begin
-+      next += (k == 0) ? 2 * SATURATED_SPACING : SATURATED_SPACING;
-+      while ((next & 15) != saturated_phases[k])
-+        next++;
-+      wait_crossing(next);
-+      send_trigger();
++      phased_trigger(next, (k == 0) ? LOAD_LEAD : SATURATED_SPACING, saturated_phases[k]);
++      loaded.push_back(0);
 +    end
 +    finish_run();
 +
 +    // a window at the full write rate holds about 2 * 8 * 2.95 hits
-+    for (int i = first; i < first + 2 + $size(saturated_phases); i++) begin
++    foreach (loaded[k]) begin
 +      int sent;
 +      int total;
-+      window_hits(i, 0, sent, total);
++      window_hits(first + k, loaded[k], sent, total);
 +      expect_true("scenario", total >= 40,
-+                  $sformatf("trigger at crossing %0d found %0d timely hits of partition 0 in its window, expected about 47 at the full write rate",
-+                            triggers[i].abs_crossing & 255, total));
++                  $sformatf("trigger at crossing %0d found %0d timely hits of partition %0d in its window, expected about 47 at the full write rate",
++                            triggers[first + k].abs_crossing & 255, total, loaded[k]));
 +    end
 +    check_spaced_triggers(first, "saturated");
++  endtask
++
++  function automatic void saturate_only(int p);
++    for (int q = 0; q < 4; q++)
++      for (int d = 0; d < 16; d++)
++        saturate[q][d] = (q == p);
++  endfunction
++
++  // a trigger at least spacing crossings after next, at the given phase
++  task automatic phased_trigger(inout int next, input int spacing, input int phase);
++    next += spacing;
++    while ((next & 15) != phase)
++      next++;
++    wait_crossing(next);
++    send_trigger();
 +  endtask
 +
 +  // In-window hits of partition p that trigger index must send (delivered in
@@ -479,7 +561,7 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
      background(4);
      wait_crossings(5);
      base = crossing;
-@@ -779,13 +899,13 @@
+@@ -779,13 +947,13 @@
      wait_crossings(2);
      send_trigger();
      wait_crossings(20);
@@ -496,7 +578,7 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
      write_register(5, 1);
      send_clear();
      wait_crossing(41);
-@@ -811,7 +931,7 @@
+@@ -811,7 +979,7 @@
        string order;
        int ids[$];
        order = "";
@@ -505,7 +587,7 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
          if (hits[i].partition == p && hits[i].state != HIT_WAITING)
            ids.push_back(i);
        ids.sort() with (hits[item].capture_cycle);
-@@ -819,7 +939,6 @@
+@@ -819,7 +987,6 @@
          order = {order, $sformatf(" %0d", hits[ids[k]].stamp)};
        $display("partition %0d stamps in capture order:%s", p, order);
      end
@@ -513,7 +595,7 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
    endtask
  
    // Back-to-back handovers: all 16 regions of a column hit at once, every
-@@ -1196,6 +1315,7 @@
+@@ -1196,6 +1363,7 @@
        begin
          mask_patterns();
          mask_during_grants();
@@ -521,7 +603,7 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
          planning_done = 1;
        end
      join
-@@ -1297,6 +1417,146 @@
+@@ -1297,6 +1465,153 @@
      wait_crossings(30);
    endtask
  
@@ -531,6 +613,10 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
 +  int rise_before [6] = '{9, 4, 12, 1, 7, 14};
 +  int rise_masked [4] = '{13, 3, 10, 0};
 +  int rise_stopped [3] = '{15, 11, 2};
++
++  // A region of rise_masked whose request falls and rises again while the
++  // clock is stopped.
++  localparam int RAISED_AGAIN = 3;
 +
 +  // Samples that a granted region keeps its request high after the
 +  // acknowledge falls, so that the masked column's clock keeps running.
@@ -543,10 +629,9 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
 +  // behind the rest of rise_before. Well after the last of those requests
 +  // has fallen, with the clock surely stopped, rise_stopped rises. Region 5
 +  // lowers its request while the clock runs, region 6 while it is stopped,
-+  // and region 8 rises and falls while it is stopped: none is granted. A
-+  // recorded request that falls and rises again while the clock is stopped
-+  // is not tried, since the stopped arbiter never sees it fall and keeps the
-+  // region in its recorded place.
++  // and region 8 rises and falls while it is stopped: none is granted.
++  // RAISED_AGAIN falls and rises again while the clock is stopped, which the
++  // stopped arbiter never sees, so it keeps its recorded place.
 +  task automatic mask_recorded_order();
 +    for (int p = 0; p < 4; p++) begin
 +      longint limit;
@@ -599,7 +684,11 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
 +      for (int d = 0; d < 16; d++) begin
 +        withdraw(p, d, 6);
 +        withdraw(p, d, 8);
++        withdraw(p, d, RAISED_AGAIN);
 +      end
++      wait_cycles(8);
++      for (int d = 0; d < 16; d++)
++        hit(p, d, RAISED_AGAIN, 14, (3 * d + 1) % 64);
 +      wait_crossings(2);
 +      clear_mask(p);
 +      wait_crossings(25);
@@ -608,8 +697,8 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
 +  endtask
 +
 +  // Discarded grants of each column of partition p against the order above:
-+  // the regions of rise_before that the mask kept waiting, then rise_masked,
-+  // then rise_stopped by region index.
++  // the regions of rise_before that the mask kept waiting, then rise_masked
++  // with RAISED_AGAIN in its place, then rise_stopped by region index.
 +  task automatic check_discard_order(int p);
 +    int matching;
 +    string example;
@@ -669,8 +758,8 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
    int old_hits_lost [4] = '{70, 129, 64, 255};
  
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
---- a/tb/run_bench.sh	2026-12-20 19:32:50.624297630 +0000
-+++ b/tb/run_bench.sh	2026-12-20 19:32:50.636748331 +0000
+--- a/tb/run_bench.sh
++++ b/tb/run_bench.sh
 @@ -14,8 +14,8 @@
  bench="tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v model/eoc_model.sv tb/eoc_stimulus.sv
         tb/eoc_matrix_model.sv tb/eoc_tb.sv"

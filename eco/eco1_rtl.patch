@@ -86,7 +86,13 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
  module eoc_trigger_matcher
    import eoc_pkg::*;
  (
-@@ -55,12 +56,20 @@
+@@ -49,18 +50,24 @@
+   // Crossings between a stamp and the bx_now at which its word can be written
+   localparam logic [7:0] STAMP_MARGIN = 8'd2;
+ 
+-  // Oldest release point that a trigger within its age limit can need, as LATENCY + AGE_LIMIT <= 230
+-  localparam logic [7:0] OLDEST_NEEDED = 8'd232;
+-
    // cycles in START while the release pointer settles on the new head
    localparam logic [1:0] START_CYCLES = 2'd2;
  
@@ -98,8 +104,9 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    localparam int STEP_BITS = $clog2(RECORD_STEP);
    localparam int RECORDS = 128 / RECORD_STEP;
  
-+  // A start note is used only while younger than this, so that it cannot be overwritten before the scan starts
-+  localparam logic [7:0] START_NOTE_AGE = 8'd120;
++  // Low bits of the write crossing that the scan counts with, and the width of its count of crossings left
++  localparam int WRITTEN_BITS = 4;
++  localparam int LEFT_BITS = 7;
 +
 +  // In-window words waiting for the hit port, per buffer, a power of two. At the full write rate both buffers find
 +  // their windows at the same time and share the port, and each word that finds its queue full is read again.
@@ -109,7 +116,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    typedef enum logic [1:0] {
      IDLE,
      START,
-@@ -115,10 +124,19 @@
+@@ -115,10 +122,19 @@
    logic [9:0]                     record_q [BUFFERS][RECORDS];
    logic [9:0]                     recorded_pointer_q [BUFFERS];
    logic                           recorded_q;
@@ -120,9 +127,9 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 -  logic [PAYLOAD_BITS-1:0]        outgoing_word_q [BUFFERS];
 +  // write crossings of the scanned words
 +  logic                           written_known_q;
-+  logic [5:0]                     check_written_q [BUFFERS];
-+  logic [5:0]                     last_written_q [BUFFERS];
-+  logic [7:0]                     written_left_q [BUFFERS];
++  logic [WRITTEN_BITS-1:0]        check_written_q [BUFFERS];
++  logic [WRITTEN_BITS-1:0]        last_written_q [BUFFERS];
++  logic [LEFT_BITS-1:0]           written_left_q [BUFFERS];
 +
 +  // output queues
 +  logic [PAYLOAD_BITS-1:0]        outgoing_word_q [BUFFERS][OUTGOING_DEPTH];
@@ -132,26 +139,105 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    logic                           prefer_second_q;
    logic [3:0]                     credit_q;
    logic [7:0]                     lost_count_q;
-@@ -146,6 +164,18 @@
+@@ -137,6 +153,13 @@
+   logic                           start_done;
+   logic                           abort;
+   logic                           head_retired;
++  logic                           alone;
++  logic                           scanning_alone;
++  logic [LEFT_BITS-1:0]           checked_left_q;
++  logic [7:0]                     checked_crossing;
++  logic [LEFT_BITS-1:0]           checked_offset;
++  logic [7:0]                     now_offset;
++  logic                           checked_ahead;
+   logic [7:0]                     finish_distance;
+   logic [7:0]                     previous_age;
+   logic [BUFFERS-1:0]             scanning;
+@@ -146,6 +169,21 @@
    logic                           record_now;
    logic [7:0]                     record_crossing;
    logic [7:0]                     record_age;
 +  logic [7:0]                     first_write;
 +  logic [7:0]                     start_crossing;
++  logic [7:0]                     scan_first_write;
++  logic [7:0]                     scan_crossing;
 +  logic [7:0]                     start_age;
 +  logic                           start_lookup;
 +  logic [6:STEP_BITS]             lookup_index;
 +  logic [9:0]                     start_lead [BUFFERS];
 +  logic [BUFFERS-1:0]             start_noted;
 +  logic [9:0]                     scan_start [BUFFERS];
-+  logic [5:0]                     written_step [BUFFERS];
++  logic [WRITTEN_BITS-1:0]        written_step [BUFFERS];
++  logic [7:0]                     scan_span;
 +  logic [BUFFERS-1:0]             late;
 +  logic [BUFFERS-1:0]             outgoing_valid;
 +  logic [BUFFERS-1:0]             outgoing_full;
    logic [BUFFERS-1:0]             issue;
    logic [BUFFERS-1:0]             checking;
    logic [BUFFERS-1:0]             in_previous;
-@@ -358,12 +388,29 @@
+@@ -233,30 +271,54 @@
+ 
+   // release point
+   // The oldest crossing still needed is the head's window start, or with no trigger waiting the window start of
+-  // a trigger in this crossing. A head that reads no more words hands over to the oldest start any later trigger
+-  // can have, because its own start may be more than 256 crossings old while it waits for credit. Flushed heads
+-  // hold the release pointer, as their stamps belong to the old count.
++  // a trigger in this crossing. Flushed heads hold the release pointer, as their stamps belong to the old count. A
++  // head that is alone in the queue and counts the write crossings of its words lets the buffers release up to the
++  // crossing of the last word that both buffers have checked, so that a long scan at the full write rate does not
++  // fill them and hold back the next window's hits. Any other head that reads no more words holds the release
++  // pointer until it ends: its own start may be more than 256 crossings old while it waits for credit, and an older
++  // note could lie more than 512 words behind the release pointer, where the buffer would take it for one ahead.
+   assign head_retired = head_expired | (state_q == FINISH);
++  assign alone = count_q == (QUEUE_BITS + 1)'(1);
++  assign scanning_alone = alone && written_known_q && ((state_q == SCAN) || (state_q == FINISH)) && !head_flushed;
++  assign checked_crossing = head_finish_q - {1'b0, checked_left_q};
++
++  // Both points are counted from the scan's start note, so that a head held long for credit cannot wrap the
++  // comparison.
++  assign checked_offset = scan_span[LEFT_BITS-1:0] - checked_left_q;
++  assign now_offset = bx_now - latency - STAMP_MARGIN - scan_crossing;
++  assign checked_ahead = {1'b0, checked_offset} > now_offset;
++
++  // The buffer that lags counts, one cycle late, which only holds the release back.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      checked_left_q <= '0;
++    end else if (start_done) begin
++      checked_left_q <= scan_span[LEFT_BITS-1:0];
++    end else begin
++      checked_left_q <= (written_left_q[0] > written_left_q[1]) ? written_left_q[0] : written_left_q[1];
++    end
++  end
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       release_crossing_q <= '0;
+       release_enable_q <= 1'b0;
+     end else begin
+-      if (queue_empty) begin
++      if (queue_empty || (scanning_alone && checked_ahead)) begin
+         release_crossing_q <= bx_now - latency - STAMP_MARGIN;
+-      end else if (head_retired) begin
+-        release_crossing_q <= bx_now - OLDEST_NEEDED;
++      end else if (scanning_alone) begin
++        release_crossing_q <= checked_crossing;
+       end else begin
+         release_crossing_q <= head_crossing - latency - STAMP_MARGIN;
+       end
+-      release_enable_q <= queue_empty | !head_flushed;
++      release_enable_q <= queue_empty | scanning_alone | (!head_flushed && !head_retired);
+     end
+   end
+ 
+   assign release_crossing = release_crossing_q;
+   assign release_enable = release_enable_q;
+ 
++
+   // head window
+   assign finish_distance = bx_now - head_finish_q;
+ 
+@@ -358,12 +420,34 @@
      end
    end
  
@@ -160,6 +246,11 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 +  // the first cycle of START and held in the check pointer, and the end note from then on.
 +  assign first_write = head_crossing - latency - STAMP_MARGIN;
 +  assign start_crossing = {first_write[7:STEP_BITS], {STEP_BITS{1'b0}}};
++
++  // The same crossing from the head's registered window start, for the counts set when the scan starts
++  assign scan_first_write = head_start_q - STAMP_MARGIN;
++  assign scan_crossing = {scan_first_write[7:STEP_BITS], {STEP_BITS{1'b0}}};
++  assign scan_span = head_finish_q - scan_crossing;
 +  assign start_age = bx_now - start_crossing;
 +  assign start_lookup = (state_q == START) && (start_count_q == 2'd0);
 +  assign lookup_index = start_lookup ? start_crossing[6:STEP_BITS] : record_crossing[6:STEP_BITS];
@@ -168,7 +259,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 +    if (!rst_n) begin
 +      start_known_q <= 1'b0;
 +    end else if (start_lookup) begin
-+      start_known_q <= !start_age[7] && (start_age != 8'd0) && (start_age <= START_NOTE_AGE);
++      start_known_q <= !start_age[7] && (start_age != 8'd0);
 +    end
 +  end
 +
@@ -182,19 +273,20 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        end
      end
    end
-@@ -396,16 +443,29 @@
+@@ -396,16 +480,30 @@
      end
    end
  
-+  // The record entry lies up to one step past the end moment. Each stored word carries bits 5:0 of its write
++  // The record entry lies up to one step past the end moment. Each stored word carries the low bits of its write
 +  // crossing, and from a start note on the write crossings of the words read only grow, so each buffer counts down
-+  // the crossings left to the end moment and stops at the first word written at or after it. After a pause of 64
-+  // crossings or more between two writes the count runs long, and the scan then reads on to the record entry.
++  // the crossings left to the end moment and stops at the first word written at or after it. After a pause of 16
++  // crossings or more between two writes the count runs long, and the scan then reads on to the record entry, as
++  // it does when the end moment lies 128 crossings or more past the start note.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      written_known_q <= 1'b0;
 +    end else if (start_done) begin
-+      written_known_q <= |start_noted;
++      written_known_q <= |start_noted && !scan_span[7];
 +    end
 +  end
 +
@@ -215,14 +307,14 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        checking[b] = check_valid_q[b] && scanning[b] && !abort;
        stop_distance[b] = check_pointer_q[b] - stop_pointer_q[b];
        stop_lag[b] = stop_pointer_q[b] - release_pointer[b];
-@@ -413,16 +473,21 @@
+@@ -413,16 +511,21 @@
        in_previous[b] = previous_valid_q && (previous_offset_q[b] < window);
        in_window[b] = window_offset_q[b] < window;
        beyond[b] = !window_offset_q[b][7] && (window_offset_q[b] >= window_settle_q);
 -      outgoing_free[b] = !outgoing_valid_q[b] || taken[b];
 -      found[b] = checking[b] && !in_previous[b] && in_window[b];
 +      written_step[b] = check_written_q[b] - last_written_q[b];
-+      late[b] = checking[b] && written_known_q && ({2'b00, written_step[b]} >= written_left_q[b]);
++      late[b] = checking[b] && written_known_q && (LEFT_BITS'(written_step[b]) >= written_left_q[b]);
 +      outgoing_free[b] = !outgoing_full[b] || taken[b];
 +      found[b] = checking[b] && !late[b] && !in_previous[b] && in_window[b];
        send[b] = found[b] && outgoing_free[b];
@@ -240,7 +332,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
      end
    end
  
-@@ -431,11 +496,15 @@
+@@ -431,11 +534,15 @@
        if (!rst_n) begin
          read_pointer_q[b] <= '0;
          check_pointer_q[b] <= '0;
@@ -253,17 +345,17 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 -        check_pointer_q[b] <= release_pointer[b];
 +        read_pointer_q[b] <= scan_start[b];
 +        check_pointer_q[b] <= scan_start[b];
-+        last_written_q[b] <= start_crossing[5:0];
-+        written_left_q[b] <= head_finish_q - start_crossing;
++        last_written_q[b] <= scan_crossing[WRITTEN_BITS-1:0];
++        written_left_q[b] <= scan_span[LEFT_BITS-1:0];
          scan_done_q[b] <= 1'b0;
          hold_q[b] <= 1'b0;
        end else begin
-@@ -446,9 +515,13 @@
+@@ -446,9 +553,13 @@
          end
          if (consume[b]) begin
            check_pointer_q[b] <= check_pointer_q[b] + 1'b1;
 +          last_written_q[b] <= check_written_q[b];
-+          written_left_q[b] <= written_left_q[b] - {2'b00, written_step[b]};
++          written_left_q[b] <= written_left_q[b] - LEFT_BITS'(written_step[b]);
 +        end else if ((state_q == START) && (start_count_q == 2'd1)) begin
 +          check_pointer_q[b] <= recorded_pointer_q[b];
          end
@@ -273,7 +365,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        end
      end
  
-@@ -458,6 +531,7 @@
+@@ -458,6 +569,7 @@
          load_valid_q[b] <= 1'b0;
          check_valid_q[b] <= 1'b0;
          check_word_q[b] <= '0;
@@ -281,11 +373,11 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
          window_offset_q[b] <= '0;
          previous_offset_q[b] <= '0;
          lost_q[b] <= 1'b0;
-@@ -466,9 +540,10 @@
+@@ -466,9 +578,10 @@
          load_valid_q[b] <= fetch_valid_q[b] & !flush[b];
          check_valid_q[b] <= load_valid_q[b] & !flush[b];
          check_word_q[b] <= read_word[b][PAYLOAD_BITS-1:0];
-+        check_written_q[b] <= read_word[b][31:26];
++        check_written_q[b] <= read_word[b][26 +: WRITTEN_BITS];
          window_offset_q[b] <= read_word[b][13:6] - head_start_q;
          previous_offset_q[b] <= read_word[b][13:6] - previous_start_q;
 -        lost_q[b] <= checking[b] & in_previous[b] & after_stop[b];
@@ -293,7 +385,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        end
      end
  
-@@ -485,15 +560,34 @@
+@@ -485,15 +598,34 @@
        end
      end
  
@@ -335,7 +427,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        end
      end
    end
-@@ -518,15 +612,16 @@
+@@ -518,15 +650,16 @@
  
    // output choice
    assign credit_available = credit_q != 4'd0;

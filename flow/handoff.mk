@@ -7,6 +7,14 @@ $(error CHECK_PNR is not set: include tools/tools.mk first)
 endif
 
 HANDOFF := build/handoff
+
+# Release 1.1 hands off the databases of ECO 1 (eco/eco.mk), which change
+# the partition and the top of release 1.0.
+HANDOFF_ECO := ECO 1 on release 1.0
+HANDOFF_PARTITION_DIR := build/eco1/eoc_partition
+HANDOFF_TOP_DIR := build/eco1/eoc_top
+HANDOFF_PARTITION_VIEWS := $(HANDOFF_PARTITION_DIR)/views
+HANDOFF_FLAT := build/checks/eco1/flat
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_STAMPS := $(HANDOFF_LOGS)/stamps.tsv
 HANDOFF_MODES := func shift capture
@@ -14,8 +22,8 @@ HANDOFF_ABSTRACT_CORNERS := slow fast
 HANDOFF_RUN = FLOW_THREADS=4 timeout 1800 $(CHECK_PNR)
 PARTITION_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),constraints/eoc_partition_$(mode).sdc) constraints/eoc_partition_ports.sdc
 TOP_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),constraints/eoc_top_$(mode).sdc) constraints/eoc_top_ports.sdc
-PARTITION_ENV_HANDOFF = HANDOFF_OUT=$(HANDOFF) HANDOFF_LEVEL=eoc_partition HANDOFF_LAYOUT=$(PARTITION_DIR)/final.odb
-TOP_ENV_HANDOFF = HANDOFF_OUT=$(HANDOFF) HANDOFF_LEVEL=eoc_top HANDOFF_LAYOUT=$(TOP_DIR)/final.odb
+PARTITION_ENV_HANDOFF = HANDOFF_OUT=$(HANDOFF) HANDOFF_LEVEL=eoc_partition HANDOFF_LAYOUT=$(HANDOFF_PARTITION_DIR)/final.odb
+TOP_ENV_HANDOFF = HANDOFF_OUT=$(HANDOFF) HANDOFF_LEVEL=eoc_top HANDOFF_LAYOUT=$(HANDOFF_TOP_DIR)/final.odb
 
 # The commit of the tree, noted as dirty where it holds changes or files
 # that are not committed
@@ -64,26 +72,26 @@ HANDOFF_ALL_VIEWS := $(call level_views,eoc_partition) $(call level_views,eoc_to
 # The manifest is made afresh on every call, so that a view that went
 # missing or a stray file is seen.
 handoff: $(call content,flow/handoff/manifest.py) $(HANDOFF_ALL_VIEWS)
-	python3 flow/handoff/manifest.py $(HANDOFF) --stamps $(HANDOFF_STAMPS) --out $(HANDOFF)/MANIFEST.tsv \
+	python3 flow/handoff/manifest.py $(HANDOFF) --stamps $(HANDOFF_STAMPS) --origin "$(HANDOFF_ECO)" --out $(HANDOFF)/MANIFEST.tsv \
 	  > $(HANDOFF_LOGS)/manifest.log 2>&1 || { tail -40 $(HANDOFF_LOGS)/manifest.log; exit 1; }
 	@tail -1 $(HANDOFF_LOGS)/manifest.log
 
 # GDS
-$(HANDOFF)/gds/eoc_partition.gds: $(PARTITION_DIR)/final.gds
+$(HANDOFF)/gds/eoc_partition.gds: $(HANDOFF_PARTITION_DIR)/final.gds
 	$(call handoff_copy,layout GDS merge (flow/gds.py))
 
-$(HANDOFF)/gds/eoc_top.gds: $(TOP_DIR)/final.gds
+$(HANDOFF)/gds/eoc_top.gds: $(HANDOFF_TOP_DIR)/final.gds
 	$(call handoff_copy,layout GDS merge (flow/gds.py))
 
 # partition's abstract and timing models
-$(HANDOFF)/lef/eoc_partition.lef: $(HANDOFF_DIR)/eoc_partition.lef
+$(HANDOFF)/lef/eoc_partition.lef: $(HANDOFF_PARTITION_VIEWS)/eoc_partition.lef
 	$(call handoff_copy,flow/partition/views.tcl)
 
-$(HANDOFF)/lib/eoc_partition_%.lib: $(HANDOFF_DIR)/eoc_partition_%.lib
+$(HANDOFF)/lib/eoc_partition_%.lib: $(HANDOFF_PARTITION_VIEWS)/eoc_partition_%.lib
 	$(call handoff_copy,flow/partition/views.tcl)
 
 # top's abstract
-$(HANDOFF)/lef/eoc_top.lef: $(call content,flow/handoff/top_lef.tcl $(FLOW_COMMON) $(TOP_SETTINGS)) $(TOP_DIR)/final.odb
+$(HANDOFF)/lef/eoc_top.lef: $(call content,flow/handoff/top_lef.tcl $(FLOW_COMMON) $(TOP_SETTINGS)) $(HANDOFF_TOP_DIR)/final.odb
 	$(call handoff_stage,$(TOP_ENV_HANDOFF),flow/handoff/top_lef.tcl,$(HANDOFF_LOGS)/top_lef.log,$@)
 
 $(HANDOFF)/reports/eoc_top_keepout.txt: $(call content,flow/handoff/check_keepout.tcl $(TOP_SETTINGS)) \
@@ -99,25 +107,25 @@ $(HANDOFF)/reports/eoc_top_keepout.txt: $(call content,flow/handoff/check_keepou
 PARTITION_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/eoc_partition_$(corner).spef)
 TOP_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/eoc_top_$(corner).spef)
 
-$(PARTITION_HANDOFF_SPEFS) &: $(call content,flow/handoff/spef.tcl $(FLOW_COMMON)) $(PARTITION_DIR)/final.odb
+$(PARTITION_HANDOFF_SPEFS) &: $(call content,flow/handoff/spef.tcl $(FLOW_COMMON)) $(HANDOFF_PARTITION_DIR)/final.odb
 	$(call handoff_stage,$(PARTITION_ENV_HANDOFF),flow/handoff/spef.tcl,$(HANDOFF_LOGS)/spef_eoc_partition.log,$(PARTITION_HANDOFF_SPEFS))
 
-$(TOP_HANDOFF_SPEFS) &: $(call content,flow/handoff/spef.tcl $(FLOW_COMMON)) $(TOP_DIR)/final.odb
+$(TOP_HANDOFF_SPEFS) &: $(call content,flow/handoff/spef.tcl $(FLOW_COMMON)) $(HANDOFF_TOP_DIR)/final.odb
 	$(call handoff_stage,$(TOP_ENV_HANDOFF),flow/handoff/spef.tcl,$(HANDOFF_LOGS)/spef_eoc_top.log,$(TOP_HANDOFF_SPEFS))
 
 # netlists
 PARTITION_HANDOFF_NETLISTS := $(HANDOFF)/verilog/eoc_partition.v $(HANDOFF)/verilog/eoc_partition_pg.v
 TOP_HANDOFF_NETLISTS := $(HANDOFF)/verilog/eoc_top.v $(HANDOFF)/verilog/eoc_top_pg.v
 
-$(PARTITION_HANDOFF_NETLISTS) &: $(call content,flow/handoff/netlist.tcl $(FLOW_COMMON)) $(PARTITION_DIR)/final.odb
+$(PARTITION_HANDOFF_NETLISTS) &: $(call content,flow/handoff/netlist.tcl $(FLOW_COMMON)) $(HANDOFF_PARTITION_DIR)/final.odb
 	$(call handoff_stage,$(PARTITION_ENV_HANDOFF),flow/handoff/netlist.tcl,$(HANDOFF_LOGS)/netlist_eoc_partition.log,$(PARTITION_HANDOFF_NETLISTS))
 
-$(TOP_HANDOFF_NETLISTS) &: $(call content,flow/handoff/netlist.tcl $(FLOW_COMMON)) $(TOP_DIR)/final.odb
+$(TOP_HANDOFF_NETLISTS) &: $(call content,flow/handoff/netlist.tcl $(FLOW_COMMON)) $(HANDOFF_TOP_DIR)/final.odb
 	$(call handoff_stage,$(TOP_ENV_HANDOFF),flow/handoff/netlist.tcl,$(HANDOFF_LOGS)/netlist_eoc_top.log,$(TOP_HANDOFF_NETLISTS))
 
 # top's timing models, one corner a session
 $(HANDOFF)/lib/eoc_top_%.lib: $(call content,flow/handoff/liberty.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_CONSTRAINTS)) \
-    $(TOP_DIR)/final.odb $(HANDOFF)/spef/eoc_top_%.spef $(HANDOFF)/lib/eoc_partition_%.lib
+    $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF)/spef/eoc_top_%.spef $(HANDOFF)/lib/eoc_partition_%.lib
 	$(call handoff_stage,$(TOP_ENV_HANDOFF) HANDOFF_CORNER=$* HANDOFF_SDC=$(TOP_FUNC_SDC) \
 	  HANDOFF_SPEF=$(HANDOFF)/spef/eoc_top_$*.spef HANDOFF_PARTITION_LIB=$(HANDOFF)/lib/eoc_partition_$*.lib,flow/handoff/liberty.tcl,$(HANDOFF_LOGS)/liberty_eoc_top_$*.log,$@)
 
@@ -140,12 +148,12 @@ $(HANDOFF)/sdc/eoc_top_%.sdc: $(call content,flow/handoff/sdc.tcl $(FLOW_COMMON)
 
 # hold buffers
 $(HANDOFF)/reports/eoc_partition_hold_buffers.txt: $(call content,flow/handoff/hold_buffers.tcl scripts/load_layout.tcl) \
-    $(PARTITION_DIR)/final.odb
-	$(call handoff_stage,CHECK_LAYOUT=$(PARTITION_DIR)/final.odb HANDOFF_REPORT=$@,flow/handoff/hold_buffers.tcl,$(HANDOFF_LOGS)/hold_buffers_eoc_partition.log,$@)
+    $(HANDOFF_PARTITION_DIR)/final.odb
+	$(call handoff_stage,CHECK_LAYOUT=$(HANDOFF_PARTITION_DIR)/final.odb HANDOFF_REPORT=$@,flow/handoff/hold_buffers.tcl,$(HANDOFF_LOGS)/hold_buffers_eoc_partition.log,$@)
 
 $(HANDOFF)/reports/eoc_top_hold_buffers.txt: $(call content,flow/handoff/hold_buffers.tcl scripts/load_layout.tcl) \
-    $(TOP_DIR)/final.odb
-	$(call handoff_stage,CHECK_LAYOUT=$(TOP_DIR)/final.odb HANDOFF_REPORT=$@,flow/handoff/hold_buffers.tcl,$(HANDOFF_LOGS)/hold_buffers_eoc_top.log,$@)
+    $(HANDOFF_TOP_DIR)/final.odb
+	$(call handoff_stage,CHECK_LAYOUT=$(HANDOFF_TOP_DIR)/final.odb HANDOFF_REPORT=$@,flow/handoff/hold_buffers.tcl,$(HANDOFF_LOGS)/hold_buffers_eoc_top.log,$@)
 
 # abstract against flat timing
 # The flat logs come from make check-flat-timing, which needs sign-off's run
@@ -154,10 +162,10 @@ $(HANDOFF)/reports/eoc_top_hold_buffers.txt: $(call content,flow/handoff/hold_bu
 HANDOFF_ABSTRACT_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_ABSTRACT_CORNERS),$(mode)-$(corner)))
 
 handoff-abstract: $(call content,flow/handoff/compare_abstract.py) $(foreach run,$(HANDOFF_ABSTRACT_RUNS),$(HANDOFF_LOGS)/abstract/$(run)/timing.rpt)
-	python3 flow/handoff/compare_abstract.py --abstract $(HANDOFF_LOGS)/abstract --flat $(CHECKS)/flat \
-	  --newer-than $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb --out $(HANDOFF)/reports/abstract_comparison.txt
+	python3 flow/handoff/compare_abstract.py --abstract $(HANDOFF_LOGS)/abstract --flat $(HANDOFF_FLAT) \
+	  --newer-than $(HANDOFF_PARTITION_DIR)/final.odb $(HANDOFF_TOP_DIR)/final.odb --out $(HANDOFF)/reports/abstract_comparison.txt
 	$(call handoff_record,flow/handoff/compare_abstract.py,$(HANDOFF)/reports/abstract_comparison.txt)
-	python3 flow/handoff/manifest.py $(HANDOFF) --stamps $(HANDOFF_STAMPS) --out $(HANDOFF)/MANIFEST.tsv \
+	python3 flow/handoff/manifest.py $(HANDOFF) --stamps $(HANDOFF_STAMPS) --origin "$(HANDOFF_ECO)" --out $(HANDOFF)/MANIFEST.tsv \
 	  > $(HANDOFF_LOGS)/manifest.log 2>&1 || { tail -40 $(HANDOFF_LOGS)/manifest.log; exit 1; }
 	@tail -1 $(HANDOFF_LOGS)/manifest.log
 
@@ -181,9 +189,9 @@ HANDOFF_CASES := $(CASES)/handoff
 handoff-bad:
 	python3 tests/cases/handoff/make_folders.py $(HANDOFF_CASES)
 	$(call expect_failure,handoff_incomplete,python3 flow/handoff/manifest.py $(HANDOFF_CASES)/incomplete \
-	  --stamps $(HANDOFF_CASES)/incomplete/logs/stamps.tsv --out $(HANDOFF_CASES)/incomplete/MANIFEST.tsv)
+	  --stamps $(HANDOFF_CASES)/incomplete/logs/stamps.tsv --origin "$(HANDOFF_ECO)" --out $(HANDOFF_CASES)/incomplete/MANIFEST.tsv)
 	$(call expect_failure,keepout_crossed,tclsh flow/handoff/check_keepout.tcl tests/cases/handoff/keepout_crossed.lef)
 	$(call expect_failure,keepout_missing,tclsh flow/handoff/check_keepout.tcl tests/cases/handoff/keepout_missing.lef)
 	@echo "the complete folder still passes:"
 	@python3 flow/handoff/manifest.py $(HANDOFF_CASES)/complete --stamps $(HANDOFF_CASES)/complete/logs/stamps.tsv \
-	  --out $(HANDOFF_CASES)/complete/MANIFEST.tsv
+	  --origin "$(HANDOFF_ECO)" --out $(HANDOFF_CASES)/complete/MANIFEST.tsv

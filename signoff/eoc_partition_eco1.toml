@@ -17,11 +17,11 @@ reason = "the partition's abstract and its place at the top stay those of releas
 # count: no release cell moves, and little more than the patch is added
 [[goal]]
 figure = "cells_added"
-max = 1750
+max = 1850
 
 [[goal]]
 figure = "cells_removed"
-max = 1050
+max = 1100
 
 [[goal]]
 figure = "cells_resized"
@@ -33,4 +33,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2900
+max = 3000

@@ -7,7 +7,6 @@ file mkdir $results/reports
 eco_load [required_env ECO_START] slow
 source [required_file [required_env ECO_PATCH]]
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_twins]
 
@@ -20,47 +19,12 @@ foreach inst [$block getInsts] {
 write_lines $results/reports/start_cells.tsv $lines
 set before [net_terms]
 
-proc unique_inst {master name} {
-  if {[$::block findInst $name] ne "NULL"} {
-    fail "instance $name exists already"
-  }
-  set cell [$::db findMaster $master]
-  if {$cell eq "NULL"} {
-    fail "no master $master for $name"
-  }
-  return [odb::dbInst_create $::block $cell $name]
-}
-
-proc unique_net {name} {
-  if {[$::block findNet $name] ne "NULL"} {
-    fail "net $name exists already"
-  }
-  return [odb::dbNet_create $::block $name]
-}
-
 proc required_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
     fail "no instance $name"
   }
   return $inst
-}
-
-proc required_iterm {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    fail "[$inst getName] has no pin $pin"
-  }
-  return $iterm
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 set output_nets 0
@@ -70,15 +34,6 @@ proc output_net {iterm} {
     incr ::output_nets
   }
   return [$iterm getNet]
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 proc hardened_block {inst} {
@@ -493,10 +448,6 @@ foreach inst $new_cells {
 # Where a leaf net has buffered copies in the database (a reset tree, say),
 # each new load takes the nearest copy that has room under the fanout limit.
 # Copies that the sweep removed are passed over.
-proc sink_count {net} {
-  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-}
-
 proc net_point {net} {
   set driver [net_driver $net]
   if {$driver eq ""} {
@@ -589,57 +540,12 @@ foreach entry $new_registers {
   $scan_input connect [output_net [required_iterm $inst Q]]
 }
 
-# clock tree
-# A new register joins the nearest leaf of its clock with room under the
-# fanout limit. Where no leaf has room, a new leaf buffer like the nearest
-# leaf's hangs on that leaf's own tree net.
-set leaf_buffers 0
-foreach entry $new_registers {
-  lassign $entry inst clock_pin clock_net
-  set leaves {}
-  foreach sink [dict get $sink_insts $clock_net] {
-    set net [[required_iterm {*}$sink] getNet]
-    if {$net ne "NULL" && $net ni [lmap leaf $leaves {lindex $leaf 1}]} {
-      set driver [net_driver $net]
-      if {$driver ne ""} {
-        lappend leaves [list [$driver getInst] $net]
-      }
-    }
-  }
-  set open [lmap leaf $leaves {expr {[sink_count [lindex $leaf 1]] < $fanout_limit ? $leaf : [continue]}}]
-  set leaf [nearest $inst $open]
-  if {$leaf eq ""} {
-    set full [nearest $inst $leaves]
-    if {$full eq ""} {
-      fail "no clock leaf for [$inst getName]"
-    }
-    set feed [[required_iterm [lindex $full 0] A] getNet]
-    if {[sink_count $feed] >= $fanout_limit} {
-      fail "no clock net with room near [$inst getName]"
-    }
-    set buffer [unique_inst [[[lindex $full 0] getMaster] getName] "${eco_prefix}_clock_leaf_$leaf_buffers"]
-    set net [unique_net "${eco_prefix}_clock_leaf_net_$leaf_buffers"]
-    $net setSigType CLOCK
-    incr leaf_buffers
-    [required_iterm $buffer A] connect $feed
-    [required_iterm $buffer X] connect $net
-    lassign [centre $inst] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    lappend new_cells $buffer
-    set leaf [list $buffer $net]
-  }
-  [required_iterm $inst $clock_pin] connect [lindex $leaf 1]
-  dict lappend sink_insts $clock_net [list $inst $clock_pin]
-}
-puts "ECO: [llength $new_registers] new registers on the clock tree, $leaf_buffers new leaf buffers"
-
 # check
+# The clock pins join the tree once the registers are placed.
 foreach entry $new_registers {
-  set inst [lindex $entry 0]
+  lassign $entry inst clock_pin
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] ne $clock_pin} {
       fail "[$inst getName]/[[$iterm getMTerm] getName] is open"
     }
   }

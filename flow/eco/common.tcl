@@ -78,6 +78,104 @@ proc report_scenes {path} {
   puts [join $lines "\n"]
 }
 
+proc area_um2 {master} {
+  return [expr {[$master getWidth] * double([$master getHeight]) / 1e6}]
+}
+
+# Standard-cell area and the free core, as the utilization check counts
+# them: fill, decap, taps and diodes are left out, and so are macros and
+# hard blockages.
+proc cell_area {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set free [expr {[$core dx] * double([$core dy])}]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set free [expr {$free - [overlap [$inst getBBox] $core]}]
+    } elseif {[string match CORE* [$master getType]] && ![physical_only $master]} {
+      set area [expr {$area + [area_um2 $master]}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set free [expr {$free - [overlap [$blockage getBBox] $core]}]
+    }
+  }
+  set microns [$block getDbUnitsPerMicron]
+  return [list $area [expr {$free / $microns / $microns}]]
+}
+
+proc physical_only {master} {
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+    return 1
+  }
+  foreach pattern $::physical_only_patterns {
+    if {[string match $pattern [$master getName]]} {
+      return 1
+    }
+  }
+  return [string match *tap* [$master getName]]
+}
+
+proc overlap {box core} {
+  set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+  set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+  return [expr {$dx > 0 && $dy > 0 ? $dx * double($dy) : 0.0}]
+}
+
+# database objects
+proc unique_inst {master name} {
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL"} {
+    fail "instance $name exists already"
+  }
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    fail "no master $master for $name"
+  }
+  return [odb::dbInst_create $block $cell $name]
+}
+
+proc unique_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    fail "net $name exists already"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+proc required_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "[$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc sink_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # A delay cell of hold repair
 proc hold_delay {inst} {
   return [expr {[string match hold* [$inst getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}]

@@ -19,7 +19,7 @@ TOP_CAPTURE_SDC ?= constraints/eoc_top_capture.sdc
 ECO1_PARTITION_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(ECO1_PARTITION) FLOW_SETTINGS=$(PARTITION_SETTINGS) \
   FLOW_SDC=$(PARTITION_FUNC_SDC) FLOW_SHIFT_SDC=$(PARTITION_SHIFT_SDC) FLOW_CAPTURE_SDC=$(PARTITION_CAPTURE_SDC) \
   ECO_START=$(PARTITION_DIR)/final.odb ECO_PATCH=$(ECO1_PARTITION)/endpoints/patch.tcl \
-  ECO_CHAINS=$(PARTITION_DIR)/reports/scan_chains.tsv
+  ECO_CHAINS=$(PARTITION_DIR)/reports/scan_chains.tsv ECO_UTILIZATION_TOP=$(lastword $(UTILIZATION_WINDOW))
 ECO1_TOP_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(ECO1_TOP) FLOW_SETTINGS=$(TOP_SETTINGS) \
   FLOW_SDC=$(TOP_FUNC_SDC) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_CAPTURE_SDC=$(TOP_CAPTURE_SDC) \
   FLOW_PARTITION_VIEWS=$(ECO1_VIEWS) ECO_CROSSINGS=flow/top/crossings.tcl \
@@ -60,12 +60,13 @@ $(ECO1_PARTITION)/repair.odb: $(call content,flow/eco/repair.tcl $(ECO_SCRIPTS) 
     $(call content,$(PARTITION_SHIFT_SDC) $(PARTITION_CAPTURE_SDC)) $(ECO1_PARTITION)/route.odb
 	$(call run_stage,$(ECO1_PARTITION_ENV),flow/eco/repair.tcl,$(ECO1_PARTITION)/logs/repair.log)
 
-# The utilization window of the release binds the ECO too.
+# The utilization window of the release binds the ECO too. A layout outside
+# it is removed, so that the next make does not take it for done.
 $(ECO1_PARTITION)/final.odb: $(call content,flow/eco/finish.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS) scripts/utilization.tcl) \
     $(ECO1_PARTITION)/repair.odb
 	$(call run_stage,$(ECO1_PARTITION_ENV),flow/eco/finish.tcl,$(ECO1_PARTITION)/logs/finish.log)
 	@CHECK_LAYOUT=$@ CHECK_WINDOW="$(UTILIZATION_WINDOW)" $(CHECK_RUN) scripts/utilization.tcl \
-	  > $(ECO1_PARTITION)/logs/utilization.log 2>&1 || { tail -5 $(ECO1_PARTITION)/logs/utilization.log; exit 1; }
+	  > $(ECO1_PARTITION)/logs/utilization.log 2>&1 || { tail -5 $(ECO1_PARTITION)/logs/utilization.log; rm $@; exit 1; }
 	@tail -2 $(ECO1_PARTITION)/logs/utilization.log
 
 $(ECO1_PARTITION)/final.gds: $(call content,flow/gds.py) $(ECO1_PARTITION)/final.odb

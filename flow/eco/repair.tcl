@@ -133,6 +133,108 @@ if {$worst < 0} {
   }
 }
 
+# area recovery
+# Where the cells' area lies over the utilization window's top, cells on
+# paths with ample slack take a smaller drive in place: new cells before
+# those of the release, the largest saving first. A size stays only where
+# the paths through the cell keep resize_slack, hold keeps its margin or
+# what it had, and no slew, capacitance or fanout limit is newly broken.
+proc smaller_sizes {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> base drive]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set sizes {}
+  foreach other [[$master getLib] getMasters] {
+    if {[regexp "^${base}(\\d+)\$" [$other getName] -> other_drive] && $other_drive < $drive
+        && [$other getWidth] < [$master getWidth] && [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] eq $pins} {
+      lappend sizes [list [area_um2 $other] $other]
+    }
+  }
+  return [lmap size [lsort -real -index 0 $sizes] {lindex $size 1}]
+}
+
+proc clocked {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  if {$cell eq "" || [get_property $cell is_sequential]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+
+# A pin that no mode times, such as one on the scan enable's tree, reads an
+# infinite slack, and its cells keep their size.
+proc timed {slack} {
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e6}]
+}
+
+proc kept_timing {pin hold} {
+  set slack [get_property $pin slack_max]
+  set after_hold [get_property $pin slack_min]
+  return [expr {[timed $slack] && $slack >= $::resize_slack && [timed $after_hold] && $after_hold >= min($hold, $::hold_margin)}]
+}
+
+if {[info exists ::env(ECO_UTILIZATION_TOP)]} {
+  lassign [cell_area] area free
+  set limit [expr {($::env(ECO_UTILIZATION_TOP) - $utilization_margin) * $free}]
+  puts [format "ECO: utilization %.3f%% before area recovery, at most %.3f%% wanted" \
+    [expr {100 * $area / $free}] [expr {100 * $limit / $free}]]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [$inst getFirstOutput] eq "NULL" || [hold_delay $inst] || [clocked $inst]} {
+      continue
+    }
+    set sizes [smaller_sizes [$inst getMaster]]
+    if {[llength $sizes] > 0} {
+      set saving [expr {[area_um2 [$inst getMaster]] - [area_um2 [lindex $sizes 0]]}]
+      lappend candidates [list [dict exists $release [$inst getName]] $saving $inst $sizes]
+    }
+  }
+  set lines [list [join {instance release from to saving_um2 setup_ns} "\t"]]
+  set recovered 0.0
+  foreach candidate [lsort -integer -index 0 [lsort -real -decreasing -index 1 $candidates]] {
+    if {$area <= $limit} {
+      break
+    }
+    lassign $candidate from_release saving inst sizes
+    set pin [sta::db_to_sta_pin [$inst getFirstOutput]]
+    set slack [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![timed $slack] || $slack < $resize_slack || ![timed $hold]} {
+      continue
+    }
+    set original [$inst getMaster]
+    set violations [electrical_violations]
+    foreach master $sizes {
+      $inst swapMaster $master
+      if {[kept_timing $pin $hold] && [electrical_violations] <= $violations} {
+        break
+      }
+      $inst swapMaster $original
+    }
+    if {[$inst getMaster] eq $original} {
+      continue
+    }
+    set saving [expr {[area_um2 $original] - [area_um2 [$inst getMaster]]}]
+    set area [expr {$area - $saving}]
+    set recovered [expr {$recovered + $saving}]
+    lappend lines [join [list [$inst getName] $from_release [$original getName] [[$inst getMaster] getName] \
+      [format %.2f $saving] [format %.3f [get_property $pin slack_max]]] "\t"]
+  }
+  write_lines $results/reports/area_recovery.tsv $lines
+  puts [format "ECO: %d cells made smaller, %.1f um2 recovered, utilization %.3f%%" \
+    [expr {[llength $lines] - 1}] $recovered [expr {100 * $area / $free}]]
+}
+
 legalize_edit $release $results/reports/repair_placement.rpt
 
 # route

@@ -10,6 +10,12 @@ set place_rounds 40
 
 # clock tree
 set fanout_limit 8
+# Load of a new clock leaf in pF: its registers' clock pins and the wire,
+# counted as leaf_wire_cap for each um of the registers' span, since routed
+# leaves carried 0.18 to 0.27 fF for each um of span. The release's fullest
+# leaves, about 30 fF, reach 131 ps of clock slew at the typical corner.
+set leaf_load 0.030
+set leaf_wire_cap 0.00025
 
 # place and route
 set route_tries 3
@@ -23,6 +29,11 @@ set setup_margin 0.05
 set hold_margin 0.1
 set repair_rounds 3
 set eco_modes {func shift capture}
+# Area recovery takes a smaller cell only on a path that keeps resize_slack
+# ns of setup slack, and stops 0.005 points under the utilization window's
+# top.
+set resize_slack 0.3
+set utilization_margin 0.00005
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

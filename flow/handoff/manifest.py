@@ -64,6 +64,7 @@ def main():
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--stamps", type=pathlib.Path, required=True, help="path, stage and commit of each file made")
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--origin", required=True, help="the databases that the views come from, such as an ECO")
     args = parser.parse_args()
 
     stamps = read_stamps(args.stamps)
@@ -107,7 +108,8 @@ def main():
         print(f"FAIL hand-off manifest of {args.folder}: {len(faults)} faults, no manifest written")
         return 1
     header = ("file", "level", "view", "corner or mode", "bytes", "sha256", "stage", "commit")
-    args.out.write_text("\n".join("\t".join(row) for row in [header, *rows]) + "\n")
+    lines = [f"# databases: {args.origin}"] + ["\t".join(row) for row in [header, *rows]]
+    args.out.write_text("\n".join(lines) + "\n")
     print(f"PASS hand-off manifest {args.out}: {len(rows)} files")
     return 0
 
