@@ -205,3 +205,102 @@ clock), the SRAM input hold against the 0.8 ns early clock, the link's
 output window against the inverted forwarded clock, the derandomizer's
 depth and its margin against overwriting unread words, the rates and the
 testbench figures, and the hold budget for capture mode at the top.
+
+ECO 1: the trigger matcher's scan
+---------------------------------
+
+ECO 1 changes where a scan starts and ends, gives each buffer a 2-entry
+output queue, stores each word's write crossing, lets the buffers release
+words behind a lone scan, and raises ``AGE_LIMIT`` after reset to 87. It
+changes the architecture of the matcher, so it was reviewed in the same way
+by a reviewer who had no part in it, given the requirements, the plan, the
+specification and the patch. The reviewer worked through the saturated
+trigger, both buffers clashing on the hit port, a clear and each domain's
+reset in mid-scan, and an access in the first cycle after each reset, and
+simulated each case (E1 to E5). The fixes were reviewed again in the same
+way (E6 and E7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - Hits waiting in the matrix through a ``clk_ro`` reset were written
+       before the first crossing arrived, so they carried write crossing 0.
+       A trigger 100 crossings later counted the crossings to its end moment
+       from that word, stopped both buffers at the next word, and sent none
+       of its 36 in-window hits, with no truncation flag.
+     - The latency buffers take no word until the first crossing after a
+       reset has arrived.
+     - test=reset_ro
+   * - E2
+     - serious
+     - With a saturated partition, a scan that held the release pointer at
+       its window start filled both buffers about 60 crossings in and
+       stopped the merges. A trigger 115 to 125 crossings later then found
+       up to all 48 of its hits still in staging, written after its end
+       moment, and its frame lacked them with a clean end word.
+     - While a trigger scans alone, the buffers release what lies before
+       its check pointer and before any later trigger's window.
+     - test=saturated
+   * - E3
+     - moderate
+     - The first wording of the claim held for any load, but heavy traffic
+       from the other three partitions in the same frame slows the shared
+       frame builder, and 4 of 8 saturated triggers then reached the age
+       limit (flagged as truncated).
+     - The specification limits the claim to frames in which the other
+       partitions send few hits, and says why.
+     - "Scan cost" in the specification
+   * - E4
+     - minor
+     - The reset table said that hits granted after a ``clk_ro`` reset wait
+       up to one crossing. The reset release path gives up to about 12
+       cycles, about 4 crossings.
+     - Wording corrected.
+     - "Resets of one domain"
+   * - E5
+     - minor
+     - During ``rst_bx_n`` alone the partitions' ``bx_now`` goes to 0, where
+       the specification said that it stands still. Words written in that
+       time carry crossing 0 and are emptied by the clear that follows.
+       This predates ECO 1.
+     - Wording corrected to describe the behaviour.
+     - "Resets of one domain"
+   * - E6
+     - serious
+     - ``LATENCY`` 55, ``WINDOW`` 1, ``SETTLE`` 56 and a saturated
+       partition that drained, then triggers in two consecutive crossings.
+       The first ended with the second behind it, and the rule for a retired
+       head named the note 232 crossings back, 519 words behind the release
+       pointer. The buffer's 10-bit comparison took it for one ahead, moved
+       the release pointer back, and the merge stopped for good. The rule
+       predates ECO 1 and can be reached with ``LATENCY`` up to 69.
+     - A retired head that does not follow its scan holds the release
+       pointer until it ends.
+     - review run ``wrap`` (outside the bench)
+   * - E7
+     - serious at settings away from reset
+     - ``LATENCY`` 50, ``WINDOW`` 62, ``AGE_LIMIT`` 180 and a lone head held
+       for credit for 176 crossings. Its checked crossing fell more than 128
+       crossings behind ``bx_now - LATENCY - 2``, the 8-bit comparison
+       wrapped, and the release passed 358 words that the head had not read.
+     - Both points are measured from the scan's start note, which keeps the
+       comparison under 256.
+     - review run ``lead`` (outside the bench)
+
+The reviewers found these sound: the start note and its fall-back to the
+release pointer, the 124-crossing rule against the new age limit
+(100 + 87 - 64 = 123), closely spaced saturated pairs (the second trigger
+of a pair 70 or 80 crossings apart may be truncated, as specified), the
+output queues and credit under the ``backlog`` load (165 rewinds, no
+duplicate, loss or hit after an end word), clears in mid-scan and shortly
+before a trigger, the modulo-64 count over pauses of 66 crossings and more
+and over rewinds, settings at their legal extremes, and a trigger in the
+first crossing after each reset.

@@ -248,18 +248,33 @@ grant in progress.
 Masking and unmasking
 ~~~~~~~~~~~~~~~~~~~~~
 
-``cfg_mask`` bit d set stops new grants in double column d. A grant already
-under way completes, and its hit is staged and sent as usual. The column's
-clock is then stopped once no acknowledge is high, its staging buffer is
-empty, and every region that was acknowledged has been seen with its request
-low. While masked, all of its acknowledges stay low and its requests are
-ignored.
+``cfg_mask`` bit d set stops new grants in double column d at once. A grant
+already under way completes, and its hit is staged and sent as usual. The
+column's clock is then stopped once no acknowledge is high, its staging
+buffer is empty, and every region that was acknowledged has been seen with
+its request low. Until the clock stops, the arbiter goes on recording
+requests in arrival order exactly as when unmasked, but grants none of them.
+While the clock is stopped, requests are not seen. All acknowledges of a
+masked column stay low, and no hit is taken from it.
 
 When the bit is cleared, every region whose request is high in the first
 cycle after the clock restarts is acknowledged once through the normal
 handshake, and its hit is discarded and counted as a discarded grant, because
-its timestamp may have wrapped. Regions that raise a request later are served
-normally.
+its timestamp may have wrapped. These discarded grants come before any hit of
+the column is sent again, in first come, first served order: regions recorded
+before the clock stopped come first, in the order in which they were
+recorded, and regions whose requests rose while the clock was stopped follow
+in ascending region index, since they are all first seen in the cycle after
+the restart. A region whose request falls while the clock runs gets no
+grant. The stopped arbiter sees nothing, so a recorded region whose request
+falls and rises again while the clock is stopped keeps its recorded place,
+and one whose request is low at the restart gets no grant. Regions that raise
+a request later are served normally.
+
+The column's clock gate is what makes a masked column cost no power, and it
+cannot stop the clock in the middle of a handshake. Requests that arrive in
+that interval are therefore recorded, and their order is kept, rather than
+cut off by extra gating at the mask.
 
 Words
 -----
@@ -358,7 +373,7 @@ Configuration registers
    * - ``0x07``
      - ``AGE_LIMIT``, crossings a trigger can stay open
      - 8
-     - 80
+     - 87
 
 The registers are on ``clk_ro`` and are reset by ``rst_ro_n`` alone. A write
 crosses from ``clk_bx`` through a held address and data word and a toggle
@@ -378,8 +393,10 @@ only compared with a window, and ``bx_now`` only with a window's end plus
 ``SETTLE`` and with the trigger crossing, so those differences must stay
 under 128 crossings while the trigger is open. The record of write pointers
 in the latency buffer spans 240 crossings, which bounds how old a window start
-can be. The reset values leave a trigger 80 crossings to finish, which covers
-a scan at the full write rate (see "Trigger matching").
+can be. The reset value of ``AGE_LIMIT`` is the largest that the last rule
+allows at the reset ``LATENCY``, ``WINDOW`` and ``SETTLE``. It leaves a trigger
+87 crossings to finish, which covers a scan with both latency buffers written
+at the full rate (see "Trigger matching").
 
 The minimum of 56 for ``SETTLE`` comes from the merge's share. With all
 eight double columns of a merge busy, each is served once in 8 cycles, so a
@@ -423,13 +440,15 @@ Trigger matching
 ~~~~~~~~~~~~~~~~
 
 Each merge writes its words into its latency buffer in arrival order.
-Arrival order differs from stamp order by up to ``SETTLE`` crossings. For the
-oldest open trigger, each buffer's matcher reads from the first word that can
-hold a stamp of the window and sends every word whose stamp is inside the
-window. A buffer has finished the trigger when it reads a word stamped later
-than the window's end plus ``SETTLE``, or when ``bx_now`` has passed the
-window's end plus ``SETTLE`` and every word written by then has been read.
-Once both buffers have finished, the partition sends the end word.
+Arrival order differs from stamp order by up to ``SETTLE`` crossings, and a
+word can be written up to 2 crossings before the ``bx_now`` of its stamp
+arrives on ``clk_ro``. For the oldest open trigger, each buffer's matcher
+reads from a word written before the window's first word could be written and
+sends every word whose stamp is inside the window. A buffer has finished the
+trigger when it reads a word stamped later than the window's end plus
+``SETTLE``, or when ``bx_now`` has passed the window's end plus ``SETTLE`` and
+every word written by then has been read. Once both buffers have finished,
+the partition sends the end word.
 
 Rules that decide where a hit goes:
 
@@ -456,12 +475,51 @@ window. The order of hits inside a frame is free.
 A buffer that is full stops its merge. The merge then stops taking staged
 words, the staging buffers fill, and the arbiters stop granting, so hits
 wait in the matrix and none is lost there. A buffer releases words without
-reading them, so its read port is used only by the matcher's reading. At the
-full write rate of one word per cycle, a trigger costs each buffer about
-``(WINDOW + SETTLE) * 2.95`` reads, which take ``WINDOW + SETTLE`` crossings
-(64 at the reset values). Sustained triggering faster than one in
-``WINDOW + SETTLE`` crossings at the full write rate therefore makes the
-queued triggers reach their age limit, and they end truncated.
+reading them, so its read port is used only by the matcher's reading.
+
+Scan cost
+~~~~~~~~~
+
+The matcher notes each buffer's write pointer every 8 crossings, and a scan
+starts at the last note taken before the window's first word could be
+written, ``T - LATENCY - 2``. Each stored word carries the low bits of the
+crossing in which it was written, so the scan stops exactly at the first word
+written after ``bx_now`` passed the window's end plus ``SETTLE``. At the full
+write rate of one word per cycle (2.95 words per crossing) a buffer therefore
+reads the words of ``WINDOW + SETTLE + 3`` to ``WINDOW + SETTLE + 10``
+crossings, 198 to 219 words at the reset values. In-window words wait in a
+2-entry queue for the hit port, which both buffers share, and a word that
+finds its queue full is read again later.
+
+With every double column of a partition saturated and the reset settings,
+a scan took 69 to 76 crossings from its trigger with one buffer at the full
+rate and 76 to 84 crossings with both, over 16 phases of the trigger
+crossing (run record of ECO 1). The end word follows within a few cycles, at
+up to 85.4 crossings in the bench's saturated run, so about 1.6 crossings
+remain to the age limit of 87. Each further in-window word beyond what saturated columns deliver in
+one window (about 24 a buffer) lengthens a scan by about one cycle, because
+the two buffers share one hit port.
+
+While a trigger is the only one in its partition's queue, the buffers
+release the words written before the crossing of the last word that both
+buffers have checked, but never a word that a trigger accepted now could
+need. A long scan at the full write rate therefore does not fill them and
+hold back the hits of the next window. A trigger that has finished its scan
+while others wait behind it holds the release point until it ends.
+
+At the reset settings, a trigger that finds no other open trigger in its
+partition therefore ends before its age limit when every double column of
+that partition is saturated and the other partitions send few hits in the
+same frame, and its frame holds every in-window hit that was not delayed
+beyond ``SETTLE``. A trigger accepted at least ``AGE_LIMIT`` crossings after
+the previous accepted trigger always finds its partition without an open
+trigger. The frame builder takes one word a cycle from all four partitions,
+so heavy traffic from the others in the same frame slows the hit port of a
+saturated partition, and its trigger can then reach the age limit. Triggers that follow one another faster than a scan takes, at the
+full write rate, wait in the queue and can reach their age limit there, and
+they then end truncated. A window that holds far more hits than saturated
+columns deliver, for example when every region of a partition was hit in one
+crossing, can also reach the age limit.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -553,6 +611,14 @@ Where requests meet
    * - A mask set during a grant
      - The grant completes and its hit is sent; the clock stops only once
        every acknowledged region's request has been seen low
+   * - Requests of a masked column, before and after its clock stops
+     - None is granted while masked. After the unmasking each region still
+       requesting gets one discarded grant: first those recorded before the
+       clock stopped, in arrival order, then the others in ascending region
+       index
+   * - Both latency buffers of a partition find in-window words at once
+     - They share the hit port in turn; a word that finds its buffer's output
+       queue full is read again, and the order of hits in a frame is free
 
 Resets of one domain
 --------------------
@@ -568,12 +634,17 @@ Resets of one domain
        both sides, so no entry and no configuration write is made up. The
        configuration registers keep their values. The first entry after the
        release acts as a clear, which flushes the partitions. During the reset
-       no crossing arrives, so ``bx_now`` stands still and no trigger is taken.
+       no crossing arrives and no trigger is taken. The crossing FIFO's
+       ``clk_ro`` side is reset too, so the partitions see ``bx_now`` at 0
+       until the first entry after the release, and words written meanwhile
+       carry crossing 0. The clear that the first entry brings empties them.
    * - ``rst_ro_n``
      - Partitions, configuration, frame builder and the derandomizer's write
        side restart, and the derandomizer is emptied on both sides. All
        buffered hits, open triggers and frames are lost, and the frame number
-       restarts at 0. The link finishes the word it is sending and then sends
+       restarts at 0. The latency buffers take no word until the first
+       crossing after the release has arrived, so hits granted at once wait
+       in the staging buffers for up to about 4 crossings. The link finishes the word it is sending and then sends
        idle words, so a frame on the link can end without its trailer.
        Crossing entries made during the reset are dropped, and ``bx_now``
        resumes from the next entry's count.

@@ -48,8 +48,10 @@ once ``bx_now`` has passed 47 + 56 = 103, which is long over by crossing
 140, so with these settings the matcher never waits for late hits and only
 reads. A setting in which ``WINDOW + SETTLE`` exceeds ``LATENCY +
 AGE_LIMIT`` truncates every trigger, because no trigger can settle before
-its age limit. At the full write rate the scan itself takes ``WINDOW +
-SETTLE`` crossings, which is why ``AGE_LIMIT`` is 80 after reset.
+its age limit. With both buffers written at the full rate a scan takes up
+to 84 crossings at the reset values (see "Read port"), which is why
+``AGE_LIMIT`` is 87 after reset, the most that the comparison rule below
+allows with these settings.
 
 First come, first served arbitration avoids the fixed priority of a
 priority encoder, which would favour low region numbers under load. The
@@ -98,16 +100,19 @@ drives ``mx_ts``, which runs on ``clk_bx``.
        partition's end word once both have finished.
 
 The matcher needs the most care. Arrival order is not
-stamp order, so for each trigger it reads ahead from the first word that
-can hold a stamp of the window and stops at the first word stamped later
-than the window's end plus ``SETTLE``. A quiet buffer also finishes once
-``bx_now`` has passed that point and it has read every word written by
-then, so a half-partition without hits does not hold a trigger to its age
-limit. Words that no open or later trigger can select are released by
-moving the buffer's oldest pointer, without being read. For this the
-matcher records the write pointer at each crossing strobe and keeps it for
-as long as a trigger can still refer to that crossing. The read port is
-therefore spent only on words near a window.
+stamp order, so for each trigger it reads ahead from the last write pointer
+noted before the window's first word could be written, and stops at the
+first word stamped later than the window's end plus ``SETTLE``, or at the
+first word written after ``bx_now`` passed that point. The matcher notes
+each buffer's write pointer every 8 crossings over the last 128, and each
+stored word carries the low 6 bits of its write crossing, so both ends of a
+scan fall close to the words that it must read. A quiet buffer finishes in
+the same way, so a half-partition without hits does not hold a trigger to
+its age limit. Words that no open or later trigger can select are released
+by moving the buffer's oldest pointer, without being read, from a table that
+notes the write pointer every 16 crossings. The read port is therefore spent
+only on words near a window. In-window words wait in a 2-entry queue a
+buffer for the shared hit port.
 
 The hit port needs no ready signal. The partition starts with
 ``HIT_FIFO_DEPTH`` (8) credits and regains one for each word the top takes
@@ -213,14 +218,16 @@ Latency buffer
 
 At the full write rate of one word per cycle, 512 words hold 512 / 2.95 =
 173 crossings. A word must stay until no trigger can still select it. The
-oldest stamp a trigger selects is ``T - LATENCY``, and the head trigger holds
-its window's words until it ends. At the full rate its scan takes ``WINDOW +
-SETTLE`` = 64 crossings (see "Read port" below), so a trigger that starts at
-once keeps 100 + 64 = 164 crossings of words, or 484 of the 511 usable
-words. A trigger that runs to its age limit would keep 100 + 80 = 180
-crossings (531 words), so at full occupancy a slow trigger fills the buffer.
-A full buffer stops its merge, so hits then wait in the matrix rather than
-being lost, and they come out later than ``SETTLE`` allows only in that
+oldest stamp a trigger selects is ``T - LATENCY``. At the full rate a scan
+takes up to 84 crossings (see "Read port" below), so a trigger that held
+its window's words until it ended would keep 100 + 84 = 184 crossings of
+words, or 543 words, more than the 511 usable. A trigger alone in its queue
+therefore lets the buffers release the words that both of them have
+checked, and a saturated buffer then holds about ``LATENCY`` + 2 crossings
+plus the 16-crossing step of the release notes and the scan's lag, about
+380 words. With triggers queued behind it, the head still holds its window's
+words. A full buffer stops its merge, so hits then wait in the matrix rather
+than being lost, and they come out later than ``SETTLE`` allows only in that
 overload.
 
 Settling time
@@ -271,19 +278,24 @@ trigger is open, hence the rule that it stays at or below 123. As a safety
 net, the matcher truncates a trigger at 124 whatever the settings. The
 write-pointer record in each buffer has 16 entries, one for every 16
 crossings, so it spans 240 crossings and a window start can be at most that
-old: ``LATENCY + AGE_LIMIT`` <= 230. The reset values give 100 + 80 - 8 - 56
-= 116 and 180.
+old: ``LATENCY + AGE_LIMIT`` <= 230. The reset values give 100 + 87 - 8 - 56
+= 123 and 187.
 
 Read port
 ~~~~~~~~~
 
 Because released words are never read, the read port serves only the
-matcher. A trigger reads the words that arrived during ``WINDOW +
-SETTLE`` crossings, so at the full write rate it costs each buffer about
-``(WINDOW + SETTLE) * 2.95`` reads. With the reset values that is 64 x
-2.95 = 189 reads, or 64 crossings of the read port. Triggers faster than
-one per 64 crossings at full occupancy back up into the matrix. At lower
-occupancy the cost falls with the write rate.
+matcher. A trigger reads the words written from ``T - LATENCY - 2``,
+rounded down to the matcher's 8-crossing note, up to the window's end plus
+``SETTLE``. At the full write rate that costs each buffer ``(WINDOW +
+SETTLE + 3)`` to ``(WINDOW + SETTLE + 10)`` crossings of words at 2.95 a
+crossing, 198 to 219 reads with the reset values. Both buffers share the hit
+port, and an in-window word that finds its buffer's 2-entry queue full is
+read again. With every column saturated, the run record of ECO 1 measured
+scans of 69 to 76 crossings with one buffer at the full rate and 76 to 84
+with both, against the 87 that ``AGE_LIMIT`` leaves after reset. Triggers
+faster than one per scan at full occupancy queue, and can reach their age
+limit while queued. At lower occupancy the cost falls with the write rate.
 
 Derandomizer and link
 ~~~~~~~~~~~~~~~~~~~~~
@@ -612,6 +624,25 @@ tap cells).
      - 141,970
      - 167,466
      - 2,800,301 um2
+   * - Partition, each, after ECO 1
+     - 16,000
+     - 34,187
+     - 39,914
+     - 659,866 um2
+   * - Top, own logic, after ECO 1
+     - 11,000
+     - 7,756
+     - 10,915
+     - 210,323 um2
+   * - Block after ECO 1
+     - 75,000
+     - 144,504
+     - 170,571
+     - 2,849,787 um2
+
+ECO 1 lays its patch into the routed release 1.0 (``runs/eco1.rst``), so
+the partition's outline stays and its utilization rises from 52.00% to
+52.98%, inside the window of 51% to 53%.
 
 The sign-off limits count synthesized cells against twice the estimates
 (32,000 and 22,000), and their size check allows 1.5 times that, so both

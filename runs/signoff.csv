@@ -15,6 +15,22 @@ eoc_partition,setup_slack_ns,1.6916
 eoc_partition,synth_cells,33554
 eoc_partition,timed_endpoints,54278
 eoc_partition,wire_length_um,1.71902e+06
+eoc_partition_eco1,bench_column_hits_per_1000_cycles,248
+eoc_partition_eco1,bench_link_words_per_1000_cycles,500
+eoc_partition_eco1,bench_partition_hits_per_1000_cycles,1998
+eoc_partition_eco1,cell_area_um2,659948
+eoc_partition_eco1,core_area_um2,1.54675e+06
+eoc_partition_eco1,die_area_um2,1.56803e+06
+eoc_partition_eco1,excepted_endpoints,2
+eoc_partition_eco1,exceptions,9
+eoc_partition_eco1,hold_slack_ns,0.10388
+eoc_partition_eco1,max_delays_ns,8
+eoc_partition_eco1,period_ns,8.474
+eoc_partition_eco1,power_mw,37.4605
+eoc_partition_eco1,setup_slack_ns,0.354476
+eoc_partition_eco1,synth_cells,34185
+eoc_partition_eco1,timed_endpoints,55133
+eoc_partition_eco1,wire_length_um,1.8382e+06
 eoc_top,bench_column_hits_per_1000_cycles,248
 eoc_top,bench_link_words_per_1000_cycles,500
 eoc_top,bench_partition_hits_per_1000_cycles,1998
@@ -31,3 +47,19 @@ eoc_top,setup_slack_ns,1.26584
 eoc_top,synth_cells,7740
 eoc_top,timed_endpoints,29779
 eoc_top,wire_length_um,1.26818e+06
+eoc_top_eco1,bench_column_hits_per_1000_cycles,248
+eoc_top_eco1,bench_link_words_per_1000_cycles,500
+eoc_top_eco1,bench_partition_hits_per_1000_cycles,1998
+eoc_top_eco1,cell_area_um2,212811
+eoc_top_eco1,core_area_um2,1.17902e+07
+eoc_top_eco1,die_area_um2,1.18543e+07
+eoc_top_eco1,excepted_endpoints,322
+eoc_top_eco1,exceptions,21
+eoc_top_eco1,hold_slack_ns,0.113235
+eoc_top_eco1,max_delays_ns,8
+eoc_top_eco1,period_ns,8.474
+eoc_top_eco1,power_mw,162.99
+eoc_top_eco1,setup_slack_ns,1.21497
+eoc_top_eco1,synth_cells,7750
+eoc_top_eco1,timed_endpoints,29779
+eoc_top_eco1,wire_length_um,1.2701e+06

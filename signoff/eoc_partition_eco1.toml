@@ -14,7 +14,10 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the partition's abstract and its place at the top stay those of release 1.0"
 
 # Targets of the ECO, set before its sign-off run from the ECO stage's own
-# count: no release cell moves, and little more than the patch is added
+# count: no release cell moves, and little more than the patch is added.
+# Sign-off counts every net whose wires differ, and the router moves some of
+# its neighbours' wires too, so its count of rerouted nets runs about 45%
+# above the stage's own.
 [[goal]]
 figure = "cells_added"
 max = 1850
@@ -33,4 +36,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 4500

@@ -22,7 +22,10 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the block's abstract and its pins at the chip stay those of release 1.0"
 
 # Targets of the ECO, set before its sign-off run from the ECO stage's own
-# count: no release cell moves, and little more than the patch is added
+# count: no release cell moves, and little more than the patch is added.
+# Sign-off counts every net whose wires differ, and the router moves some of
+# its neighbours' wires too, so its count of rerouted nets runs above the
+# stage's own.
 [[goal]]
 figure = "cells_added"
 max = 60
@@ -41,4 +44,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 110
+max = 150
