@@ -10,6 +10,16 @@ derandomizer and link in the east band. What the ports, words, commands and
 registers do is given in "Grayling-EOC interface", and how the design meets
 it in "Grayling-EOC plan".
 
+Release 1.1 hands off the databases of ECO 1 (``runs/eco1.rst``), laid into
+the routed release 1.0 with the outline, pins, pin order and ports of 1.0
+kept. What changes for integration is small: ``AGE_LIMIT`` resets to 87
+instead of 80, the partition's timing views come from the ECO'd partition,
+and the hold-buffer shares become 0.61% in the partition and 2.77% at the
+top. Flat timing of the ECO'd levels passes in every mode at slow and fast
+with a worst setup slack of 0.354 ns (inside the partition's matcher) and a
+worst hold slack of 0.080 ns (``runs/release.rst``). The tables below give the figures of 1.0 where ECO 1 does not change
+them.
+
 The figures here were measured on the routed design, and each names its
 source: a make target, a record in ``runs/``, or a check of the whole
 sign-off run of a level (``signoff run signoff/<level>.toml``), whose
@@ -564,6 +574,14 @@ Hold buffers
      - 394
      - 5,782 um2 of 209,897 um2
      - 2.75%
+   * - ``eoc_partition``, each, release 1.1
+     - as 1.0, none added by ECO 1
+     - 4,019 um2 of 659,866 um2
+     - 0.61%
+   * - ``eoc_top``, own logic, release 1.1
+     - not counted
+     - 5,819 um2 of 210,323 um2
+     - 2.77%
 
 The figures come from ``make check-hold-buffers`` (``build/checks/hold/``)
 and from the hold-buffer reports of ``make handoff``. The specification
@@ -599,14 +617,13 @@ which meet the partitions' pins by abutment. Both stand in
        partition's own ``port_buffers`` item passes. The top cannot see
        inside a hardened block.
 
-Two findings of the testbench are open, and neither is a sign-off item
-(``runs/mutants.rst``). With all 16 columns of a partition saturated and
-the reset settings, a trigger is truncated at the age limit of 80
-crossings with 46 or 47 of its 48 in-window hits sent, where "Grayling-EOC
-interface" says that 80 crossings cover a scan at the full write rate. And
-the arbiter of a masked column still records, in arrival order, requests
-that arrive before the column's clock stops, where the specification says
-that requests to a masked column are ignored.
+The two findings of the testbench that release 1.0 left open are closed by
+ECO 1: a saturated partition now sends every in-window hit of a trigger at
+the reset settings, with about 1.6 crossings to spare before the age limit
+of 87, and the specification states the masking rule that the bench
+asserts. A trigger whose window holds far more hits than saturated columns
+deliver, or whose frame carries heavy traffic from the other partitions,
+can still reach the age limit, and its end word then says so.
 
 Some things were left out of the runs that did pass. The top's DRC ran
 without the kit's extra rules, as a release run of this size does, density

@@ -1,5 +1,122 @@
-Grayling-EOC release 1.0
-========================
+Grayling-EOC releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit e6a54f2. It is release 1.0 with ECO 1 laid
+into its routed databases: a saturated partition now sends every in-window
+hit of a trigger at the reset settings, as "Grayling-EOC interface"
+promises, and the specification states the masking rule that the bench
+asserts. The RTL, testbench and scripts of 1.0 are unchanged, so
+``make signoff`` still rebuilds 1.0 first, and the ECO's patches in ``eco/``
+apply to a copy. Every result below was made from that commit on a clean
+checkout (``runs/release.rst``).
+
+The block is not signed off. Both levels of 1.0 and of ECO 1 reach the
+verdicts of 1.0: the partitions SIGNOFF PASS, the tops SIGNOFF OPEN on the
+two items that the sign-off command cannot judge for ports joined by
+abutment.
+
+What changed against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - The matcher starts a scan at its 8-crossing write-pointer note before
+       the window's first write, and stops it at the first word written
+       after the window end plus ``SETTLE`` (each stored word carries the
+       low bits of its write crossing)
+     - 1.0 read up to 15 crossings of words too early and 7 too late, and
+       truncated every trigger over a saturated partition at 80 crossings
+       with as few as 31 of 48 hits sent
+   * - Two in-window words wait per buffer for the hit port
+     - Both buffers find their windows at once, and each word that found
+       the single slot taken was read again
+   * - ``AGE_LIMIT`` resets to 87
+     - The reads alone take 66 crossings; 87 is the most that the
+       comparison rule allows at the reset settings
+   * - A trigger alone in its queue lets the buffers release behind its
+       scan; other retired heads hold the release pointer
+     - Review items E2 and E6: a full buffer silently cost the next
+       trigger its hits, and a 232-crossing note could read as ahead
+   * - The latency buffers take no word before the first crossing after a
+       reset
+     - Review item E1
+   * - The specification states that a masked column records requests until
+       its clock stops and serves them as discarded grants in arrival order
+     - The clock gate cannot stop mid-handshake; the bench asserts it
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Whole sign-off (``make -j3 signoff``)
+     - Setup / hold
+   * - ``eoc_partition_eco1``
+     - SIGNOFF PASS, 30 checks passed, ``frozen`` and ``goals`` among them
+     - +0.354 / +0.104 ns
+   * - ``eoc_top_eco1``
+     - SIGNOFF OPEN on ``parasitics`` and ``electrical``, 29 checks passed
+     - +1.215 / +0.113 ns
+   * - ``eoc_partition`` (1.0)
+     - SIGNOFF PASS, as at release 1.0
+     - +1.692 / +0.125 ns
+   * - ``eoc_top`` (1.0)
+     - SIGNOFF OPEN on the same two items, as at release 1.0
+     - +1.266 / +0.115 ns
+
+The project's own checks pass on both releases. On ECO 1: flat timing
+across both levels in every mode at slow and fast (worst setup +0.354 ns,
+worst hold +0.080 ns), ``clk_ro`` insertion 2.826 ns and skew 0.408 ns at
+slow, hold buffers 0.61% and 2.77%, channels 39.84 um, utilization 52.98%,
+scan shift through the top's 20 chains and the partition's 4, and the
+four-state reset check. The release bars (``--release``) were not run for
+1.1; they allow nothing open, so the tops would fail them on the two tool
+rows as at 1.0.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Best figure
+     - Reason
+   * - ``eoc_top`` and ``eoc_top_eco1``: ``parasitics`` and
+       ``electrical:port_buffers``
+     - 3,300 matrix ports without top-level wire or buffer
+     - As at release 1.0: the ports meet the partitions' pins by abutment.
+       Tried again with signoff 1.6d; the floorplan check and the
+       partition's own items stand in (``signoff/pending``).
+   * - Margin of a saturated scan to the age limit
+     - about 1.6 crossings
+     - The reads alone take 66 crossings, and 87 is the most that the
+       comparison rule allows at the reset settings.
+   * - Review items E6 and E7
+     - fixed, covered by the review's own runs only
+     - No bench run yet exercises a 232-crossing note or a head held for
+       credit over 128 crossings.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` builds the same views as at 1.0 from the ECO'd databases,
+and ``MANIFEST.tsv`` opens with the line ``# databases: ECO 1 on release
+1.0``. On the clean checkout it made 29 views in 4 minutes, and ``make
+handoff-abstract`` added the comparison of the top timed over the
+partition's Liberty with flat timing (``runs/release.rst``). The keep-out
+check of the top's LEF passed.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit cf37de8. It holds the RTL frozen at 7b657e4, the
 testbench, the constraints of every mode, the layout flow of both levels
@@ -11,7 +128,7 @@ release bars, and the top fails them on two items that the command cannot
 judge for ports joined by abutment.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +151,7 @@ utilization (52.00%), scan shift through all 20 chains, the four-state
 reset check, and the floorplan and scan targets.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +189,7 @@ Not run: density checks at either level, and the kit's extra DRC rules at
 the top.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` builds the views into ``build/handoff`` and lists them in
 ``MANIFEST.tsv`` with their sizes, SHA-256 sums, stages and commit. "Grayling-EOC

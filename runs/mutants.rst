@@ -94,3 +94,74 @@ RTL's arbiter still records, in arrival order, requests that arrive between
 the mask and the stopping of the column's clock. The new check leaves those
 requests out. The specification should say which behaviour is meant. The
 item is open.
+
+ECO 1
+-----
+
+Both findings above are closed by ECO 1 (``runs/eco1.rst``). The bench
+patch of the ECO adds the ``saturated`` run, which fails on the 1.0 RTL and
+passes on the patched copy, asserts the masking rule that the specification
+now states, and folds ``fifo_depth`` and ``reorder`` into one run to stay at
+twelve. Mutants were drawn again from the patched copy::
+
+   signoff run signoff/eoc_top_eco1.toml --only design,bench,coverage,mutants --out build/ci/eco1_mutants_tb3
+   signoff run signoff/eoc_partition_eco1.toml --only design,bench,coverage,mutants --out build/ci/eco1_part_mutants_tb3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (patched copy)
+     - What it shows
+     - Outcome
+   * - top 103 of the first draw, the count of crossings left not updated
+       on a consumed word, in partition 1
+     - The scan reads on to the 8-crossing record entry, up to 7 crossings
+       longer, and at phases 5 and 13 of the trigger crossing reaches the
+       age limit. The first ``saturated`` run loaded only partition 0.
+     - caught by ``test=saturated``, which now saturates each partition in
+       turn with its first trigger at phase 13
+   * - top 106 of the first draw, one release note of a latency buffer never
+       taken
+     - The release pointer jumps to a stale note or stays, so the buffer
+       frees words early or fills for good.
+     - caught by ``test=saturated`` with a background load in every column
+       that is not saturated; all 128 single-note variants fail in
+       ``saturated`` or ``backlog``
+   * - top 96 (95 of the first draw), hold set on a rewind that has credit
+     - Each rewind waits about one cycle longer, 5 or 6 cycles on a
+       saturated scan, whose end word then comes in the crossing of the age
+       limit but before it.
+     - no test: the specification bounds a scan only by the age limit
+   * - top 92, ``state_q == FINISH`` stuck at 0 in ``head_retired``
+     - A head in its end-word state with triggers behind it then names its
+       own window start as the release point, which the release pointer has
+       already passed by at most about 422 words, so nothing moves.
+     - equivalent for legal settings; all 12 runs pass with it in every
+       partition and the release pointers match cycle for cycle
+   * - top 109 of the first draw, hold set at the start of a scan
+     - Both output queues are empty whenever a scan starts.
+     - equivalent
+   * - partition 110, the merge's ``taking`` stuck at 1
+     - as partition 109 of 1.0: only the order between columns changes
+     - equivalent under the specification
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw on the patched copy
+     - Before the bench's new checks
+     - After
+   * - top, all / control
+     - 30 of 30 / 16 of 20
+     - 30 of 30 / 18 of 20
+   * - partition, all / control
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 19 of 20
+
+A weakness stays: the bench's reference model matches sent hits to
+delivered ones by their content (pixel, stamp modulo 256, charge), and
+never retires a delivered hit that no trigger selected. In long saturated
+runs a later hit can repeat an old one's content, and the model then
+credits the sent word to the old hit and reports the new one missing. The
+bench's own runs are short enough not to meet it; two of the review's long
+runs did.

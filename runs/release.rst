@@ -1,5 +1,106 @@
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit e6a54f2. A fresh clone of it, with an empty
+``build/``, ran ``make -j3 signoff`` and then ``make handoff`` and
+``make handoff-abstract``; a second fresh clone ran ``.ci/run`` (``make
+ci``) with an empty home folder beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make -j3 signoff``
+     - every part exit 0: ``eoc_partition`` and ``eoc_partition_eco1``
+       SIGNOFF PASS, ``eoc_top`` and ``eoc_top_eco1`` SIGNOFF OPEN on the two
+       tool rows, ``checks`` and ``eco1-checks`` passing
+     - 78 min
+   * - ``make handoff``
+     - ``PASS hand-off manifest build/handoff/MANIFEST.tsv: 29 files``
+     - 4 min
+   * - ``make handoff-abstract``
+     - ``PASS hand-off manifest build/handoff/MANIFEST.tsv: 30 files``
+     - under 1 min
+   * - ``.ci/run`` (``make ci``), second clone
+     - passed
+     - 1384 s, beside the ``make -j3 signoff`` run (load about 20)
+
+The verdicts::
+
+   SIGNOFF PASS eoc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS eoc_partition_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN eoc_top (not signed off): 28 passed; open: parasitics, electrical; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF OPEN eoc_top_eco1 (not signed off): 29 passed; open: parasitics, electrical; not applicable: lock, rebuilt, faults
+
+The own checks on ECO 1 (``build/checks/eco1``)::
+
+   PASS flat timing func slow: setup WNS 0.354 ns TNS 0.000 ns, hold WNS 0.326 ns TNS 0.000 ns
+   PASS flat timing shift fast: setup WNS 22.999 ns TNS 0.000 ns, hold WNS 0.080 ns TNS 0.000 ns
+   PASS clock tree clk_ro slow: insertion 2.826 ns (limit 5.1), skew 0.408 ns (limit 0.6), 25516 registers
+   PASS hold buffers eoc_partition: 0.61% of standard cell area (4019 of 659866 um2), limit 8%
+   PASS hold buffers eoc_top: 2.77% of standard cell area (5819 of 210323 um2), limit 8%
+   PASS channels: all 3 at most 40.0 um
+   PASS utilization: within 51% to 53%
+   scan shift: eoc_top passes, 20 chains
+   scan shift: eoc_partition passes, 4 chains
+   xcheck_reset: every output of the top is known from reset on
+
+The ``clk_ro`` skew over both levels grows from 0.280 ns at 1.0 to 0.408 ns,
+within the limit of 0.6 ns: the new registers' clock leaves hang one level
+up in the partition's tree, and their arrival spreads further.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eoc_partition_eco1``
+     - ``eoc_top_eco1``
+   * - Setup / hold, sign-off
+     - +0.354 / +0.104 ns
+     - +1.215 / +0.113 ns
+   * - Power in the workload
+     - 37.46 mW
+     - 162.99 mW, the block
+   * - Static IR drop
+     - 0.10%
+     - 1.05%
+   * - Mutants, all / control
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 18 of 20
+   * - Coverage, lines / branches
+     - 100% / 99.5%
+     - 100% / 99.4%
+   * - Cells at synthesis
+     - 34,185
+     - 7,750
+   * - Frozen: cells added / removed / resized / moved, nets rerouted
+     - 1,809 / 1,040 / 3 / 0, 4,203
+     - 56 / 27 / 5 / 0, 138
+
+The comparison of the top timed over the partition's Liberty with flat
+timing (``make handoff-abstract``, figures from the partition's abstract
+are estimates)::
+
+   mode     corner abstract setup flat setup difference abstract hold flat hold difference
+   func     slow            1.130      0.354     +0.776         0.388     0.326     +0.062
+   func     fast            1.976      1.971     +0.005         0.113     0.104     +0.009
+   shift    fast           23.017     22.999     +0.018         0.130     0.080     +0.050
+
+At ``func`` slow the worst flat path is the partition's own (+0.354 ns, in
+the matcher), which the top's view of a partition does not contain, so the
+two differ by 0.776 ns there. Elsewhere they agree within 64 ps.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit cf37de8. Three fresh clones of it were run side by
 side on one machine, each with an empty home folder and an empty
@@ -30,7 +131,7 @@ side on one machine, each with an empty home folder and an empty
 lies beside it.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 The release bars allow nothing open, so the top's two pending items fail
 there::
@@ -53,7 +154,7 @@ the partitions' pins by abutment, with no top-level wire to extract and
 their port buffers inside the partitions.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +188,7 @@ Figures
      - clean, without them
 
 Clean checkout
---------------
+~~~~~~~~~~~~~~
 
 On clone A, ``make signoff`` rebuilt both levels from the RTL and ended
 with exit code 0 after 5296 s, beside clones B, C and D::

@@ -199,3 +199,52 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 209,897
      - ``release.rst``
+   * - eoc_partition
+     - ECO 1 on release 1.0, first complete patch, whole sign-off; SIGNOFF
+       FAIL on clock slew (240.89 ps at typ, new registers on shared leaves)
+     - +0.173
+     - 0
+     - not read
+     - n/a
+     - 0
+     - 659,518
+     - ``eco1.rst``
+   * - eoc_partition
+     - ECO 1 with the review's fixes, before the counts were narrowed; the
+       ECO stage's own check failed utilization (53.04%) at -0.094 ns
+     - -0.094 (ECO stage)
+     - not read
+     - +0.330
+     - n/a
+     - 0
+     - 660,576
+     - ``eco1.rst``
+   * - eoc_partition
+     - ECO 1 final, whole sign-off; all checks pass, goals failed on
+       rerouted nets (4,203 against a target of 3,000, raised to 4,500)
+     - +0.354
+     - 0
+     - +0.104 (all modes and corners)
+     - n/a
+     - 0
+     - 659,866
+     - ``eco1.rst``
+   * - eoc_partition
+     - release 1.1 (ECO 1), clean checkout of e6a54f2, SIGNOFF PASS
+     - +0.354
+     - 0
+     - +0.104 (all modes and corners)
+     - n/a
+     - 0
+     - 659,866
+     - ``release.rst``
+   * - eoc_top
+     - release 1.1 (ECO 1), clean checkout of e6a54f2; SIGNOFF OPEN on the
+       two tool rows
+     - +1.215
+     - 0
+     - +0.113 (all modes and corners)
+     - n/a
+     - 0
+     - 210,323
+     - ``release.rst``
