@@ -281,7 +281,8 @@ way (E6 and E7).
        head named the note 232 crossings back, 519 words behind the release
        pointer. The buffer's 10-bit comparison took it for one ahead, moved
        the release pointer back, and the merge stopped for good. The rule
-       predates ECO 1 and can be reached with ``LATENCY`` up to 69.
+       predates ECO 1 and can be reached with ``LATENCY`` up to 69; it was
+       not simulated on 1.0.
      - A retired head that does not follow its scan holds the release
        pointer until it ends.
      - review run ``wrap`` (outside the bench)

@@ -85,8 +85,9 @@ truncates a trigger 124 crossings past its window end plus ``SETTLE`` caps
 Where the fix belongs
 ---------------------
 
-A probe of each part on the patched matcher (same 16 phases, both buffers
-at the full rate):
+Probes of variants of the matcher during the design of the patch (same 16
+phases, both buffers at the full rate; the final patch is in the table
+above):
 
 .. list-table::
    :header-rows: 1
@@ -119,18 +120,20 @@ its write crossing), and queues two in-window words a buffer; the top's
 ``AGE_LIMIT`` resets to 87, the most that the comparison rule allows at the
 reset settings.
 
-The design review of the change (``doc/design_review.rst``, E1 to E7) found
-two losses that the first version had, and two in its fixes. Words written after a ``clk_ro``
-reset before the first crossing carried write crossing 0 and cut the next
-scan short (E1): the buffers now take no word until the first crossing.
+The design review of the change (``doc/design_review.rst``, E1 to E7)
+found two losses that the first version had, and two in its fixes. Words
+written after a ``clk_ro`` reset before the first crossing carried write
+crossing 0 and cut the next scan short (E1): the buffers now take no word
+until the first crossing.
 And a long saturated scan held the release pointer at its window start, so
 the buffers filled about 60 crossings in and the hits of a trigger 115 to
 125 crossings later came after its end moment (E2): a lone scan now lets
 the buffers release behind it, up to the crossing of the last word that
 both buffers have checked. The second review found that the rule for a
 retired head could name a note more than 512 words behind the release
-pointer, which the buffer took for one ahead (E6, a deadlock of 1.0 at
-``LATENCY`` 69 or less), and that the comparison that keeps the release
+pointer, which the buffer took for one ahead (E6, a rule that 1.0 already
+had, reachable with ``LATENCY`` 69 or less by the review's arithmetic and
+not simulated on 1.0), and that the comparison that keeps the release
 behind a trigger accepted now could wrap when a head waits for credit more
 than 128 crossings (E7). A retired head now holds the release pointer unless
 it follows its own scan, and both points are measured from the scan's start
@@ -179,7 +182,7 @@ ECO stage
      - ``eoc_partition``
      - ``eoc_top``
    * - Changed endpoints (formal comparison)
-     - 177 and the new registers
+     - 182, with 161 new registers and 66 gone
      - 15: ``u_config.age_limit[2:0]`` and the partitions' pins they feed
    * - Cells added / removed / resized / moved
      - 1,812 / 1,040 / 3 / 0
@@ -188,7 +191,7 @@ ECO stage
      - 2,915
      - 103
    * - New clock leaves
-     - 39 ``sg13g2_buf_1`` for 169 new registers
+     - 41 for the 161 new registers
      - none
    * - Router DRC markers, antenna violations
      - 0, 0
@@ -320,6 +323,6 @@ Not checked
   crossing; ``make eco1-scan-cost`` covers all 16 with a run that reads the
   design's own signals.
 - The margin of a saturated scan to the age limit is about 1.6 crossings.
-- The partition's clock slew at the slow corner reaches 207.7 ps in the ECO
-  stage's own check, as the 1.0 tree does (199.2 ps); sign-off judges clock
-  slew at the typical corner (132.4 ps).
+- Clock slew was judged at the typical corner only, as sign-off does. In an
+  earlier ECO run the stage's own reading at the slow corner was 207.7 ps,
+  where the 1.0 tree itself reaches 199.2 ps.
