@@ -7,7 +7,8 @@ Release 1.1
 Release 1.1 is commit e6a54f2. A fresh clone of it, with an empty
 ``build/``, ran ``make -j3 signoff`` and then ``make handoff`` and
 ``make handoff-abstract``; a second fresh clone ran ``.ci/run`` (``make
-ci``) with an empty home folder beside it.
+ci``) with an empty home folder beside it, and a third one alone after
+them. CI now runs the bench of the ECO's patched copy as well as 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +30,9 @@ ci``) with an empty home folder beside it.
    * - ``.ci/run`` (``make ci``), second clone
      - passed
      - 1384 s, beside the ``make -j3 signoff`` run (load about 20)
+   * - ``.ci/run`` (``make ci``), third clone, after the others
+     - passed
+     - 771 s
 
 The verdicts::
 
