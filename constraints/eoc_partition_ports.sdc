@@ -35,12 +35,16 @@ set_output_delay {*}$bx_registers -min $timestamp_hold [get_ports {mx_ts[*]}]
 
 # Toward the top on clk_ro
 # Each side gets half the period, and half of the 0.6 ns clk_ro skew between
-# partition and top for hold.
+# partition and top for hold. The budget is that of the 8.474 ns period
+# unless the mode sets its grade's (ro_port_budget).
+if {![info exists ro_port_budget]} {
+  set ro_port_budget 4.2
+}
 set ro_inputs [get_ports {rst_ro_n cfg_* bx_strobe bx_now[*] bx_trigger bx_clear hit_credit}]
-set_input_delay {*}$ro_registers -max 4.2 $ro_inputs
+set_input_delay {*}$ro_registers -max $ro_port_budget $ro_inputs
 set_input_delay {*}$ro_registers -min 0.3 $ro_inputs
 set ro_outputs [get_ports {hit_valid hit_word[*] hit_last scan_out[*]}]
-set_output_delay {*}$ro_registers -max 4.2 $ro_outputs
+set_output_delay {*}$ro_registers -max $ro_port_budget $ro_outputs
 set_output_delay {*}$ro_registers -min -0.3 $ro_outputs
 
 # Toward the top on clk_bx
