@@ -1,16 +1,4 @@
-# eoc_partition: modes, macros, port budgets and allowances shared by its configurations
-
-[[mode]]
-name = "func"
-sdc = ["constraints/eoc_partition_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/eoc_partition_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/eoc_partition_capture.sdc"]
+# eoc_partition: macros, port budgets and allowances shared by its configurations and grades
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -58,41 +46,6 @@ name = "mx_clk"
 load_ff = 20
 
 [[timing.port]]
-name = "cfg_*"
-input_ns = [0.3, 4.2]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "bx_strobe"
-input_ns = [0.3, 4.2]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "bx_now*"
-input_ns = [0.3, 4.2]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "bx_trigger"
-input_ns = [0.3, 4.2]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "bx_clear"
-input_ns = [0.3, 4.2]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "hit_credit"
-input_ns = [0.3, 4.2]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "rst_ro_n"
-input_ns = [0.3, 4.2]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
 name = "scan_in*"
 modes = ["shift", "capture"]
 input_ns = [0.3, 4.2]
@@ -102,26 +55,6 @@ driver = "sg13g2_buf_2"
 name = "scan_in*"
 modes = ["func"]
 driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "hit_valid"
-output_ns = [-0.3, 4.2]
-load_ff = 20
-
-[[timing.port]]
-name = "hit_word*"
-output_ns = [-0.3, 4.2]
-load_ff = 20
-
-[[timing.port]]
-name = "hit_last"
-output_ns = [-0.3, 4.2]
-load_ff = 20
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [-0.3, 4.2]
-load_ff = 20
 
 [[timing.port]]
 name = "bx_gray*"

@@ -1,4 +1,4 @@
-include = ["signoff/eoc_partition.limits.toml", "signoff/eoc_partition.common.toml"]
+include = ["signoff/eoc_partition.limits.toml", "signoff/eoc_partition.common.toml", "signoff/eoc_partition.modes.toml"]
 design = "designs/eoc_partition.json"
 
 [files]

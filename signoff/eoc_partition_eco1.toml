@@ -1,4 +1,4 @@
-include = ["signoff/eoc_partition.limits.toml", "signoff/eoc_partition.common.toml"]
+include = ["signoff/eoc_partition.limits.toml", "signoff/eoc_partition.common.toml", "signoff/eoc_partition.modes.toml"]
 design = "build/eco1/designs/eoc_partition.json"
 
 # ECO 1 on release 1.0: the trigger matcher's scan and the latency buffers'

@@ -1,16 +1,4 @@
-# eoc_top: modes, macros, crossings, port budgets, power and decks shared by its configurations
-
-[[mode]]
-name = "func"
-sdc = ["constraints/eoc_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/eoc_top_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/eoc_top_capture.sdc"]
+# eoc_top: macros, crossings, port budgets, power and decks shared by its configurations and grades
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

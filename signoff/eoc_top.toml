@@ -1,4 +1,4 @@
-include = ["signoff/eoc_top.limits.toml", "signoff/eoc_top.common.toml"]
+include = ["signoff/eoc_top.limits.toml", "signoff/eoc_top.common.toml", "signoff/eoc_top.modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/eoc_top.limits.toml", "signoff/eoc_top.common.toml"]
+include = ["signoff/eoc_top.limits.toml", "signoff/eoc_top.common.toml", "signoff/eoc_top.modes.toml"]
 design = "build/eco1/design.json"
 
 # ECO 1 on release 1.0: the reset value of AGE_LIMIT, laid into the routed

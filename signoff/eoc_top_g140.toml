@@ -1,0 +1,30 @@
+include = ["signoff/eoc_top_g140.limits.toml", "signoff/eoc_top.common.toml"]
+design = "build/g140/design.json"
+
+# Speed grade G140: release 1.1's function with clk_ro at 140 MHz, laid out
+# afresh from its own synthesis, over the grade's partition
+[files]
+synth = "build/g140/synth/eoc_top/synth.v"
+def = "build/g140/eoc_top/final.def"
+gds = "build/g140/eoc_top/final.gds"
+
+# Modes. Shift and capture run on the 50 ns scan clock, as in release 1.1.
+[[mode]]
+name = "func"
+sdc = ["constraints/eoc_top_g140_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eoc_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/eoc_top_capture.sdc"]
+
+[[macro]]
+name = "eoc_partition"
+lef = "build/g140/eoc_partition/views/eoc_partition.lef"
+gds = "build/g140/eoc_partition/final.gds"
+lib = { slow = "build/g140/eoc_partition/views/eoc_partition_slow.lib", typical = "build/g140/eoc_partition/views/eoc_partition_typ.lib", fast = "build/g140/eoc_partition/views/eoc_partition_fast.lib" }
+model = ["build/g140/src/rtl/eoc_partition.sv"]
+report = "build/signoff/eoc_partition_g140/report.json"
