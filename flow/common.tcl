@@ -342,6 +342,26 @@ proc restore_cut_resistance {} {
   puts "cut resistance from the technology LEF: $cuts"
 }
 
+# Parasitics of the routed wires. A grade that sets kit_cut_resistance takes
+# them as sign-off does (the kit's cut resistance and rules, capacitance
+# scaled for each corner), so that its repairs see sign-off's wires. The
+# releases keep the platform's rules and via resistance.
+proc extract_routed_parasitics {folder} {
+  if {![info exists ::kit_cut_resistance] || !$::kit_cut_resistance} {
+    extract_parasitics -for_timing -ext_model_file [required_file $::platform_dir/rcx_patterns.rules]
+    return
+  }
+  file mkdir $folder
+  restore_cut_resistance
+  extract_parasitics -ext_model_file [required_file $::extraction_rules]
+  write_spef $folder/nominal.spef
+  foreach corner {slow fast} {
+    write_corner_spef $folder/nominal.spef $corner $folder/$corner.spef
+    read_spef -corner $corner $folder/$corner.spef
+  }
+  file delete $folder/nominal.spef
+}
+
 # Copies a nominal SPEF with its capacitance unit scaled for one corner
 proc write_corner_spef {nominal corner path} {
   set scale [dict get $::corner_capacitance $corner]

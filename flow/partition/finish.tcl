@@ -66,6 +66,6 @@ puts [format "hold cells: %d, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
 save_stage $results final
 write_verilog -remove_cells $fill_cells $results/final.v
 
-# timing on the routed wires, with the platform's extraction rules
-extract_parasitics -for_timing -ext_model_file [required_file $platform_dir/rcx_patterns.rules]
+# timing on the routed wires
+extract_routed_parasitics $results/parasitics/finish
 report_slack $results/reports/final_timing.rpt

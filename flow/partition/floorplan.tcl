@@ -49,6 +49,17 @@ set sites [expr {int(ceil((2 * $sram_width + $sram_gap) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_area [expr {($cell_area + $scan_growth) * $layout_growth / $utilization + 2 * $sram_width * $sram_height}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+# A speed grade keeps its release's rows where its cells fit them at the
+# target, and else grows by whole rows, to those that the target gives, up to
+# its cap.
+if {[info exists outline_rows]} {
+  lassign $outline_rows least most
+  puts "outline: $rows rows at the target, release $least rows, cap $most rows"
+  set rows [expr {max($rows, $least)}]
+  if {$rows > $most} {
+    fail "the cells need $rows rows, over the cap of $most"
+  }
+}
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

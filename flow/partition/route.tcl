@@ -73,6 +73,6 @@ puts "antenna violations after detailed route: $violations"
 check_supply_pins
 save_stage $results route
 
-# timing on the routed wires, with the platform's extraction rules
-extract_parasitics -for_timing -ext_model_file [required_file $platform_dir/rcx_patterns.rules]
+# timing on the routed wires
+extract_routed_parasitics $results/parasitics/route
 report_slack $results/reports/route_timing.rpt

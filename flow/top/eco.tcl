@@ -27,14 +27,14 @@ set diode sg13g2_antennanp
 
 # parasitics
 # Sign-off's own extraction of the top alone where FLOW_SPEF_DIR names a
-# run that left one SPEF per corner, else the platform's rules.
+# run that left one SPEF per corner, else the flow's own extraction.
 proc read_parasitics {} {
   if {[info exists ::env(FLOW_SPEF_DIR)] && $::env(FLOW_SPEF_DIR) ne ""} {
     foreach corner {slow fast} {
       read_spef -corner $corner [required_file $::env(FLOW_SPEF_DIR)/$corner.spef]
     }
   } else {
-    extract_parasitics -for_timing -ext_model_file [required_file $::platform_dir/rcx_patterns.rules]
+    extract_routed_parasitics $::results/parasitics/eco_before
   }
 }
 
@@ -143,9 +143,9 @@ check_supply_pins
 save_stage $results eco
 
 # The SPEF of an earlier run lacks the new wires, so the check after the ECO
-# extracts them with the platform's rules. The session is in shift mode now;
+# extracts them again. The session is in shift mode now;
 # the finish stage reports the functional mode.
-extract_parasitics -for_timing -ext_model_file [required_file $platform_dir/rcx_patterns.rules]
+extract_routed_parasitics $results/parasitics/eco
 report_slack $results/reports/eco_shift_timing.rpt
 puts [format "ECO: functional setup worst slack %.3f to %.3f ns, hold worst slack %.3f ns before" \
   $setup_before $functional_setup $hold_before]

@@ -32,6 +32,10 @@ set partition_height [expr {[$partition getHeight] / 1e3}]
 set die_width [expr {4 * $partition_width + 3 * $channel_width}]
 set rows [expr {int(ceil($die_width / $aspect_ratio / $row_height))}]
 set die_height [expr {$rows * $row_height}]
+# A speed grade whose partitions grew keeps its release's height over them.
+if {[info exists height_over_partition]} {
+  set die_height [expr {$partition_height + $height_over_partition}]
+}
 puts [format "partition %.2f x %.2f um, die %.2f x %.2f um" $partition_width $partition_height $die_width $die_height]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \

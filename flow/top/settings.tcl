@@ -52,3 +52,9 @@ set place_timing_driven 1
 set place_seed 1
 set port_buffer sg13g2_buf_2
 set clock_port_buffer sg13g2_buf_8
+
+# speed grade
+# A grade's own settings follow these and change only what they name.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(FLOW_GRADE).tcl]
+}
