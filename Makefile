@@ -24,6 +24,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include g140/g140.mk
 
 .PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks signoff handoff
 
@@ -50,12 +51,13 @@ ci-early: $(PARTITION_DIR)/stitch.odb $(HANDOFF_VIEWS) build/synth/eoc_top/synth
 
 ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad
 
-# Sign-off of both levels of release 1.0 and of ECO 1, from their layouts,
-# then the project's own checks on each. Every part runs, and those of a
-# release or ECO go side by side under make -j; the target fails if any
-# part fails. A top runs after its partition, whose report it reads.
+# Sign-off of both levels of release 1.0, of ECO 1 and of the speed grade
+# G140, from their layouts, then the project's own checks on each. Every part
+# runs, and those of a release, ECO or grade go side by side under make -j;
+# the target fails if any part fails. A top runs after its partition, whose
+# report it reads.
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_PARTS := partition top checks eco1-partition eco1-top eco1-checks
+SIGNOFF_PARTS := partition top checks eco1-partition eco1-top eco1-checks g140-partition g140-top g140-checks
 
 # $(call signoff_part,NAME,COMMAND): runs one part and notes its exit status
 define signoff_part
@@ -82,6 +84,15 @@ signoff-eco1-top: eco1-top signoff-eco1-partition
 
 signoff-eco1-checks: signoff-eco1-top
 	$(call signoff_part,eco1-checks,$(MAKE) -k eco1-checks)
+
+signoff-g140-partition: g140-partition
+	$(call signoff_part,g140-partition,$(SIGNOFF) run signoff/eoc_partition_g140.toml)
+
+signoff-g140-top: g140-top signoff-g140-partition
+	$(call signoff_part,g140-top,$(SIGNOFF) run signoff/eoc_top_g140.toml)
+
+signoff-g140-checks: signoff-g140-top
+	$(call signoff_part,g140-checks,$(MAKE) -k g140-checks)
 
 signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	@status=0; for part in $(SIGNOFF_PARTS); do \
