@@ -20,8 +20,12 @@ HANDOFF_STAMPS := $(HANDOFF_LOGS)/stamps.tsv
 HANDOFF_MODES := func shift capture
 HANDOFF_ABSTRACT_CORNERS := slow fast
 HANDOFF_RUN = FLOW_THREADS=4 timeout 1800 $(CHECK_PNR)
-PARTITION_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),constraints/eoc_partition_$(mode).sdc) constraints/eoc_partition_ports.sdc
-TOP_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),constraints/eoc_top_$(mode).sdc) constraints/eoc_top_ports.sdc
+# $(call mode_sdc,LEVEL,MODE): a level's constraints in one mode, where the
+# functional ones follow the release or grade being built
+mode_sdc = $(if $(filter func,$(2)),$($(1)_FUNC_SDC),constraints/eoc_$(call lowercase,$(1))_$(2).sdc)
+lowercase = $(subst PARTITION,partition,$(subst TOP,top,$(1)))
+PARTITION_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,PARTITION,$(mode))) constraints/eoc_partition_ports.sdc
+TOP_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,TOP,$(mode))) constraints/eoc_top_ports.sdc
 PARTITION_ENV_HANDOFF = HANDOFF_OUT=$(HANDOFF) HANDOFF_LEVEL=eoc_partition HANDOFF_LAYOUT=$(HANDOFF_PARTITION_DIR)/final.odb
 TOP_ENV_HANDOFF = HANDOFF_OUT=$(HANDOFF) HANDOFF_LEVEL=eoc_top HANDOFF_LAYOUT=$(HANDOFF_TOP_DIR)/final.odb
 
@@ -132,14 +136,14 @@ $(HANDOFF)/lib/eoc_top_%.lib: $(call content,flow/handoff/liberty.tcl $(FLOW_COM
 # constraints, written and then timed again from the written file
 $(HANDOFF)/sdc/eoc_partition_%.sdc: $(call content,flow/handoff/sdc.tcl $(FLOW_COMMON) $(PARTITION_MODE_SDCS)) \
     $(PARTITION_HANDOFF_SPEFS)
-	$(call handoff_stage,$(PARTITION_ENV_HANDOFF) HANDOFF_MODE=$* HANDOFF_STEP=write HANDOFF_SDC=constraints/eoc_partition_$*.sdc \
+	$(call handoff_stage,$(PARTITION_ENV_HANDOFF) HANDOFF_MODE=$* HANDOFF_STEP=write HANDOFF_SDC=$(call mode_sdc,PARTITION,$*) \
 	  HANDOFF_SPEF=$(HANDOFF)/spef/eoc_partition_CORNER.spef HANDOFF_ENDPOINTS=$(HANDOFF_LOGS)/sdc_eoc_partition_$*.endpoints,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/sdc_eoc_partition_$*.log,$@)
 	$(call handoff_stage,$(PARTITION_ENV_HANDOFF) HANDOFF_MODE=$* HANDOFF_STEP=check \
 	  HANDOFF_SPEF=$(HANDOFF)/spef/eoc_partition_CORNER.spef HANDOFF_ENDPOINTS=$(HANDOFF_LOGS)/sdc_eoc_partition_$*.endpoints,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/sdc_eoc_partition_$*_check.log,$@)
 
 $(HANDOFF)/sdc/eoc_top_%.sdc: $(call content,flow/handoff/sdc.tcl $(FLOW_COMMON) $(TOP_MODE_SDCS)) \
     $(TOP_HANDOFF_SPEFS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/eoc_partition_$(corner).lib)
-	$(call handoff_stage,$(TOP_ENV_HANDOFF) HANDOFF_MODE=$* HANDOFF_STEP=write HANDOFF_SDC=constraints/eoc_top_$*.sdc \
+	$(call handoff_stage,$(TOP_ENV_HANDOFF) HANDOFF_MODE=$* HANDOFF_STEP=write HANDOFF_SDC=$(call mode_sdc,TOP,$*) \
 	  HANDOFF_SPEF=$(HANDOFF)/spef/eoc_top_CORNER.spef HANDOFF_PARTITION_LIB=$(HANDOFF)/lib/eoc_partition_CORNER.lib \
 	  HANDOFF_ENDPOINTS=$(HANDOFF_LOGS)/sdc_eoc_top_$*.endpoints,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/sdc_eoc_top_$*.log,$@)
 	$(call handoff_stage,$(TOP_ENV_HANDOFF) HANDOFF_MODE=$* HANDOFF_STEP=check \
@@ -176,6 +180,7 @@ $(HANDOFF_LOGS)/abstract/%/timing.rpt: $(call content,flow/handoff/abstract_timi
     $(call content,$(TOP_MODE_SDCS)) $(HANDOFF)/verilog/eoc_top.v $(HANDOFF)/lef/eoc_partition.lef \
     $(foreach corner,$(HANDOFF_ABSTRACT_CORNERS),$(HANDOFF)/spef/eoc_top_$(corner).spef $(HANDOFF)/lib/eoc_partition_$(corner).lib)
 	$(call handoff_run,HANDOFF_MODE=$(call abstract_mode,$*) HANDOFF_CORNER=$(call abstract_corner,$*) \
+	  HANDOFF_SDC=$(call mode_sdc,TOP,$(call abstract_mode,$*)) \
 	  HANDOFF_WORK=$(@D) HANDOFF_NETLIST=$(HANDOFF)/verilog/eoc_top.v HANDOFF_PARTITION_LEF=$(HANDOFF)/lef/eoc_partition.lef \
 	  HANDOFF_PARTITION_LIB=$(HANDOFF)/lib/eoc_partition_$(call abstract_corner,$*).lib \
 	  HANDOFF_SPEF=$(HANDOFF)/spef/eoc_top_$(call abstract_corner,$*).spef,flow/handoff/abstract_timing.tcl,$(HANDOFF_LOGS)/abstract/$*.log,$@)

@@ -115,8 +115,13 @@ check-flat-timing:
 	  $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-$$mode-$$corner || failed=1; \
 	done; done; exit $$failed
 
+# each mode's top-level constraints
+FLAT_SDC_func = $(TOP_FUNC_SDC)
+FLAT_SDC_shift = $(TOP_SHIFT_SDC)
+FLAT_SDC_capture = $(TOP_CAPTURE_SDC)
+
 check-flat-timing-%:
-	$(call run_check,$(CHECKS)/flat/$*.log,CHECK_MODE=$(word 1,$(subst -, ,$*)) \
+	$(call run_check,$(CHECKS)/flat/$*.log,CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_SDC=$(FLAT_SDC_$(word 1,$(subst -, ,$*))) \
 	  $(call flat_inputs,$(word 2,$(subst -, ,$*)),$(PARTITION_SIGNOFF),$(TOP_SIGNOFF)) CHECK_WORK=$(CHECKS)/flat/$* $(CHECK_RUN) scripts/flat_timing.tcl)
 
 # floorplan targets
@@ -154,6 +159,7 @@ check-clock-tree:
 
 check-clock-tree-%:
 	$(call run_check,$(CHECKS)/clock/$*.log,$(call flat_inputs,$*,$(PARTITION_SIGNOFF),$(TOP_SIGNOFF)) CHECK_WORK=$(CHECKS)/clock \
+	  CHECK_SDC=$(FLAT_SDC_func) \
 	  $(CHECK_RUN) scripts/clock_tree.tcl)
 
 # bad inputs
@@ -203,7 +209,7 @@ checks-bad-flat:
 	  > $(FLAT_CASE)/partition.log 2>&1
 	$(call placed_inputs,top,$(TOP_DIR),$(PARTITION_DIR)/views/eoc_partition_CORNER.lib) \
 	  $(CHECK_RUN) tests/cases/flat/estimated_parasitics.tcl > $(FLAT_CASE)/top.log 2>&1
-	$(call expect_failure,flat_timing_placed,CHECK_MODE=func $(call flat_inputs,slow,$(FLAT_CASE)/partition,$(FLAT_CASE)/top) \
+	$(call expect_failure,flat_timing_placed,CHECK_MODE=func CHECK_SDC=$(FLAT_SDC_func) $(call flat_inputs,slow,$(FLAT_CASE)/partition,$(FLAT_CASE)/top) \
 	  CHECK_WORK=$(FLAT_CASE)/timing $(CHECK_RUN) scripts/flat_timing.tcl)
-	$(call expect_failure,clock_tree_placed,$(call flat_inputs,slow,$(FLAT_CASE)/partition,$(FLAT_CASE)/top) \
+	$(call expect_failure,clock_tree_placed,CHECK_SDC=$(FLAT_SDC_func) $(call flat_inputs,slow,$(FLAT_CASE)/partition,$(FLAT_CASE)/top) \
 	  CHECK_WORK=$(FLAT_CASE)/clock $(CHECK_RUN) scripts/clock_tree.tcl)

@@ -6,7 +6,7 @@ set work [required_env CHECK_WORK]
 file mkdir $work
 
 set partitions [load_flat]
-read_sdc_strict [required_file constraints/eoc_top_func.sdc]
+read_sdc_strict [required_file [required_env CHECK_SDC]]
 require_parasitics $work
 set_propagated_clock [all_clocks]
 # The targets are on nominal delays, so the variation derates go.

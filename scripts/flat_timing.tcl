@@ -10,7 +10,7 @@ load_flat
 # The constraints are read as after the clock tree, so that port budgets count
 # from the registers' mean clock arrival as sign-off takes them.
 set ::clock_tree_built 1
-read_sdc_strict [required_file constraints/eoc_top_$mode.sdc]
+read_sdc_strict [required_file [required_env CHECK_SDC]]
 set_propagated_clock [all_clocks]
 
 require_parasitics $work

@@ -18,7 +18,7 @@ read_spef [required_file [required_env HANDOFF_SPEF]]
 
 # The same constraints as the flat timing check, read as after the tree
 set ::clock_tree_built 1
-read_sdc_strict [required_file constraints/eoc_top_$mode.sdc]
+read_sdc_strict [required_file [required_env HANDOFF_SDC]]
 set_propagated_clock [all_clocks]
 
 require_parasitics $work
