@@ -26,7 +26,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include g140/g140.mk
 
-.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks signoff handoff
+.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks ci-g140 signoff handoff
 
 all: layout
 
@@ -35,7 +35,7 @@ bench:
 	tb/run_bench.sh
 
 # continuous integration
-ci: ci-bench ci-flow ci-equiv ci-early ci-checks
+ci: ci-bench ci-flow ci-equiv ci-early ci-checks ci-g140
 
 ci-bench: $(ECO1)/design.json
 	$(SIGNOFF) run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
@@ -50,6 +50,15 @@ ci-early: $(PARTITION_DIR)/stitch.odb $(HANDOFF_VIEWS) build/synth/eoc_top/synth
 	$(SIGNOFF) run signoff/eoc_top.toml --early build/synth/eoc_top/synth.v --out build/ci/top_early
 
 ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad
+
+# The grade G140: its bench at 7.142 ns, and its partition placed, held to
+# the floorplan and scan targets and checked early
+ci-g140:
+	$(MAKE) g140-src
+	$(SIGNOFF) run signoff/eoc_top_g140.toml --only design,bench --out build/ci/top_g140_bench
+	$(MAKE) g140-placed
+	$(G140_MAKE) flow-check-partition
+	$(SIGNOFF) run signoff/eoc_partition_g140.toml --early $(G140)/eoc_partition/stitch.def --out build/ci/partition_g140_early
 
 # Sign-off of both levels of release 1.0, of ECO 1 and of the speed grade
 # G140, from their layouts, then the project's own checks on each. Every part
