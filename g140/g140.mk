@@ -99,3 +99,10 @@ g140-handoff:
 ifndef FLOW_GRADE
 handoff: g140-handoff
 endif
+
+# pictures of the grade's routed levels for the documents
+.PHONY: g140-pictures
+g140-pictures:
+	$(G140_MAKE) $(G140)/eoc_top/final.png $(G140)/eoc_partition/final.png
+	convert $(G140)/eoc_top/final.png -colors 16 PNG8:doc/images/eoc_top_g140.png
+	convert $(G140)/eoc_partition/final.png -colors 16 PNG8:doc/images/eoc_partition_g140.png
