@@ -31,6 +31,22 @@ eoc_partition_eco1,setup_slack_ns,0.354476
 eoc_partition_eco1,synth_cells,34185
 eoc_partition_eco1,timed_endpoints,55133
 eoc_partition_eco1,wire_length_um,1.8382e+06
+eoc_partition_g140,bench_column_hits_per_1000_cycles,248
+eoc_partition_g140,bench_link_words_per_1000_cycles,500
+eoc_partition_g140,bench_partition_hits_per_1000_cycles,1998
+eoc_partition_g140,cell_area_um2,658800
+eoc_partition_g140,core_area_um2,1.56869e+06
+eoc_partition_g140,die_area_um2,1.59011e+06
+eoc_partition_g140,excepted_endpoints,2
+eoc_partition_g140,exceptions,9
+eoc_partition_g140,hold_slack_ns,0.115756
+eoc_partition_g140,max_delays_ns,7
+eoc_partition_g140,period_ns,7.142
+eoc_partition_g140,power_mw,43.0368
+eoc_partition_g140,setup_slack_ns,0.348093
+eoc_partition_g140,synth_cells,34209
+eoc_partition_g140,timed_endpoints,55133
+eoc_partition_g140,wire_length_um,1.77794e+06
 eoc_top,bench_column_hits_per_1000_cycles,248
 eoc_top,bench_link_words_per_1000_cycles,500
 eoc_top,bench_partition_hits_per_1000_cycles,1998
@@ -63,3 +79,19 @@ eoc_top_eco1,setup_slack_ns,1.21497
 eoc_top_eco1,synth_cells,7750
 eoc_top_eco1,timed_endpoints,29779
 eoc_top_eco1,wire_length_um,1.2701e+06
+eoc_top_g140,bench_column_hits_per_1000_cycles,248
+eoc_top_g140,bench_link_words_per_1000_cycles,500
+eoc_top_g140,bench_partition_hits_per_1000_cycles,1998
+eoc_top_g140,cell_area_um2,212025
+eoc_top_g140,core_area_um2,1.18802e+07
+eoc_top_g140,die_area_um2,1.19444e+07
+eoc_top_g140,excepted_endpoints,322
+eoc_top_g140,exceptions,21
+eoc_top_g140,hold_slack_ns,0.141729
+eoc_top_g140,max_delays_ns,7
+eoc_top_g140,period_ns,7.142
+eoc_top_g140,power_mw,187.558
+eoc_top_g140,setup_slack_ns,0.203186
+eoc_top_g140,synth_cells,7718
+eoc_top_g140,timed_endpoints,29779
+eoc_top_g140,wire_length_um,1.24913e+06

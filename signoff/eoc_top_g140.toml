@@ -28,3 +28,9 @@ gds = "build/g140/eoc_partition/final.gds"
 lib = { slow = "build/g140/eoc_partition/views/eoc_partition_slow.lib", typical = "build/g140/eoc_partition/views/eoc_partition_typ.lib", fast = "build/g140/eoc_partition/views/eoc_partition_fast.lib" }
 model = ["build/g140/src/rtl/eoc_partition.sv"]
 report = "build/signoff/eoc_partition_g140/report.json"
+
+# Activity for power and IR drop. At the default seed the workload fails on
+# the final netlist only on the locked bench's reference-model fault (see
+# signoff/pending), so the same load at seed 2 gives the activity.
+[power]
+workload = "test=workload +seed=2"
