@@ -305,3 +305,66 @@ duplicate, loss or hit after an end word), clears in mid-scan and shortly
 before a trigger, the modulo-64 count over pauses of 66 crossings and more
 and over rewinds, settings at their legal extremes, and a trigger in the
 first crossing after each reset.
+
+Speed grade G140
+----------------
+
+The plan of the grade and its limits were reviewed before they were fixed,
+in the same way, by a reviewer who had no part in them and read the
+requirements, the plan, the released specification, constraints and run
+records, and the SRAM's Liberty file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Release 1.x bounds every crossing at 8 ns, just under 8.474 ns. At
+       7.142 ns the derandomizer's Gray write pointer can change twice
+       within one 8 ns bound, so ``clk_link`` could sample a pointer that
+       was never written and read unwritten words. The crossing FIFO's
+       pointers can do the same.
+     - Every crossing bound of the grade is derived again under the
+       ``clk_ro`` period, at most 7.0 ns, with its reason.
+     - sign-off's ``sdc``, ``exceptions`` and ``crossings`` on
+       ``eoc_partition_g140`` and ``eoc_top_g140``; the plan's table of
+       crossing bounds
+   * - G2
+     - serious
+     - The first draft asked the latency buffer to hold a saturated window
+       at the largest legal ``LATENCY``. At 3.5 words a crossing,
+       ``LATENCY`` 143 with ``SETTLE`` 99 needs about 602 words, and a
+       saturated buffer fills from a ``LATENCY`` of about 117.
+     - The grade holds at the reset settings. From the onset the merge
+       waits and hits wait in the matrix, as for any full buffer. The onset
+       is measured and stated, and the configuration rules are unchanged.
+     - ``make g140-probes`` (buffer fill); the locked bench's ``saturated``
+       and ``workload`` runs at 7.142 ns
+   * - G3
+     - serious
+     - The first draft gave the grade a ``SETTLE`` minimum of 44. The worst
+       merge wait is 41.1 crossings at a staging depth of 2 and 43.4 at 3,
+       so a hit can trail its stamp by 44.1 or 46.4 crossings and be missed.
+     - The rule ``SETTLE >= 56`` stays.
+     - the locked bench's ``late_quiet`` at 7.142 ns; ``make g140-probes``
+       (longest trail)
+   * - G4
+     - serious
+     - The derandomizer absorbs about 8 full-occupancy frames at 118 MHz
+       and about 7 at 140 MHz, after which the frame builder waits, credit
+       stops and more triggers can reach their age limit.
+     - The grade's specification states the bound. The derandomizer's size
+       is not changed.
+     - ``make g140-probes`` (trigger train)
+   * - G5
+     - minor
+     - The draft's outline caps named heights off the 3.78 um row grid.
+     - The caps are 298 rows, 1460.64 x 1134.00 um for the partition and
+       5962.08 x 2048.76 um for the top.
+     - sign-off's ``die_area_um2`` goals; the project's utilization check

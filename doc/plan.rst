@@ -736,3 +736,113 @@ Targets
 Utilization counts standard cells without fill, decap and taps over the
 core less the SRAM footprints. Hold-buffer area is the area of the cells
 that hold repair inserted over that of all standard cells.
+
+Speed grade G140
+----------------
+
+The grade G140 runs ``clk_ro`` at 140 MHz (7.142 ns) at the slow corner,
+with release 1.1's function. It lifts a double column's cap from 29.5 to
+35 Mhits/s and a partition's absorption from 236 to 280 Mhits/s. ``clk_bx``,
+``clk_link``, ``clk_scan``, the link and every matrix port budget stay as
+they are, and release 1.x stays the 118 MHz product. The grade is built
+afresh at both levels, from synthesis to GDS, from the same sources: the
+1.0 RTL with ECO 1's patches and the grade's clock patch
+(``g140/clock.patch``), which sets the period in the design descriptions.
+A timing change of the RTL would be a patch of the grade's own, but no path
+of the grade called for one (``runs/g140.rst``). The specification of the
+grade's function is in the interface document, section "Speed grade G140".
+
+Clocking of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+   * - ``clk_ro``
+     - 7.142 ns
+     - 0.215 ns
+   * - ``clk_bx``, ``clk_link``, ``clk_scan``
+     - as in release 1.1
+     - as in release 1.1
+
+Insertion and skew targets do not depend on the period and stay as above.
+Shift and capture run on the 50 ns scan clock, so their constraints are
+those of release 1.1. The functional constraints are
+``constraints/eoc_partition_g140_func.sdc`` and
+``constraints/eoc_top_g140_func.sdc``.
+
+The 8 ns bound of release 1.x lay just under its 8.474 ns period. At
+7.142 ns a Gray pointer that moves every ``clk_ro`` cycle could change twice
+within 8 ns, so the receiving side could sample a value that was never
+written. Every crossing bound of the grade is therefore derived again. The
+grade's limits hold all of them to 7.0 ns at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - What crosses
+     - Fastest change at the source
+     - Bound
+     - Reason
+   * - ``clk_ro`` to ``clk_link``
+     - derandomizer write pointer (Gray)
+     - every 7.142 ns cycle
+     - 7.0 ns
+     - the bits must land within one write cycle of each other
+   * - ``clk_ro`` to ``clk_bx``
+     - crossing FIFO read pointer (Gray)
+     - every 7.142 ns cycle
+     - 7.0 ns
+     - the same
+   * - ``clk_link`` to ``clk_ro``
+     - derandomizer read pointer (Gray)
+     - once in two 10 ns cycles
+     - 7.0 ns
+     - under the source's 20 ns, held to the grade's 7.0 ns ceiling
+   * - ``clk_bx`` to ``clk_ro``
+     - crossing FIFO write pointer and entries, configuration word and toggle
+     - once a 25 ns crossing
+     - 7.0 ns
+     - the entries and the word are read only after the synchronized pointer
+       or toggle has passed them, one ``clk_ro`` cycle later at the least
+   * - pad resets to their synchronizers
+     - ``rst_bx_n``, ``rst_ro_n``, ``rst_link_n``
+     - asynchronous
+     - 7.0 ns
+     - the release reaches every first stage within one ``clk_ro`` cycle
+   * - ``clk_bx`` to ``clk_ro`` in a partition
+     - scan chain step through its lockup latch, used in shift only
+     - not in functional mode
+     - 7.0 ns
+     - kept as a crossing, under the same ceiling
+
+The partition's budgets toward the top on ``clk_ro`` are half the period
+each side, 3.5 ns of input and output delay in functional mode, in place of
+4.2 ns.
+
+The SRAM read path binds harder. Clock to ``DOUT`` is 6.62 ns at the slow
+corner and 6.95 ns with the 5% late derate, against 6.93 ns of period less
+uncertainty, so without the early SRAM clock the path would fail before the
+register's setup. The grade's partition tree takes the SRAM clock pins
+0.745 ns (slow corner) ahead of the mean of the ``clk_ro`` registers, and
+sign-off leaves 0.348 ns on ``DOUT`` into ``read_word_q``, the partition's
+worst setup path. The SRAMs' address, data and enable paths have several
+nanoseconds to spare.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's partition width, its pins and their order.
+Laid out in release 1.1's 282 rows, its cells came to 53.09%, outside the
+window of 51% to 53%, so the partition grows in height alone, by whole
+rows, to the least that gives 52%: 286 rows, where the routed partition
+holds 51.98%. The partition is 1460.64 x 1088.64 um (1,590,111 um2, under
+the grade's cap of 1,660,000 um2), and the top grows by the same 15.12 um to
+5962.08 x 2003.40 um (11,944,431 um2, under 12,230,000 um2). The keep-out
+stays 15% of the width and 40% of the height, 894.32 x 801.37 um. The
+partitions' north pins and the feed points on the south edge keep their x
+positions.
