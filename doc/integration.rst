@@ -633,3 +633,79 @@ sign-off timing rests on the partitions' Liberty models, so ``make
 check-flat-timing`` also times both levels flat. It passes in every mode at
 the slow and fast corners, with a worst setup slack of 1.265 ns (``func``,
 slow) and a worst hold slack of 0.119 ns (``shift``, fast).
+
+Speed grade G140
+----------------
+
+The grade G140 is a second product of the same block: release 1.1's
+function with ``clk_ro`` at 140 MHz (7.142 ns) at the slow corner, built
+afresh at both levels (``runs/g140.rst``). ``make handoff`` builds its
+views into ``build/g140/handoff``, beside release 1.1's, and its manifest
+names the grade. For the chip, these change against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Grade G140
+     - Source
+   * - ``clk_ro`` at the pad
+     - 8.474 ns
+     - 7.142 ns, setup uncertainty 0.215 ns
+     - ``constraints/eoc_top_g140_func.sdc``
+   * - ``clk_ro`` insertion and skew over both levels (slow)
+     - 2.826 ns, 0.408 ns
+     - 2.876 ns, 0.299 ns
+     - ``make g140-checks``
+   * - Block outline
+     - 5962.08 x 1988.28 um
+     - 5962.08 x 2003.40 um (11.94 mm2)
+     - sign-off ``die_area_um2``
+   * - Partitions
+     - 1460.64 x 1073.52 um at y = 914.76 um
+     - 1460.64 x 1088.64 um at y = 914.76 um
+     - ``COMPONENTS`` of the grade's DEF
+   * - Monitor keep-out
+     - 894.32 x 795.315 um
+     - 894.31 x 801.36 um, from x = 2533.88 um
+     - ``eoc_top_keepout.txt`` of the grade's hand-off
+   * - Power of the block in the bench's workload
+     - 162.99 mW
+     - 187.56 mW
+     - sign-off ``power``
+   * - Static IR drop, top / partition
+     - 1.05% / 0.10%
+     - 1.22% / 0.08%
+     - sign-off ``ir``
+   * - Hold buffers, partition / top
+     - 0.61% / 2.77%
+     - 0.82% / 2.01%
+     - ``make g140-checks``
+
+Pin names, pin order and sides are those of release 1.1. The block is
+15.12 um taller, so the north edge and every matrix port on it move up by
+that much, while the south pins and the supply feed points keep their
+places. The partitions keep their width and their pins' x positions. The
+matrix ports keep their budgets, which are timed against the forwarded
+clocks at 7.142 ns. The commands and the link are unchanged.
+
+A double column can now deliver up to 35 Mhits/s and a partition absorb up
+to 280 Mhits/s. The configuration rules are unchanged, but the grade's
+latency buffers fill earlier in crossings, so a long ``LATENCY`` with
+saturated columns makes hits wait in the matrix sooner; the interface
+document gives the onset and the other figures of the grade.
+
+The top timed over the grade partition's Liberty against flat timing of
+both levels (``make g140-handoff``, ``abstract_comparison.txt``): the
+abstract shows 0.054 ns less setup slack than flat timing in ``func`` at
+slow (0.149 against 0.203 ns) and up to 0.065 ns more hold slack (0.422
+against 0.357 ns), so the chip's own timing of the block should keep that
+margin on hold or time it flat.
+
+The grade is not signed off either. Besides the two top-level items above,
+the locked testbench's reference model fails one run at the grade's clock
+ratio, and one more on the top's final netlist, by crediting a hit to an
+older one of the same content. The design sends the right words
+(``runs/g140_function.rst``), and ``signoff/pending`` lists the runs with the
+coverage and mutant checks that need them.
