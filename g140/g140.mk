@@ -106,3 +106,4 @@ g140-pictures:
 	$(G140_MAKE) $(G140)/eoc_top/final.png $(G140)/eoc_partition/final.png
 	convert $(G140)/eoc_top/final.png -colors 16 PNG8:doc/images/eoc_top_g140.png
 	convert $(G140)/eoc_partition/final.png -colors 16 PNG8:doc/images/eoc_partition_g140.png
+include g140/probes.mk
