@@ -654,3 +654,100 @@ Resets of one domain
        is in reset and then resumes with its next word, so the link can start
        with the rest of a frame. A receiver takes frames from the next
        header on.
+
+Speed grade G140
+----------------
+
+The grade G140 has the function above with ``clk_ro`` at 7.142 ns (140 MHz).
+Every other clock, the ports, words, commands, registers and the
+configuration rules are unchanged. This section gives what differs in
+numbers. Each figure names the run that measured it (``runs/g140_function.rst``),
+at the reset settings unless it says otherwise.
+
+A crossing lasts 25 / 7.142 = 3.5 ``clk_ro`` cycles. A double column is
+served one hit per 4 cycles, at most 35 Mhits/s, and a partition's two
+merges write up to 2 hits a cycle, 280 Mhits/s. At that rate a latency
+buffer takes 3.5 words a crossing, so its 512 words hold 146 crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade G140
+     - Release 1.1 (8.474 ns)
+     - Run
+   * - Words and crossings a saturated buffer holds
+     - 478 words, ``LATENCY`` + 37 crossings
+     - 405 words, ``LATENCY`` + 38 crossings
+     - ``make g140-onset``
+   * - Smallest ``LATENCY`` at which a saturated buffer fills (with
+       ``AGE_LIMIT`` = 187 - ``LATENCY``)
+     - 110
+     - 119
+     - ``make g140-onset``
+   * - Longest trail of a hit's write behind its stamp, buffers not full
+     - 39 crossings
+     - 46 crossings
+     - ``make g140-trail``
+   * - The same with two triggers open and the buffers full
+     - 53 crossings
+     - 46 crossings (the buffers did not fill)
+     - ``make g140-trail``
+   * - Scan with both buffers at the full rate, 16 phases
+     - 76.6 to 83.7 crossings, end word by 84.3
+     - 75.9 to 84.1, end word by 84.7
+     - ``make g140-scan-cost``
+   * - Frames that queue before the frame builder first waits, every buffer
+       at the full rate, triggers 88 crossings apart
+     - 5 whole frames, the wait in the 13th
+     - no wait in 24 triggers
+     - ``make g140-train``
+
+From the onset on, a saturated buffer is full: its merge waits, the staging
+buffers fill and hits wait in the matrix. No hit is lost between the matrix
+and the buffers (every captured hit was written in all 80 runs of the
+sweep), but hits then reach the buffer later than their capture.
+
+The rule ``SETTLE >= 56`` stays. With the buffers keeping up, the longest
+trail leaves 17 crossings of it unused; with them full it leaves 3.
+
+The scan's end word comes at most 84.3 crossings after the trigger's push,
+2.7 crossings before the reset ``AGE_LIMIT`` of 87, so a saturated partition
+still sends every in-window hit of a lone trigger at the reset settings.
+
+With every buffer of every partition at the full rate, the four partitions
+share the frame builder's word a cycle, so nearly every trigger reaches its
+age limit and ends truncated (94 of 96 end words), and a frame holds about
+187 words. The derandomizer absorbs 1024 / (1 - 50 / 140) = 1,593 words
+while the link drains, so the frame builder first waits while writing the
+13th such frame, with 5 whole frames queued, where release 1.1 did not wait.
+Credit then stops and scans wait, so more triggers reach their age limit.
+Their unsent hits are not counted, as for any truncated trigger.
+
+Known faults of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two loads lose in-window hits without the truncated bit. Neither is fixed
+in the grade, whose function is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Seen
+     - Outcome
+   * - Merge 0 of one partition alone saturated, reset settings, one trigger
+       at a time over 16 phases
+     - at 7.142 ns only
+     - 8 of 16 triggers end early, untruncated, and send 0 to 17 of their 28
+       in-window hits. A buffer releases words only behind what both
+       buffers have checked, so the saturated buffer fills while the other
+       stays empty, and its merge waits four times as long as at 8.474 ns.
+       The probe's reading, not traced in the matcher, is that in-window
+       hits are then written after the window's end moment, where the scan
+       stops.
+   * - Every double column of one partition saturated, ``LATENCY`` 126 and
+       more (legal with ``AGE_LIMIT`` 61 and less)
+     - at both periods, so in release 1.1 too
+     - Frames that are not truncated lack in-window hits that were captured
+       within ``SETTLE`` and written into the buffer.
