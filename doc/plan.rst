@@ -833,6 +833,27 @@ sign-off leaves 0.348 ns on ``DOUT`` into ``read_word_q``, the partition's
 worst setup path. The SRAMs' address, data and enable paths have several
 nanoseconds to spare.
 
+Rates and memory of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A crossing lasts 3.5 cycles, so a saturated buffer takes 3.5 words a
+crossing and its 512 words hold about 146 crossings, against 173 at
+118 MHz. The plan estimated that a saturated buffer holds about ``LATENCY``
++ 29 crossings at the reset settings and fills from a ``LATENCY`` of about
+117. The grade's probes measured ``LATENCY`` + 37 and 110, and the
+specification gives the measured figures. The scan reads and is written one
+word a cycle, so its cost in crossings is about that of release 1.1, while
+the fixed latencies in cycles become shorter in crossings. The worst merge
+wait is 144 cycles, 41.1 crossings at a staging depth of 2, so with the 3
+crossings of offset, synchronizer and pipeline a hit can trail its stamp by
+about 45 crossings, and ``SETTLE >= 56`` stays. The derandomizer absorbs
+1024 / (1 - 50 / 140) = 1,593 words while the link drains. A frame of a
+window whose every buffer is written at the full rate would hold about
+8 x 3.5 x 8 + 6 = 230 words, so about 7 such frames would queue before the
+frame builder waits. In the probe the four partitions' triggers were
+truncated first by the shared frame builder, frames held about 187 words,
+and the wait came with 5 whole frames queued.
+
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
 
