@@ -51,11 +51,13 @@ ci-early: $(PARTITION_DIR)/stitch.odb $(HANDOFF_VIEWS) build/synth/eoc_top/synth
 
 ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad
 
-# The grade G140: its bench at 7.142 ns, and its partition placed, held to
-# the floorplan and scan targets and checked early
+# The grade G140: its bench at 7.142 ns, the regression bench of the
+# matcher's release rules at 1.1's ratio and at the grade's, and its
+# partition placed, held to the floorplan and scan targets and checked early
 ci-g140:
 	$(MAKE) g140-src
 	$(SIGNOFF) run signoff/eoc_top_g140.toml --only design,bench --out build/ci/top_g140_bench
+	$(MAKE) -j2 eco1-regress g140-regress
 	$(MAKE) g140-placed
 	$(G140_MAKE) flow-check-partition
 	$(SIGNOFF) run signoff/eoc_partition_g140.toml --early $(G140)/eoc_partition/stitch.def --out build/ci/partition_g140_early

@@ -281,11 +281,12 @@ way (E6 and E7).
        head named the note 232 crossings back, 519 words behind the release
        pointer. The buffer's 10-bit comparison took it for one ahead, moved
        the release pointer back, and the merge stopped for good. The rule
-       predates ECO 1 and can be reached with ``LATENCY`` up to 69; it was
-       not simulated on 1.0.
+       predates ECO 1 and can be reached with ``LATENCY`` up to 69; the
+       regression run fails on the 1.0 RTL too.
      - A retired head that does not follow its scan holds the release
        pointer until it ends.
-     - review run ``wrap`` (outside the bench)
+     - regression bench ``tests/bench/eoc_regress_tb.sv``, run ``wrap``, at
+       8.474 and 7.142 ns (``make eco1-regress g140-regress``)
    * - E7
      - serious at settings away from reset
      - ``LATENCY`` 50, ``WINDOW`` 62, ``AGE_LIMIT`` 180 and a lone head held
@@ -294,7 +295,7 @@ way (E6 and E7).
        wrapped, and the release passed 358 words that the head had not read.
      - Both points are measured from the scan's start note, which keeps the
        comparison under 256.
-     - review run ``lead`` (outside the bench)
+     - regression bench, run ``lead``, at 8.474 and 7.142 ns
 
 The reviewers found these sound: the start note and its fall-back to the
 release pointer, the 124-crossing rule against the new age limit

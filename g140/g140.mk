@@ -107,3 +107,41 @@ g140-pictures:
 	convert $(G140)/eoc_top/final.png -colors 16 PNG8:doc/images/eoc_top_g140.png
 	convert $(G140)/eoc_partition/final.png -colors 16 PNG8:doc/images/eoc_partition_g140.png
 include g140/probes.mk
+
+# Regression bench of the matcher's release rules, run straight in the
+# simulator on a patched copy at its own period: release 1.1's copy at
+# 8.474 ns and the grade's at 7.142 ns. Sign-off runs the same bench only
+# under coverage and mutants.
+REGRESS_RUNS := wrap lead phases pairs
+REGRESS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# $(call regress,COPY): builds and runs the bench on the copy whose
+# description is COPY/design.json, in COPY/regress
+define regress
+	rm -rf $(1)/regress && mkdir -p $(1)/regress
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module eoc_regress_tb -Mdir $(1)/regress/obj \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))') \
+	  tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(1)/src/model/eoc_model.sv $(1)/src/tb/eoc_stimulus.sv \
+	  $(1)/src/tb/eoc_matrix_model.sv tests/bench/eoc_regress_tb.sv \
+	  $(REGRESS_CELLS)/sg13g2_stdcell.v $(REGRESS_CELLS)/sg13g2_udp.v > $(1)/regress/build.log 2>&1 \
+	  || { tail -30 $(1)/regress/build.log; exit 1; }
+	period=$$(python3 -c 'import json; print(json.load(open("$(1)/design.json"))["clocks"][0]["period_ns"])'); \
+	failed=""; \
+	for run in $(REGRESS_RUNS); do \
+	  $(1)/regress/obj/Veoc_regress_tb +test=$$run +period_ns=$$period > $(1)/regress/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(1)/regress/$$run.log | grep -v '^$$' | tail -1); \
+	  echo "$$run at $$period ns: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run"; \
+	done; \
+	[ -z "$$failed" ] || { echo "failing runs:$$failed"; exit 1; }
+endef
+
+.PHONY: eco1-regress g140-regress g140-regress-run
+eco1-regress: $(ECO1)/design.json
+	$(call regress,$(ECO1))
+
+g140-regress:
+	$(G140_MAKE) g140-regress-run
+
+g140-regress-run: $(G140)/design.json
+	$(call regress,$(G140))

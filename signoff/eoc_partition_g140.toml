@@ -8,6 +8,16 @@ synth = "build/g140/synth/eoc_partition/synth.v"
 def = "build/g140/eoc_partition/final.def"
 gds = "build/g140/eoc_partition/final.gds"
 
+# Regression runs of the matcher's release rules (review items E6 and E7 of
+# ECO 1) and of two mutants that the locked bench misses at 7.142 ns, with
+# the rest of the top around the partition. Sign-off runs them under
+# coverage and mutants.
+[[extra_bench]]
+top = "eoc_regress_tb"
+timescale = "1ns/1ps"
+files = ["build/g140/src/rtl/eoc_sync.sv", "build/g140/src/rtl/eoc_reset_sync.sv", "build/g140/src/rtl/eoc_clock_mux.sv", "build/g140/src/rtl/eoc_clock_root.sv", "build/g140/src/rtl/eoc_command_decoder.sv", "build/g140/src/rtl/eoc_crossing_counter.sv", "build/g140/src/rtl/eoc_crossing_sync.sv", "build/g140/src/rtl/eoc_config.sv", "build/g140/src/rtl/eoc_frame_builder.sv", "build/g140/src/rtl/eoc_derandomizer.sv", "build/g140/src/rtl/eoc_secded_encoder.sv", "build/g140/src/rtl/eoc_link_tx.sv", "build/g140/src/rtl/eoc_top.sv", "build/g140/src/model/eoc_model.sv", "build/g140/src/tb/eoc_stimulus.sv", "build/g140/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_regress_tb.sv"]
+plusargs = ["+test=wrap", "+test=lead", "+test=phases", "+test=pairs"]
+
 # Modes. Shift and capture run on the 50 ns scan clock, as in release 1.1.
 # Budgets toward the top on clk_ro take half the grade's period on each side
 # in functional mode, and those of release 1.1 in the test modes.

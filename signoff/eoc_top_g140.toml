@@ -29,6 +29,15 @@ lib = { slow = "build/g140/eoc_partition/views/eoc_partition_slow.lib", typical 
 model = ["build/g140/src/rtl/eoc_partition.sv"]
 report = "build/signoff/eoc_partition_g140/report.json"
 
+# Regression runs of the matcher's release rules (review items E6 and E7 of
+# ECO 1) and of two mutants that the locked bench misses at 7.142 ns. Sign-off
+# runs them under coverage and mutants.
+[[extra_bench]]
+top = "eoc_regress_tb"
+timescale = "1ns/1ps"
+files = ["build/g140/src/model/eoc_model.sv", "build/g140/src/tb/eoc_stimulus.sv", "build/g140/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_regress_tb.sv"]
+plusargs = ["+test=wrap", "+test=lead", "+test=phases", "+test=pairs"]
+
 # Activity for power and IR drop. At the default seed the workload fails on
 # the final netlist only on the locked bench's reference-model fault (see
 # signoff/pending), so the same load at seed 2 gives the activity.
