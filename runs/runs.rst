@@ -248,3 +248,62 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 210,323
      - ``release.rst``
+   * - eoc_partition
+     - grade G140, global placement at 7.142 ns (ideal clocks); the worst
+       ends are reset recovery and the SRAM read path
+     - -0.398
+     - -33.535
+     - -0.411
+     - 0.0988
+     - not routed
+     - not read
+     - ``g140.rst``
+   * - eoc_top
+     - grade G140, global placement at 7.142 ns (ideal clocks); the worst
+       ends are ``scan_out`` budgets and an unbuffered net
+     - -0.941
+     - -11.272
+     - -0.347
+     - 0.0990
+     - not routed
+     - not read
+     - ``g140.rst``
+   * - eoc_partition
+     - grade G140 in release 1.1's 282 rows, routed to GDS (flow's figures);
+       utilization 53.09%, outside the window
+     - +0.333 (flow)
+     - 0
+     - +0.121 (flow)
+     - n/a
+     - 0
+     - 661,156
+     - ``g140.rst``
+   * - eoc_partition
+     - grade G140 at 286 rows, whole sign-off; every check passes but the
+       runs that the locked bench's model fault fails (listed)
+     - +0.348
+     - 0
+     - +0.116 (all modes and corners)
+     - 0.0988
+     - 0
+     - 658,751
+     - ``g140.rst``
+   * - eoc_top
+     - grade G140, whole sign-off; the model fault's runs and the two tool
+       rows listed, power and IR drop from the workload at seed 2
+     - +0.203
+     - 0
+     - +0.142 (all modes and corners)
+     - 0.0990
+     - 0
+     - 209,527
+     - ``g140.rst``
+   * - both
+     - grade G140, flat timing across levels
+     - +0.203
+     - 0
+     - +0.069 (shift, fast)
+     - n/a
+     - n/a
+     - n/a
+     - ``g140.rst``
