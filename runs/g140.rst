@@ -124,9 +124,18 @@ time the shift constraints (the tool says so, ``STA-3451 ... shift starts
 empty``). The repair does run. In the grade's top it put 141 cells on chain
 steps in the clock tree stage, and the ECO stage took shift hold from
 -0.566 to +0.111 ns on extracted wires. In the grade's partition shift hold
-was +0.078 ns before the repair, so it added none, as in release 1.1
-(``cts.log``: ``hold cells: 183 (183 functional, 0 shift)``). Nothing was
-changed for this in the flow.
+was +0.078 ns before the repair; the repair found the 13 endpoints under
+its 0.1 ns margin and mended them by resizing, to +0.103 ns, so it added
+no cell (``cts.log``)::
+
+   timing: setup worst slack 23.095 ns, tns 0.000 ns, hold worst slack 0.078 ns
+   [INFO RSZ-0046] Found 13 endpoints with hold violations.
+   [INFO RSZ-0132] Resized 13 instances.
+   timing: setup worst slack 23.095 ns, tns 0.000 ns, hold worst slack 0.103 ns
+   hold cells: 183 (183 functional, 0 shift), 1542 um2, 0.24% of cell area
+
+The setup figure of 23.095 ns is that of the 50 ns scan clock, so these are
+the shift constraints' timing. Nothing was changed for this in the flow.
 
 Extraction. The route, ECO and finish stages extracted with the platform's
 rules and its via resistance, a tenth of the kit's cut resistance. The
