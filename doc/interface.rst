@@ -728,7 +728,9 @@ Known faults of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two loads lose in-window hits without the truncated bit. Neither is fixed
-in the grade, whose function is release 1.1's.
+in the grade, whose function is release 1.1's. Each has a failing run in
+``tests/bench/eoc_fault_tb.sv`` (``make g140-faults`` at 7.142 ns,
+``make eco1-faults`` at 8.474 ns), listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -737,7 +739,7 @@ in the grade, whose function is release 1.1's.
      - Seen
      - Outcome
    * - Merge 0 of one partition alone saturated, reset settings, one trigger
-       at a time over 16 phases
+       at a time over 16 phases (run ``one_merge``)
      - at 7.142 ns only
      - 8 of 16 triggers end early, untruncated, and send 0 to 17 of their 28
        in-window hits. A buffer releases words only behind what both
@@ -747,7 +749,7 @@ in the grade, whose function is release 1.1's.
        hits are then written after the window's end moment, where the scan
        stops.
    * - Every double column of one partition saturated, ``LATENCY`` 126 and
-       more (legal with ``AGE_LIMIT`` 61 and less)
+       more (legal with ``AGE_LIMIT`` 61 and less; run ``deep_latency``)
      - at both periods, so in release 1.1 too
      - Frames that are not truncated lack in-window hits that were captured
        within ``SETTLE`` and written into the buffer.

@@ -145,3 +145,4 @@ g140-regress:
 
 g140-regress-run: $(G140)/design.json
 	$(call regress,$(G140))
+include g140/faults.mk

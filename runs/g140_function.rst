@@ -406,3 +406,123 @@ Not measured
   scans with one merge saturated. Both were seen only in the bench's checks
   and the probes' counts.
 - Netlist simulation of any probe.
+
+Failing tests of the two losses
+-------------------------------
+
+The two losses in the specification's "Known faults of the grade" have runs
+of their own, so that they stay visible until the matcher is fixed.
+``tests/bench/eoc_fault_tb.sv`` (module ``eoc_fault_tb``, instance ``dut``)
+is built like the regression testbench. It drives the top through its ports
+only, configures it with command packets, uses the locked matrix model,
+stimulus package and reference model of the patched copy, lets the link
+drain at its own rate, and ends with ``BENCH PASS`` or ``BENCH FAIL``. Both
+runs repeat the probes' loads with seed 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Load and settings
+     - What must hold at the ports
+   * - ``one_merge``
+     - Double columns 0 to 7 of partition 0 saturated (merge 0 alone), reset
+       settings, 16 triggers 101 crossings apart over all 16 phases after
+       260 crossings of load, as in the scan-cost probe's ``scan_one``
+     - No end word is truncated, and every frame holds every timely
+       in-window hit of partition 0
+   * - ``deep_latency``
+     - Every double column of partition 0 saturated, ``LATENCY`` 126 and
+       ``AGE_LIMIT`` 61 (``WINDOW`` 8, ``SETTLE`` 56), 16 triggers 63
+       crossings apart over all 16 phases, as in the onset probe at
+       ``LATENCY`` 126
+     - Truncation is allowed, but a frame whose partition 0 end word is not
+       truncated holds every timely in-window hit of partition 0
+
+A hit is timely when the matrix model saw it captured at most ``SETTLE`` - 8
+crossings after its stamp. The 8 crossings are the reference model's margin
+for the staging wait, the stamp offset and the synchronizer. The model's
+``exact_set`` check holds each untruncated frame to these hits. The testbench
+adds two checks of its own. ``lone_trigger`` prints one line per trigger with
+its timely and all captured in-window hits of partition 0, how many were
+sent, the truncated bit and the lost count, and fails an untruncated trigger
+that left a timely hit unsent. ``key_lookup`` runs before each frame check
+and fails a hit word whose 28 bits match two or more captured hits, because
+the model would credit that word to the oldest of them (see "Saturated run
+at 7.142 ns" above).
+
+``make eco1-faults`` builds the testbench on release 1.1's copy and runs both
+at 8.474 ns, and ``make g140-faults`` does the same on the grade's copy at
+7.142 ns. Each exits non-zero while a run fails. They are listed misses and
+are not part of CI. We ran both into a build folder of their own. They took
+112 s and 99 s, nearly all of it the simulator's build, and each run takes
+about 1 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 8.474 ns (``make eco1-faults``)
+     - 7.142 ns (``make g140-faults``)
+   * - ``one_merge``
+     - passes, every trigger untruncated with all its 23 or 24 timely hits
+     - fails, 64 ``exact_set`` and 5 ``lone_trigger`` errors
+   * - ``deep_latency``
+     - fails, 6 ``exact_set`` and 1 ``lone_trigger`` error
+     - fails, 18 ``exact_set`` and 1 ``lone_trigger`` error
+   * - ``key_lookup`` errors (hit words checked)
+     - 0 (377 in ``one_merge``, 221 in ``deep_latency``)
+     - 0 (254 in ``one_merge``, 460 in ``deep_latency``)
+
+Both runs behave as the probes predicted. At 7.142 ns ``one_merge`` reports::
+
+   ERROR at 15972.1 ns, exact_set: frame 3 (crossing 63) lacks hit p0 c0 r15 px0 stamp 219 charge 0 captured at crossing 512
+   one_merge trigger at crossing 63 (phase 15): 3 of 20 timely in-window hits of partition 0 sent, 3 of 28 in all (captured up to 71 crossings after the stamp), truncated 0, lost count 0
+   one_merge trigger at crossing 117 (phase 5): 0 of 0 timely in-window hits of partition 0 sent, 0 of 28 in all (captured up to 75 crossings after the stamp), truncated 0, lost count 0
+   one_merge: 5 of 16 triggers ended untruncated without 64 in-window hits
+
+The 8 triggers at odd phases end untruncated and send 0 to 17 of their 28
+in-window hits. Five of them leave 64 timely hits unsent, and those fail
+``exact_set`` and ``lone_trigger``. The other three, at crossings 117, 9 and
+103, send none of their 28 hits, but every one of those waited in the matrix
+and was captured more than 48 crossings after its stamp (up to 75 to 83).
+The onset probe's run of merge 0 alone shows its buffer full and its merge
+waiting in this load. The specification lets a frame lack hits delayed
+beyond ``SETTLE``, so no check counts them. The reference model prints at most 60
+error lines, so the run's ``lone_trigger`` errors appear only in its
+summary and trigger lines. At 8.474 ns every in-window hit of the run is
+captured at most 44 crossings after its stamp and every frame is whole.
+
+``deep_latency`` fails on one untruncated trigger at each period::
+
+   ERROR at 24012.1 ns, exact_set: frame 11 (crossing 124) lacks hit p0 c4 r14 px2 stamp 254 charge 17 captured at crossing 803
+   ERROR at 33358.0 ns, lone_trigger: deep_latency trigger at crossing 124 (phase 12): 4 of 22 timely in-window hits of partition 0 sent, 4 of 56 in all (captured up to 64 crossings after the stamp), truncated 0, lost count 0
+
+   ERROR at 22652.1 ns, exact_set: frame 10 (crossing 61) lacks hit p0 c3 r2 px0 stamp 195 charge 31 captured at crossing 751
+   ERROR at 33232.1 ns, lone_trigger: deep_latency trigger at crossing 61 (phase 13): 0 of 6 timely in-window hits of partition 0 sent, 0 of 20 in all (captured up to 63 crossings after the stamp), truncated 0, lost count 13
+
+The first pair is from 7.142 ns and the second from 8.474 ns. The lost count
+of 13 at 8.474 ns belongs to the trigger before (crossing 254), which was
+truncated with 7 of its 20 timely hits sent. The 6 hits of the failing
+trigger's own window are counted nowhere. Most other triggers of the run
+reach the age limit of 61 and are truncated, which these settings allow.
+
+The failures are the design's and not the model's lookup, for three
+reasons. First, ``key_lookup`` passed for every hit word of the four runs,
+so each word was credited to the only captured hit with its content.
+Second, under saturation a region requests again as soon as it is free, so
+the seed changes only pixel and charge, not which hits are captured when.
+Seeds 1, 2 and 4 to 11 gave the same counts in both runs at both periods,
+and the first error line of ``one_merge`` with seed 5 differs from seed 3's
+only in pixel and charge. Third, the same testbench built on a copy that
+also takes ``g140/probes/model_lookup.patch`` gave the same error and trigger
+lines, line for line, at both periods. The counts also equal those of the
+probes, which ran with that lookup: 64 ``exact_set`` errors in ``scan_one``
+and 18 and 6 in the onset run at ``LATENCY`` 126, with the same first error
+lines.
+
+Not run: netlist simulation of either run, the other failing ``LATENCY``
+values of the onset sweep, and sign-off's coverage and mutant builds with
+this testbench. ``key_lookup`` never failed, so its failing path is
+unexercised. The seed sweep and the lookup-patched build were one-off runs
+and are not targets.
