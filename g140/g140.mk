@@ -79,13 +79,13 @@ g140-layout:
 	$(G140_MAKE) layout
 
 # The project's own checks on the grade's levels, from their databases and
-# their sign-off runs
+# their sign-off runs, and the floorplan and pin checks of both placed levels
 G140_CHECK_INPUTS = CHECKS=build/checks/g140 RESET_DESIGN=$(G140)/design.json \
   PARTITION_SIGNOFF=build/signoff/eoc_partition_g140 TOP_SIGNOFF=build/signoff/eoc_top_g140
 
 .PHONY: g140-checks
 g140-checks:
-	$(G140_MAKE) -k checks $(G140_CHECK_INPUTS)
+	$(G140_MAKE) -k checks flow-check $(G140_CHECK_INPUTS)
 
 # Hand-off views of the grade, beside those of release 1.1, and the top timed
 # over the partition's views against flat timing. make handoff builds both.
