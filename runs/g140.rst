@@ -111,7 +111,14 @@ The grade keeps release 1.1's outline if its cells fit at 52% within 51% to
 
 285 rows would give about 52.1% on the same area. The top grows by the same
 15.12 um to 5962.08 x 2003.40 um. Both are under the grade's caps of
-1,660,000 and 12,230,000 um2.
+1,660,000 and 12,230,000 um2. A comparison of the ``PINS`` of the grade's
+routed partition with release 1.1's (a one-off script over both DEFs of the
+release run) found the same 943 pins, every one at the same x and in the
+same orientation; the north pins sit 15.12 um higher with the edge, the
+south pins where they were. The floorplan and pin checks of both placed
+levels pass (``scripts/check_floorplan.tcl``: partition 14 and top 16 items,
+among them ``pins:sides``, ``keepout:clear`` at 894.31 x 801.36 um and
+``channels`` at 39.84 um).
 
 Faults reported against the 1.0 flow
 ------------------------------------
