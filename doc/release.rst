@@ -1,6 +1,126 @@
 Grayling-EOC releases
 =====================
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 97fdfa9, the speed grade G140: release 1.1's function
+with ``clk_ro`` at 140 MHz (7.142 ns) at the slow corner, both levels
+synthesized and laid out afresh. A double column can deliver 35 Mhits/s and
+a partition absorb 280 Mhits/s. Releases 1.0 and 1.1 still build and sign
+off from the same commit with their verdicts, and their databases came out
+as before (``runs/g140.rst``). Every result below was made from that commit
+on a clean checkout (``runs/release.rst``).
+
+The grade is not signed off. Every timing, physical, equivalence and
+constraint check passes at both levels, but the locked testbench's
+reference model fails one run at the grade's clock ratio, and one more on
+the top's final netlist. It credits a sent hit to an older captured hit of
+the same content, which happens at 3.5 cycles a crossing because saturated
+regions repeat their 8-bit stamps exactly 256 crossings apart. The design
+sends the right words (``runs/g140_function.rst``). The bench is locked, so
+these runs stand in ``signoff/pending``, with the coverage and mutant checks
+that need every run to pass.
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - ``clk_ro`` 7.142 ns, setup uncertainty 0.215 ns, in
+       ``constraints/*_g140_func.sdc``
+     - The grade's clock
+   * - Every crossing bound at 7.0 ns, each with its reason (the plan's
+       table of crossing bounds)
+     - At 7.142 ns an 8 ns bound lets a Gray pointer change twice (G1)
+   * - The partition's budgets toward the top at 3.5 ns
+     - Half the period each side
+   * - The partition 286 rows tall (1460.64 x 1088.64 um), the top 15.12 um
+       taller (5962.08 x 2003.40 um); width, pins and pin order kept
+     - In 1.1's 282 rows the grade's cells came to 53.09%, outside 51% to
+       53%; 286 rows is the least that gives 52% (51.98% routed)
+   * - Route, ECO and finish stages extract as sign-off does
+     - The platform's via resistance made the flow's slack differ from
+       sign-off's
+   * - No RTL change
+     - No path report of the grade called for one (``runs/g140.rst``)
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Whole sign-off (``make -j4 signoff``)
+     - Setup / hold
+   * - ``eoc_partition_g140``
+     - SIGNOFF OPEN on the bench fault's runs
+     - +0.348 / +0.116 ns
+   * - ``eoc_top_g140``
+     - SIGNOFF OPEN on the bench fault's runs and the two tool rows
+     - +0.203 / +0.142 ns
+   * - ``eoc_partition_eco1``, ``eoc_partition`` (1.1, 1.0)
+     - SIGNOFF PASS, as released
+     - as released
+   * - ``eoc_top_eco1``, ``eoc_top`` (1.1, 1.0)
+     - SIGNOFF OPEN on the two tool rows, as released
+     - as released
+
+The project's own checks pass on the grade: flat timing across both levels
+in every mode at slow and fast (worst setup +0.203 ns, worst hold
++0.069 ns), ``clk_ro`` insertion 2.876 ns and skew 0.299 ns at slow, hold
+buffers 0.82% and 2.01%, channels 39.84 um, utilization 51.98%, scan shift
+through all 20 chains, and the four-state reset check. The partition's run
+under ``--release`` fails, because the release bars allow nothing open.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Best figure
+     - Reason
+   * - Locked bench at 7.142 ns: ``saturated``, and ``workload`` on the
+       top's final netlist
+     - one hit each misattributed by the reference model; both pass with
+       its lookup alone corrected
+     - A fault of the locked bench's model, not of the design. Coverage and
+       mutants cannot run while a run fails; scratch runs without
+       ``saturated`` caught 30 of 30 and 18 of 20 mutants
+       (``runs/g140_regress.rst``).
+   * - One merge saturated at the reset settings
+     - 8 of 16 triggers lose in-window hits untruncated, at 7.142 ns only
+     - A buffer releases only behind what both buffers have checked, so the
+       saturated one fills. Found by the grade's probes; not fixed, as the
+       grade keeps 1.1's function.
+   * - ``LATENCY`` 126 and more with a saturated partition
+     - untruncated frames lack hits, at both periods
+     - Release 1.1 has it too. Found by the grade's probes; not fixed.
+   * - ``eoc_top_g140``: ``parasitics`` and ``electrical:port_buffers``
+     - 3,300 matrix ports without top-level wire or buffer
+     - As at release 1.0: the ports meet the partitions' pins by abutment.
+       Tried again with signoff 1.6d; the floorplan check and the
+       partition's own items stand in.
+   * - Margin of a saturated scan to the age limit
+     - 2.7 crossings at 7.142 ns
+     - As at 1.1, the reads take most of the age limit.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` builds the grade's views into ``build/g140/handoff``
+beside release 1.1's, and its ``MANIFEST.tsv`` opens with ``# databases:
+speed grade G140 of release 1.1, clk_ro at 140 MHz``: 30 files, the SDC of
+every mode at the grade's period among them, and the comparison of the top
+timed over the partition's Liberty with flat timing.
+
+
 Release 1.1
 -----------
 

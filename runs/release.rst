@@ -1,6 +1,111 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Release 2.0, the speed grade G140, is commit 97fdfa9. A fresh clone of it,
+with an empty ``build/``, ran ``make -j4 signoff``, then ``make handoff``
+(release 1.1's views and the grade's), ``make handoff-abstract`` and the
+grade partition's sign-off under ``--release``. A second fresh clone of the
+later commit d5d4ce9, which adds failing tests, records and a check target
+but changes nothing that CI or sign-off runs, ran ``.ci/run`` with an empty
+home folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make -j4 signoff``
+     - every part exit 0: ``eoc_partition`` and ``eoc_partition_eco1``
+       SIGNOFF PASS, ``eoc_top`` and ``eoc_top_eco1`` SIGNOFF OPEN on the two
+       tool rows, ``eoc_partition_g140`` and ``eoc_top_g140`` SIGNOFF OPEN on
+       their pending rows, the own checks of all three passing
+     - 75 min (4,510 s), three chains side by side, load up to about 48
+   * - ``make handoff``
+     - ``PASS hand-off manifest build/g140/handoff/MANIFEST.tsv: 30 files``
+       (the grade's, with its abstract comparison) and ``PASS hand-off
+       manifest build/handoff/MANIFEST.tsv: 29 files`` (release 1.1's)
+     - 9 min, beside the CI run
+   * - ``make handoff-abstract``
+     - release 1.1's comparison added: ``... build/handoff/MANIFEST.tsv: 30
+       files``
+     - under 1 min
+   * - ``signoff run signoff/eoc_partition_g140.toml --release``
+     - ``SIGNOFF FAIL eoc_partition_g140 (not signed off): 25 passed; failed:
+       bench, coverage, mutants, gatesim``; the release bars allow no
+       pending row, so the bench fault's runs fail there
+     - 14 min, beside the CI run
+   * - ``.ci/run`` (``make ci``)
+     - CI_RESULT
+     - CI_TIME
+
+The verdicts::
+
+   SIGNOFF PASS eoc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS eoc_partition_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN eoc_top (not signed off): 28 passed; open: parasitics, electrical; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF OPEN eoc_top_eco1 (not signed off): 29 passed; open: parasitics, electrical; not applicable: lock, rebuilt, faults
+   SIGNOFF OPEN eoc_partition_g140 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN eoc_top_g140 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, parasitics, electrical, levels; not applicable: lock, frozen, rebuilt, faults
+
+The clone has no ``../shared/lock``, so ``lock`` is not applicable there; in
+the working tree it passes. The top's ``levels`` is open because the grade's
+partition is. Releases 1.0 and 1.1 gave their release notes' setup and
+hold slack, power and IR drop again (compared to three decimals), and their
+``record`` checks passed against ``runs/signoff.csv``.
+
+The own checks on the grade (``build/checks/g140``)::
+
+   PASS flat timing func slow: setup WNS 0.203 ns TNS 0.000 ns, hold WNS 0.357 ns TNS 0.000 ns
+   PASS flat timing shift fast: setup WNS 23.017 ns TNS 0.000 ns, hold WNS 0.069 ns TNS 0.000 ns
+   PASS clock tree clk_ro slow: insertion 2.876 ns (limit 5.1), skew 0.299 ns (limit 0.6), 25516 registers
+   PASS clock tree clk_bx slow: insertion 1.698 ns (limit 2.7), skew 0.097 ns (limit 0.5), 210 registers
+   PASS clock tree clk_link slow: insertion 1.806 ns (limit 2.7), skew 0.149 ns (limit 0.5), 296 registers
+   PASS hold buffers eoc_partition: 0.82% of standard cell area (5378 of 658751 um2), limit 8%
+   PASS hold buffers eoc_top: 2.01% of standard cell area (4213 of 209527 um2), limit 8%
+   PASS channels: all 3 at most 40.0 um
+   PASS utilization: within 51% to 53%
+   scan shift: eoc_top passes, 20 chains
+   scan shift: eoc_partition passes, 4 chains
+   xcheck_reset: every output of the top is known from reset on
+
+The release commit's ``make g140-checks`` did not yet include the
+floorplan and pin checks; they were run on the clone's placed grade levels
+with ``scripts/check_floorplan.tcl`` (partition 14 and top 16 items
+passed), and the target runs them from d5d4ce9 on.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eoc_partition_g140``
+     - ``eoc_top_g140``
+   * - Setup / hold, sign-off
+     - +0.348 / +0.116 ns
+     - +0.203 / +0.142 ns
+   * - Power in the workload
+     - 43.04 mW
+     - 187.56 mW, the block (workload at seed 2)
+   * - Static IR drop
+     - 0.08%
+     - 1.22%
+   * - Cells at synthesis
+     - 34,209
+     - 7,718
+   * - Outline
+     - 1460.64 x 1088.64 um
+     - 5962.08 x 2003.40 um
+   * - Mutants and coverage
+     - not run: the bench's ``saturated`` run fails
+     - not run, as the partition
+
+
 Release 1.1
 -----------
 
