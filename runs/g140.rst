@@ -288,3 +288,9 @@ Not run or open
   ``saturated`` run fails on the model fault.
 - eqcheck was not run on the grade's netlists; sign-off's own equivalence
   check passed at both levels.
+- The top's repair sessions in shift mode set the functional crossing
+  bounds again on every register of the two clocks, the derandomizer SRAMs'
+  clock pins among them, so the flow's shift report shows the SRAMs' own
+  read path (``B_CLK`` to ``read_data``) at -0.529 ns against 7.0 ns. Sign-off
+  times shift without those bounds and is not affected; the lists were left
+  as they are, since the release's top uses the same script.

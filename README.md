@@ -28,8 +28,8 @@ probes also found two loads that lose in-window hits without the truncated
 bit, one of them in release 1.1 too; they are open items with failing
 tests. Release 1.1 (commit e6a54f2) is release 1.0 with ECO 1 laid into its
 routed databases (`runs/eco1.rst`); its partitions end SIGNOFF PASS and its
-tops SIGNOFF OPEN on two items that the sign-off command cannot judge, as
-do the grade's top. The 3,300 matrix ports meet the partitions' pins by
+tops SIGNOFF OPEN on two items that the sign-off command cannot judge,
+which the grade's top has open too. The 3,300 matrix ports meet the partitions' pins by
 abutment, so they have no top-level wire to extract and their port buffers
 sit inside the partitions; the floorplan check (`pins:sides`) and the
 partition's own items stand in. `signoff/pending` lists every open item
