@@ -136,7 +136,7 @@ define regress
 	[ -z "$$failed" ] || { echo "failing runs:$$failed"; exit 1; }
 endef
 
-.PHONY: eco1-regress g140-regress g140-regress-run
+.PHONY: eco1-regress g140-regress g140-regress-run g140-regress-copy
 eco1-regress: $(ECO1)/design.json
 	$(call regress,$(ECO1))
 
@@ -144,5 +144,11 @@ g140-regress:
 	$(G140_MAKE) g140-regress-run
 
 g140-regress-run: $(G140)/design.json
+	$(call regress,$(G140))
+
+# On a copy already made (make g140-src), without the grade's make, so that
+# it can run beside the grade's layout
+g140-regress-copy:
+	test -f $(G140)/design.json || { echo "no copy in $(G140): make g140-src first"; exit 1; }
 	$(call regress,$(G140))
 include g140/faults.mk
