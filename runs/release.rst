@@ -7,10 +7,11 @@ Release 2.0
 Release 2.0, the speed grade G140, is commit 97fdfa9. A fresh clone of it,
 with an empty ``build/``, ran ``make -j4 signoff``, then ``make handoff``
 (release 1.1's views and the grade's), ``make handoff-abstract`` and the
-grade partition's sign-off under ``--release``. A second fresh clone of the
-later commit d5d4ce9, which adds failing tests, records and a check target
-but changes nothing that CI or sign-off runs, ran ``.ci/run`` with an empty
-home folder.
+grade partition's sign-off under ``--release``. Later fresh clones ran ``.ci/run`` with an empty home folder: d5d4ce9
+beside the hand-off and ``--release`` runs, 96a1e30 alone, and 32b6ecc
+alone after the grade's CI parts were put side by side. Between 97fdfa9 and
+these, the commits add failing tests, records, documents and a check target,
+and change nothing that sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +39,16 @@ home folder.
        bench, coverage, mutants, gatesim``; the release bars allow no
        pending row, so the bench fault's runs fail there
      - 14 min, beside the CI run
-   * - ``.ci/run`` (``make ci``)
-     - CI_RESULT
-     - CI_TIME
+   * - ``.ci/run`` (``make ci``), d5d4ce9
+     - passed
+     - 22 min 58 s, beside the hand-off and ``--release`` runs
+   * - ``.ci/run`` (``make ci``), 96a1e30, alone
+     - passed
+     - 20 min 2 s, over the 20-minute aim, with the grade's parts in a row
+   * - ``.ci/run`` (``make ci``), 32b6ecc, alone
+     - passed
+     - 15 min 57 s, the grade's bench, regression builds and placement side
+       by side
 
 The verdicts::
 
