@@ -59,8 +59,8 @@ The verdicts::
    SIGNOFF OPEN eoc_partition_g140 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF OPEN eoc_top_g140 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, parasitics, electrical, levels; not applicable: lock, frozen, rebuilt, faults
 
-The clone has no ``../shared/lock``, so ``lock`` is not applicable there; in
-the working tree it passes. The top's ``levels`` is open because the grade's
+``lock`` is not applicable in the clone, which has no locked reference
+copies beside it; in the working tree it passes. The top's ``levels`` is open because the grade's
 partition is. Releases 1.0 and 1.1 gave their release notes' setup and
 hold slack, power and IR drop again (compared to three decimals), and their
 ``record`` checks passed against ``runs/signoff.csv``.
