@@ -78,17 +78,20 @@ CHECK_SIM = $(POPPY) sim -notimingchecks --threads 4 --build-threads 4 --seed 1 
 
 # Equivalence of the partition after placement and scan stitching with its
 # RTL, in functional mode: scan_en held low and the scan outputs taken off
-# both sides.
-PLACED_EQUIV = build/eoc_partition/equiv
+# both sides. A grade passes its own folders and RTL copy.
+PARTITION_DIR ?= build/eoc_partition
+PARTITION_NETLIST ?= build/synth/eoc_partition/synth.v
+PLACED_EQUIV = $(PARTITION_DIR)/equiv
+PLACED_EQUIV_RTL ?= $(PARTITION_RTL)
 
-equiv-partition-placed: build/eoc_partition/stitch.odb build/synth/eoc_partition/synth.v
+equiv-partition-placed: $(PARTITION_DIR)/stitch.odb $(PARTITION_NETLIST)
 	rm -rf $(PLACED_EQUIV) && mkdir -p $(PLACED_EQUIV)/in
-	CHECK_LAYOUT=build/eoc_partition/stitch.odb CHECK_NETLIST=$(PLACED_EQUIV)/stitched.v \
+	CHECK_LAYOUT=$(PARTITION_DIR)/stitch.odb CHECK_NETLIST=$(PLACED_EQUIV)/stitched.v \
 	  $(LAYPNR) -threads 4 -no_init -exit scripts/write_netlist.tcl > $(PLACED_EQUIV)/write_netlist.log 2>&1
 	python3 tools/eqcheck/drop_port.py $(PLACED_EQUIV)/stitched.v eoc_partition scan_out $(PLACED_EQUIV)/in/placed.v
 	$(REFERENCE) --top eoc_partition --remove-port scan_out -o $(PLACED_EQUIV)/in/ref.v \
-	  --findings $(PLACED_EQUIV)/in/findings.txt $(PARTITION_RTL)
-	cp -r build/synth/eoc_partition/stages $(PLACED_EQUIV)/in/stages
+	  --findings $(PLACED_EQUIV)/in/findings.txt $(PLACED_EQUIV_RTL)
+	cp -r $(dir $(PARTITION_NETLIST))stages $(PLACED_EQUIV)/in/stages
 	sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
 	  -e 's|in/synth.v|in/placed.v|' tools/eqcheck/eoc_partition.yaml > $(PLACED_EQUIV)/job.yaml
 	echo "constants: {scan_en: 0}" >> $(PLACED_EQUIV)/job.yaml
