@@ -622,6 +622,38 @@ package eoc_model;
            && hits[id].abs_stamp >= start && hits[id].abs_stamp <= stop;
   endfunction
 
+  // Captured hits that no trigger selected stay in captured_by_key, so a key
+  // can recur 256 crossings later. Take the candidate nearest the frame's
+  // window, the oldest among equals.
+  function automatic int take_captured(int key, int index);
+    int best;
+    int best_distance;
+    int id;
+    best = 0;
+    best_distance = -1;
+    if (index >= 0) begin
+      foreach (captured_by_key[key][j]) begin
+        int distance;
+        id = captured_by_key[key][j];
+        if (in_window(index, id))
+          distance = 0;
+        else if (hits[id].ambiguous || hits[id].epoch != triggers[index].epoch)
+          distance = 1 << 30;
+        else if (hits[id].abs_stamp < window_start(index))
+          distance = window_start(index) - hits[id].abs_stamp;
+        else
+          distance = hits[id].abs_stamp - window_end(index);
+        if (best_distance < 0 || distance < best_distance) begin
+          best = j;
+          best_distance = distance;
+        end
+      end
+    end
+    id = captured_by_key[key][best];
+    captured_by_key[key].delete(best);
+    return id;
+  endfunction
+
   // The older accepted trigger of the same epoch that owns this hit, or -1.
   function automatic int older_owner(int index, int id);
     for (int i = index - 1; i >= 0; i--) begin
@@ -780,7 +812,7 @@ package eoc_model;
         key = int'(word[27:0]);
         id = -1;
         if (captured_by_key.exists(key) && captured_by_key[key].size() > 0)
-          id = captured_by_key[key].pop_front();
+          id = take_captured(key, index);
         if (id < 0) begin
           fail("hit_identity", $sformatf("frame %0d carries hit %08h, which the matrix did not deliver or which was sent before",
                                          number, word));
