@@ -53,8 +53,9 @@ ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad
 
 # The grade G140: its bench at 7.142 ns, the regression bench of the
 # matcher's release rules at 1.1's ratio and at the grade's, and its
-# partition placed, held to the floorplan and scan targets and checked early
-# The four parts go side by side once the grade's copy is made.
+# partition placed, proved equal to the grade's RTL, held to the floorplan
+# and scan targets and checked early. The four parts go side by side once the
+# grade's copy is made.
 ci-g140:
 	$(MAKE) g140-src
 	$(MAKE) -j4 ci-g140-bench eco1-regress g140-regress-copy ci-g140-flow
@@ -65,6 +66,7 @@ ci-g140-bench:
 
 ci-g140-flow:
 	$(MAKE) g140-placed
+	$(MAKE) g140-equiv
 	$(G140_MAKE) flow-check-partition
 	$(SIGNOFF) run signoff/eoc_partition_g140.toml --early $(G140)/eoc_partition/stitch.def --out build/ci/partition_g140_early
 

@@ -78,6 +78,12 @@ g140-top: g140-partition
 g140-layout:
 	$(G140_MAKE) layout
 
+# The grade's placed and stitched partition against the grade's RTL, as for
+# release 1.0
+.PHONY: g140-equiv
+g140-equiv:
+	$(G140_MAKE) equiv-partition-placed PLACED_EQUIV_RTL="$(G140_PARTITION_RTL)"
+
 # The project's own checks on the grade's levels, from their databases and
 # their sign-off runs, and the floorplan and pin checks of both placed levels
 G140_CHECK_INPUTS = CHECKS=build/checks/g140 RESET_DESIGN=$(G140)/design.json \
