@@ -15,9 +15,9 @@ G140_PROBE_BUILD = OMP_NUM_THREADS=4 BENCH_DIR=build/tb/verilator tb/run_bench.s
 
 # saturated at the grade's ratio
 # The key trace follows hit 12750bba of seed 3 through the buffer and the
-# matcher, and counts at both periods the stamps that recur in one region.
-# The locked bench's saturated run fails in this copy, so its verdict is not
-# the target's.
+# matcher, and counts at both periods the stamps that recur in one region and
+# the lookups at which captured hits share a key. The target's verdict is
+# that of the counts, not of the bench.
 .PHONY: g140-key-trace
 g140-key-trace: $(call content,g140/probes/key_trace.patch) $(G140_PROBE_SOURCES)
 	python3 eco/copy_sources.py $(G140_PROBES)/key_trace/src $(G140_PROBE_PATCHES) g140/probes/key_trace.patch > /dev/null
@@ -40,15 +40,15 @@ g140-key-trace: $(call content,g140/probes/key_trace.patch) $(G140_PROBE_SOURCES
 	  echo "saturated, seeds 1 to 30 at $$period ns: $$failed fail, $$collided with a key collision at the lookup"; \
 	done
 
-# The locked bench with the model's lookup alone changed: every run at the
-# grade's ratio, every run at 8.474 ns from the same build, and saturated at
-# the grade's ratio over 30 seeds.
-.PHONY: g140-model-lookup
-g140-model-lookup: $(call content,g140/probes/model_lookup.patch) $(G140_PROBE_SOURCES)
-	python3 eco/copy_sources.py $(G140_PROBES)/model_lookup/src $(G140_PROBE_PATCHES) g140/probes/model_lookup.patch > /dev/null
-	cd $(G140_PROBES)/model_lookup/src && $(G140_PROBE_BUILD)
-	cd $(G140_PROBES)/model_lookup/src && sed -n '/^runs="/,/"$$/p' tb/run_bench.sh | sed 's/^runs="//; s/"$$//' > ../runs.txt
-	cd $(G140_PROBES)/model_lookup/src && failed=""; while read -r args; do \
+# The locked bench over more seeds: every run at 8.474 ns, and saturated at
+# the grade's ratio with seeds 1 to 30. Until the model took its lookup by
+# window (runs/g140_function.rst), equal keys failed saturated at 7.142 ns.
+.PHONY: g140-seeds
+g140-seeds: $(G140_PROBE_SOURCES)
+	python3 eco/copy_sources.py $(G140_PROBES)/seeds/src $(G140_PROBE_PATCHES) > /dev/null
+	cd $(G140_PROBES)/seeds/src && $(G140_PROBE_BUILD)
+	cd $(G140_PROBES)/seeds/src && sed -n '/^runs="/,/"$$/p' tb/run_bench.sh | sed 's/^runs="//; s/"$$//' > ../runs.txt
+	cd $(G140_PROBES)/seeds/src && failed=""; while read -r args; do \
 	  name=$$(echo "$$args" | sed 's/^+test=//; s/ .*//'); \
 	  build/tb/verilator/obj/Veoc_tb $$args +period_ns=8.474 > ../$$name.8.474.log 2>&1; \
 	  grep -q '^BENCH PASS' ../$$name.8.474.log || failed="$$failed $$name"; \
@@ -56,7 +56,7 @@ g140-model-lookup: $(call content,g140/probes/model_lookup.patch) $(G140_PROBE_S
 	test -s ../runs.txt || { echo "no runs found in tb/run_bench.sh"; exit 1; }; \
 	if [ -n "$$failed" ]; then echo "failing at 8.474 ns:$$failed"; exit 1; fi; \
 	echo "every run passes at 8.474 ns"
-	cd $(G140_PROBES)/model_lookup/src && failed=""; for seed in $$(seq 1 30); do \
+	cd $(G140_PROBES)/seeds/src && failed=""; for seed in $$(seq 1 30); do \
 	  build/tb/verilator/obj/Veoc_tb +test=saturated +seed=$$seed +period_ns=7.142 > ../seed.log 2>&1; \
 	  grep -q '^BENCH PASS' ../seed.log || failed="$$failed $$seed"; \
 	done; \
@@ -67,10 +67,6 @@ g140-model-lookup: $(call content,g140/probes/model_lookup.patch) $(G140_PROBE_S
 # log, a figure line or a run's verdict is missing.
 G140_PROBE_SUMMARY = python3 g140/probes/summarize.py $(G140_PROBES)
 
-# The probes below take the model's lookup by window, because at the grade's
-# ratio the locked model's lookup by content fails saturated runs on equal
-# keys (above). Their logs then show only the design's misses.
-G140_PROBE_LOOKUP = g140/probes/model_lookup.patch
 G140_PROBE_RUN = build/tb/verilator/obj/Veoc_tb +seed=3
 
 # G2: every double column of partition 0 saturated, 16 trigger phases at each
@@ -80,8 +76,8 @@ G140_PROBE_RUN = build/tb/verilator/obj/Veoc_tb +seed=3
 G140_ONSET_LATENCIES := 100 $(shell seq 105 143)
 
 .PHONY: g140-onset
-g140-onset: $(call content,g140/probes/onset.patch $(G140_PROBE_LOOKUP) g140/probes/summarize.py) $(G140_PROBE_SOURCES)
-	python3 eco/copy_sources.py $(G140_PROBES)/onset/src $(G140_PROBE_PATCHES) $(G140_PROBE_LOOKUP) g140/probes/onset.patch > /dev/null
+g140-onset: $(call content,g140/probes/onset.patch g140/probes/summarize.py) $(G140_PROBE_SOURCES)
+	python3 eco/copy_sources.py $(G140_PROBES)/onset/src $(G140_PROBE_PATCHES) g140/probes/onset.patch > /dev/null
 	cd $(G140_PROBES)/onset/src && $(G140_PROBE_BUILD) onset > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }
 	cd $(G140_PROBES)/onset/src && for period in $(G140_PROBE_PERIODS); do \
 	  for latency in $(G140_ONSET_LATENCIES); do echo "$$period $$latency 16"; done; \
@@ -95,8 +91,8 @@ g140-onset: $(call content,g140/probes/onset.patch $(G140_PROBE_LOOKUP) g140/pro
 # G3: every double column of every partition saturated at the reset settings,
 # with no trigger during the load and with two
 .PHONY: g140-trail
-g140-trail: $(call content,g140/probes/trail.patch $(G140_PROBE_LOOKUP) g140/probes/summarize.py) $(G140_PROBE_SOURCES)
-	python3 eco/copy_sources.py $(G140_PROBES)/trail/src $(G140_PROBE_PATCHES) $(G140_PROBE_LOOKUP) g140/probes/trail.patch > /dev/null
+g140-trail: $(call content,g140/probes/trail.patch g140/probes/summarize.py) $(G140_PROBE_SOURCES)
+	python3 eco/copy_sources.py $(G140_PROBES)/trail/src $(G140_PROBE_PATCHES) g140/probes/trail.patch > /dev/null
 	cd $(G140_PROBES)/trail/src && $(G140_PROBE_BUILD) trail > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }
 	cd $(G140_PROBES)/trail/src && for period in $(G140_PROBE_PERIODS); do \
 	  for count in 0 2; do \
@@ -108,8 +104,8 @@ g140-trail: $(call content,g140/probes/trail.patch $(G140_PROBE_LOOKUP) g140/pro
 # G4: every buffer of every partition written at the full rate, 24 triggers
 # 88 crossings apart, the link draining at its own rate
 .PHONY: g140-train
-g140-train: $(call content,g140/probes/train.patch $(G140_PROBE_LOOKUP) g140/probes/summarize.py) $(G140_PROBE_SOURCES)
-	python3 eco/copy_sources.py $(G140_PROBES)/train/src $(G140_PROBE_PATCHES) $(G140_PROBE_LOOKUP) g140/probes/train.patch > /dev/null
+g140-train: $(call content,g140/probes/train.patch g140/probes/summarize.py) $(G140_PROBE_SOURCES)
+	python3 eco/copy_sources.py $(G140_PROBES)/train/src $(G140_PROBE_PATCHES) g140/probes/train.patch > /dev/null
 	cd $(G140_PROBES)/train/src && $(G140_PROBE_BUILD) train > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }
 	cd $(G140_PROBES)/train/src && for period in $(G140_PROBE_PERIODS); do \
 	  $(G140_PROBE_RUN) +test=train +triggers=24 +spacing=88 +period_ns=$$period > ../train_$$period.log 2>&1; \
@@ -120,7 +116,7 @@ g140-train: $(call content,g140/probes/train.patch $(G140_PROBE_LOOKUP) g140/pro
 # 1.0 bench, so the copy takes ECO 1's RTL and model patches without its
 # bench patch, as eco1-scan-cost does.
 G140_SCAN_PATCHES = eco/scan_cost.patch $(ECO1_RTL_PATCH) $(ECO1_MODEL_PATCH) g140/clock.patch \
-  $(G140_PROBE_LOOKUP) g140/probes/scan_end.patch
+  g140/probes/scan_end.patch
 
 .PHONY: g140-scan-cost
 g140-scan-cost: $(call content,$(G140_SCAN_PATCHES) g140/probes/summarize.py) $(G140_PROBE_SOURCES)

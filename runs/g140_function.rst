@@ -4,7 +4,8 @@ G140: the grade's function at 3.5 cycles a crossing
 The speed grade G140 runs release 1.1's function with ``clk_ro`` at 7.142 ns,
 so a crossing lasts 3.5 ``clk_ro`` cycles instead of 2.95. On the grade's
 copy of the sources (ECO 1's patches and ``g140/clock.patch``) the locked
-bench passes every run but ``saturated`` (``+seed=3``). This record gives the
+bench first failed its ``saturated`` run (``+seed=3``) on a fault of its
+reference model, which the lock has since corrected. This record gives the
 cause of that failure and the probes of the grade's function.
 
 Saturated run at 7.142 ns
@@ -48,12 +49,12 @@ at crossing 1623 from the hit captured at 1619. The stored words of the two
 hits are equal, since both were written at ``bx_now`` 87. The design sent
 the right hit, and the fault is the model's lookup.
 
-``g140/probes/model_lookup.patch`` changes only that lookup. Among captured
-hits with the frame's key it takes the one whose stamp lies in the frame's
-window, or else the nearest. ``make g140-model-lookup`` runs the bench with
-it, and every run passes at 7.142 ns and at 8.474 ns. Against the locked
-model, every run's output is the same line for line except the three errors
-above, and the check counts are unchanged (``hit_window`` 2168,
+We tried the lookup that the lock now holds as a patch on a copy first.
+Among captured hits with the frame's key it takes the one whose stamp lies
+in the frame's window, or else the nearest, the oldest among equals. With
+it every run passed at 7.142 ns and at 8.474 ns. Against the old model,
+every run's output was the same line for line except the three errors
+above, and the check counts were unchanged (``hit_window`` 2168,
 ``exact_set`` 1084, ``spaced_trigger`` 60).
 
 .. list-table::
@@ -62,10 +63,10 @@ above, and the check counts are unchanged (``hit_window`` 2168,
    * - Model
      - Runs passing at 7.142 ns
      - Runs passing at 8.474 ns
-   * - Locked
+   * - First lock (lookup by content alone)
      - 11 of 12 (``saturated`` fails)
      - 12 of 12
-   * - Lookup by window
+   * - Current lock (lookup by window)
      - 12 of 12
      - 12 of 12
 
@@ -97,16 +98,21 @@ drift. The key trace counts these recurrences over the whole run:
      - 0
      - 0
 
-The first three columns are from seed 3. With about 5,600 recurrences and a
-chance of 1 in 1024 that pixel and charge also match, each run at the
-grade's ratio has a few equal keys, and it fails when the newer hit is sent
-while the older is still first in its queue. The 10 failing seeds at 7.142 ns
-are exactly those with a collision at the lookup, and with the lookup patch
-``saturated`` passes at 7.142 ns for every seed from 1 to 30.
+The first three columns are from seed 3, and the last is the first lock's.
+With about 5,600 recurrences and a chance of 1 in 1024 that pixel and charge
+also match, each run at the grade's ratio has a few equal keys, and the
+first lock failed when the newer hit was sent while the older was still
+first in its queue. The 10 failing seeds at 7.142 ns were exactly those with
+a collision at the lookup.
 
-The bench and the model are locked for the grade, so ``saturated`` stays a
-failing run of the grade's bench with this cause. The lookup patch is a
-probe, and nothing in the design changes.
+The current lock's model takes the lookup by window, so the fault is closed
+for every configuration, and nothing in the design changed. On this model
+``make g140-key-trace`` still finds a collision at the lookup in 10 of the
+30 seeds at 7.142 ns and in none at 8.474 ns, and every seed passes at both
+periods. ``make g140-seeds`` runs every locked run at 8.474 ns and
+``saturated`` at 7.142 ns with seeds 1 to 30, and all pass. The grade's
+sign-off now runs the locked bench, gate simulation, coverage and mutants in
+its own configurations (runs/g140.rst).
 
 Probes of the grade's function
 ------------------------------
@@ -117,10 +123,10 @@ Each is a patch under ``g140/probes/`` that adds a run to a copy of the
 grade's sources and prints figures read from the design's own signals
 (latency buffer pointers, merge handshakes, stored words, the matcher's
 trigger push and end word, the frame builder's header, trailer and
-derandomizer handshake). The copies for the buffer onset, the trail and the
-trigger train also take ``g140/probes/model_lookup.patch``, so that the
-bench's checks report only misses of the design and not the locked model's
-equal keys. Every run uses seed 3 and the staging depth as built (2).
+derandomizer handshake). The figures below were taken while the lock held
+its first model, so the copies for the buffer onset, the trail and the
+trigger train took the corrected lookup as a patch, which the current model
+now contains. Every run uses seed 3 and the staging depth as built (2).
 ``g140/probes/summarize.py`` reads the figures from the logs and fails when
 a log, a figure line or a run's verdict is missing.
 
@@ -514,15 +520,15 @@ Second, under saturation a region requests again as soon as it is free, so
 the seed changes only pixel and charge, not which hits are captured when.
 Seeds 1, 2 and 4 to 11 gave the same counts in both runs at both periods,
 and the first error line of ``one_merge`` with seed 5 differs from seed 3's
-only in pixel and charge. Third, the same testbench built on a copy that
-also takes ``g140/probes/model_lookup.patch`` gave the same error and trigger
-lines, line for line, at both periods. The counts also equal those of the
-probes, which ran with that lookup: 64 ``exact_set`` errors in ``scan_one``
+only in pixel and charge. Third, the testbench gave the same error and
+trigger lines, line for line, at both periods with the first lock's model
+and with the lookup by window that the current model holds. The counts also
+equal those of the probes, which ran with that lookup: 64 ``exact_set`` errors in ``scan_one``
 and 18 and 6 in the onset run at ``LATENCY`` 126, with the same first error
 lines.
 
 Not run: netlist simulation of either run, the other failing ``LATENCY``
 values of the onset sweep, and sign-off's coverage and mutant builds with
 this testbench. ``key_lookup`` never failed, so its failing path is
-unexercised. The seed sweep and the lookup-patched build were one-off runs
-and are not targets.
+unexercised. The seed sweep and the build with the first lock's model were
+one-off runs and are not targets.
