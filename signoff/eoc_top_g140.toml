@@ -37,9 +37,3 @@ top = "eoc_regress_tb"
 timescale = "1ns/1ps"
 files = ["build/g140/src/model/eoc_model.sv", "build/g140/src/tb/eoc_stimulus.sv", "build/g140/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_regress_tb.sv"]
 plusargs = ["+test=wrap", "+test=lead", "+test=phases", "+test=pairs"]
-
-# Activity for power and IR drop. At the default seed the workload fails on
-# the final netlist only on the locked bench's reference-model fault (see
-# signoff/pending), so the same load at seed 2 gives the activity.
-[power]
-workload = "test=workload +seed=2"
