@@ -90,7 +90,7 @@ eoc_top_g140,exceptions,21
 eoc_top_g140,hold_slack_ns,0.141729
 eoc_top_g140,max_delays_ns,7
 eoc_top_g140,period_ns,7.142
-eoc_top_g140,power_mw,187.558
+eoc_top_g140,power_mw,187.6
 eoc_top_g140,setup_slack_ns,0.203186
 eoc_top_g140,synth_cells,7718
 eoc_top_g140,timed_endpoints,29779
