@@ -728,28 +728,88 @@ Known faults of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two loads lose in-window hits without the truncated bit. Neither is fixed
-in the grade, whose function is release 1.1's. Each has a failing run in
-``tests/bench/eoc_fault_tb.sv`` (``make g140-faults`` at 7.142 ns,
+in the grade, whose function is release 1.1's, and release 1.1 has both
+(the plan's open items list the releases each reaches). Each has failing
+runs in ``tests/bench/eoc_fault_tb.sv`` (``make g140-faults`` at 7.142 ns,
 ``make eco1-faults`` at 8.474 ns), listed in ``signoff/pending``.
+
+Both come from the same rule. A scan ends each buffer at the first word
+written after the trigger's end moment, so a hit captured in time but
+written after that moment is never read for its trigger. A lone trigger
+that holds the release pointer at its window start for its whole scan lets
+a saturated buffer fill. Its merge then waits, and hits already captured
+wait in the staging buffers. When the wait outlasts the end moment of the
+next lone trigger, that trigger ends untruncated without those hits. The
+two faults are two reasons why a lone trigger holds the release.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Seen
-     - Outcome
-   * - Merge 0 of one partition alone saturated, reset settings, one trigger
-       at a time over 16 phases (run ``one_merge``)
-     - at 7.142 ns only
-     - 8 of 16 triggers end early, untruncated, and send 0 to 17 of their 28
-       in-window hits. A buffer releases words only behind what both
-       buffers have checked, so the saturated buffer fills while the other
-       stays empty, and its merge waits four times as long as at 8.474 ns.
-       The probe's reading, not traced in the matcher, is that in-window
-       hits are then written after the window's end moment, where the scan
-       stops.
-   * - Every double column of one partition saturated, ``LATENCY`` 126 and
-       more (legal with ``AGE_LIMIT`` 61 and less; run ``deep_latency``)
-     - at both periods, so in release 1.1 too
-     - Frames that are not truncated lack in-window hits that were captured
-       within ``SETTLE`` and written into the buffer.
+   * - Fault
+     - Cause
+     - Smallest failing load
+   * - Idle buffer holds the release
+     - A lone trigger releases up to ``checked_left_q``, the larger of the
+       two buffers' counts of crossings left. With one merge idle, that
+       buffer's scan is done in its first cycle and its count never comes
+       down, so the release stays at the scan's start.
+     - Double columns 0 to 3 of partition 0 saturated (one merge), reset
+       settings, two lone triggers 108 crossings apart from phase 4. At
+       7.142 ns the second sends 17 of its 26 timely hits. At 8.474 ns the
+       loss needs a longer wait: merge 0 saturated, ``LATENCY`` 110,
+       ``AGE_LIMIT`` 77, two triggers 112 crossings apart from phase 8 lose
+       3 hits (run ``one_merge_latency``).
+   * - Start note too old
+     - The record of write pointers covers 128 crossings. From ``LATENCY``
+       126 (and for some phases from 119) the start note is older, so the
+       scan starts at the release pointer without a count of crossings
+       left, and the release is held until the head ends, up to
+       ``AGE_LIMIT`` later.
+     - Double columns 0 to 3 of partition 0 saturated, ``LATENCY`` 126,
+       ``AGE_LIMIT`` 61, three triggers 63 crossings apart from phase 0.
+       At 7.142 ns the third sends 5 of its 13 timely hits. At 8.474 ns
+       this load passes and the full run ``deep_latency`` (every double
+       column saturated, 16 triggers) loses 6 hits.
+
+The smallest loads are runs ``one_merge_small`` and
+``deep_latency_small``. Three saturated double columns on one merge never
+failed.
+
+Each fault has a fix of one or two gates that adds no register, proposed in
+``g140/fixes/`` and tried on copies by ``make g140-fix-trial``. Neither is
+applied here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Proposed change
+     - Cost
+   * - Idle buffer holds the release
+     - A buffer whose scan is done counts as none left:
+       ``checked_left_q`` takes the larger of ``scan_done_q[b] ? 0 :
+       written_left_q[b]``.
+     - No register. One AND level ahead of the 7-bit compare that feeds
+       ``checked_left_q``.
+   * - Start note too old
+     - Without a held note, the count of crossings starts from the first
+       crossing of the group of 16 that holds ``T - LATENCY - 2``, where
+       the buffers' own note has put the release pointer, and
+       ``written_known_q`` is set in that case too.
+     - No register. One AND level on bit 3 of ``scan_crossing``, which
+       feeds the release arithmetic, and one OR level on the input of
+       ``written_known_q``.
+
+Each fix alone passes the locked testbench and the regression benches, but
+cures only its own fault, and the start-note fix alone does not cure
+``deep_latency_small``, whose idle merge then holds the release. Both
+together cure all five fault runs at both periods, but fail the locked
+testbench's ``late_quiet`` run. Its ``full_buffer`` case, at ``LATENCY``
+150 with one merge saturated, relies on the first trigger filling the
+buffer, which keeps the second trigger's scan short. With the release
+following the scan, the second trigger has about 290 words to read instead
+of 145, and the age limit truncates it, which that run does not allow.
+Scan cost above states that a lone trigger's long scan does not fill the
+buffers, so the locked run and this specification disagree once the lone
+release works at every ``LATENCY``. The next release must settle that
+with the testbench's owners before it takes both fixes.

@@ -867,3 +867,42 @@ the grade's cap of 1,660,000 um2), and the top grows by the same 15.12 um to
 stays 15% of the width and 40% of the height, 894.32 x 801.37 um. The
 partitions' north pins and the feed points on the south edge keep their x
 positions.
+
+Open items
+----------
+
+Two hit losses without the truncated bit are known and not fixed
+(specification, Known faults of the grade). The next release takes their
+fixes, after the conflict between the two fixes and the locked testbench's
+``late_quiet`` run is settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Release 1.0 (8.474 ns)
+     - Release 1.1 (8.474 ns)
+     - Grade G140 (7.142 ns)
+   * - Idle buffer holds the release
+     - Reached. 1.0 holds the release at the window start through every
+       scan, so the same loads fill a buffer: 23 of 64 one-merge loads at
+       ``LATENCY`` 110 and 116 lose hits. At the reset settings its
+       ``AGE_LIMIT`` of 80 truncates those triggers instead.
+     - Reached away from the reset settings: 21 of the same 64 loads lose
+       hits (``one_merge_latency``). The reset settings pass.
+     - Reached at the reset settings (``one_merge``,
+       ``one_merge_small``).
+   * - Start note too old
+     - Reached: ``deep_latency`` loses the same 6 hits of the same trigger
+       as in 1.1.
+     - Reached (``deep_latency``).
+     - Reached (``deep_latency``, ``deep_latency_small``).
+
+The fixes in ``g140/fixes/`` are written against release 1.1's matcher and
+do not apply to 1.0. The 1.0 figures come from the fault testbench built on
+1.0's RTL with ECO 1's testbench patch, which it needs. The end rule itself
+stays, so any other way of keeping a buffer full past a later trigger's end
+moment can still lose hits untruncated. A trigger that has finished its scan
+while others wait behind it holds the release by design, and at the grade's
+ratio a buffer fills from ``LATENCY`` 110 even with the release following
+the scan. Only the loads above were run.

@@ -114,35 +114,49 @@ g140-pictures:
 	convert $(G140)/eoc_partition/final.png -colors 16 PNG8:doc/images/eoc_partition_g140.png
 include g140/probes.mk
 
-# Regression bench of the matcher's release rules, run straight in the
-# simulator on a patched copy at its own period: release 1.1's copy at
-# 8.474 ns and the grade's at 7.142 ns. Sign-off runs the same bench only
-# under coverage and mutants.
-REGRESS_RUNS := wrap lead phases pairs
+# Regression benches, run straight in the simulator on a patched copy at its
+# own period: release 1.1's copy at 8.474 ns and the grade's at 7.142 ns.
+# eoc_regress_tb holds the matcher's release rules and eoc_scan_rate_tb the
+# rate of a scan whose buffers share the hit port. Sign-off runs the same
+# benches only under coverage and mutants.
+REGRESS_BENCHES := eoc_regress_tb eoc_scan_rate_tb
+REGRESS_RUNS_eoc_regress_tb := wrap lead phases pairs
+REGRESS_RUNS_eoc_scan_rate_tb := shared_port
 REGRESS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-# $(call regress,COPY): builds and runs the bench on the copy whose
-# description is COPY/design.json, in COPY/regress
-define regress
-	rm -rf $(1)/regress && mkdir -p $(1)/regress
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module eoc_regress_tb -Mdir $(1)/regress/obj \
+# $(call regress_bench,COPY,BENCH[,PERIODS]): builds one bench on the copy
+# whose description is COPY/design.json, in COPY/regress/BENCH, and runs it
+# at each period given, else at the copy's own
+define regress_bench
+	rm -rf $(1)/regress/$(2) && mkdir -p $(1)/regress/$(2)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module $(2) -Mdir $(1)/regress/$(2)/obj \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))') \
 	  tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(1)/src/model/eoc_model.sv $(1)/src/tb/eoc_stimulus.sv \
-	  $(1)/src/tb/eoc_matrix_model.sv tests/bench/eoc_regress_tb.sv \
-	  $(REGRESS_CELLS)/sg13g2_stdcell.v $(REGRESS_CELLS)/sg13g2_udp.v > $(1)/regress/build.log 2>&1 \
-	  || { tail -30 $(1)/regress/build.log; exit 1; }
-	period=$$(python3 -c 'import json; print(json.load(open("$(1)/design.json"))["clocks"][0]["period_ns"])'); \
+	  $(1)/src/tb/eoc_matrix_model.sv tests/bench/$(2).sv \
+	  $(REGRESS_CELLS)/sg13g2_stdcell.v $(REGRESS_CELLS)/sg13g2_udp.v > $(1)/regress/$(2)/build.log 2>&1 \
+	  || { tail -30 $(1)/regress/$(2)/build.log; exit 1; }
+	periods="$(3)"; \
+	[ -n "$$periods" ] || periods=$$(python3 -c 'import json; print(json.load(open("$(1)/design.json"))["clocks"][0]["period_ns"])'); \
 	failed=""; \
-	for run in $(REGRESS_RUNS); do \
-	  $(1)/regress/obj/Veoc_regress_tb +test=$$run +period_ns=$$period > $(1)/regress/$$run.log 2>&1; \
-	  last=$$(grep -v '^- ' $(1)/regress/$$run.log | grep -v '^$$' | tail -1); \
-	  echo "$$run at $$period ns: $$last"; \
-	  [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run"; \
+	for period in $$periods; do \
+	  for run in $(REGRESS_RUNS_$(2)); do \
+	    log=$(1)/regress/$(2)/$$run.$$period.log; \
+	    $(1)/regress/$(2)/obj/V$(2) +test=$$run +period_ns=$$period > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
+	    echo "$(2) $$run at $$period ns: $$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run@$$period"; \
+	  done; \
 	done; \
-	[ -z "$$failed" ] || { echo "failing runs:$$failed"; exit 1; }
+	[ -z "$$failed" ] || { echo "failing runs of $(2):$$failed"; exit 1; }
 endef
 
-.PHONY: eco1-regress g140-regress g140-regress-run g140-regress-copy
+# $(call regress,COPY): every regression bench on the copy
+define regress
+	$(foreach bench,$(REGRESS_BENCHES),$(call regress_bench,$(1),$(bench))
+	)
+endef
+
+.PHONY: eco1-regress g140-regress g140-regress-run
 eco1-regress: $(ECO1)/design.json
 	$(call regress,$(ECO1))
 
@@ -152,9 +166,15 @@ g140-regress:
 g140-regress-run: $(G140)/design.json
 	$(call regress,$(G140))
 
-# On a copy already made (make g140-src), without the grade's make, so that
-# it can run beside the grade's layout
-g140-regress-copy:
+# For CI, on the grade's copy already made (make g140-src) and without the
+# grade's make, so that it can run beside the grade's layout. The copy's RTL,
+# model and bench are release 1.1's, so one build of each bench serves both
+# periods, and the two builds can go side by side.
+G140_REGRESS_PERIODS := 7.142 8.474
+
+.PHONY: $(addprefix g140-regress-copy-,$(REGRESS_BENCHES))
+$(addprefix g140-regress-copy-,$(REGRESS_BENCHES)): g140-regress-copy-%:
 	test -f $(G140)/design.json || { echo "no copy in $(G140): make g140-src first"; exit 1; }
-	$(call regress,$(G140))
+	$(call regress_bench,$(G140),$*,$(G140_REGRESS_PERIODS))
 include g140/faults.mk
+include g140/fixes.mk

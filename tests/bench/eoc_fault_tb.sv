@@ -472,6 +472,9 @@ module eoc_fault_tb;
     case (test_name)
       "one_merge": run_one_merge();
       "deep_latency": run_deep_latency();
+      "one_merge_small": run_few_triggers(4, 100, 87, 2, 108, 4);
+      "one_merge_latency": run_few_triggers(8, 110, 77, 2, 112, 8);
+      "deep_latency_small": run_few_triggers(4, 126, 61, 3, 63, 0);
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     end_run();
@@ -537,6 +540,32 @@ module eoc_fault_tb;
     wait_crossings(DEEP_SPACING);
     finish_run();
     check_lone_triggers(first, 16);
+  endtask
+
+  // Smallest loads found for the two losses: double columns 0 to columns - 1
+  // of partition 0 saturated, the given LATENCY and AGE_LIMIT, and a few
+  // lone triggers spaced by gap crossings from the given phase. AGE_LIMIT is
+  // written first so that the settings stay legal between the packets.
+  task automatic run_few_triggers(int columns, int latency_value, int age_value, int count, int gap, int phase);
+    int first;
+    startup();
+    truncation_allowed = 1;
+    if (age_value != DEFAULT_AGE_LIMIT)
+      write_register(7, age_value);
+    if (latency_value != DEFAULT_LATENCY)
+      write_register(4, latency_value);
+    for (int d = 0; d < columns; d++)
+      saturate[0][d] = 1;
+    wait_crossings(ONE_MERGE_LEAD);
+    while ((crossing & 15) != phase)
+      wait_crossings(1);
+    first = triggers.size();
+    for (int i = 0; i < count; i++) begin
+      send_trigger();
+      wait_crossings(gap - 1);
+    end
+    finish_run();
+    check_lone_triggers(first, count);
   endtask
 
 endmodule
