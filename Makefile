@@ -51,14 +51,14 @@ ci-early: $(PARTITION_DIR)/stitch.odb $(HANDOFF_VIEWS) build/synth/eoc_top/synth
 
 ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad
 
-# The grade G140: its bench at 7.142 ns, the regression bench of the
-# matcher's release rules at 1.1's ratio and at the grade's, and its
+# The grade G140: its bench at 7.142 ns, the regression benches at 1.1's
+# ratio and at the grade's, and its
 # partition placed, proved equal to the grade's RTL, held to the floorplan
 # and scan targets and checked early. The four parts go side by side once the
 # grade's copy is made.
 ci-g140:
 	$(MAKE) g140-src
-	$(MAKE) -j4 ci-g140-bench eco1-regress g140-regress-copy ci-g140-flow
+	$(MAKE) -j4 ci-g140-bench $(addprefix g140-regress-copy-,$(REGRESS_BENCHES)) ci-g140-flow
 
 .PHONY: ci-g140-bench ci-g140-flow
 ci-g140-bench:

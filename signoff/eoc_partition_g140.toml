@@ -18,6 +18,14 @@ timescale = "1ns/1ps"
 files = ["build/g140/src/rtl/eoc_sync.sv", "build/g140/src/rtl/eoc_reset_sync.sv", "build/g140/src/rtl/eoc_clock_mux.sv", "build/g140/src/rtl/eoc_clock_root.sv", "build/g140/src/rtl/eoc_command_decoder.sv", "build/g140/src/rtl/eoc_crossing_counter.sv", "build/g140/src/rtl/eoc_crossing_sync.sv", "build/g140/src/rtl/eoc_config.sv", "build/g140/src/rtl/eoc_frame_builder.sv", "build/g140/src/rtl/eoc_derandomizer.sv", "build/g140/src/rtl/eoc_secded_encoder.sv", "build/g140/src/rtl/eoc_link_tx.sv", "build/g140/src/rtl/eoc_top.sv", "build/g140/src/model/eoc_model.sv", "build/g140/src/tb/eoc_stimulus.sv", "build/g140/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_regress_tb.sv"]
 plusargs = ["+test=wrap", "+test=lead", "+test=phases", "+test=pairs"]
 
+# The scan's rate with both buffers sharing the hit port, which catches a
+# hold on every rewind that the other benches miss
+[[extra_bench]]
+top = "eoc_scan_rate_tb"
+timescale = "1ns/1ps"
+files = ["build/g140/src/rtl/eoc_sync.sv", "build/g140/src/rtl/eoc_reset_sync.sv", "build/g140/src/rtl/eoc_clock_mux.sv", "build/g140/src/rtl/eoc_clock_root.sv", "build/g140/src/rtl/eoc_command_decoder.sv", "build/g140/src/rtl/eoc_crossing_counter.sv", "build/g140/src/rtl/eoc_crossing_sync.sv", "build/g140/src/rtl/eoc_config.sv", "build/g140/src/rtl/eoc_frame_builder.sv", "build/g140/src/rtl/eoc_derandomizer.sv", "build/g140/src/rtl/eoc_secded_encoder.sv", "build/g140/src/rtl/eoc_link_tx.sv", "build/g140/src/rtl/eoc_top.sv", "build/g140/src/model/eoc_model.sv", "build/g140/src/tb/eoc_stimulus.sv", "build/g140/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_scan_rate_tb.sv"]
+plusargs = ["+test=shared_port"]
+
 # Modes. Shift and capture run on the 50 ns scan clock, as in release 1.1.
 # Budgets toward the top on clk_ro take half the grade's period on each side
 # in functional mode, and those of release 1.1 in the test modes.

@@ -37,3 +37,11 @@ top = "eoc_regress_tb"
 timescale = "1ns/1ps"
 files = ["build/g140/src/model/eoc_model.sv", "build/g140/src/tb/eoc_stimulus.sv", "build/g140/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_regress_tb.sv"]
 plusargs = ["+test=wrap", "+test=lead", "+test=phases", "+test=pairs"]
+
+# The scan's rate with both buffers sharing the hit port, which catches a
+# hold on every rewind that the other benches miss
+[[extra_bench]]
+top = "eoc_scan_rate_tb"
+timescale = "1ns/1ps"
+files = ["build/g140/src/model/eoc_model.sv", "build/g140/src/tb/eoc_stimulus.sv", "build/g140/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_scan_rate_tb.sv"]
+plusargs = ["+test=shared_port"]
