@@ -176,29 +176,45 @@ took to be the structures' date stamps and did not compare further.
 Sign-off
 --------
 
-Whole sign-off of both levels on the databases of this record. The
-partition passed every check that does not run the bench (timing in every
-mode and corner, DRC, LVS, antennas, IR drop, equivalence, crossings,
-constraints). The bench's ``saturated`` run, and on the top's final netlist
-the ``workload`` run, fail on a fault of the locked bench's reference model
-(``g140_function.rst``), and coverage and mutants need every run to pass.
-These are listed in ``signoff/pending``.
+Whole sign-off of both levels on the databases of this record, first with
+the lock's first reference model and again, on the same databases, once the
+lock held the corrected model. The first runs passed every check that does
+not run the bench (timing in every mode and corner, DRC, LVS, antennas, IR
+drop, equivalence, crossings, constraints). The bench's ``saturated`` run,
+and on the top's final netlist the ``workload`` run, failed on the first
+model's lookup (``g140_function.rst``), and coverage and mutants, which
+need every run to pass, did not start::
 
-::
-
-   PASS  slack        63 of 63 items passed            (eoc_partition_g140)
-   PASS  drc          3 of 3 items passed, 1754 s
-   PASS  lvs          10 of 10 items passed, 596 s
-   FAIL  bench        15 of 16 items passed
+   FAIL  bench        15 of 16 items passed                (eoc_partition_g140, first model)
            fail run/test=saturated,seed=3: BENCH FAIL, after: ERROR at 44672.1 ns, hit_window:
            frame 12 (crossing 144, window 1580..1587) carries hit 12750bba stamped at crossing 1326
-
-   PASS  slack        72 of 72 items passed            (eoc_top_g140)
-   PASS  drc          3 of 3 items passed, 894 s
-   PASS  lvs          11 of 11 items passed, 876 s
-   FAIL  gatesim      22 of 24 items passed
+   FAIL  gatesim      22 of 24 items passed                (eoc_top_g140, first model)
            fail final/test=workload: fails from seed1, seed2, seed3, ones: ... frame 3 (crossing
            131, window 623..662) carries hit 14cc6356 stamped at crossing 141 of epoch 1
+
+With the corrected model every run passes on the RTL and on every netlist,
+and coverage and mutants run inside the grade's own configurations. The
+partition is signed off, also under the release bars, and the top is open
+on its two tool rows alone::
+
+   PASS  bench        16 of 16 items passed, 217 s        (eoc_partition_g140)
+   PASS  gatesim      24 of 24 items passed, 763 s
+   PASS  coverage     3 of 3 items passed, 295 s
+   PASS  mutants      2 of 2 items passed, 936 s
+   PASS  drc          3 of 3 items passed, 2981 s
+   SIGNOFF PASS eoc_partition_g140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS eoc_partition_g140: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+
+   PASS  gatesim      24 of 24 items passed, 323 s        (eoc_top_g140)
+   PASS  mutants      2 of 2 items passed, 1052 s
+   SIGNOFF OPEN eoc_top_g140 (not signed off): 29 passed; open: parasitics, electrical; not applicable: frozen, rebuilt, faults
+
+The top's power now comes from the default workload again, 187.60 mW
+against 187.56 mW from seed 2 before, and was recorded with ``--record``.
+Every other figure is as in the first runs. The two tool rows were tried
+again with signoff 1.6d, and their reasons still hold: the matrix ports
+have no top-level wire to extract, and each is buffered inside its
+partition.
 
 The project's own checks on the grade (``make g140-checks``) all pass:
 
@@ -263,7 +279,7 @@ Release 1.1's figures are from its release run (``release.rst``).
      - 5962.08 x 2003.40 um
    * - Power, partition / top (workload)
      - 37.46 / 162.99 mW
-     - 43.04 / 187.56 mW
+     - 43.04 / 187.60 mW
    * - Static IR drop, partition / top (limit 1.5% each)
      - 0.10% / 1.05%
      - 0.08% / 1.22%
@@ -284,10 +300,10 @@ was placed afresh with the same cells and came to 53.09% there.
 Not run or open
 ---------------
 
-- ``--release`` sign-off of the partition cannot pass while the bench's
-  ``saturated`` run fails on the model fault.
-- eqcheck was not run on the grade's netlists; sign-off's own equivalence
-  check passed at both levels.
+- The grade's placed partition is proved equal to the grade's RTL by the
+  equivalence tool (``make g140-equiv``, in CI), as release 1.0's is. The
+  grade's synthesized top was not run through it; sign-off's own
+  equivalence check passed at both levels.
 - The top's repair sessions in shift mode set the functional crossing
   bounds again on every register of the two clocks, the derandomizer SRAMs'
   clock pins among them, so the flow's shift report shows the SRAMs' own

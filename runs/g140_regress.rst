@@ -151,64 +151,56 @@ Through sign-off
 
 ``signoff run CONFIG --only design,bench`` runs the design's own bench alone
 (``bench/runs: 12 runs``) and never builds an ``[[extra_bench]]``. The extra
-runs are built and run by ``coverage`` and ``mutants``, at the first clock's
-period. With scratch configurations that add the extra bench to the grade's
-and to 1.1's configurations over fresh copies of the sources:
+benches are built and run by ``coverage`` and ``mutants``, at the first
+clock's period, and they do not count at a release. While the lock held its
+first reference model, the locked ``saturated`` run failed at 7.142 ns and
+``coverage`` and ``mutants`` refused to start::
 
-* grade top and partition, ``--only design,bench,coverage,mutants``: both
-  extra runs pass at 7.142 ns in the coverage build, but ``bench`` fails on
-  the locked ``saturated`` run, and ``coverage`` and ``mutants`` refuse to
-  start::
+   error run: with no mutant on, run test=saturated,seed=3 of eoc_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR at 36832.1 ns, hit_window: frame 9 (crossing 87, window 1267..1274) carries hit 1213bd8d stamped at crossing 1014 of epoch 1
 
-     error run: with no mutant on, run test=saturated,seed=3 of eoc_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR at 36832.1 ns, hit_window: frame 9 (crossing 87, window 1267..1274) carries hit 1213bd8d stamped at crossing 1014 of epoch 1
+The draw was then run only at 8.474 ns on the 1.1 copy and at 7.142 ns on a
+scratch description without ``saturated``. With the lock's corrected model
+every locked run passes at 7.142 ns, and both draws now run inside the
+grade's own configurations. With 1.1's top and the review's pre-fix matcher,
+``coverage`` fails on both extra runs of this bench::
 
-* 1.1's top with the review's pre-fix matcher, ``--only design,bench,coverage``:
-  the 12 locked runs pass, and ``coverage`` fails on both extra runs::
-
-     error run: run test=wrap of eoc_regress_tb does not pass: BENCH FAIL, after: ERROR at 12612.1 ns, exact_set: frame 2 (crossing 214) lacks hit p0 c0 r0 px0 stamp 159 charge 0 captured at crossing 418
+   error run: run test=wrap of eoc_regress_tb does not pass: BENCH FAIL, after: ERROR at 12612.1 ns, exact_set: frame 2 (crossing 214) lacks hit p0 c0 r0 px0 stamp 159 charge 0 captured at crossing 418
 
 Mutants and coverage
 --------------------
 
-The grade's draw could not be run, as above. The grade's RTL is 1.1's RTL
-(the clock patch changes only the design description), so the draw is the
-same. It was run twice: at 8.474 ns on the 1.1 copy with the extra bench,
-and at 7.142 ns on the grade's copy with a scratch design description that
-leaves out the locked ``saturated`` run (so those figures are not the
-grade's sign-off figures)::
+The grade's RTL is 1.1's RTL (the clock patch changes only the design
+description), so the draw is the same at both periods. Sign-off's runs of
+the grade's configurations on the grade's databases::
 
-   signoff run <1.1 top with the extra bench> --only design,bench,coverage,mutants        463 s, 617 s with four runs
-   signoff run <1.1 partition with the extra bench> --only design,bench,coverage,mutants  241 s, 259 s with four runs
-   signoff run <grade top without saturated> --only design,bench,coverage,mutants         493 s, 618 s with four runs
+   signoff run signoff/eoc_top_g140.toml --only lock,design,coverage,mutants        470 s
+   signoff run signoff/eoc_partition_g140.toml --only lock,design,coverage,mutants  291 s
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Locked bench alone
-     - With ``wrap`` and ``lead``
-     - With all four runs
-   * - 1.1 top at 8.474 ns, all / control
-     - 30 of 30 / 18 of 20
-     - 30 of 30 / 18 of 20
-     - 30 of 30 / 18 of 20
-   * - 1.1 partition at 8.474 ns, all / control
+     - Locked bench alone (binds at a release)
+     - With the regression and scan-rate benches
+   * - grade top at 7.142 ns, all / control
+     - 29 of 30 / 18 of 20
+     - 30 of 30 / 19 of 20
+   * - grade partition at 7.142 ns, all / control
      - 30 of 30 / 19 of 20
      - 30 of 30 / 19 of 20
-     - 30 of 30 / 19 of 20
-   * - grade top at 7.142 ns without ``saturated``, all / control
-     - 29 of 30 / 17 of 20
-     - 29 of 30 / 17 of 20
+   * - 1.1 top at 8.474 ns, all / control (earlier run)
+     - 30 of 30 / 18 of 20
      - 30 of 30 / 18 of 20
 
-Coverage was the same in every run: 100% of lines and 99.4% of branches at
-the top (314 of 316), 100% and 99.5% in the partition. The two branches
-not reached at the top are the crossing FIFO's full case
-(``eoc_crossing_sync.sv:44``) and the saturation of the empty-grant count in
-the end word (``eoc_trigger_matcher.sv:700``).
+Coverage is 100% of lines at both levels and 99.4% of branches at the top
+(314 of 316), 99.5% in the partition. The two branches not reached at the
+top are the crossing FIFO's full case (``eoc_crossing_sync.sv:44``) and the
+saturation of the empty-grant count in the end word
+(``eoc_trigger_matcher.sv:700``).
 
-At 7.142 ns two mutants survive that the locked bench catches at 8.474 ns,
-and both are killed by the new runs:
+Three mutants of the grade's top survive the locked bench at 7.142 ns (23,
+92 and 96), and the extra benches kill 23 and 96. Mutant 104 needed an extra
+run only while the locked ``saturated`` run could not start:
 
 .. list-table::
    :header-rows: 1
@@ -225,14 +217,58 @@ and both are killed by the new runs:
        7.142 ns they trail by 37 and are written before the early stop.
      - caught by ``phases`` (its hand-applied form fails ``phases`` at both
        periods)
+   * - 96, hold set on a rewind of partition 0's buffer 0 that has credit
+     - After a rewind, buffer 0 waits one more cycle before it reads again.
+       Sign-off mutates one generate instance (buffer 0 only), so in a load
+       where both buffers are dense the other buffer fills the idle cycle,
+       and only the split between the halves changes (192/191 hits became
+       172/213 in the first scan-rate load).
+     - caught by ``eoc_scan_rate_tb`` ``shared_port``: with one half dense
+       and the other sparse, each sparse pair that takes the port makes the
+       dense buffer rewind with nothing to fill the wait, and the age limit
+       turns the wait into a count (below)
    * - 104, ``consume[0]`` stuck at 0 for partition 1's count of crossings
        left
      - The scan reads on to the next note, and the release pointer stays at
        the window start. At 8.474 ns only ``saturated`` caught it.
      - caught by ``pairs`` (first trigger truncated at phase 13, second
-       frame missing hits, at both periods)
+       frame missing hits, at both periods); with the corrected model the
+       locked ``saturated`` run catches it at 7.142 ns too
 
-The survivors that remain are those of ECO 1's record, at both periods.
+``tests/bench/eoc_scan_rate_tb.sv`` has one run, ``shared_port``, at
+``LATENCY`` 100 and ``SETTLE`` 56. Two rounds saturate partition 0 over a
+32-crossing window with both buffers dense, at ``AGE_LIMIT`` 111, and the
+frame must hold at least 95% of the cycles to the age limit in hits, since
+the port carries one word a cycle. Four more rounds, at ``WINDOW`` 52, make
+one half dense and the other sparse, twice each way, with ``AGE_LIMIT`` set
+so that the cut comes about 161 cycles after the trigger. The sum of a
+half's two dense rounds must be at least ``2 x (floor(AGE_LIMIT x 25 /
+period) - 39)``. The allowances of 5% and 39 cycles are measured, not
+specified, and must be measured again if the matcher's reading changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design, built as sign-off builds it
+     - 7.142 ns, half 0 / half 1 (bound)
+     - 8.474 ns, half 0 / half 1 (bound)
+   * - no mutant
+     - 256 / 256 (244), pass
+     - 259 / 258 (246), pass
+   * - mutant 96 (buffer 0)
+     - 234 / 256, fail
+     - 227 / 258, fail
+   * - hold on every rewind in both buffers (by hand)
+     - 234 / 229, fail; both-dense rounds 343 against 369
+     - 231 / 226, fail; both-dense rounds 287 against 311
+   * - buffer 1 alone (by hand)
+     - 256 / 229, fail
+     - 259 / 227, fail
+
+The correct design clears the bound by 12 hits in each half at both
+periods. A run takes 1.0 to 1.5 s.
+
+The survivors that remain:
 
 .. list-table::
    :header-rows: 1
@@ -247,26 +283,23 @@ The survivors that remain are those of ECO 1's record, at both periods.
        Before that the note lies behind the release pointer by at most the
        words of ``WINDOW + SETTLE + 2`` crossings plus one note step, 144
        crossings, which is 504 words at 7.142 ns, under the 512 at which the
-       comparison would wrap. Equivalent for legal settings, with 8 words to
-       spare at the grade's ratio (ECO 1's record gave about 422 words at
-       8.474 ns).
-   * - top 96, hold set on a rewind that has credit
-     - Each rewind waits about one cycle longer. The specification bounds a
-       scan only by the age limit, and a crossing lasts 3.5 cycles in the
-       grade, so the saturated scan's margin in crossings is wider than at
-       8.474 ns.
-   * - partition 110, the merge's ``taking`` stuck at 1
-     - Only the order between columns changes, which the specification
-       leaves free.
+       comparison would wrap. The release pointer only moves forward, so
+       the named note never moves it. No port shows the mutant at legal
+       settings, with 8 words to spare at the grade's ratio (about 422 words
+       at 8.474 ns). This was reasoned from the RTL; the scan-rate bench
+       passes with it.
+   * - partition 110, the merge's ``taking`` stuck at 1 (``|in_valid``)
+     - In a cycle with no valid input the round-robin start returns to
+       input 0. A waiting input keeps ``|in_valid`` high, so it is still
+       served within eight words and the merge wait behind ``SETTLE`` is
+       unchanged. The order between columns after an idle cycle changes, and
+       with it the order of hits in a frame and the acknowledge times at the
+       matrix ports. The specification leaves both free, so no specified
+       behaviour catches it.
 
 Not run or open
 ---------------
 
-* The grade's own mutants and coverage, which wait for the locked
-  ``saturated`` run to pass at 7.142 ns. ``--only bench`` never runs the
-  extra bench, and until then ``coverage`` and ``mutants`` cannot either.
-* The partition's draw at 7.142 ns (only the top's was run without
-  ``saturated``).
 * The E7 fault is shown through overwritten words that stop the scan. A
   release past the check pointer that is not written over before the head
   reads on changes nothing at the ports and is not caught.
@@ -280,5 +313,6 @@ Not run or open
   and charge was credited with the sent word (``hit_window: frame 5
   (crossing 11, window 679..686) carries hit 146eab43 stamped at crossing
   173``). ``pairs`` now has two pairs and a shorter saturated load, which
-  still catches mutant 104. The model's weakness stays.
-* Gate-level runs of the extra bench were not made.
+  still catches mutant 104. The lock's corrected model takes the lookup by
+  window, and the four-pair form was not run again.
+* Gate-level runs of the extra benches were not made.

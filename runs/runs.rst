@@ -307,3 +307,33 @@ placed standard-cell area without fill, decap and taps.
      - n/a
      - n/a
      - ``g140.rst``
+   * - eoc_partition
+     - grade G140, whole sign-off with the lock's corrected model, same
+       databases; SIGNOFF PASS, also under ``--release``
+     - +0.348
+     - 0
+     - +0.116 (all modes and corners)
+     - 0.0988
+     - 0
+     - 658,751
+     - ``g140.rst``
+   * - eoc_top
+     - grade G140, whole sign-off with the corrected model, same databases;
+       OPEN on the two tool rows alone, power from the default workload
+     - +0.203
+     - 0
+     - +0.142 (all modes and corners)
+     - 0.0990
+     - 0
+     - 209,527
+     - ``g140.rst``
+   * - eoc_partition
+     - release 1.1, ``--release`` sign-off with the corrected model;
+       SIGNOFF PASS
+     - +0.354
+     - 0
+     - +0.104 (all modes and corners)
+     - n/a
+     - 0
+     - 659,866
+     - ``release.rst``
