@@ -105,8 +105,8 @@ first lock failed when the newer hit was sent while the older was still
 first in its queue. The 10 failing seeds at 7.142 ns were exactly those with
 a collision at the lookup.
 
-The current lock's model takes the lookup by window, so the fault is closed
-for every configuration, and nothing in the design changed. On this model
+From commit 556960b on, the lock's model takes the lookup by window, so the
+fault is closed for every configuration, and nothing in the design changed. On this model
 ``make g140-key-trace`` still finds a collision at the lookup in 10 of the
 30 seeds at 7.142 ns and in none at 8.474 ns, and every seed passes at both
 periods. ``make g140-seeds`` runs every locked run at 8.474 ns and

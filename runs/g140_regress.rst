@@ -173,8 +173,8 @@ The grade's RTL is 1.1's RTL (the clock patch changes only the design
 description), so the draw is the same at both periods. Sign-off's runs of
 the grade's configurations on the grade's databases::
 
-   signoff run signoff/eoc_top_g140.toml --only lock,design,coverage,mutants        470 s
-   signoff run signoff/eoc_partition_g140.toml --only lock,design,coverage,mutants  291 s
+   signoff run signoff/eoc_top_g140.toml --only lock,design,coverage,mutants        466 s
+   signoff run signoff/eoc_partition_g140.toml --only lock,design,coverage,mutants  269 s
 
 .. list-table::
    :header-rows: 1
