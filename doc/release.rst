@@ -4,23 +4,23 @@ Grayling-EOC releases
 Release 2.0
 -----------
 
-Release 2.0 is commit 97fdfa9, the speed grade G140: release 1.1's function
-with ``clk_ro`` at 140 MHz (7.142 ns) at the slow corner, both levels
-synthesized and laid out afresh. A double column can deliver 35 Mhits/s and
-a partition absorb 280 Mhits/s. Releases 1.0 and 1.1 still build and sign
-off from the same commit with their verdicts, and their databases came out
-as before (``runs/g140.rst``). Every result below was made from that commit
-on a clean checkout (``runs/release.rst``).
+Release 2.0 is commit 75cfb79, the speed grade G140: release 1.1's
+function with ``clk_ro`` at 140 MHz (7.142 ns) at the slow corner, both
+levels synthesized and laid out afresh. A double column can deliver
+35 Mhits/s and a partition absorb 280 Mhits/s. Releases 1.0 and 1.1 still
+build and sign off from the same commit with their verdicts. Every result
+below was made from that commit on a clean checkout (``runs/release.rst``).
 
-The grade is not signed off. Every timing, physical, equivalence and
-constraint check passes at both levels, but the locked testbench's
-reference model fails one run at the grade's clock ratio, and one more on
-the top's final netlist. It credits a sent hit to an older captured hit of
-the same content, which happens at 3.5 cycles a crossing because saturated
-regions repeat their 8-bit stamps exactly 256 crossings apart. The design
-sends the right words (``runs/g140_function.rst``). The bench is locked, so
-these runs stand in ``signoff/pending``, with the coverage and mutant checks
-that need every run to pass.
+The grade's partition is signed off, also under the release bars, and its
+top ends open on the two items that the sign-off command cannot judge at a
+top, as release 1.1's does. A first candidate of this release (97fdfa9)
+ended open on a fault of the locked testbench's reference model, which
+credited a sent hit to an older captured hit of the same content. At 3.5
+cycles a crossing saturated regions repeat their 8-bit stamps exactly 256
+crossings apart, so the fault showed only at the grade's ratio. The lock
+now holds the corrected model (commit 556960b), the design did not change,
+and the bench, gate simulation, coverage and mutants run inside the grade's
+own configurations (``runs/g140_function.rst``).
 
 What changed against 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -47,6 +47,12 @@ What changed against 1.1
        sign-off's
    * - No RTL change
      - No path report of the grade called for one (``runs/g140.rst``)
+   * - The scan-rate bench (``tests/bench/eoc_scan_rate_tb.sv``) beside the
+       regression bench, in the grade's sign-off and in CI
+     - It catches a slower re-read in either buffer, which the other
+       benches missed (``runs/g140_regress.rst``)
+   * - The grade's placed partition proved equal to its RTL in CI
+     - As release 1.0's is
 
 Sign-off
 ~~~~~~~~
@@ -55,27 +61,31 @@ Sign-off
    :header-rows: 1
 
    * - Configuration
-     - Whole sign-off (``make -j4 signoff``)
+     - Whole sign-off (``make -j3 signoff``)
      - Setup / hold
    * - ``eoc_partition_g140``
-     - SIGNOFF OPEN on the bench fault's runs
+     - SIGNOFF PASS, and SIGNOFF PASS under ``--release``
      - +0.348 / +0.116 ns
    * - ``eoc_top_g140``
-     - SIGNOFF OPEN on the bench fault's runs and the two tool rows
+     - SIGNOFF OPEN on the two tool rows alone
      - +0.203 / +0.142 ns
    * - ``eoc_partition_eco1``, ``eoc_partition`` (1.1, 1.0)
-     - SIGNOFF PASS, as released
+     - SIGNOFF PASS, as released; ``eoc_partition_eco1`` also under
+       ``--release``, which release 1.1 never ran
      - as released
    * - ``eoc_top_eco1``, ``eoc_top`` (1.1, 1.0)
      - SIGNOFF OPEN on the two tool rows, as released
      - as released
 
-The project's own checks pass on the grade: flat timing across both levels
-in every mode at slow and fast (worst setup +0.203 ns, worst hold
-+0.069 ns), ``clk_ro`` insertion 2.876 ns and skew 0.299 ns at slow, hold
-buffers 0.82% and 2.01%, channels 39.84 um, utilization 51.98%, scan shift
-through all 20 chains, and the four-state reset check. The partition's run
-under ``--release`` fails, because the release bars allow nothing open.
+On the grade's top the locked bench catches 29 of 30 mutants and 18 of 20 in
+control logic, and with the regression and scan-rate benches 30 of 30 and
+19 of 20. The partition's draw is 30 of 30 and 19 of 20. Coverage is 100%
+of lines and 99.4% of branches at the top, 99.5% in the partition. The
+project's own checks pass on the grade: flat timing across both levels in
+every mode at slow and fast (worst setup +0.203 ns, worst hold +0.069 ns),
+``clk_ro`` insertion 2.876 ns and skew 0.299 ns at slow, hold buffers 0.82%
+and 2.01%, channels 39.84 um, utilization 51.98%, scan shift through all 20
+chains, and the four-state reset check.
 
 Open items
 ~~~~~~~~~~
@@ -86,22 +96,18 @@ Open items
    * - Item
      - Best figure
      - Reason
-   * - Locked bench at 7.142 ns: ``saturated``, and ``workload`` on the
-       top's final netlist
-     - one hit each misattributed by the reference model; both pass with
-       its lookup alone corrected
-     - A fault of the locked bench's model, not of the design. Coverage and
-       mutants cannot run while a run fails; scratch runs without
-       ``saturated`` caught 30 of 30 and 18 of 20 mutants
-       (``runs/g140_regress.rst``).
-   * - One merge saturated at the reset settings
-     - 8 of 16 triggers lose in-window hits untruncated, at 7.142 ns only
-     - A buffer releases only behind what both buffers have checked, so the
-       saturated one fills. Found by the grade's probes; not fixed, as the
-       grade keeps 1.1's function.
-   * - ``LATENCY`` 126 and more with a saturated partition
-     - untruncated frames lack hits, at both periods
-     - Release 1.1 has it too. Found by the grade's probes; not fixed.
+   * - Idle buffer holds a lone trigger's release
+     - at 7.142 ns 4 saturated double columns on one merge, two lone
+       triggers, lose 9 of 26 hits untruncated; in release 1.1 at
+       ``LATENCY`` 110 and more
+     - Traced to ``checked_left_q`` (specification, Known faults of the
+       grade). A fix of one gate is proposed in ``g140/fixes/``; the grade
+       keeps 1.1's function.
+   * - Start note older than the record
+     - from ``LATENCY`` 126 with a saturated partition, at both periods
+     - Traced to the 128-crossing record. A fix of two gates is proposed.
+       Both fixes together fail the locked ``late_quiet`` run, which the
+       next release must settle with the testbench's owners.
    * - ``eoc_top_g140``: ``parasitics`` and ``electrical:port_buffers``
      - 3,300 matrix ports without top-level wire or buffer
      - As at release 1.0: the ports meet the partitions' pins by abutment.
@@ -116,9 +122,9 @@ Hand-off
 
 ``make handoff`` builds the grade's views into ``build/g140/handoff``
 beside release 1.1's, and its ``MANIFEST.tsv`` opens with ``# databases:
-speed grade G140 of release 1.1, clk_ro at 140 MHz``: 30 files, the SDC of
-every mode at the grade's period among them, and the comparison of the top
-timed over the partition's Liberty with flat timing.
+speed grade G140 of release 1.1, clk_ro at 140 MHz``: 30 files, the SDC
+of every mode at the grade's period among them, and the comparison of the
+top timed over the partition's Liberty with flat timing.
 
 
 Release 1.1

@@ -4,7 +4,134 @@ Release runs
 Release 2.0
 -----------
 
-Release 2.0, the speed grade G140, is commit 97fdfa9. A fresh clone of it,
+Release 2.0, the speed grade G140, is commit 75cfb79, with the lock's
+corrected reference model. A fresh clone of it, with an empty ``build/``
+and an empty home folder, ran ``make -j3 signoff``, then ``make handoff``
+(release 1.1's views and the grade's) beside the sign-off of both ECO 1's
+and the grade's partitions under ``--release``, and then ``make
+handoff-abstract``. A fresh clone of 8c09e41, which differs from the
+release commit only in the scan-rate bench's rounds and in records, ran
+``.ci/run`` alone before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make -j3 signoff``
+     - every part exit 0: ``eoc_partition``, ``eoc_partition_eco1`` and
+       ``eoc_partition_g140`` SIGNOFF PASS, ``eoc_top``, ``eoc_top_eco1``
+       and ``eoc_top_g140`` SIGNOFF OPEN on the two tool rows alone, the own
+       checks of all three passing
+     - 98 min (5,856 s), three chains side by side, load up to about 42
+   * - ``make handoff``
+     - ``PASS hand-off manifest build/g140/handoff/MANIFEST.tsv: 30 files``
+       (the grade's, with its abstract comparison) and ``PASS hand-off
+       manifest build/handoff/MANIFEST.tsv: 29 files`` (release 1.1's)
+     - 16 min (943 s), beside the two ``--release`` runs
+   * - ``make handoff-abstract``
+     - release 1.1's comparison added: ``... build/handoff/MANIFEST.tsv: 30
+       files``
+     - under 1 min
+   * - ``signoff run signoff/eoc_partition_g140.toml --release``
+     - ``SIGNOFF PASS eoc_partition_g140: 29 passed; not applicable: lock,
+       frozen, rebuilt, levels, faults``
+     - 19 min (1,168 s), beside the hand-off
+   * - ``signoff run signoff/eoc_partition_eco1.toml --release``
+     - ``SIGNOFF PASS eoc_partition_eco1: 30 passed; not applicable: lock,
+       rebuilt, levels, faults``, the first run of release 1.1 under the
+       release bars
+     - 18 min (1,105 s), beside the hand-off
+   * - ``.ci/run`` (``make ci``), 8c09e41, alone
+     - passed, with both placed partitions proved equal to their RTL
+     - 15 min 35 s (935 s)
+
+The verdicts::
+
+   SIGNOFF PASS eoc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS eoc_partition_g140: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS eoc_partition_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN eoc_top (not signed off): 28 passed; open: parasitics, electrical; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF OPEN eoc_top_g140 (not signed off): 28 passed; open: parasitics, electrical; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF OPEN eoc_top_eco1 (not signed off): 29 passed; open: parasitics, electrical; not applicable: lock, rebuilt, faults
+
+``lock`` is not applicable in the clone, which has no locked reference
+copies beside it; in the working tree it passes for every configuration.
+Every configuration gave the setup and hold slack, power and IR drop of its
+record again, and its ``record`` check passed against
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup / hold (ns)
+     - Power (mW)
+     - IR drop
+   * - ``eoc_partition`` (1.0)
+     - +1.692 / +0.125
+     - 36.82
+     - 0.10%
+   * - ``eoc_top`` (1.0)
+     - +1.266 / +0.115
+     - 160.43
+     - 1.03%
+   * - ``eoc_partition_eco1`` (1.1)
+     - +0.354 / +0.104
+     - 37.46
+     - 0.10%
+   * - ``eoc_top_eco1`` (1.1)
+     - +1.215 / +0.113
+     - 162.99
+     - 1.05%
+   * - ``eoc_partition_g140``
+     - +0.348 / +0.116
+     - 43.04
+     - 0.08%
+   * - ``eoc_top_g140``
+     - +0.203 / +0.142
+     - 187.60
+     - 1.22%
+
+With the corrected model the bench, gate simulation (24 of 24 runs at each
+level), coverage and mutants pass at every configuration. The grade's top
+draw is caught 29 of 30 and 18 of 20 by the locked bench alone, which binds
+at a release, with survivor 92 left after the extra benches; the partition's
+is 30 of 30 and 19 of 20, with survivor 110. Releases 1.0 and 1.1 keep their
+survivors (1.0's top 95, 108 and 109; 1.1's top 92 and 96, whose configuration
+does not take the scan-rate bench).
+
+The own checks on the grade (``build/checks/g140``)::
+
+   PASS flat timing func slow: setup WNS 0.203 ns TNS 0.000 ns, hold WNS 0.357 ns TNS 0.000 ns
+   PASS flat timing shift fast: setup WNS 23.017 ns TNS 0.000 ns, hold WNS 0.069 ns TNS 0.000 ns
+   PASS clock tree clk_ro slow: insertion 2.876 ns (limit 5.1), skew 0.299 ns (limit 0.6), 25516 registers
+   PASS clock tree clk_bx slow: insertion 1.698 ns (limit 2.7), skew 0.097 ns (limit 0.5), 210 registers
+   PASS clock tree clk_link slow: insertion 1.806 ns (limit 2.7), skew 0.149 ns (limit 0.5), 296 registers
+   PASS hold buffers eoc_partition: 0.82% of standard cell area (5378 of 658751 um2), limit 8%
+   PASS hold buffers eoc_top: 2.01% of standard cell area (4213 of 209527 um2), limit 8%
+   PASS channels: all 3 at most 40.0 um
+   PASS utilization: within 51% to 53%        (eoc_partition: 51.98%, 40018 cells)
+   scan shift: eoc_top passes, 20 chains
+   scan shift: eoc_partition passes, 4 chains
+   xcheck_reset: every output of the top is known from reset on
+
+The floorplan and pin checks of both placed grade levels passed as part of
+``make g140-checks``.
+
+The grade's top timed over the partition's Liberty against flat timing
+(``build/g140/handoff/reports/abstract_comparison.txt``)::
+
+   mode     corner abstract setup flat setup difference abstract hold flat hold difference
+   func     slow            0.149      0.203     -0.054         0.422     0.357     +0.065
+   func     fast            1.789      1.814     -0.025         0.142     0.117     +0.025
+   shift    fast           23.016     23.017     -0.001         0.112     0.069     +0.043
+
+Release 2.0, first candidate
+----------------------------
+
+The first candidate of release 2.0, the speed grade G140, was commit 97fdfa9. A fresh clone of it,
 with an empty ``build/``, ran ``make -j4 signoff``, then ``make handoff``
 (release 1.1's views and the grade's), ``make handoff-abstract`` and the
 grade partition's sign-off under ``--release``. Later fresh clones ran ``.ci/run`` with an empty home folder: d5d4ce9

@@ -15,21 +15,23 @@ to 35 Mhits/s.
 
 ![eoc_top of the grade G140 after routing: four partitions along the north edge, the monitor keep-out on the south edge, the frame builder and derandomizer SRAMs in the east band](doc/images/eoc_top_g140.png)
 
-The block is **not signed off**. Release 2.0 (commit 97fdfa9,
-`doc/release.rst`) builds both levels afresh at 7.142 ns from release 1.1's
-sources (`runs/g140.rst`). Every timing, physical, equivalence and
-constraint check passes at both of its levels, and so does every check of
-the project's own. Its partition and top end SIGNOFF OPEN on runs of the
-locked testbench that fail on a fault of the bench's reference model at
-the grade's clock ratio: it credits a sent hit to an older hit of the same
-content, and the design sends the right words (`runs/g140_function.rst`).
-Coverage and mutants need every run to pass and wait with them. The grade's
-probes also found two loads that lose in-window hits without the truncated
-bit, one of them in release 1.1 too; they are open items with failing
-tests. Release 1.1 (commit e6a54f2) is release 1.0 with ECO 1 laid into its
-routed databases (`runs/eco1.rst`); its partitions end SIGNOFF PASS and its
-tops SIGNOFF OPEN on two items that the sign-off command cannot judge,
-which the grade's top has open too. The 3,300 matrix ports meet the partitions' pins by
+The block is **not signed off** as a whole, because each top level has two
+items open that the sign-off command cannot judge. Release 2.0 (commit
+75cfb79, `doc/release.rst`) builds both levels afresh at 7.142 ns from
+release 1.1's sources (`runs/g140.rst`). Its partition ends SIGNOFF PASS,
+also under the release bars, and its top SIGNOFF OPEN on those two items
+alone. Every other check passes at both levels, and so does every check of
+the project's own. An earlier candidate of the grade ended open on a fault
+of the locked testbench's reference model, which credited a sent hit to an
+older hit of the same content at the grade's clock ratio; the lock now
+holds the corrected model, and the design did not change
+(`runs/g140_function.rst`). The grade's probes found two loads that lose
+in-window hits without the truncated bit, in release 1.1 too. Their causes
+and proposed fixes are in the specification's known faults, and they stay
+open items with failing tests (`runs/g140_losses.rst`). Release 1.1 (commit
+e6a54f2) is release 1.0 with ECO 1 laid into its routed databases
+(`runs/eco1.rst`); its partitions end SIGNOFF PASS and its tops SIGNOFF OPEN
+on the same two items. The 3,300 matrix ports meet the partitions' pins by
 abutment, so they have no top-level wire to extract and their port buffers
 sit inside the partitions; the floorplan check (`pins:sides`) and the
 partition's own items stand in. `signoff/pending` lists every open item
@@ -38,23 +40,23 @@ with its reason.
 ## Targets and results
 
 Figures come from `make signoff`, `make handoff` and `make handoff-abstract`
-on clean checkouts of the release commits (`runs/release.rst`): 97fdfa9 for
-the grade G140 and e6a54f2 for release 1.1. The run at 97fdfa9 signed off
-releases 1.0 and 1.1 again with the verdicts and figures of their release
-notes.
+on clean checkouts of the release commits (`runs/release.rst`): 75cfb79
+for the grade G140 and e6a54f2 for release 1.1. The run at 75cfb79 signed
+off releases 1.0 and 1.1 again, with the corrected model, with the verdicts
+and figures of their release notes.
 
-| Target | Specification | Release 1.1, 118 MHz (e6a54f2) | Grade G140, 140 MHz (97fdfa9) | Run |
+| Target | Specification | Release 1.1, 118 MHz (e6a54f2) | Grade G140, 140 MHz (75cfb79) | Run |
 |---|---|---|---|---|
 | Setup at slow | WNS >= 0 at 8.474 / 7.142 ns | partition +0.354 ns, top +1.215 ns | partition +0.348 ns, top +0.203 ns | sign-off `slack` |
 | Hold, func/shift/capture, slow and fast | >= 0 | partition +0.104 ns, top +0.113 ns | partition +0.116 ns, top +0.142 ns | sign-off `slack` |
 | Flat timing across both levels, every mode, slow and fast | >= 0 | setup +0.354 ns, hold +0.080 ns | setup +0.203 ns, hold +0.069 ns | own checks |
 | Longest crossing bound | <= 8.0 / 7.0 ns | 8.0 ns | 7.0 ns | sign-off `sdc` |
-| Saturated partition, reset settings, one trigger | every in-window hit, not truncated | 46 or 48 of 48 in 14 triggers, none truncated | every hit sent; the bench's model misattributes one (listed) | bench `test=saturated` |
+| Saturated partition, reset settings, one trigger | every in-window hit, not truncated | 46 or 48 of 48 in 14 triggers, none truncated | 56 of 56 in 14 triggers, none truncated | bench `test=saturated` |
 | Partition hits per 1000 cycles | >= 1980 | 1998 | 1998 | bench `test=workload` |
 | Column hits per 1000 cycles | >= 248 | 248 | 248 | bench `test=workload` |
 | Link words per 1000 cycles | >= 495 | 500 | 500 | bench `test=workload` |
-| Mutants caught (top draw, all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | not run: a bench run fails; 30 of 30 / 18 of 20 in a scratch run without it | sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | 100% / 99% | not run, as mutants; 100% / 99.4% in the scratch run | sign-off `coverage` |
+| Mutants caught (top draw, all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | 29 of 30 / 18 of 20 by the locked bench, 30 of 30 / 19 of 20 with the extra benches | sign-off `mutants` |
+| Coverage, lines / branches | 90% / 90% | 100% / 99% | 100% / 99.4% | sign-off `coverage` |
 | Cells at synthesis, partition / top | at most 1.5 x 32,000 / 1.5 x 22,000 | 34,185 / 7,750 | 34,209 / 7,718 | sign-off `size` |
 | Placed cells, whole block | about 75,000 | 170,571 | 170,879 (4 x 40,018 + 10,807) | own checks |
 | Partition outline | at most 1,580,000 / 1,660,000 um2 | 1460.64 x 1073.52 um, 1,568,026 um2 | 1460.64 x 1088.64 um, 1,590,111 um2 | sign-off `goals` |
@@ -83,9 +85,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the testbench through the sign-off command on the 1.0 sources, on
 ECO 1's patched copy and on the grade's copy at 7.142 ns, the regression
-bench of the matcher's release rules at both ratios, the partition's flow
-through scan stitching for release 1.0 and for the grade, equivalence of
-the 1.0 netlist with the RTL, the early sign-off, and the floorplan and scan
+and scan-rate benches at both ratios, the partition's flow through scan
+stitching for release 1.0 and for the grade, equivalence of both placed
+partitions with their RTL, the early sign-off, and the floorplan and scan
 check. `make signoff` builds both levels of release 1.0 to GDS from a clean
 checkout, lays ECO 1 into them (`make eco1-layout`), builds both levels of
 the grade G140 afresh (`make g140-layout`), runs the whole sign-off of every
@@ -101,6 +103,9 @@ part of its hand-off). `doc/integration.rst` says how to use them.
 `make bench` runs the testbench locally, `make eco1-bench` on the patched
 copy and `make g140-bench` on the grade's; `make g140-probes` measures the
 grade's function beside the bench (`runs/g140_function.rst`).
+`make g140-faults` and `make eco1-faults` run the known losses' failing
+tests, and `make g140-fix-trial` tries their proposed fixes on copies
+(`runs/g140_losses.rst`).
 
 The project needs:
 
@@ -120,8 +125,8 @@ The project needs:
 | `constraints/` | SDC for `func`, `shift` and `capture` at both levels |
 | `flow/` | layout stages, from floorplan to GDS and hand-off views; `flow/eco/` the ECO stage on routed databases |
 | `eco/` | ECO 1: patches of the RTL, model and bench, applied by make to a copy in `build/eco1` |
-| `g140/` | the speed grade G140: its make include, clock patch and the probes of its function |
-| `tests/` | the regression bench of the matcher's release rules, and the cases that each own check must reject |
+| `g140/` | the speed grade G140: its make include, clock patch, the probes of its function and the proposed fixes of its known losses |
+| `tests/` | the regression and scan-rate benches, the fault bench with the known losses' failing runs, and the cases that each own check must reject |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | plan, interface specification, integration notes, design review, release note |
