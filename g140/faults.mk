@@ -8,7 +8,7 @@ FAULT_RUNS := one_merge deep_latency one_merge_small one_merge_latency deep_late
 # is COPY/design.json and runs it in COPY/faults
 define faults
 	rm -rf $(1)/faults && mkdir -p $(1)/faults
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module eoc_fault_tb -Mdir $(1)/faults/obj \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -Itests/bench --top-module eoc_fault_tb -Mdir $(1)/faults/obj \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))') \
 	  tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(1)/src/model/eoc_model.sv $(1)/src/tb/eoc_stimulus.sv \
 	  $(1)/src/tb/eoc_matrix_model.sv tests/bench/eoc_fault_tb.sv \
@@ -50,7 +50,7 @@ g140-loss-trace: $(call content,g140/probes/trace_one_merge.patch g140/probes/tr
 	for loss in one_merge deep_latency; do \
 	  mkdir -p $(G140_TRACES)/$$loss/tests/bench && cp tests/bench/eoc_fault_tb.sv $(G140_TRACES)/$$loss/tests/bench/ && \
 	  (cd $(G140_TRACES)/$$loss && patch -s -p1 < $(CURDIR)/g140/probes/trace_$$loss.patch) && \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module eoc_fault_tb -Mdir $(G140_TRACES)/$$loss/obj \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -Itests/bench --top-module eoc_fault_tb -Mdir $(G140_TRACES)/$$loss/obj \
 	    $$(python3 -c 'import json; print(" ".join(json.load(open("$(G140)/design.json"))["files"]))') \
 	    tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(G140)/src/model/eoc_model.sv $(G140)/src/tb/eoc_stimulus.sv \
 	    $(G140)/src/tb/eoc_matrix_model.sv $(G140_TRACES)/$$loss/tests/bench/eoc_fault_tb.sv \

@@ -129,7 +129,7 @@ REGRESS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # at each period given, else at the copy's own
 define regress_bench
 	rm -rf $(1)/regress/$(2) && mkdir -p $(1)/regress/$(2)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module $(2) -Mdir $(1)/regress/$(2)/obj \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -Itests/bench --top-module $(2) -Mdir $(1)/regress/$(2)/obj \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))') \
 	  tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(1)/src/model/eoc_model.sv $(1)/src/tb/eoc_stimulus.sv \
 	  $(1)/src/tb/eoc_matrix_model.sv tests/bench/$(2).sv \

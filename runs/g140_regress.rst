@@ -11,7 +11,11 @@ locked bench leaves alive at the grade's ratio. It reuses the locked matrix mode
 stimulus package and reference model of the patched copy, drives the design
 through its ports only (command packets, the link held in reset, the matrix
 model), and ends with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off takes it as an
-extra bench.
+extra bench. It shares its harness (clocks, the design at its ports with
+the matrix model, command packets, the link receiver and the sequence
+helpers) with the scan-rate and fault benches through
+``tests/bench/eoc_bench_harness.svh``, and its start and end of a run with
+the scan-rate bench through ``tests/bench/eoc_bench_sequences.svh``.
 
 .. list-table::
    :header-rows: 1

@@ -126,7 +126,7 @@ The project needs:
 | `flow/` | layout stages, from floorplan to GDS and hand-off views; `flow/eco/` the ECO stage on routed databases |
 | `eco/` | ECO 1: patches of the RTL, model and bench, applied by make to a copy in `build/eco1` |
 | `g140/` | the speed grade G140: its make include, clock patch, the probes of its function and the proposed fixes of its known losses |
-| `tests/` | the regression and scan-rate benches, the fault bench with the known losses' failing runs, and the cases that each own check must reject |
+| `tests/` | the regression and scan-rate benches and the fault bench with the known losses' failing runs, on a shared harness, and the cases that each own check must reject |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | plan, interface specification, integration notes, design review, release note |
