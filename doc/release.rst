@@ -4,7 +4,7 @@ Grayling-EOC releases
 Release 2.0
 -----------
 
-Release 2.0 is commit 75cfb79, the speed grade G140: release 1.1's
+Release 2.0 is commit 426cfe0, the speed grade G140: release 1.1's
 function with ``clk_ro`` at 140 MHz (7.142 ns) at the slow corner, both
 levels synthesized and laid out afresh. A double column can deliver
 35 Mhits/s and a partition absorb 280 Mhits/s. Releases 1.0 and 1.1 still

@@ -4,14 +4,12 @@ Release runs
 Release 2.0
 -----------
 
-Release 2.0, the speed grade G140, is commit 75cfb79, with the lock's
-corrected reference model. A fresh clone of it, with an empty ``build/``
-and an empty home folder, ran ``make -j3 signoff``, then ``make handoff``
-(release 1.1's views and the grade's) beside the sign-off of both ECO 1's
-and the grade's partitions under ``--release``, and then ``make
-handoff-abstract``. A fresh clone of 8c09e41, which differs from the
-release commit only in the scan-rate bench's rounds and in records, ran
-``.ci/run`` alone before it.
+Release 2.0, the speed grade G140, is commit 426cfe0, with the lock's
+corrected reference model. On a new machine, a fresh clone of it, with an
+empty ``build/`` and an empty home folder, ran ``.ci/run`` alone, then
+``make -j3 signoff``, then ``make handoff`` (release 1.1's views and the
+grade's) beside the sign-off of both ECO 1's and the grade's partitions
+under ``--release``, and then ``make handoff-abstract``.
 
 .. list-table::
    :header-rows: 1
@@ -19,33 +17,39 @@ release commit only in the scan-rate bench's rounds and in records, ran
    * - Command
      - Result
      - Time
+   * - ``.ci/run`` (``make ci``), alone
+     - passed, with both placed partitions proved equal to their RTL and
+       the regression and scan-rate benches passing at 7.142 and 8.474 ns
+     - 14 min 49 s (889 s)
    * - ``make -j3 signoff``
      - every part exit 0: ``eoc_partition``, ``eoc_partition_eco1`` and
        ``eoc_partition_g140`` SIGNOFF PASS, ``eoc_top``, ``eoc_top_eco1``
        and ``eoc_top_g140`` SIGNOFF OPEN on the two tool rows alone, the own
        checks of all three passing
-     - 98 min (5,856 s), three chains side by side, load up to about 42
+     - 96 min (5,762 s), three chains side by side
    * - ``make handoff``
      - ``PASS hand-off manifest build/g140/handoff/MANIFEST.tsv: 30 files``
        (the grade's, with its abstract comparison) and ``PASS hand-off
        manifest build/handoff/MANIFEST.tsv: 29 files`` (release 1.1's)
-     - 16 min (943 s), beside the two ``--release`` runs
+     - 18 min (1,105 s), beside the two ``--release`` runs
    * - ``make handoff-abstract``
      - release 1.1's comparison added: ``... build/handoff/MANIFEST.tsv: 30
        files``
-     - under 1 min
+     - under 1 min (12 s)
    * - ``signoff run signoff/eoc_partition_g140.toml --release``
      - ``SIGNOFF PASS eoc_partition_g140: 29 passed; not applicable: lock,
        frozen, rebuilt, levels, faults``
-     - 19 min (1,168 s), beside the hand-off
+     - 21 min (1,240 s), beside the hand-off
    * - ``signoff run signoff/eoc_partition_eco1.toml --release``
      - ``SIGNOFF PASS eoc_partition_eco1: 30 passed; not applicable: lock,
-       rebuilt, levels, faults``, the first run of release 1.1 under the
-       release bars
-     - 18 min (1,105 s), beside the hand-off
-   * - ``.ci/run`` (``make ci``), 8c09e41, alone
-     - passed, with both placed partitions proved equal to their RTL
-     - 15 min 35 s (935 s)
+       rebuilt, levels, faults``, release 1.1 under the release bars
+     - 22 min (1,296 s), beside the hand-off
+
+The same runs on a clean clone of 75cfb79, which differs from 426cfe0 only
+in the extra benches, before they shared one harness, and in records, gave
+the same verdicts and figures, with ``make -j3 signoff`` in 98 min (5,856
+s); ``.ci/run`` on a clean clone of 8c09e41 passed alone in 15 min 35 s
+(935 s).
 
 The verdicts::
 

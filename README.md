@@ -17,7 +17,7 @@ to 35 Mhits/s.
 
 The block is **not signed off** as a whole, because each top level has two
 items open that the sign-off command cannot judge. Release 2.0 (commit
-75cfb79, `doc/release.rst`) builds both levels afresh at 7.142 ns from
+426cfe0, `doc/release.rst`) builds both levels afresh at 7.142 ns from
 release 1.1's sources (`runs/g140.rst`). Its partition ends SIGNOFF PASS,
 also under the release bars, and its top SIGNOFF OPEN on those two items
 alone. Every other check passes at both levels, and so does every check of
@@ -40,12 +40,12 @@ with its reason.
 ## Targets and results
 
 Figures come from `make signoff`, `make handoff` and `make handoff-abstract`
-on clean checkouts of the release commits (`runs/release.rst`): 75cfb79
-for the grade G140 and e6a54f2 for release 1.1. The run at 75cfb79 signed
+on clean checkouts of the release commits (`runs/release.rst`): 426cfe0
+for the grade G140 and e6a54f2 for release 1.1. The run at 426cfe0 signed
 off releases 1.0 and 1.1 again, with the corrected model, with the verdicts
 and figures of their release notes.
 
-| Target | Specification | Release 1.1, 118 MHz (e6a54f2) | Grade G140, 140 MHz (75cfb79) | Run |
+| Target | Specification | Release 1.1, 118 MHz (e6a54f2) | Grade G140, 140 MHz (426cfe0) | Run |
 |---|---|---|---|---|
 | Setup at slow | WNS >= 0 at 8.474 / 7.142 ns | partition +0.354 ns, top +1.215 ns | partition +0.348 ns, top +0.203 ns | sign-off `slack` |
 | Hold, func/shift/capture, slow and fast | >= 0 | partition +0.104 ns, top +0.113 ns | partition +0.116 ns, top +0.142 ns | sign-off `slack` |
