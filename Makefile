@@ -25,8 +25,9 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include g140/g140.mk
+include eco/eco2.mk
 
-.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks ci-g140 signoff handoff
+.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks ci-g140 ci-eco2 signoff handoff
 
 all: layout
 
@@ -35,7 +36,7 @@ bench:
 	tb/run_bench.sh
 
 # continuous integration
-ci: ci-bench ci-flow ci-equiv ci-early ci-checks ci-g140
+ci: ci-bench ci-flow ci-equiv ci-early ci-checks ci-g140 ci-eco2
 
 ci-bench: $(ECO1)/design.json
 	$(SIGNOFF) run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
@@ -69,6 +70,19 @@ ci-g140-flow:
 	$(MAKE) g140-equiv
 	$(G140_MAKE) flow-check-partition
 	$(SIGNOFF) run signoff/eoc_partition_g140.toml --early $(G140)/eoc_partition/stitch.def --out build/ci/partition_g140_early
+
+# ECO 2: the locked bench with ECO 2's bench patch and the completeness runs,
+# on release 1.2 at 8.474 ns and release 2.1 at 7.142 ns
+ci-eco2:
+	$(MAKE) eco2-src
+	$(MAKE) -j3 ci-eco2-bench ci-g140-eco2-bench eco2-faults
+
+.PHONY: ci-eco2-bench ci-g140-eco2-bench
+ci-eco2-bench:
+	$(SIGNOFF) run signoff/eoc_top_eco2.toml --only design,bench --out build/ci/top_eco2_bench
+
+ci-g140-eco2-bench:
+	$(SIGNOFF) run signoff/eoc_top_g140_eco2.toml --only design,bench --out build/ci/top_g140_eco2_bench
 
 # Sign-off of both levels of release 1.0, of ECO 1 and of the speed grade
 # G140, from their layouts, then the project's own checks on each. Every part

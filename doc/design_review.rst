@@ -369,3 +369,186 @@ records, and the SRAM's Liberty file.
      - The caps are 298 rows, 1460.64 x 1134.00 um for the partition and
        5962.08 x 2048.76 um for the top.
      - sign-off's ``die_area_um2`` goals; the project's utilization check
+
+Functional ECO 2: completeness under a full buffer
+--------------------------------------------------
+
+ECO 2 moves a trigger's end moment to the last wait of a merge on a full
+buffer plus ``SETTLE``, in every rule that finishes a scan, and makes the
+lone release follow the scan at every legal ``LATENCY``. The plan's section
+on it had been reviewed before the work began (C1 to C5). The patch was
+then reviewed by a reviewer who had no part in it, given the requirements,
+the plan, the specification and the patch. The reviewer worked the cases
+through the RTL and simulated each doubtful one on copies of releases 1.2
+and 2.1, with a bench of random legal settings at their extremes, which
+gave D1 to D9. The fixes were reviewed again in the same way (F1 to F5).
+
+The plan's own review asked for these, and the patch answers them as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Id
+     - Answer in the patch
+     - Covered by
+   * - C1
+     - Every finishing rule takes the moved end. The counts of crossings
+       left are 9 bits wide and follow every wait during the scan, and the
+       scan no longer falls back to holding the release at its window start.
+     - ``c1_lone_after_fill`` in ``tests/bench/eoc_eco2_tb.sv`` at both
+       periods (``make eco2-faults``), failing on releases 1.1 and 2.0
+       (``make eco2-faults-before``); ``random_completeness``
+   * - C2
+     - The patch adds 67 registers. Release 1.2's ECO stage recovers area by
+       smaller drives on paths with slack before it places the change, with
+       its ``cells_resized`` goal set from that count.
+     - Release 1.2's ECO record (``runs/eco2.rst``), sign-off's ECO goals
+       and the project's utilization check
+   * - C3
+     - The locked ``full_buffer`` load allows truncation of its second
+       trigger and still demands completeness if it ends untruncated. A new
+       load keeps the case's intent under the corrected release.
+     - ``late_quiet`` with ECO 2's bench patch at both periods
+   * - C4
+     - The onset of a full buffer and the settings in which a saturated
+       merge's triggers end truncated are measured on the ECO 2 copies.
+     - ``fill_band`` and the onset probe on the ECO 2 copies
+       (``runs/eco2.rst``); the specification's figures
+   * - C5
+     - A wait is recorded only from the first crossing after a reset or
+       clear, is cleared by both, and is compared as an age that expires at
+       240 crossings.
+     - ``reset_ro_traffic`` at both periods
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - At 7.142 ns, ``LATENCY`` 95, ``WINDOW`` 15, ``SETTLE`` 110,
+       ``AGE_LIMIT`` 135 and trigger pairs that keep merge 0's buffer full,
+       hits waited up to 128 crossings in the matrix. A later lone trigger
+       (window 43 to 57) read first a word stamped 168 and written about
+       crossing 40. Its offset of 125 from the window start lay past
+       ``WINDOW + SETTLE``, so the stamp rule stopped the buffer after one
+       word, and the trigger ended untruncated with 52 of its 104 timely
+       hits. The end had not moved, because the last wait lay before the
+       window.
+     - The stamp rule stops a scan only on a word that the count places at
+       most 2 crossings before the end moment, where a word stamped past the
+       end must be written. Without a count it is off while a wait is
+       recorded. The specification states the limit of stamp comparison.
+     - ``long_fill`` and ``random_completeness`` at both periods
+   * - D2
+     - serious
+     - The buffer's registered ready let it reach 512 words. A mark taken
+       then lies 512 words past the release pointer, which the release takes
+       for one behind, so a buffer full for longer than ``LATENCY`` + 16
+       crossings never released again (``LATENCY`` 20, ``WINDOW`` 1,
+       ``SETTLE`` 126, ``AGE_LIMIT`` 209, double columns 0 to 3 saturated,
+       triggers in two consecutive crossings). Release 1.1 has the same
+       fault.
+     - Ready drops at 510 words, so a buffer holds at most 511, and the full
+       flag that records a wait uses the same threshold.
+     - ``full_hold`` at both periods
+   * - D3
+     - serious at settings away from reset
+     - At ``LATENCY`` 0, ``WINDOW`` 71, ``SETTLE`` 56, ``AGE_LIMIT`` 230,
+       two triggers 63 crossings apart, the first slowed by the hit port:
+       the record of the last ended window is dropped when its start is 224
+       crossings old, while the second trigger, whose window overlaps it,
+       was still reading, and 37 hits went out twice. Release 1.1 has the
+       same fault. The widened random run found it from ``LATENCY`` +
+       ``AGE_LIMIT`` of 190 up.
+     - The overlap with the last ended window is taken when a head starts,
+       as an offset from its own window start, from a count of crossings
+       since the older window's start that saturates at 511. It does not age
+       while the head is open.
+     - ``long_fill`` and ``random_completeness`` at both periods
+   * - D4
+     - minor
+     - With one wait crossing for both buffers, an idle buffer whose end had
+       moved kept its whole count until the end passed, and held the lone
+       release at the scan's start.
+     - A buffer that had checked every word written by the last cycle
+       counts as none left.
+     - ``random_completeness``; ``one_merge_small``
+   * - D5
+     - minor
+     - The release's checked offset was 8 bits, while the span less the
+       larger count reaches 395 when both buffers are done. The wrap only
+       held the release back.
+     - The checked offset is 9 bits.
+     - reading; ``random_completeness``
+   * - D6
+     - minor
+     - The specification named only a wait in the first cycle of a crossing
+       as a cause of the count ending one crossing early. A scan that starts
+       in that cycle after a wait does the same.
+     - Both are named, with the margin that covers them.
+     - "Completeness under a full buffer" in the specification
+   * - D7
+     - minor
+     - The patch adds more registers than the plan's 18, so release 1.2 needs
+       more area recovery than the plan sized.
+     - The recovery and its goal are set from the patch's own count.
+     - Release 1.2's ECO record
+   * - D8
+     - serious
+     - Without ECO 2's bench patch, release 1.2 fails the locked
+       ``late_quiet`` run: the second trigger of ``full_buffer`` ends
+       truncated in all four partitions, as the plan foresaw.
+     - ECO 2's bench patch, as the plan states it.
+     - ``late_quiet`` with the bench patch at both periods
+   * - D9
+     - minor
+     - The specification lacked the onset, the band of truncating settings
+       and the saturated scan's margin measured on the ECO 2 design.
+     - Measured on the ECO 2 copies and stated.
+     - ``runs/eco2.rst``; the specification's figures
+   * - F1
+     - serious
+     - The caught-up test of D4's fix compared the check pointer with the
+       write pointer in the cycle the scan started, while the check pointer
+       still held the start note. A head whose note was too old starts at the
+       release pointer, so with neither buffer written since that note both
+       counted as caught up for a cycle and the release jumped past 425 unread
+       words (``LATENCY`` 0, ``WINDOW`` 6, ``SETTLE`` 121, ``AGE_LIMIT`` 230,
+       partition 0 saturated, triggers at crossings 22 and 30). The trigger
+       ended truncated, with 30 in-window hits overwritten.
+     - The caught-up flag is cleared in the cycle a scan starts.
+     - reading; ``random_completeness``
+   * - F2
+     - serious
+     - Part of D3: the newer trigger also sent overlap hits of an older
+       trigger that had ended truncated, which must be counted as lost.
+     - D3's fix.
+     - ``random_completeness``
+   * - F3
+     - minor
+     - The review's scratch bench failed a run on a hit word that matched
+       two captured hits, where the reference model credits by the frame's
+       window.
+     - None in the design. The project's bench checks the same case and
+       fails only for two such hits inside one window.
+     - ``key_lookup`` in ``tests/bench/eoc_eco2_tb.sv``
+   * - F4
+     - minor
+     - The specification gave no limit for the delay from stamp to write at
+       which stamps still compare with a window.
+     - The limit of 240 - ``WINDOW`` crossings and the outcome beyond it are
+       stated.
+     - "Completeness under a full buffer" in the specification
+   * - F5
+     - minor
+     - The register count of D7 grew with the fixes.
+     - Release 1.2's recovery is sized from the final count.
+     - Release 1.2's ECO record

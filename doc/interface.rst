@@ -813,3 +813,161 @@ Scan cost above states that a lone trigger's long scan does not fill the
 buffers, so the locked run and this specification disagree once the lone
 release works at every ``LATENCY``. The next release must settle that
 with the testbench's owners before it takes both fixes.
+
+Completeness under a full buffer (releases 1.2 and 2.1)
+-------------------------------------------------------
+
+Releases 1.2 and 2.1 are releases 1.1 and 2.0 with functional ECO 2, which
+changes the partition's trigger matcher and latency buffers. A trigger that ends without the
+truncated bit has sent every hit whose stamp lies in its window and whose
+delay from its stamp to its write into the latency buffer, less the time
+its merge waited on a full buffer, is within ``SETTLE``. Time spent waiting
+on a full buffer is the block's own and never counts against ``SETTLE``.
+Any other trigger ends truncated. The rules that decide where a hit goes
+are unchanged, so a hit still goes out at most once and only with a
+trigger whose window holds its stamp.
+
+Releases 1.1 and 2.0 end a buffer's scan at the first word written after
+``bx_now`` passed the window's end plus ``SETTLE``. That assumes every hit
+captured in time is written by then, and a full buffer breaks it: its merge
+waits, hits wait in the staging buffers and the matrix, and they are written
+after the end moment. The two known faults below make a lone trigger fill
+the buffer. Other fills are part of normal operation and stay: two open
+triggers, the frame builder waiting on a full derandomizer, and, at
+7.142 ns, a ``LATENCY`` so high that a saturated buffer cannot hold the
+window's words even with the release following the scan.
+
+The last wait
+~~~~~~~~~~~~~
+
+A merge waits on a full buffer when it holds a word while its buffer is
+full. Ready is registered, so the buffer stops taking words once it holds
+510 and holds at most 511. Releases 1.1 and 2.0 stopped at 511 and could
+reach 512, where a mark lies exactly 512 words past the release pointer and
+the release takes it for one behind, so a buffer that stayed full past
+``LATENCY`` + 16 crossings kept its release for good. The matcher keeps the
+crossing ``L`` of the last wait of either merge, with a valid bit:
+
+- ``L`` takes ``bx_now`` in every cycle in which a merge waits, from the
+  first crossing after a ``rst_ro_n`` release or a clear on. A merge held
+  while the buffer is not yet ready after a reset therefore sets nothing,
+  and a wait in the crossings of a clear leaves no crossing of the old count.
+- A clear and ``rst_ro_n`` clear the valid bit.
+- ``L`` is compared only as an age, ``bx_now - L``. The valid bit drops when
+  that age reaches 240. A live trigger's window start is at most
+  ``LATENCY + AGE_LIMIT`` <= 230 crossings old, so a wait that could still
+  matter never expires, and no comparison wraps.
+
+A wait counts for the oldest open trigger if ``L`` is not older than the
+window's start. Its end moment is then the later of the window's end and
+``L``, plus ``SETTLE``. A wait inside the window leaves the end where it was.
+
+Every finishing rule takes the moved end:
+
+- The time rule: a buffer has finished once ``bx_now`` has passed the end
+  moment and every word written by then has been read. The scan's end
+  pointer follows the write pointer until the end moment has passed, and a
+  later wait makes it follow the write pointer again. A scan that starts
+  after a moved end has passed takes the live write pointer, which lies
+  beyond the end, rather than the noted one.
+- The count of crossings left, which implements the time rule word by
+  word: each buffer counts down from the span between the scan's start note
+  and the end moment, by the write crossings of the words it checks, and
+  stops at the first word written at or after the end moment. The span
+  takes a wait recorded before the scan started, and every wait during the
+  scan moves the span and both counts by the same step. The counts are 9
+  bits wide. A wait counts only while its trigger is open, at most 251
+  crossings after the window start (the hard limit of 124 crossings past a
+  window end plus ``SETTLE`` of at most 127), ``SETTLE`` is at most 126,
+  and the start note lies at most 17 crossings before the window start, so
+  a span is at most 251 + 1 + 126 + 17 = 395 crossings and always fits.
+  The scan therefore never falls back to holding the release at its window
+  start.
+- The stamp rule (a word stamped past the end stops the scan) is not used
+  once the end has moved, because a stamp cannot be compared with an end
+  more than 127 crossings past the window start. The count and the time
+  rule end such a scan at the moved end. With the end in place, a word
+  stamped past it is written at most 2 crossings before the end moment, so
+  only a word that the count places there stops the scan by its stamp. A
+  hit that waited long behind a full buffer can carry a stamp more than 128
+  crossings older than its write, which wraps into the range past the
+  window, and it must not end the scan. A scan without a count does not use
+  the stamp rule while a wait is recorded.
+
+A buffer that has finished stays finished, and later waits do not move it.
+
+The end moment holds every hit that waited. The arbiters keep arrival order
+while the merge waits, so once the merge runs again every waiting hit is
+written within the merge's share, 144 cycles at a staging depth of 2 (48.8
+crossings at 8.474 ns and 41.1 at 7.142 ns), and a word stamped after the
+end moment is written after all of them. With the 3 crossings of stamp
+offset, synchronizer and pipeline, 51.8 and 44.1 crossings stay under the
+``SETTLE`` minimum of 56. The count takes the span of a wait from a
+register that trails ``bx_now`` by one cycle, so a wait that ends in the
+first cycle of a crossing, or a scan that starts in the first cycle of a
+crossing after a wait, puts the count's end one crossing early, which that
+margin covers.
+
+One crossing serves both buffers. The plan keeps one per buffer, and a
+single one is cheaper by 9 registers and a comparator. It moves a buffer's
+end as far as the other merge's waits, never less than its own, so the
+buffer reads on further but misses nothing. A trigger ends when both
+buffers have finished, so its end moment is the later of the two buffers'
+ends either way, and the same loads end truncated. A buffer whose merge did
+not wait reads on to the other's end, which in the loads that fill one
+buffer is a merge with few hits. Once it has read every word written so far
+it no longer holds the release back (see below).
+
+The release of a lone trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a trigger is the only one in its partition's queue, the buffers
+release the words written before the crossing of the last word that both
+buffers have checked. That crossing is the start note's crossing plus the
+span less the larger of the two counts. Two changes keep a lone trigger
+from filling the buffers at any legal ``LATENCY``:
+
+- A buffer whose scan is done, or that has checked every word written so
+  far, counts as none left, so an idle buffer no longer holds the release
+  at the scan's start (the fault "Idle buffer holds the release"), also
+  while a moved end keeps its scan open.
+- A scan without a held start note counts its crossings from the first
+  crossing of the group of 16 that holds ``T - LATENCY - 2``, where the
+  buffers' own note has put the release pointer, and keeps its count (the
+  fault "Start note too old").
+
+Stamps are 8 bits, so a hit compares correctly with a window only while its
+delay from stamp to write stays under 240 - ``WINDOW`` crossings (169 at the
+largest ``WINDOW`` of 71). A hit that waited longer behind a full buffer can
+be taken for one 256 crossings later and go out with a later trigger. A
+trigger that reaches its age limit releases the buffers well before that,
+but a trigger held at its end word by a link backlog has no such bound. The
+longest delay seen in the runs of ECO 2 was 133 crossings.
+
+A merge that keeps waiting keeps moving the end moment, and the age limit
+then truncates the trigger. That is the specified outcome for a buffer that
+stays full, for example two triggers open on a saturated merge, or a
+saturated merge at a ``LATENCY`` in the fill band at 7.142 ns.
+
+Overlapping windows
+~~~~~~~~~~~~~~~~~~~
+
+Releases 1.1 and 2.0 drop the record of the last ended window when its
+start is 224 crossings old, so that a stamp 256 crossings later is never
+taken for it. The legal settings keep a trigger open until its own window
+start is up to 230 crossings old, and an older window that overlaps it can
+then be about 300 crossings old. With overlapping windows and ``LATENCY`` +
+``AGE_LIMIT`` from about 190 up, the overlap's hits could go out a second
+time, or with the newer trigger when the older one had ended truncated
+(``LATENCY`` 0, ``WINDOW`` 71, ``SETTLE`` 56, ``AGE_LIMIT`` 230 and two
+triggers 63 crossings apart sent 37 hits twice at 8.474 ns).
+
+ECO 2 takes the overlap when a head starts: the number of crossings from
+the head's window start to the end of the last ended window, or none. It
+comes from a count of crossings since the last ended window's start, which
+saturates at 511 and is cleared by a counter clear, so a window that can no
+longer overlap is never taken for one that does. A word whose offset from
+the head's window start is below the overlap belongs to the older trigger.
+It is not sent, and it is counted as lost when the older trigger's scan had
+not reached it. The record of the older window's start now serves only the
+lost count of words outside the head's window.
