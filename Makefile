@@ -84,13 +84,15 @@ ci-eco2-bench:
 ci-g140-eco2-bench:
 	$(SIGNOFF) run signoff/eoc_top_g140_eco2.toml --only design,bench --out build/ci/top_g140_eco2_bench
 
-# Sign-off of both levels of release 1.0, of ECO 1 and of the speed grade
-# G140, from their layouts, then the project's own checks on each. Every part
+# Sign-off of both levels of release 1.0, of ECO 1, of the speed grade G140
+# and of ECO 2 on release 1.1 and on the grade, from their layouts, then the
+# project's own checks on each. Every part
 # runs, and those of a release, ECO or grade go side by side under make -j;
 # the target fails if any part fails. A top runs after its partition, whose
 # report it reads.
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_PARTS := partition top checks eco1-partition eco1-top eco1-checks g140-partition g140-top g140-checks
+SIGNOFF_PARTS := partition top checks eco1-partition eco1-top eco1-checks g140-partition g140-top g140-checks \
+  eco2-partition eco2-top eco2-checks g140-eco2-partition g140-eco2-top g140-eco2-checks
 
 # $(call signoff_part,NAME,COMMAND): runs one part and notes its exit status
 define signoff_part
@@ -126,6 +128,24 @@ signoff-g140-top: g140-top signoff-g140-partition
 
 signoff-g140-checks: signoff-g140-top
 	$(call signoff_part,g140-checks,$(MAKE) -k g140-checks)
+
+signoff-eco2-partition: eco2-partition
+	$(call signoff_part,eco2-partition,$(SIGNOFF) run signoff/eoc_partition_eco2.toml)
+
+signoff-eco2-top: eco2-top signoff-eco2-partition
+	$(call signoff_part,eco2-top,$(SIGNOFF) run signoff/eoc_top_eco2.toml)
+
+signoff-eco2-checks: signoff-eco2-top
+	$(call signoff_part,eco2-checks,$(MAKE) -k eco2-checks)
+
+signoff-g140-eco2-partition: g140-eco2-partition
+	$(call signoff_part,g140-eco2-partition,$(SIGNOFF) run signoff/eoc_partition_g140_eco2.toml)
+
+signoff-g140-eco2-top: g140-eco2-top signoff-g140-eco2-partition
+	$(call signoff_part,g140-eco2-top,$(SIGNOFF) run signoff/eoc_top_g140_eco2.toml)
+
+signoff-g140-eco2-checks: signoff-g140-eco2-top
+	$(call signoff_part,g140-eco2-checks,$(MAKE) -k g140-eco2-checks)
 
 signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	@status=0; for part in $(SIGNOFF_PARTS); do \

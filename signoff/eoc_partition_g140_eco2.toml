@@ -1,0 +1,203 @@
+include = ["signoff/eoc_partition_g140.limits.toml", "signoff/eoc_partition.common.toml"]
+design = "build/g140_eco2/designs/eoc_partition.json"
+
+# Release 2.1: ECO 2 in the trigger matcher, patched in eco/ and laid into
+# release 2.0's routed database at 7.142 ns
+[files]
+synth = "build/g140_eco2/synth/eoc_partition/synth.v"
+def = "build/g140_eco2/eoc_partition/final.def"
+gds = "build/g140_eco2/eoc_partition/final.gds"
+
+[frozen]
+start = "build/g140/eoc_partition/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the partition's abstract and its place at the top stay those of release 2.0"
+
+# Regression runs of the matcher's release rules (review items E6 and E7 of
+# ECO 1) and of two mutants that the locked bench misses at 7.142 ns, with
+# the rest of the top around the partition. Sign-off runs them under
+# coverage and mutants.
+[[extra_bench]]
+top = "eoc_regress_tb"
+timescale = "1ns/1ps"
+files = ["build/g140_eco2/src/rtl/eoc_sync.sv", "build/g140_eco2/src/rtl/eoc_reset_sync.sv", "build/g140_eco2/src/rtl/eoc_clock_mux.sv", "build/g140_eco2/src/rtl/eoc_clock_root.sv", "build/g140_eco2/src/rtl/eoc_command_decoder.sv", "build/g140_eco2/src/rtl/eoc_crossing_counter.sv", "build/g140_eco2/src/rtl/eoc_crossing_sync.sv", "build/g140_eco2/src/rtl/eoc_config.sv", "build/g140_eco2/src/rtl/eoc_frame_builder.sv", "build/g140_eco2/src/rtl/eoc_derandomizer.sv", "build/g140_eco2/src/rtl/eoc_secded_encoder.sv", "build/g140_eco2/src/rtl/eoc_link_tx.sv", "build/g140_eco2/src/rtl/eoc_top.sv", "build/g140_eco2/src/model/eoc_model.sv", "build/g140_eco2/src/tb/eoc_stimulus.sv", "build/g140_eco2/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_regress_tb.sv"]
+plusargs = ["+test=wrap", "+test=lead", "+test=phases", "+test=pairs"]
+
+# The scan's rate with both buffers sharing the hit port, which catches a
+# hold on every rewind that the other benches miss
+[[extra_bench]]
+top = "eoc_scan_rate_tb"
+timescale = "1ns/1ps"
+files = ["build/g140_eco2/src/rtl/eoc_sync.sv", "build/g140_eco2/src/rtl/eoc_reset_sync.sv", "build/g140_eco2/src/rtl/eoc_clock_mux.sv", "build/g140_eco2/src/rtl/eoc_clock_root.sv", "build/g140_eco2/src/rtl/eoc_command_decoder.sv", "build/g140_eco2/src/rtl/eoc_crossing_counter.sv", "build/g140_eco2/src/rtl/eoc_crossing_sync.sv", "build/g140_eco2/src/rtl/eoc_config.sv", "build/g140_eco2/src/rtl/eoc_frame_builder.sv", "build/g140_eco2/src/rtl/eoc_derandomizer.sv", "build/g140_eco2/src/rtl/eoc_secded_encoder.sv", "build/g140_eco2/src/rtl/eoc_link_tx.sv", "build/g140_eco2/src/rtl/eoc_top.sv", "build/g140_eco2/src/model/eoc_model.sv", "build/g140_eco2/src/tb/eoc_stimulus.sv", "build/g140_eco2/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_scan_rate_tb.sv"]
+plusargs = ["+test=shared_port"]
+
+# Modes. Shift and capture run on the 50 ns scan clock, as in release 1.1.
+# Budgets toward the top on clk_ro take half the grade's period on each side
+# in functional mode, and those of release 1.1 in the test modes.
+[[mode]]
+name = "func"
+sdc = ["constraints/eoc_partition_g140_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eoc_partition_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/eoc_partition_capture.sdc"]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_strobe"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_strobe"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_now*"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_now*"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_trigger"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_trigger"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_clear"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_clear"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "hit_credit"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "hit_credit"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_ro_n"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_ro_n"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "hit_valid"
+modes = ["func"]
+output_ns = [-0.3, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_valid"
+modes = ["shift", "capture"]
+output_ns = [-0.3, 4.2]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_word*"
+modes = ["func"]
+output_ns = [-0.3, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_word*"
+modes = ["shift", "capture"]
+output_ns = [-0.3, 4.2]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_last"
+modes = ["func"]
+output_ns = [-0.3, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_last"
+modes = ["shift", "capture"]
+output_ns = [-0.3, 4.2]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.3, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [-0.3, 4.2]
+load_ff = 20
+
+# Targets of the ECO: sign-off's own count of the layout of the stand-in RTL
+# patch, with a little in hand. They must be set again from the real patch's
+# layout before its sign-off run. Release 2.0's partition has room under the
+# window's top, so no area is recovered and no release cell moves.
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 130
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 440

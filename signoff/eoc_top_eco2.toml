@@ -1,0 +1,48 @@
+include = ["signoff/eoc_top.limits.toml", "signoff/eoc_top.common.toml", "signoff/eoc_top.modes.toml"]
+design = "build/eco2/design.json"
+
+# Release 1.2: release 1.1's top, unchanged in function, laid again into its
+# routed database over the partition's ECO 2 views
+[files]
+synth = "build/eco2/synth/eoc_top/synth.v"
+def = "build/eco2/eoc_top/final.def"
+gds = "build/eco2/eoc_top/final.gds"
+
+[[macro]]
+name = "eoc_partition"
+lef = "build/eco2/eoc_partition/views/eoc_partition.lef"
+gds = "build/eco2/eoc_partition/final.gds"
+lib = { slow = "build/eco2/eoc_partition/views/eoc_partition_slow.lib", typical = "build/eco2/eoc_partition/views/eoc_partition_typ.lib", fast = "build/eco2/eoc_partition/views/eoc_partition_fast.lib" }
+model = ["build/eco2/src/rtl/eoc_partition.sv"]
+report = "build/signoff/eoc_partition_eco2/report.json"
+
+[frozen]
+start = "build/eco1/eoc_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the block's abstract and its pins at the chip stay those of release 1.1"
+
+# Targets of the ECO: the ECO stage's count over the stand-in RTL patch's
+# partition, with a little in hand. They must be set again from the real
+# patch's layout before its sign-off run. The top's RTL does not change, so
+# its cells change only where repair answers the partition's new views. Over
+# the stand-in's views nothing changed, the final DEF equals release 1.1's,
+# and sign-off's frozen check refuses a start that equals the result.
+[[goal]]
+figure = "cells_added"
+max = 5
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 15
