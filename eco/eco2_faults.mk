@@ -76,7 +76,7 @@ eco2-faults-before-g140-run: $(G140)/design.json
 # Releases 1.2 and 2.1; every run must pass.
 .PHONY: eco2-faults eco2-faults-eco2 eco2-faults-g140-eco2
 eco2-faults:
-	$(MAKE) --no-print-directory -k eco2-faults-eco2 eco2-faults-g140-eco2
+	$(MAKE) --no-print-directory -k -j2 eco2-faults-eco2 eco2-faults-g140-eco2
 
 eco2-faults-eco2: $(ECO2)/design.json
 	$(call eco2_faults,$(ECO2))
