@@ -381,7 +381,8 @@ then reviewed by a reviewer who had no part in it, given the requirements,
 the plan, the specification and the patch. The reviewer worked the cases
 through the RTL and simulated each doubtful one on copies of releases 1.2
 and 2.1, with a bench of random legal settings at their extremes, which
-gave D1 to D9. The fixes were reviewed again in the same way (F1 to F5).
+gave D1 to D9. The fixes were reviewed again in the same way (F1 to F5),
+and so were the later fix of D3 and two shorter paths (G1 to G3).
 
 The plan's own review asked for these, and the patch answers them as
 follows.
@@ -402,8 +403,9 @@ follows.
        (``make eco2-faults-before``); ``random_completeness``
    * - C2
      - The patch adds 67 registers. Release 1.2's ECO stage recovers area by
-       smaller drives on paths with slack before it places the change, with
-       its ``cells_resized`` goal set from that count.
+       smaller drives on paths with slack before it places the change, but
+       only 2,240 um2 of them exist, so the patch does not fit release 1.1's
+       partition. This stays open for a smaller patch.
      - Release 1.2's ECO record (``runs/eco2.rst``), sign-off's ECO goals
        and the project's utilization check
    * - C3
@@ -552,3 +554,29 @@ follows.
      - The register count of D7 grew with the fixes.
      - Release 1.2's recovery is sized from the final count.
      - Release 1.2's ECO record
+   * - G1
+     - serious if a legal load reaches it, which is undecided
+     - The span to the last ended window starts from an 8-bit age when the
+       older trigger ends, so it wraps when that end comes 256 or more
+       crossings after the older window's start. With the derandomizer
+       forced full (``LATENCY`` 0, ``WINDOW`` 71, ``SETTLE`` 56,
+       ``AGE_LIMIT`` 230) a head skipped 27 crossings of its own window and
+       ended untruncated with 39 of 62 timely hits, and another sent 6 hits
+       of the older window. No load without a forced stall ended a trigger
+       later than 246 crossings after its window start.
+     - Open. The proposed fix takes the gap from the trigger queue: a
+       saturating count of crossings since the last trigger was queued and
+       one bit per queue entry.
+     - The specification states the limit; no run of the project reaches it
+   * - G2
+     - minor
+     - Under G1's condition the lost count also counts sent words, because
+       the aged record still feeds it.
+     - Open, with G1.
+     - as G1
+   * - G3
+     - minor
+     - The fixes of D3 and of the two paths add 28 registers, 67 in all.
+     - Recorded against the room of release 1.1's partition.
+     - ``runs/eco2.rst``
+

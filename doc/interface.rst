@@ -949,6 +949,52 @@ then truncates the trigger. That is the specified outcome for a buffer that
 stays full, for example two triggers open on a saturated merge, or a
 saturated merge at a ``LATENCY`` in the fill band at 7.142 ns.
 
+Figures of ECO 2
+~~~~~~~~~~~~~~~~
+
+Measured on the ECO 2 design at commit 0bd266f (``runs/eco2.rst``), with
+every double column of a partition saturated unless a line says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 7.142 ns
+     - 8.474 ns
+     - Run
+   * - Saturated scan at the reset settings, last end word after the
+       trigger, and margin to ``AGE_LIMIT`` 87
+     - 84.3 crossings, 2.7
+     - 84.7 crossings, 2.3
+     - ``make eco2-probes``
+   * - The same with one merge saturated
+     - 76.3 crossings, 10.7
+     - 76.6 crossings, 10.4
+     - ``make eco2-probes``
+   * - Smallest ``LATENCY`` at which a saturated buffer fills, with
+       ``AGE_LIMIT`` = min(87, 187 - ``LATENCY``)
+     - 109
+     - 136
+     - ``make eco2-probes``
+   * - ``LATENCY`` from which a saturated partition's triggers end truncated
+       at that ``AGE_LIMIT``, some and all of 16
+     - 105, 112
+     - 105, 112
+     - ``make eco2-probes``
+   * - ``late_quiet``'s ``filled_window`` load: last end word after the
+       trigger, margin to ``AGE_LIMIT`` 80, words read a cycle
+     - 39.7 crossings, 40.3, 0.79 to 0.94
+     - 44.4 crossings, 35.6, 0.83 to 0.94
+     - ``make eco2-window-probe``
+
+Triggers end truncated from ``LATENCY`` 105 because the largest legal
+``AGE_LIMIT`` there falls below the scan's cost of about 84 crossings, well
+before the buffer fills. With merge 0 alone saturated at the reset settings
+the buffer never fills and no trigger ends truncated. ECO 2 adds 67
+registers to the partition, and its synthesized worst estimate at 7.142 ns
+is -0.251 ns, on the path from ``bx_now`` to a count when a scan starts,
+against -0.185 ns for release 2.0.
+
 Overlapping windows
 ~~~~~~~~~~~~~~~~~~~
 
@@ -971,3 +1017,11 @@ the head's window start is below the overlap belongs to the older trigger.
 It is not sent, and it is counted as lost when the older trigger's scan had
 not reached it. The record of the older window's start now serves only the
 lost count of words outside the head's window.
+
+The span is taken from an 8-bit age when the older trigger ends, so the
+overlap is exact only while that end comes within 255 crossings of the older
+window's start. A trigger held at its end word by a full derandomizer for
+more than about 26 crossings past its age limit gets past that, and the
+next head can then skip hits of its own window or send hits of the older
+one. No load of the project reached it without forcing the derandomizer
+full.

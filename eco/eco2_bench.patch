@@ -58,9 +58,9 @@ diff -ruN a/tb/eoc_tb.sv b/tb/eoc_tb.sv
 +  // window. Those hits wait in the staging buffers and the matrix through
 +  // the fill, and the last wait, 83 or 84 crossings after the pair, moves
 +  // the third trigger's end to 7 or 8 crossings after its push. Its scan
-+  // then reads about 90 to 110 words a partition at 0.82 to 0.94 words a
++  // then reads about 90 to 110 words a partition at 0.79 to 0.94 words a
 +  // cycle. The last end word comes 44 crossings after the push at 8.474 ns
-+  // and 37 at 7.142 ns, 36 and 43 crossings before the age limit. A scan
++  // and 40 at 7.142 ns, 36 and 40 crossings before the age limit. A scan
 +  // that started at the moved end and read 110 words at 0.79 a cycle would
 +  // end about 57 crossings after the push at 8.474 ns, still 23 before it.
 +  task automatic filled_window(output int index, output int release_crossing);

@@ -337,3 +337,23 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 659,866
      - ``release.rst``
+   * - eoc_partition
+     - ECO 2 on release 2.0 at 7.142 ns, ECO stage to its own checks; failed
+       utilization (53.11%, 1,444 um2 over the window)
+     - -5.681 (ECO stage)
+     - not read
+     - +0.083 (func fast)
+     - n/a
+     - 0 router markers
+     - 673,161
+     - ``eco2.rst``
+   * - eoc_partition
+     - ECO 2 on release 1.1 at 8.474 ns, area recovery stage; 2,239 of the
+       16,000 um2 wanted found, stage failed before the change was placed
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not routed
+     - 657,627 after recovery
+     - ``eco2.rst``

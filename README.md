@@ -31,7 +31,11 @@ and proposed fixes are in the specification's known faults, and they stay
 open items with failing tests (`runs/g140_losses.rst`). Release 1.1 (commit
 e6a54f2) is release 1.0 with ECO 1 laid into its routed databases
 (`runs/eco1.rst`); its partitions end SIGNOFF PASS and its tops SIGNOFF OPEN
-on the same two items. The 3,300 matrix ports meet the partitions' pins by
+on the same two items. Functional ECO 2, which makes an untruncated trigger
+send every hit it owes when a latency buffer fills, is done in function
+for releases 1.2 and 2.1 but not yet laid out: its patch does not fit
+release 1.1's partition and misses timing in release 2.0's
+(`runs/eco2.rst`). The 3,300 matrix ports meet the partitions' pins by
 abutment, so they have no top-level wire to extract and their port buffers
 sit inside the partitions; the floorplan check (`pins:sides`) and the
 partition's own items stand in. `signoff/pending` lists every open item
@@ -84,14 +88,15 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the testbench through the sign-off command on the 1.0 sources, on
-ECO 1's patched copy and on the grade's copy at 7.142 ns, the regression
+ECO 1's patched copy, on the grade's copy at 7.142 ns and on ECO 2's copies
+at both periods, ECO 2's completeness runs, the regression
 and scan-rate benches at both ratios, the partition's flow through scan
 stitching for release 1.0 and for the grade, equivalence of both placed
 partitions with their RTL, the early sign-off, and the floorplan and scan
 check. `make signoff` builds both levels of release 1.0 to GDS from a clean
 checkout, lays ECO 1 into them (`make eco1-layout`), builds both levels of
 the grade G140 afresh (`make g140-layout`), runs the whole sign-off of every
-level and configuration (`signoff/eoc_*.toml`) and then the project's own
+level and configuration of those releases (`signoff/eoc_*.toml`) and then the project's own
 checks (`scripts/checks.mk`) on each; `make -j4 signoff` runs them side by
 side. `make handoff` then builds the hand-off views of release 1.1 into
 `build/handoff` and of the grade into `build/g140/handoff` (GDS, LEF,
@@ -105,7 +110,14 @@ copy and `make g140-bench` on the grade's; `make g140-probes` measures the
 grade's function beside the bench (`runs/g140_function.rst`).
 `make g140-faults` and `make eco1-faults` run the known losses' failing
 tests, and `make g140-fix-trial` tries their proposed fixes on copies
-(`runs/g140_losses.rst`).
+(`runs/g140_losses.rst`). For ECO 2, `make eco2-bench` and
+`make g140-eco2-bench` run the testbench with ECO 2's patches at each
+period, `make eco2-faults` the completeness runs on releases 1.2 and 2.1
+(which CI runs too) and `make eco2-faults-before` the same runs on 1.1 and
+2.0, where they fail; `make eco2-probes` and `make eco2-window-probe`
+measure the function, and `make eco2-layout g140-eco2-layout` and
+`make signoff-eco2` are the layout and sign-off of releases 1.2 and 2.1,
+which do not close yet (`runs/eco2.rst`).
 
 The project needs:
 
@@ -124,9 +136,9 @@ The project needs:
 | `model/`, `tb/` | reference model and the self-checking testbench |
 | `constraints/` | SDC for `func`, `shift` and `capture` at both levels |
 | `flow/` | layout stages, from floorplan to GDS and hand-off views; `flow/eco/` the ECO stage on routed databases |
-| `eco/` | ECO 1: patches of the RTL, model and bench, applied by make to a copy in `build/eco1` |
+| `eco/` | ECO 1 and ECO 2: patches of the RTL, model and bench, applied by make to copies in `build/`, ECO 2's make includes, a probe and a smaller ECO 2 on trial |
 | `g140/` | the speed grade G140: its make include, clock patch, the probes of its function and the proposed fixes of its known losses |
-| `tests/` | the regression and scan-rate benches and the fault bench with the known losses' failing runs, on a shared harness, and the cases that each own check must reject |
+| `tests/` | the regression and scan-rate benches, the fault bench with the known losses' failing runs and ECO 2's completeness bench, on a shared harness, and the cases that each own check must reject |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | plan, interface specification, integration notes, design review, release note |
