@@ -206,7 +206,11 @@ Open
 - Releases 1.2 and 2.1: no layout inside the utilization window with timing
   met, and so no sign-off. The next step is a smaller patch that keeps the
   function of ``make eco2-faults``, and a placement of the changed cones
-  that meets timing at 7.142 ns.
+  that meets timing at 7.142 ns. Release 1.1's partition holds other area
+  that a recovery could reach: a count of its routed netlist finds 4,699
+  buffers inserted by timing repair (30,939 um2) and 4,959 buffers and
+  inverters from synthesis (27,399 um2), some of which lie on paths with
+  slack at 8.474 ns. Removing buffers was not tried.
 - The overlap with the last ended window is wrong when the older trigger's
   end word goes out 256 or more crossings after its window start (G1, G2).
 - ``make eco2-faults`` takes about 8 minutes, and CI's time with it has to
