@@ -36,7 +36,7 @@ bench:
 	tb/run_bench.sh
 
 # continuous integration
-ci: ci-bench ci-flow ci-equiv ci-early ci-checks ci-g140 ci-eco2
+ci: ci-bench ci-flow ci-equiv ci-early ci-checks ci-late
 
 ci-bench: $(ECO1)/design.json
 	$(SIGNOFF) run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
@@ -59,9 +59,12 @@ ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad
 # grade's copy is made.
 ci-g140:
 	$(MAKE) g140-src
+	$(MAKE) ci-g140-parts
+
+ci-g140-parts:
 	$(MAKE) -j4 ci-g140-bench $(addprefix g140-regress-copy-,$(REGRESS_BENCHES)) ci-g140-flow
 
-.PHONY: ci-g140-bench ci-g140-flow
+.PHONY: ci-late ci-g140-parts ci-eco2-parts ci-g140-bench ci-g140-flow
 ci-g140-bench:
 	$(SIGNOFF) run signoff/eoc_top_g140.toml --only design,bench --out build/ci/top_g140_bench
 
@@ -75,14 +78,30 @@ ci-g140-flow:
 # on release 1.2 at 8.474 ns and release 2.1 at 7.142 ns
 ci-eco2:
 	$(MAKE) eco2-src
-	$(MAKE) -j3 ci-eco2-bench ci-g140-eco2-bench eco2-faults
+	$(MAKE) ci-eco2-parts
 
-.PHONY: ci-eco2-bench ci-g140-eco2-bench
+ci-eco2-parts:
+	$(MAKE) -j4 ci-eco2-bench ci-g140-eco2-bench ci-eco2-faults ci-g140-eco2-faults
+
+# The grade's and ECO 2's parts go side by side once their copies are made.
+# None of them makes a copy or a stamp, so they cannot race on one.
+ci-late:
+	$(MAKE) g140-src
+	$(MAKE) eco2-src
+	$(MAKE) -j2 ci-g140-parts ci-eco2-parts
+
+.PHONY: ci-eco2-bench ci-g140-eco2-bench ci-eco2-faults ci-g140-eco2-faults
 ci-eco2-bench:
 	$(SIGNOFF) run signoff/eoc_top_eco2.toml --only design,bench --out build/ci/top_eco2_bench
 
 ci-g140-eco2-bench:
 	$(SIGNOFF) run signoff/eoc_top_g140_eco2.toml --only design,bench --out build/ci/top_g140_eco2_bench
+
+ci-eco2-faults:
+	$(call eco2_faults,$(ECO2))
+
+ci-g140-eco2-faults:
+	$(call eco2_faults,$(G140_ECO2))
 
 # Sign-off of both levels of release 1.0, of ECO 1 and of the speed grade
 # G140, from their layouts, then the project's own checks on each. Every part
