@@ -213,5 +213,7 @@ Open
   slack at 8.474 ns. Removing buffers was not tried.
 - The overlap with the last ended window is wrong when the older trigger's
   end word goes out 256 or more crossings after its window start (G1, G2).
-- ``make eco2-faults`` takes about 8 minutes, and CI's time with it has to
-  be measured on a clean checkout.
+- ``make eco2-faults`` takes about 8 minutes, most of it building the
+  bench for each copy. CI runs the same runs beside the grade's parts: a
+  clean clone of commit b04591a passed ``.ci/run`` in 855 s, where the
+  same runs in series had taken 1,184 s (commit f3575d5).
