@@ -906,3 +906,14 @@ moment can still lose hits untruncated. A trigger that has finished its scan
 while others wait behind it holds the release by design, and at the grade's
 ratio a buffer fills from ``LATENCY`` 110 even with the release following
 the scan. Only the loads above were run.
+
+Functional ECO 2 fixes both faults and the end rule itself, with a buffer
+that stops at 511 words and an overlap with the last ended window that no
+longer ages (specification, Completeness under a full buffer). Its function
+passes every completeness run at both periods, but the patch adds 67
+registers and about 14,400 um2 of cells, against the plan's two 8-bit
+crossings, two valid bits and a wider count. Release 1.1's partition lies
+220 um2 under the window's top with 2,240 um2 of smaller drives to recover,
+and release 2.0's ECO lays out at 53.11% and misses setup by 5.68 ns, so
+releases 1.2 and 2.1 wait for a smaller patch and a placement of its cones
+that meets timing (``runs/eco2.rst``).
