@@ -210,7 +210,13 @@ Open
   that a recovery could reach: a count of its routed netlist finds 4,699
   buffers inserted by timing repair (30,939 um2) and 4,959 buffers and
   inverters from synthesis (27,399 um2), some of which lie on paths with
-  slack at 8.474 ns. Removing buffers was not tried.
+  slack at 8.474 ns. A scratch trial on the release's database removed at
+  once the 4,269 repair buffers whose outputs keep 1.5 ns of setup slack:
+  that frees 19,300 um2 (51.43%) but leaves 7,127 slew, 65 capacitance and
+  2,076 fanout violations, and the electrical repair that follows adds back
+  more than was removed (56.26%). A removal buffer by buffer that keeps
+  every electrical limit, as the recovery stage does for drives, was not
+  tried.
 - The overlap with the last ended window is wrong when the older trigger's
   end word goes out 256 or more crossings after its window start (G1, G2).
 - ``make eco2-faults`` takes about 8 minutes, most of it building the
