@@ -132,6 +132,21 @@ All on the patch of commit 0bd266f, at both periods:
        truncated from ``LATENCY`` 105 at both periods, because the age
        limit then falls below the scan's cost, and every trigger from 112.
 
+Sign-off's function checks ran on the ECO 2 copies alone, since the
+layouts do not exist yet (``signoff run ... --only``): ``gatesim`` passes
+24 of 24 items on the synthesized partition of each product, and
+``coverage`` passes at both tops (880 of 880 lines, 362 of 364 branches
+at both periods). ``mutants`` catches 29 of 30 at both tops, and 18 of 20
+control mutants at 8.474 ns and 19 of 20 at 7.142 ns, where the grade's
+extra benches catch survivor 96 as they do for release 2.0. Survivor 92 is
+release 2.0's, argued in ``runs/g140_regress.rst``. Survivor 23 is new: bit
+6 of the recorded wait crossing stuck at 1, which moves a recorded wait 64
+crossings later and so stops the end from moving. The completeness bench
+would see it, but it reads the latency buffers' write ports through the
+hierarchy, which sign-off's mutant runs do not keep, so it cannot serve as
+an extra bench there (tried: it does not build). A test at the ports alone
+that catches survivor 23 is still to be written.
+
 Synthesis of the partition (``tools/synth.tcl``, the release's script and
 constraints):
 
@@ -219,6 +234,7 @@ Open
   tried.
 - The overlap with the last ended window is wrong when the older trigger's
   end word goes out 256 or more crossings after its window start (G1, G2).
+- Mutant survivor 23 has no test that catches it yet.
 - ``make eco2-faults`` takes about 8 minutes, most of it building the
   bench for each copy. CI runs the same runs beside the grade's parts: a
   clean clone of commit b04591a passed ``.ci/run`` in 855 s, where the
