@@ -89,7 +89,7 @@ case's intent. The reference model needs no patch.
 
 The patch was reviewed three times by reviewers who had no part in it
 ("Grayling-EOC design review", section Functional ECO 2). Their simulated
-cases led to the fixes of D1 to D6, F1 and D3. The third review found the
+cases led to the fixes of D1 to D6 and F1. The third review found the
 overlap exact while the older trigger ends within 255 crossings of its
 window start, and wrong beyond that (G1). Only a trigger held at its end
 word by a full derandomizer for more than 26 crossings past its age limit
