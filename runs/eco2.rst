@@ -200,28 +200,31 @@ brings the changed cones into the routed databases. It does not close:
 
 Both come from the size of the patch: 67 registers and about 1,900 cells,
 where the plan sized the change at two 8-bit crossings, two valid bits, a
-wider count and two gates. A smaller mechanism was tried on a copy
-(``eco/trials/eco2_rtl_small.patch``). It keeps one crossing of the last
-wait, counts towards the window's end as release 1.1 does (8 bits,
-stopping at zero), drops the count's stop once the end has moved and
-leaves that to the time rule, and keeps the record of the last ended window
-while a head is open. It adds 18 registers, synthesizes 3,905 um2 larger at
-7.142 ns with the worst estimate of release 2.0 (-0.185 ns), and passes the
-locked testbench with the bench patch at both periods, but it fails 3 runs
-of the completeness bench at 8.474 ns and 8 at 7.142 ns. In 10 of them end
-words count more lost hits than went unsent, because the record of the last
-ended window, kept while a head is open, takes words of no open window for
-lost ones. In the other (``LATENCY`` 215, ``AGE_LIMIT`` 11) a hit went out
-with a newer trigger after the record had aged out between two heads. Its release does not follow a scan whose end has moved,
-so it also ends more triggers truncated than the patch does.
+wider count and two gates. A smaller mechanism is on trial
+(``eco/trials/eco2_rtl_small.patch``, ``make eco2-small-trial``). It keeps
+one crossing of the last wait, counts towards the window's end as release
+1.1 does (8 bits, stopping at zero), drops the count's stop once the end has
+moved and leaves that to the time rule, and keeps the overlap with the last
+ended window as the patch does. It adds 35 registers and synthesizes 6,432
+um2 larger at both periods, with the worst estimate of release 2.0 at
+7.142 ns (-0.185 ns). Every completeness run passes at both periods (no owed
+hit unsent of 2,614 and 5,017 in the random runs), and the locked
+testbench with the bench patch passes 12 of 12 runs at both periods.
+It was not reviewed and not laid out. It would fit release 2.0's partition,
+which has about 12,900 um2 of room, but not release 1.1's. An earlier form
+that kept the record of the last ended window while a head is open, instead
+of taking the overlap when a head starts, saved 17 more registers but failed
+11 completeness runs: end words counted more lost hits than went unsent, and
+one hit went out with a newer trigger. The trial's release does not follow
+a scan whose end has moved, beyond the window's end plus ``SETTLE``.
 
 Open
 ----
 
 - Releases 1.2 and 2.1: no layout inside the utilization window with timing
   met, and so no sign-off. The next step is a smaller patch that keeps the
-  function of ``make eco2-faults``, and a placement of the changed cones
-  that meets timing at 7.142 ns. Release 1.1's partition holds other area
+  function of ``make eco2-faults`` (the trial's is a candidate for release
+  2.1), and a placement of the changed cones that meets timing at 7.142 ns. Release 1.1's partition holds other area
   that a recovery could reach: a count of its routed netlist finds 4,699
   buffers inserted by timing repair (30,939 um2) and 4,959 buffers and
   inverters from synthesis (27,399 um2), some of which lie on paths with

@@ -1,7 +1,7 @@
-A smaller ECO 2 on trial: one wait crossing, the count to the window end stopping at zero, the time rule for a moved end, and the last ended window kept while a head is open
-diff -ruN a/rtl/eoc_latency_buffer.sv c/rtl/eoc_latency_buffer.sv
+A smaller ECO 2 on trial: one wait crossing, the count to the window end stopping at zero, the time rule for a moved end, and the overlap with the last ended window taken when a head starts
+diff -ruN a/rtl/eoc_latency_buffer.sv d/rtl/eoc_latency_buffer.sv
 --- a/rtl/eoc_latency_buffer.sv	2026-12-21 13:28:04.180554877 +0000
-+++ b/rtl/eoc_latency_buffer.sv	2026-12-21 16:44:57.938788456 +0000
++++ b/rtl/eoc_latency_buffer.sv	2026-12-21 18:00:09.647099307 +0000
 @@ -20,6 +20,7 @@
    input  logic        write_valid,
    input  logic [31:0] write_word,
@@ -54,9 +54,9 @@ diff -ruN a/rtl/eoc_latency_buffer.sv c/rtl/eoc_latency_buffer.sv
    assign stale_drop = stale_drop_q;
    assign write_pointer = write_pointer_q;
    assign release_pointer = release_pointer_q;
-diff -ruN a/rtl/eoc_partition.sv c/rtl/eoc_partition.sv
+diff -ruN a/rtl/eoc_partition.sv d/rtl/eoc_partition.sv
 --- a/rtl/eoc_partition.sv	2026-12-21 13:28:04.186993905 +0000
-+++ b/rtl/eoc_partition.sv	2026-12-21 16:44:57.939115816 +0000
++++ b/rtl/eoc_partition.sv	2026-12-21 18:00:09.647207441 +0000
 @@ -84,6 +84,7 @@
    logic [1:0]          merged_valid;
    logic [1:0][31:0]    merged_word;
@@ -81,9 +81,9 @@ diff -ruN a/rtl/eoc_partition.sv c/rtl/eoc_partition.sv
      .write_pointer    (write_pointer),
      .release_pointer  (release_pointer),
      .read_word        (read_word),
-diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
+diff -ruN a/rtl/eoc_trigger_matcher.sv d/rtl/eoc_trigger_matcher.sv
 --- a/rtl/eoc_trigger_matcher.sv	2026-12-21 13:28:04.173950526 +0000
-+++ b/rtl/eoc_trigger_matcher.sv	2026-12-21 16:45:21.582975395 +0000
++++ b/rtl/eoc_trigger_matcher.sv	2026-12-21 18:00:09.827782499 +0000
 @@ -4,7 +4,9 @@
  // written, in-window words queue for the hit port, and the scan ends at the first word stamped past the window end
  // plus the settling time, or at the first word written after that crossing. A word that finds its output queue full
@@ -135,7 +135,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
    // write crossings of the scanned words
    logic                           written_known_q;
    logic [WRITTEN_BITS-1:0]        check_written_q [BUFFERS];
-@@ -158,6 +170,13 @@
+@@ -158,6 +170,17 @@
    logic [LEFT_BITS-1:0]           checked_left_q;
    logic [7:0]                     checked_crossing;
    logic [LEFT_BITS-1:0]           checked_offset;
@@ -145,11 +145,15 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
 +  logic [8:0]                     past_window;
 +  logic                           moved;
 +  logic [BUFFERS-1:0]             near_end;
-+  logic [7:0]                     previous_gap;
++  logic [9:0]                     previous_gap;
++  logic [7:0]                     head_age;
++  logic [8:0]                     previous_span_q;
++  logic [7:0]                     overlap_q;
++  logic [BUFFERS-1:0]             in_overlap;
    logic [7:0]                     now_offset;
    logic                           checked_ahead;
    logic [7:0]                     finish_distance;
-@@ -280,22 +299,36 @@
+@@ -280,22 +303,36 @@
    assign head_retired = head_expired | (state_q == FINISH);
    assign alone = count_q == (QUEUE_BITS + 1)'(1);
    assign scanning_alone = alone && written_known_q && ((state_q == SCAN) || (state_q == FINISH)) && !head_flushed;
@@ -193,7 +197,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
      end
    end
  
-@@ -328,6 +361,7 @@
+@@ -328,6 +365,7 @@
        head_start_q <= '0;
        head_finish_q <= '0;
        passed_q <= 1'b0;
@@ -201,7 +205,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
        too_old_q <= 1'b0;
        head_stopped_q <= 1'b0;
      end else begin
-@@ -336,13 +370,46 @@
+@@ -336,13 +374,46 @@
          head_start_q <= head_crossing - latency;
          head_finish_q <= head_crossing - latency + window_settle_q;
        end
@@ -249,7 +253,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
    // head control
    assign start_done = (state_q == START) && (start_count_q == START_CYCLES);
    assign abort = head_stopped_q | too_old_q;
-@@ -427,8 +494,11 @@
+@@ -427,8 +498,11 @@
    assign start_crossing = {first_write[7:STEP_BITS], {STEP_BITS{1'b0}}};
  
    // The same crossing from the head's registered window start, for the counts set when the scan starts
@@ -262,7 +266,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
    assign scan_span = head_finish_q - scan_crossing;
    assign start_age = bx_now - start_crossing;
    assign start_lookup = (state_q == START) && (start_count_q == 2'd0);
-@@ -458,13 +528,12 @@
+@@ -458,13 +532,12 @@
    // written. Otherwise the pointers are taken live in the first cycle after the moment. Words written later are
    // stamped later or are late, so they belong to later triggers, and a merge that writes every cycle cannot hold
    // the scan open.
@@ -278,7 +282,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
      end
    end
  
-@@ -472,7 +541,7 @@
+@@ -472,7 +545,7 @@
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
          end_pointer_q[b] <= '0;
@@ -287,7 +291,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
          end_pointer_q[b] <= recorded_pointer_q[b];
        end else if (start_done || !end_known_q) begin
          end_pointer_q[b] <= write_pointer[b];
-@@ -489,7 +558,7 @@
+@@ -489,7 +562,7 @@
      if (!rst_n) begin
        written_known_q <= 1'b0;
      end else if (start_done) begin
@@ -296,9 +300,11 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
      end
    end
  
-@@ -510,9 +579,15 @@
+@@ -509,12 +582,19 @@
+       stop_lag[b] = stop_pointer_q[b] - release_pointer[b];
        after_stop[b] = !stop_distance[b][9];
        in_previous[b] = previous_valid_q && (previous_offset_q[b] < window);
++      in_overlap[b] = window_offset_q[b] < overlap_q;
        in_window[b] = window_offset_q[b] < window;
 -      beyond[b] = !window_offset_q[b][7] && (window_offset_q[b] >= window_settle_q);
 +      // The count runs to the window's end plus the settling time. Once the end has moved, no word is late by the
@@ -312,9 +318,12 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
 +                                    : !wait_valid_q;
 +      beyond[b] = !window_offset_q[b][7] && (window_offset_q[b] >= window_settle_q) && !moved_q && near_end[b];
        outgoing_free[b] = !outgoing_full[b] || taken[b];
-       found[b] = checking[b] && !late[b] && !in_previous[b] && in_window[b];
+-      found[b] = checking[b] && !late[b] && !in_previous[b] && in_window[b];
++      found[b] = checking[b] && !late[b] && !in_overlap[b] && in_window[b];
        send[b] = found[b] && outgoing_free[b];
-@@ -542,7 +617,7 @@
+       rewind[b] = found[b] && !outgoing_free[b];
+       stop[b] = late[b] || (checking[b] && !in_previous[b] && !in_window[b] && beyond[b]);
+@@ -542,7 +622,7 @@
          read_pointer_q[b] <= scan_start[b];
          check_pointer_q[b] <= scan_start[b];
          last_written_q[b] <= scan_crossing[WRITTEN_BITS-1:0];
@@ -323,7 +332,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
          scan_done_q[b] <= 1'b0;
          hold_q[b] <= 1'b0;
        end else begin
-@@ -554,7 +629,8 @@
+@@ -554,7 +634,8 @@
          if (consume[b]) begin
            check_pointer_q[b] <= check_pointer_q[b] + 1'b1;
            last_written_q[b] <= check_written_q[b];
@@ -333,27 +342,46 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv c/rtl/eoc_trigger_matcher.sv
          end else if ((state_q == START) && (start_count_q == 2'd1)) begin
            check_pointer_q[b] <= recorded_pointer_q[b];
          end
-@@ -631,8 +707,11 @@
-   end
+@@ -581,7 +662,7 @@
+         check_written_q[b] <= read_word[b][26 +: WRITTEN_BITS];
+         window_offset_q[b] <= read_word[b][13:6] - head_start_q;
+         previous_offset_q[b] <= read_word[b][13:6] - previous_start_q;
+-        lost_q[b] <= checking[b] & !late[b] & in_previous[b] & after_stop[b];
++        lost_q[b] <= checking[b] & !late[b] & (in_previous[b] | in_overlap[b]) & after_stop[b];
+       end
+     end
  
-   // last ended window
--  // The record is dropped long before its start could alias with a stamp 256 crossings later.
-+  // The record ages only while no head is open, so a head whose window overlaps it keeps it, and it is dropped
-+  // before its start could alias with a stamp 256 crossings later. A head whose window starts more than
-+  // 256 - WINDOW crossings after it drops it when it starts.
-   assign previous_age = bx_now - previous_start_q;
-+  assign previous_gap = head_start_q - previous_start_q;
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -643,7 +722,9 @@
-     end else if (pop && !head_flushed) begin
-       previous_valid_q <= 1'b1;
-       previous_start_q <= head_start_q;
--    end else if (previous_age[7:5] == 3'b111) begin
-+    end else if (start_done && (({1'b0, previous_gap} + {1'b0, window}) > 9'd256)) begin
-+      previous_valid_q <= 1'b0;
-+    end else if ((state_q == IDLE) && (previous_age[7:3] == 5'b11111)) begin
-       previous_valid_q <= 1'b0;
+@@ -648,6 +729,33 @@
      end
    end
+ 
++  // The overlap with the last ended window is taken when the head starts, as an offset from the head's own
++  // window start, and it does not age while the head is open. The span from the last ended window's start
++  // saturates at 511. In a strobe cycle bx_now has moved and the span not yet.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      previous_span_q <= 9'h1FF;
++    end else if (clear) begin
++      previous_span_q <= 9'h1FF;
++    end else if (pop && !head_flushed) begin
++      previous_span_q <= {1'b0, bx_now - head_start_q};
++    end else if (bx_strobe && (previous_span_q != 9'h1FF)) begin
++      previous_span_q <= previous_span_q + 9'd1;
++    end
++  end
++
++  assign head_age = bx_now - head_start_q;
++  assign previous_gap = {1'b0, previous_span_q} + {9'd0, bx_strobe} - {2'b0, head_age};
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      overlap_q <= '0;
++    end else if (start_done) begin
++      overlap_q <= ((previous_span_q != 9'h1FF) && !previous_gap[9] && (previous_gap < {2'b0, window}))
++                   ? window - previous_gap[7:0] : '0;
++    end
++  end
++
+   // output choice
+   assign credit_available = credit_q != 4'd0;
+   assign end_offer = (state_q == FINISH) && !(|outgoing_valid);
