@@ -917,5 +917,5 @@ crossings, two valid bits and a wider count. Release 1.1's partition lies
 and release 2.0's ECO lays out at 53.11% and misses setup by 5.68 ns, so
 releases 1.2 and 2.1 wait for a smaller patch and a placement of its cones
 that meets timing (``runs/eco2.rst``). A smaller patch on trial, with 35
-registers and 6,432 um2 at synthesis, passes the same runs and would fit
-release 2.0's room.
+registers and about 6,500 um2 at synthesis, passes the same runs and lays
+out in release 2.0's partition at 52.64%, 0.427 ns short of setup.

@@ -205,13 +205,21 @@ wider count and two gates. A smaller mechanism is on trial
 one crossing of the last wait, counts towards the window's end as release
 1.1 does (8 bits, stopping at zero), drops the count's stop once the end has
 moved and leaves that to the time rule, and keeps the overlap with the last
-ended window as the patch does. It adds 35 registers and synthesizes 6,432
-um2 larger at both periods, with the worst estimate of release 2.0 at
-7.142 ns (-0.185 ns). Every completeness run passes at both periods (no owed
+ended window as the patch does. It adds 35 registers and synthesizes 6,413
+um2 larger at 7.142 ns and 6,639 at 8.474 ns, with the worst estimate of
+release 2.0 at 7.142 ns (-0.185 ns). Every completeness run passes at both periods (no owed
 hit unsent of 2,614 and 5,017 in the random runs), and the locked
 testbench with the bench patch passes 12 of 12 runs at both periods.
-It was not reviewed and not laid out. It would fit release 2.0's partition,
-which has about 12,900 um2 of room, but not release 1.1's. An earlier form
+It was not reviewed. Laid into release 2.0's routed partition by the ECO
+stage (``make g140-eco2-partition`` with the trial patch and its own
+folder), it ends at 52.64% utilization, inside the window, with 1,395 cells
+added, 708 removed and 8 resized, hold met (+0.111 ns at func fast) and
+setup missed by 0.427 ns at func slow on the path from the window start to
+the overlap, which the trial already splits over the head's start. Two
+shorter paths that the stage first found (the overlap in one step at
+-0.839 ns, and the moved end into the end pointer at -0.942 ns) were split
+or registered in the trial patch before that run, which also passed
+``make eco2-small-trial`` again. It would not fit release 1.1's partition. An earlier form
 that kept the record of the last ended window while a head is open, instead
 of taking the overlap when a head starts, saved 17 more registers but failed
 11 completeness runs: end words counted more lost hits than went unsent, and
@@ -224,7 +232,8 @@ Open
 - Releases 1.2 and 2.1: no layout inside the utilization window with timing
   met, and so no sign-off. The next step is a smaller patch that keeps the
   function of ``make eco2-faults`` (the trial's is a candidate for release
-  2.1), and a placement of the changed cones that meets timing at 7.142 ns. Release 1.1's partition holds other area
+  2.1, at 52.64% and -0.427 ns in its ECO stage), and a placement of the
+  changed cones that meets timing at 7.142 ns. Release 1.1's partition holds other area
   that a recovery could reach: a count of its routed netlist finds 4,699
   buffers inserted by timing repair (30,939 um2) and 4,959 buffers and
   inverters from synthesis (27,399 um2), some of which lie on paths with

@@ -357,3 +357,13 @@ placed standard-cell area without fill, decap and taps.
      - not routed
      - 657,627 after recovery
      - ``eco2.rst``
+   * - eoc_partition
+     - the smaller ECO 2 on trial on release 2.0 at 7.142 ns, ECO stage to
+       its own checks; utilization passes (52.64%)
+     - -0.427 (ECO stage)
+     - not read
+     - +0.111 (func fast)
+     - n/a
+     - 0 router markers
+     - 667,173
+     - ``eco2.rst``

@@ -83,7 +83,7 @@ diff -ruN a/rtl/eoc_partition.sv d/rtl/eoc_partition.sv
      .read_word        (read_word),
 diff -ruN a/rtl/eoc_trigger_matcher.sv d/rtl/eoc_trigger_matcher.sv
 --- a/rtl/eoc_trigger_matcher.sv	2026-12-21 13:28:04.173950526 +0000
-+++ b/rtl/eoc_trigger_matcher.sv	2026-12-21 18:00:09.827782499 +0000
++++ b/rtl/eoc_trigger_matcher.sv	2026-12-21 18:41:02.796826056 +0000
 @@ -4,7 +4,9 @@
  // written, in-window words queue for the hit port, and the scan ends at the first word stamped past the window end
  // plus the settling time, or at the first word written after that crossing. A word that finds its output queue full
@@ -287,7 +287,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv d/rtl/eoc_trigger_matcher.sv
        if (!rst_n) begin
          end_pointer_q[b] <= '0;
 -      end else if (start_done && recorded_q) begin
-+      end else if (start_done && recorded_q && !moved) begin
++      end else if (start_done && recorded_q && !moved_q) begin
          end_pointer_q[b] <= recorded_pointer_q[b];
        end else if (start_done || !end_known_q) begin
          end_pointer_q[b] <= write_pointer[b];
@@ -351,7 +351,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv d/rtl/eoc_trigger_matcher.sv
        end
      end
  
-@@ -648,6 +729,33 @@
+@@ -648,6 +729,36 @@
      end
    end
  
@@ -373,12 +373,15 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv d/rtl/eoc_trigger_matcher.sv
 +  assign head_age = bx_now - head_start_q;
 +  assign previous_gap = {1'b0, previous_span_q} + {9'd0, bx_strobe} - {2'b0, head_age};
 +
++  // The gap is taken in the cycle before the scan starts and the overlap from it when the scan starts, which
++  // splits a long path. A gap of 255 or more cannot overlap.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      overlap_q <= '0;
++    end else if ((state_q == START) && (start_count_q == 2'd1)) begin
++      overlap_q <= ((previous_span_q != 9'h1FF) && !previous_gap[9] && !previous_gap[8]) ? previous_gap[7:0] : 8'hFF;
 +    end else if (start_done) begin
-+      overlap_q <= ((previous_span_q != 9'h1FF) && !previous_gap[9] && (previous_gap < {2'b0, window}))
-+                   ? window - previous_gap[7:0] : '0;
++      overlap_q <= (overlap_q < window) ? window - overlap_q : '0;
 +    end
 +  end
 +
