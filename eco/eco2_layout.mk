@@ -84,10 +84,12 @@ ECO2_VIEW_FILES := $(ECO2_VIEWS)/eoc_partition.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_VIEWS)/eoc_partition_$(corner).lib)
 
 # Release 1.1's partition lies about 220 um2 under the window's top, less than
-# the change needs, so its cells on paths with slack take smaller drives first.
-# The matrix outputs meet the top's ports by abutment, so their buffers drive
-# no wire of the top and may shrink too. About 2,240 um2 of smaller drives
-# exist on release 1.1's database.
+# the change needs. Repair buffers that no longer pay go first, and the tie
+# cells of neighbouring SRAM pins are shared (about 7,500 um2 on release
+# 1.1's database); then cells on paths with slack take smaller drives. The
+# matrix outputs meet the top's ports by abutment, so their buffers drive no
+# wire of the top and may shrink too.
+ECO2_UNBUFFER_UM2 := 7500
 ECO2_RECOVERY_UM2 := 2000
 ECO2_RECOVERY_OUTPUTS := mx_ack* mx_ts*
 ECO2_PARTITION_ENV = FLOW_THREADS=$(ECO2_THREADS) FLOW_GRADE= FLOW_RESULTS=$(ECO2_PARTITION) \
@@ -104,9 +106,13 @@ ECO2_PARTITION_CONSTRAINTS := $(PARTITION_SDC)
 ECO2_TOP_CONSTRAINTS := $(TOP_SDC)
 
 # partition
-$(ECO2_PARTITION)/recover.odb: $(call content,flow/eco/recover.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+$(ECO2_PARTITION)/unbuffer.odb: $(call content,flow/eco/unbuffer.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
     $(call content,$(ECO2_PARTITION_CONSTRAINTS) $(PARTITION_SHIFT_SDC) $(PARTITION_CAPTURE_SDC)) $(ECO1_PARTITION)/final.odb
-	$(call run_stage,$(ECO2_PARTITION_ENV) ECO_START=$(ECO1_PARTITION)/final.odb ECO_RECOVERY_UM2=$(ECO2_RECOVERY_UM2) \
+	$(call run_stage,$(ECO2_PARTITION_ENV) ECO_START=$(ECO1_PARTITION)/final.odb ECO_UNBUFFER_UM2=$(ECO2_UNBUFFER_UM2),flow/eco/unbuffer.tcl,$(ECO2_PARTITION)/logs/unbuffer.log)
+
+$(ECO2_PARTITION)/recover.odb: $(call content,flow/eco/recover.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+    $(call content,$(ECO2_PARTITION_CONSTRAINTS) $(PARTITION_SHIFT_SDC) $(PARTITION_CAPTURE_SDC)) $(ECO2_PARTITION)/unbuffer.odb
+	$(call run_stage,$(ECO2_PARTITION_ENV) ECO_START=$(ECO2_PARTITION)/unbuffer.odb ECO_RECOVERY_UM2=$(ECO2_RECOVERY_UM2) \
 	  ECO_RECOVERY_OUTPUTS="$(ECO2_RECOVERY_OUTPUTS)",flow/eco/recover.tcl,$(ECO2_PARTITION)/logs/recover.log)
 
 $(ECO2_PARTITION)/endpoints/patch.tcl: $(call content,flow/eco/changed_endpoints.py $(ECO1_PARTITION_NETLIST) $(ECO2_PARTITION_NETLIST)) \
