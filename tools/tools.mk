@@ -20,6 +20,9 @@ SYNTH = SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
 REFERENCE = $(GATESYN) ref --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB)
 EQUIV = $(EQCHECK) --config
 PNR = $(LAYPNR) -threads $(THREADS) -no_init -exit
+# Procedures that hold the layout tool's own commands, sourced by the flow's
+# scripts
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
 SIM = $(POPPY) sim
 VERILATE = $(POPPY) verilate
 
