@@ -10,6 +10,7 @@
 # extraction again.
 
 source [file dirname [info script]]/common.tcl
+source [required_file [required_env FLOW_HOOKS]/trial.tcl]
 
 set results [required_env FLOW_RESULTS]
 file mkdir $results/reports
@@ -30,7 +31,7 @@ report_scenes $results/reports/unbuffer_before_slack.tsv
 
 set block [ord::get_db_block]
 set wanted [required_env ECO_UNBUFFER_UM2]
-set unbuffer_slack 1.0
+set unbuffer_slack 0.8
 set before [net_terms]
 routing_layers
 global_route -start_incremental
@@ -147,17 +148,17 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   set master [$inst getMaster]
   set name [$inst getName]
   incr tried
-  begin_trial
+  trial_begin
   remove_buffers [list $name]
   set driver [$driver_inst findITerm $driver_pin]
   if {[$block findInst $name] eq "NULL" && [kept_setup $driver] && [kept_holds $holds] && [electrical_violations] <= $violations} {
-    end_trial -keep
+    trial_keep
     set saving [area_um2 $master]
     set recovered [expr {$recovered + $saving}]
     lappend lines [join [list $name [$master getName] [format %.2f $saving] \
       [format %.3f [get_property [sta::db_to_sta_pin $driver] slack_max]]] "\t"]
   } else {
-    end_trial -undo
+    trial_undo
   }
 }
 set buffers_removed [expr {[llength $lines] - 1}]
@@ -216,7 +217,7 @@ dict for {key members} $groups {
     set keep [lindex $run [expr {[llength $run] / 2}]]
     set keeper [$block findInst [lindex $keep 1]]
     set shared [[$keeper getFirstOutput] getNet]
-    begin_trial
+    trial_begin
     set saving 0.0
     foreach member $run {
       if {$member eq $keep} {
@@ -233,7 +234,7 @@ dict for {key members} $groups {
       odb::dbNet_destroy $old
     }
     if {[electrical_violations] <= $violations} {
-      end_trial -keep
+      trial_keep
       set recovered [expr {$recovered + $saving}]
       foreach member $run {
         if {$member ne $keep} {
@@ -244,7 +245,7 @@ dict for {key members} $groups {
         }
       }
     } else {
-      end_trial -undo
+      trial_undo
     }
   }
 }
