@@ -78,41 +78,5 @@ eco2-window-probe: $(ECO2)/design.json $(call content,eco/probes/eoc_scan_probe.
 	    || { echo "no untruncated scan at LATENCY 150 in $$log"; exit 1; }; \
 	done
 
-# A smaller ECO 2 on trial, on copies of its own: the completeness runs, the
-# locked bench with ECO 2's bench patch, and the partition's synthesis, at
-# each product's period. The target fails only when a build or a verdict is
-# missing; the summary says what passes.
-ECO2_TRIAL := build/eco2_trial
-ECO2_TRIAL_PATCH := eco/trials/eco2_rtl_small.patch
-ECO2_TRIAL_SDC_eco2 := $(firstword $(PARTITION_SDC))
-ECO2_TRIAL_SDC_g140_eco2 := $(G140_PARTITION_FUNC_SDC)
-
-.PHONY: eco2-small-trial eco2-small-trial-eco2 eco2-small-trial-g140_eco2 \
-  eco2-small-trial-faults-eco2 eco2-small-trial-faults-g140_eco2
-eco2-small-trial: $(call content,$(ECO2_TRIAL_PATCH) $(ECO2_PATCHES) eco/copy_sources.py) $(ECO2_SOURCES)
-	python3 eco/copy_sources.py $(ECO2_TRIAL)/eco2/src $(ECO1_RTL_PATCH) $(ECO1_MODEL_PATCH) $(ECO1_BENCH_PATCH) \
-	  $(ECO2_TRIAL_PATCH) $(ECO2_MODEL_PATCH) $(ECO2_BENCH_PATCH) > /dev/null
-	python3 eco/copy_sources.py $(ECO2_TRIAL)/g140_eco2/src $(G140_PATCHES) \
-	  $(ECO2_TRIAL_PATCH) $(ECO2_MODEL_PATCH) $(ECO2_BENCH_PATCH) > /dev/null
-	$(MAKE) --no-print-directory -k -j2 eco2-small-trial-eco2 eco2-small-trial-g140_eco2
-	@for copy in eco2 g140_eco2; do echo "$$copy:"; sed 's/^/  /' $(ECO2_TRIAL)/$$copy/summary.txt; done
-
-eco2-small-trial-eco2 eco2-small-trial-g140_eco2: eco2-small-trial-%:
-	mkdir -p $(ECO2_TRIAL)/$*/synth
-	SYNTH_RESETS="rst_ro_n rst_bx_n" $(SYNTH) eoc_partition $(ECO2_TRIAL)/$*/synth $(ECO2_TRIAL_SDC_$*) \
-	  $(addprefix $(ECO2_TRIAL)/$*/src/,$(PARTITION_RTL)) > $(ECO2_TRIAL)/$*/synth/synth.log 2>&1 \
-	  || { tail -20 $(ECO2_TRIAL)/$*/synth/synth.log; exit 1; }
-	$(MAKE) --no-print-directory eco2-small-trial-faults-$* > $(ECO2_TRIAL)/$*/faults.log 2>&1 || true
-	cd $(ECO2_TRIAL)/$*/src && OMP_NUM_THREADS=4 BENCH_DIR=build/tb/verilator tb/run_bench.sh > ../bench.log 2>&1 || true
-	{ grep -E '^(registers|area|worst slack)' $(ECO2_TRIAL)/$*/synth/results.txt | tr '\n' ',' | sed 's/,$$/\n/'; \
-	  grep -E '^[a-z_0-9]+ at [0-9.]+ ns: |^random_completeness at ' $(ECO2_TRIAL)/$*/faults.log; \
-	  echo "locked bench: $$(grep -c ' s  BENCH PASS$$' $(ECO2_TRIAL)/$*/bench.log) of $$(grep -cE '^[a-z_0-9]+ +[0-9.]+ s  ' $(ECO2_TRIAL)/$*/bench.log) runs pass"; \
-	} > $(ECO2_TRIAL)/$*/summary.txt
-	grep -q '^random_completeness at ' $(ECO2_TRIAL)/$*/summary.txt || { echo "completeness verdicts missing"; tail -20 $(ECO2_TRIAL)/$*/faults.log; exit 1; }
-	grep -q '^locked bench: [0-9]* of 12 runs' $(ECO2_TRIAL)/$*/summary.txt || { echo "locked bench verdicts missing"; tail -20 $(ECO2_TRIAL)/$*/bench.log; exit 1; }
-
-eco2-small-trial-faults-eco2 eco2-small-trial-faults-g140_eco2: eco2-small-trial-faults-%:
-	$(call eco2_faults,$(ECO2_TRIAL)/$*)
-
 include eco/eco2_faults.mk
 include eco/eco2_layout.mk

@@ -1,7 +1,7 @@
-Matcher: the end moment of a trigger follows the last wait of a merge on a full buffer, in every finishing rule, the release follows a lone scan at every legal LATENCY, and the overlap with the last ended window is fixed when a head starts; a latency buffer holds at most 511 words
-diff -ruN a/rtl/eoc_latency_buffer.sv b/rtl/eoc_latency_buffer.sv
---- a/rtl/eoc_latency_buffer.sv	2026-12-21 13:28:04.180554877 +0000
-+++ b/rtl/eoc_latency_buffer.sv	2026-12-21 14:39:29.730759605 +0000
+Matcher: the end moment of a trigger follows the last wait of either merge on a full buffer, one wait age for both buffers; the count of crossings left stops at zero and a moved end stops the scan by the time rule alone; the release follows a lone scan at every legal LATENCY; the overlap with the last ended window is taken when a head starts, from the ended head's own age; a latency buffer holds at most 511 words
+diff -ruN a/rtl/eoc_latency_buffer.sv d/rtl/eoc_latency_buffer.sv
+--- a/rtl/eoc_latency_buffer.sv	2026-12-21 19:20:46.565860575 +0000
++++ d/rtl/eoc_latency_buffer.sv	2026-12-21 19:20:46.941944640 +0000
 @@ -20,6 +20,7 @@
    input  logic        write_valid,
    input  logic [31:0] write_word,
@@ -54,9 +54,9 @@ diff -ruN a/rtl/eoc_latency_buffer.sv b/rtl/eoc_latency_buffer.sv
    assign stale_drop = stale_drop_q;
    assign write_pointer = write_pointer_q;
    assign release_pointer = release_pointer_q;
-diff -ruN a/rtl/eoc_partition.sv b/rtl/eoc_partition.sv
---- a/rtl/eoc_partition.sv	2026-12-21 13:28:04.186993905 +0000
-+++ b/rtl/eoc_partition.sv	2026-12-21 13:32:25.776925239 +0000
+diff -ruN a/rtl/eoc_partition.sv d/rtl/eoc_partition.sv
+--- a/rtl/eoc_partition.sv	2026-12-21 13:22:35.563436126 +0000
++++ d/rtl/eoc_partition.sv	2026-12-21 19:20:46.942669022 +0000
 @@ -84,6 +84,7 @@
    logic [1:0]          merged_valid;
    logic [1:0][31:0]    merged_word;
@@ -81,17 +81,17 @@ diff -ruN a/rtl/eoc_partition.sv b/rtl/eoc_partition.sv
      .write_pointer    (write_pointer),
      .release_pointer  (release_pointer),
      .read_word        (read_word),
-diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
---- a/rtl/eoc_trigger_matcher.sv	2026-12-21 13:28:04.173950526 +0000
-+++ b/rtl/eoc_trigger_matcher.sv	2026-12-21 16:14:50.527574040 +0000
+diff -ruN a/rtl/eoc_trigger_matcher.sv d/rtl/eoc_trigger_matcher.sv
+--- a/rtl/eoc_trigger_matcher.sv	2026-12-21 19:20:46.566900481 +0000
++++ d/rtl/eoc_trigger_matcher.sv	2026-12-21 20:56:04.427965564 +0000
 @@ -4,7 +4,9 @@
  // written, in-window words queue for the hit port, and the scan ends at the first word stamped past the window end
  // plus the settling time, or at the first word written after that crossing. A word that finds its output queue full
  // is read again later. Once both buffers have finished, the end word follows with the lost and empty grant counts
 -// since the previous one.
 +// since the previous one. The crossing of the last wait of either merge on a full buffer is kept, and a wait after
-+// the window's end moves the end moment of both buffers to the wait plus the settling time, so hits that waited
-+// are still read.
++// the window's end moves the end moment of both buffers to the wait plus the settling time, so hits that waited are
++// still read.
  module eoc_trigger_matcher
    import eoc_pkg::*;
  (
@@ -110,108 +110,78 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    // Low bits of the write crossing that the scan counts with, and the width of its count of crossings left
    localparam int WRITTEN_BITS = 4;
 -  localparam int LEFT_BITS = 7;
-+  localparam int LEFT_BITS = 9;
++  localparam int LEFT_BITS = 8;
  
    // In-window words waiting for the hit port, per buffer, a power of two. At the full write rate both buffers find
    // their windows at the same time and share the port, and each word that finds its queue full is read again.
-@@ -101,6 +106,8 @@
-   // last ended trigger
-   logic                           previous_valid_q;
-   logic [7:0]                     previous_start_q;
-+  logic [8:0]                     previous_span_q;
-+  logic [7:0]                     overlap_q;
-   logic [9:0]                     stop_pointer_q [BUFFERS];
- 
-   // scan pipeline
-@@ -115,6 +122,7 @@
-   logic [7:0]                     window_offset_q [BUFFERS];
-   logic [7:0]                     previous_offset_q [BUFFERS];
-   logic [BUFFERS-1:0]             scan_done_q;
-+  logic [BUFFERS-1:0]             caught_up_q;
-   logic [BUFFERS-1:0]             hold_q;
-   logic [BUFFERS-1:0]             lost_q;
- 
-@@ -124,6 +132,14 @@
+@@ -91,6 +96,7 @@
+   logic [7:0]                     head_start_q;
+   logic [7:0]                     head_finish_q;
+   logic                           passed_q;
++  logic                           moved_q;
+   logic                           too_old_q;
+   logic                           head_stopped_q;
+   logic                           truncated_q;
+@@ -124,6 +130,12 @@
    logic                           recorded_q;
    logic                           start_known_q;
  
 +  // last wait on a full buffer
 +  logic                           counting_q;
-+  logic [7:0]                     wait_crossing_q;
++  logic [7:0]                     wait_count_q;
 +  logic                           wait_valid_q;
-+  logic                           moved_q;
-+  logic [LEFT_BITS-1:0]           end_span_q;
-+  logic [LEFT_BITS-1:0]           now_span_q;
++  logic [BUFFERS-1:0]             caught_up_q;
 +
    // write crossings of the scanned words
    logic                           written_known_q;
    logic [WRITTEN_BITS-1:0]        check_written_q [BUFFERS];
-@@ -155,12 +171,25 @@
-   logic                           head_retired;
-   logic                           alone;
-   logic                           scanning_alone;
--  logic [LEFT_BITS-1:0]           checked_left_q;
-+  logic [8:0]                     checked_offset_q;
+@@ -158,6 +170,18 @@
+   logic [LEFT_BITS-1:0]           checked_left_q;
    logic [7:0]                     checked_crossing;
--  logic [LEFT_BITS-1:0]           checked_offset;
+   logic [LEFT_BITS-1:0]           checked_offset;
 +  logic [LEFT_BITS-1:0]           scan_left [BUFFERS];
-+  logic [LEFT_BITS-1:0]           most_left_q;
-+  logic                           extended_q;
-+  logic                           started_q;
++  logic                           wait_now;
++  logic [7:0]                     wait_age;
++  logic                           moved;
++  logic                           passed;
++  logic [BUFFERS-1:0]             near_end;
++  logic [9:0]                     previous_gap;
++  logic [8:0]                     head_age_q;
++  logic                           scan_opened_q;
++  logic [8:0]                     previous_span_q;
++  logic [7:0]                     overlap_q;
++  logic [BUFFERS-1:0]             in_overlap;
    logic [7:0]                     now_offset;
    logic                           checked_ahead;
    logic [7:0]                     finish_distance;
-+  logic                           wait_now;
-+  logic [7:0]                     wait_age;
-+  logic [8:0]                     past_window;
-+  logic                           moved;
-+  logic [LEFT_BITS-1:0]           start_span;
-+  logic                           extend;
-+  logic [LEFT_BITS-1:0]           end_move;
-+  logic [LEFT_BITS-1:0]           extended_left [BUFFERS];
-+  logic [LEFT_BITS-1:0]           consumed_left [BUFFERS];
-+  logic [LEFT_BITS-1:0]           left_less_step [BUFFERS];
-   logic [7:0]                     previous_age;
-   logic [BUFFERS-1:0]             scanning;
-   logic [9:0]                     read_limit [BUFFERS];
-@@ -180,13 +209,17 @@
-   logic [BUFFERS-1:0]             start_noted;
-   logic [9:0]                     scan_start [BUFFERS];
-   logic [WRITTEN_BITS-1:0]        written_step [BUFFERS];
--  logic [7:0]                     scan_span;
-+  logic [LEFT_BITS-1:0]           scan_span;
-   logic [BUFFERS-1:0]             late;
-+  logic [BUFFERS-1:0]             near_end;
-   logic [BUFFERS-1:0]             outgoing_valid;
-   logic [BUFFERS-1:0]             outgoing_full;
-   logic [BUFFERS-1:0]             issue;
-   logic [BUFFERS-1:0]             checking;
-   logic [BUFFERS-1:0]             in_previous;
-+  logic [BUFFERS-1:0]             in_overlap;
-+  logic [7:0]                     head_age;
-+  logic [9:0]                     previous_gap;
-   logic [BUFFERS-1:0]             in_window;
-   logic [BUFFERS-1:0]             beyond;
-   logic [BUFFERS-1:0]             after_stop;
-@@ -280,22 +313,51 @@
+@@ -172,7 +196,7 @@
+   logic [7:0]                     first_write;
+   logic [7:0]                     start_crossing;
+   logic [7:0]                     scan_first_write;
+-  logic [7:0]                     scan_crossing;
++  logic [7:0]                     scan_crossing_q;
+   logic [7:0]                     start_age;
+   logic                           start_lookup;
+   logic [6:STEP_BITS]             lookup_index;
+@@ -280,22 +304,36 @@
    assign head_retired = head_expired | (state_q == FINISH);
    assign alone = count_q == (QUEUE_BITS + 1)'(1);
    assign scanning_alone = alone && written_known_q && ((state_q == SCAN) || (state_q == FINISH)) && !head_flushed;
 -  assign checked_crossing = head_finish_q - {1'b0, checked_left_q};
-+  assign checked_crossing = scan_crossing + checked_offset_q[7:0];
++  assign checked_crossing = head_finish_q - checked_left_q;
  
    // Both points are counted from the scan's start note, so that a head held long for credit cannot wrap the
    // comparison.
 -  assign checked_offset = scan_span[LEFT_BITS-1:0] - checked_left_q;
-   assign now_offset = bx_now - latency - STAMP_MARGIN - scan_crossing;
+-  assign now_offset = bx_now - latency - STAMP_MARGIN - scan_crossing;
 -  assign checked_ahead = {1'b0, checked_offset} > now_offset;
-+  assign checked_ahead = checked_offset_q > {1'b0, now_offset};
++  assign checked_offset = scan_span - checked_left_q;
++  assign now_offset = bx_now - latency - STAMP_MARGIN - scan_crossing_q;
++  assign checked_ahead = checked_offset > now_offset;
 +
 +  // The buffer that lags counts, one cycle late, which only holds the release back. A buffer whose scan is done,
 +  // or that had checked every word written by the last cycle, holds nothing back, so an idle buffer does not hold
-+  // the release at the scan's start even while a moved end keeps its scan open. A word written since lies past
-+  // any release point. In the first cycle of a scan the check pointer still holds the start note, so that cycle
-+  // does not count.
++  // the release at the scan's start. In the first cycle of a scan the check pointer still holds the start note.
 +  always_comb begin
 +    for (int b = 0; b < BUFFERS; b++) begin
 +      scan_left[b] = (scan_done_q[b] || caught_up_q[b]) ? '0 : written_left_q[b];
@@ -221,44 +191,38 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 -  // The buffer that lags counts, one cycle late, which only holds the release back.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
--      checked_left_q <= '0;
+       checked_left_q <= '0;
 -    end else if (start_done) begin
 -      checked_left_q <= scan_span[LEFT_BITS-1:0];
 +      caught_up_q <= '0;
      end else begin
 -      checked_left_q <= (written_left_q[0] > written_left_q[1]) ? written_left_q[0] : written_left_q[1];
++      if (start_done) begin
++        checked_left_q <= scan_span;
++      end else begin
++        checked_left_q <= (scan_left[0] > scan_left[1]) ? scan_left[0] : scan_left[1];
++      end
 +      for (int b = 0; b < BUFFERS; b++) begin
 +        caught_up_q[b] <= !start_done && (check_pointer_q[b] == write_pointer[b]);
-+      end
-+    end
-+  end
-+
-+  // The larger count is registered, so the span and the counts it is taken from must not have moved in the cycle
-+  // before: the offset holds for a cycle after a scan starts or an end moves, which only holds the release back.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      most_left_q <= '0;
-+      extended_q <= 1'b0;
-+      started_q <= 1'b0;
-+      checked_offset_q <= '0;
-+    end else begin
-+      most_left_q <= (scan_left[0] > scan_left[1]) ? scan_left[0] : scan_left[1];
-+      extended_q <= extend;
-+      started_q <= start_done;
-+      if (start_done) begin
-+        checked_offset_q <= '0;
-+      end else if (!extended_q && !started_q) begin
-+        checked_offset_q <= end_span_q - most_left_q;
 +      end
      end
    end
  
-@@ -336,13 +398,53 @@
+@@ -328,6 +366,7 @@
+       head_start_q <= '0;
+       head_finish_q <= '0;
+       passed_q <= 1'b0;
++      moved_q <= 1'b0;
+       too_old_q <= 1'b0;
+       head_stopped_q <= 1'b0;
+     end else begin
+@@ -336,13 +375,55 @@
          head_start_q <= head_crossing - latency;
          head_finish_q <= head_crossing - latency + window_settle_q;
        end
 -      passed_q <= !finish_distance[7];
-+      passed_q <= moved ? (wait_age > settle) : !finish_distance[7];
++      passed_q <= passed;
++      moved_q <= moved;
        // Every comparison with bx_now stays inside 128 crossings, whatever the settings.
        too_old_q <= finish_distance[7:2] == 6'b011111;
        head_stopped_q <= head_flushed | head_expired;
@@ -267,14 +231,15 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
  
 +  // last wait on a full buffer
 +  // Waits count from the first crossing after a reset or clear, so a merge held while the buffer is not yet ready
-+  // leaves no crossing of the old count. A wait expires at an age of 240, older than any live window start.
++  // leaves no crossing of the old count. The wait's age counts the crossings since it, and in a strobe cycle
++  // bx_now has moved and the count not yet. A wait expires at an age of 240, older than any live window start.
 +  assign wait_now = counting_q && (|write_waiting);
-+  assign wait_age = bx_now - wait_crossing_q;
++  assign wait_age = wait_count_q + {7'd0, bx_strobe};
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      counting_q <= 1'b0;
-+      wait_crossing_q <= '0;
++      wait_count_q <= '0;
 +      wait_valid_q <= 1'b0;
 +    end else if (clear) begin
 +      counting_q <= 1'b0;
@@ -284,31 +249,31 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 +        counting_q <= 1'b1;
 +      end
 +      if (wait_now) begin
-+        wait_crossing_q <= bx_now;
++        wait_count_q <= '0;
 +        wait_valid_q <= 1'b1;
-+      end else if (wait_age[7:4] == 4'hF) begin
-+        wait_valid_q <= 1'b0;
++      end else begin
++        if (bx_strobe && (wait_count_q[7:4] != 4'hF)) begin
++          wait_count_q <= wait_count_q + 8'd1;
++        end
++        if (wait_age[7:4] == 4'hF) begin
++          wait_valid_q <= 1'b0;
++        end
 +      end
 +    end
 +  end
 +
-+  // A wait moves the head's end once it lies past the window. Both are taken as ages: bx_now is past_window
-+  // crossings after the window's last crossing, which is negative before it.
-+  assign past_window = {finish_distance[7], finish_distance} + {1'b0, settle};
-+  assign moved = wait_valid_q && !past_window[8] && ({1'b0, wait_age} <= past_window);
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      moved_q <= 1'b0;
-+    end else begin
-+      moved_q <= moved;
-+    end
-+  end
++  // A wait past the window's last crossing moves the end moment to the wait plus the settling time. The head's
++  // age and the wait's trail bx_now by the same strobe, so the wait lies past the window when the head is at least
++  // WINDOW crossings older than the wait, and nothing here reads bx_now. The head's age holds from the cycle the
++  // scan starts, so that cycle takes the moved end and the passed moment as they stand, and the registered ones
++  // from the next cycle on.
++  assign moved = wait_valid_q && (({2'b0, wait_count_q} + {2'b0, window}) <= {1'b0, head_age_q});
++  assign passed = moved ? (wait_age > settle) : !finish_distance[7];
 +
    // head control
    assign start_done = (state_q == START) && (start_count_q == START_CYCLES);
    assign abort = head_stopped_q | too_old_q;
-@@ -427,9 +529,12 @@
+@@ -427,9 +508,22 @@
    assign start_crossing = {first_write[7:STEP_BITS], {STEP_BITS{1'b0}}};
  
    // The same crossing from the head's registered window start, for the counts set when the scan starts
@@ -317,13 +282,23 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    assign scan_first_write = head_start_q - STAMP_MARGIN;
 -  assign scan_crossing = {scan_first_write[7:STEP_BITS], {STEP_BITS{1'b0}}};
 -  assign scan_span = head_finish_q - scan_crossing;
-+  assign scan_crossing = start_known_q ? {scan_first_write[7:STEP_BITS], {STEP_BITS{1'b0}}}
++
++  // The crossing is registered, which keeps the window start's arithmetic off the release path. START's second
++  // cycle holds the head's window start and the start note, so it is right from the scan's start on.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      scan_crossing_q <= '0;
++    end else begin
++      scan_crossing_q <= start_known_q ? {scan_first_write[7:STEP_BITS], {STEP_BITS{1'b0}}}
 +                                       : {scan_first_write[7:4], 4'd0};
-+  assign scan_span = {1'b0, head_finish_q - scan_crossing};
++    end
++  end
++
++  assign scan_span = head_finish_q - scan_crossing_q;
    assign start_age = bx_now - start_crossing;
    assign start_lookup = (state_q == START) && (start_count_q == 2'd0);
    assign lookup_index = start_lookup ? start_crossing[6:STEP_BITS] : record_crossing[6:STEP_BITS];
-@@ -458,13 +563,12 @@
+@@ -458,13 +552,14 @@
    // written. Otherwise the pointers are taken live in the first cycle after the moment. Words written later are
    // stamped later or are late, so they belong to later triggers, and a merge that writes every cycle cannot hold
    // the scan open.
@@ -331,15 +306,16 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        end_known_q <= 1'b0;
--    end else if (start_done) begin
-+    end else if (start_done || (state_q == SCAN)) begin
-       end_known_q <= passed_q;
--    end else if (state_q == SCAN) begin
+     end else if (start_done) begin
+-      end_known_q <= passed_q;
++      end_known_q <= passed;
+     end else if (state_q == SCAN) begin
 -      end_known_q <= end_known_q | passed_q;
++      end_known_q <= passed_q;
      end
    end
  
-@@ -472,7 +576,7 @@
+@@ -472,7 +567,7 @@
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
          end_pointer_q[b] <= '0;
@@ -348,62 +324,29 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
          end_pointer_q[b] <= recorded_pointer_q[b];
        end else if (start_done || !end_known_q) begin
          end_pointer_q[b] <= write_pointer[b];
-@@ -489,7 +593,42 @@
+@@ -489,7 +584,7 @@
      if (!rst_n) begin
        written_known_q <= 1'b0;
      end else if (start_done) begin
 -      written_known_q <= |start_noted && !scan_span[7];
 +      written_known_q <= |start_noted || !start_known_q;
-+    end
-+  end
-+
-+  // Counts start from the span to the end moment, taken from the scan's start note. A wait past the end moves
-+  // the span to the wait's, and every count by the same step. The span of a wait in this cycle is registered, so
-+  // in the first cycle of a crossing it ends one crossing early, which the settling time's margin over the merge's
-+  // share covers.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      now_span_q <= '0;
-+    end else begin
-+      now_span_q <= scan_span + past_window + 9'd1;
-+    end
-+  end
-+
-+  assign start_span = moved ? (now_span_q - {1'b0, wait_age}) : scan_span;
-+  assign extend = wait_now && (now_span_q > end_span_q);
-+  assign end_move = now_span_q - end_span_q;
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      end_span_q <= '0;
-+    end else if (start_done) begin
-+      end_span_q <= (wait_now && (now_span_q > scan_span)) ? now_span_q : start_span;
-+    end else if (extend) begin
-+      end_span_q <= now_span_q;
-+    end
-+  end
-+
-+  // Both outcomes of a consumed word are formed beside the check, which only selects one.
-+  always_comb begin
-+    for (int b = 0; b < BUFFERS; b++) begin
-+      extended_left[b] = written_left_q[b] + end_move;
-+      left_less_step[b] = written_left_q[b] - LEFT_BITS'(written_step[b]);
-+      consumed_left[b] = extend ? (left_less_step[b] + end_move) : left_less_step[b];
      end
    end
  
-@@ -509,12 +648,18 @@
+@@ -509,12 +604,19 @@
        stop_lag[b] = stop_pointer_q[b] - release_pointer[b];
        after_stop[b] = !stop_distance[b][9];
        in_previous[b] = previous_valid_q && (previous_offset_q[b] < window);
 +      in_overlap[b] = window_offset_q[b] < overlap_q;
        in_window[b] = window_offset_q[b] < window;
 -      beyond[b] = !window_offset_q[b][7] && (window_offset_q[b] >= window_settle_q);
-+      // A word stamped past the end is written at most 2 crossings before the end moment. Only such a word stops
-+      // the scan by its stamp: a word that waited long behind a full buffer can carry a stamp that wraps past the
-+      // window. Without a count, a recent wait turns the stamp rule off.
++      // The count runs to the window's end plus the settling time. Once the end has moved, no word is late by the
++      // count, and the time rule ends the scan. A word stamped past the end is written at most 2 crossings before
++      // the end moment, and only such a word stops the scan by its stamp: a word that waited long behind a full
++      // buffer can carry a stamp that wraps past the window.
        written_step[b] = check_written_q[b] - last_written_q[b];
-       late[b] = checking[b] && written_known_q && (LEFT_BITS'(written_step[b]) >= written_left_q[b]);
+-      late[b] = checking[b] && written_known_q && (LEFT_BITS'(written_step[b]) >= written_left_q[b]);
++      late[b] = checking[b] && written_known_q && !moved_q && (LEFT_BITS'(written_step[b]) >= written_left_q[b]);
 +      near_end[b] = written_known_q ? (LEFT_BITS'(written_step[b]) + LEFT_BITS'(STAMP_MARGIN) >= written_left_q[b])
 +                                    : !wait_valid_q;
 +      beyond[b] = !window_offset_q[b][7] && (window_offset_q[b] >= window_settle_q) && !moved_q && near_end[b];
@@ -413,34 +356,28 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        send[b] = found[b] && outgoing_free[b];
        rewind[b] = found[b] && !outgoing_free[b];
        stop[b] = late[b] || (checking[b] && !in_previous[b] && !in_window[b] && beyond[b]);
-@@ -542,7 +687,7 @@
+@@ -541,8 +643,8 @@
+       end else if (start_done) begin
          read_pointer_q[b] <= scan_start[b];
          check_pointer_q[b] <= scan_start[b];
-         last_written_q[b] <= scan_crossing[WRITTEN_BITS-1:0];
+-        last_written_q[b] <= scan_crossing[WRITTEN_BITS-1:0];
 -        written_left_q[b] <= scan_span[LEFT_BITS-1:0];
-+        written_left_q[b] <= (wait_now && (now_span_q > scan_span)) ? now_span_q : start_span;
++        last_written_q[b] <= scan_crossing_q[WRITTEN_BITS-1:0];
++        written_left_q[b] <= scan_span;
          scan_done_q[b] <= 1'b0;
          hold_q[b] <= 1'b0;
        end else begin
-@@ -554,9 +699,14 @@
+@@ -554,7 +656,8 @@
          if (consume[b]) begin
            check_pointer_q[b] <= check_pointer_q[b] + 1'b1;
            last_written_q[b] <= check_written_q[b];
 -          written_left_q[b] <= written_left_q[b] - LEFT_BITS'(written_step[b]);
--        end else if ((state_q == START) && (start_count_q == 2'd1)) begin
--          check_pointer_q[b] <= recorded_pointer_q[b];
-+          written_left_q[b] <= consumed_left[b];
-+        end else begin
-+          if (extend) begin
-+            written_left_q[b] <= extended_left[b];
-+          end
-+          if ((state_q == START) && (start_count_q == 2'd1)) begin
-+            check_pointer_q[b] <= recorded_pointer_q[b];
-+          end
++          written_left_q[b] <= (LEFT_BITS'(written_step[b]) >= written_left_q[b]) ? '0
++                               : written_left_q[b] - LEFT_BITS'(written_step[b]);
+         end else if ((state_q == START) && (start_count_q == 2'd1)) begin
+           check_pointer_q[b] <= recorded_pointer_q[b];
          end
-         scan_done_q[b] <= scan_done_q[b] | stop[b] | drained[b];
-         hold_q[b] <= (rewind[b] & !credit_available) | (hold_q[b] & outgoing_full[b]);
-@@ -581,7 +731,7 @@
+@@ -581,7 +684,7 @@
          check_written_q[b] <= read_word[b][26 +: WRITTEN_BITS];
          window_offset_q[b] <= read_word[b][13:6] - head_start_q;
          previous_offset_q[b] <= read_word[b][13:6] - previous_start_q;
@@ -449,35 +386,54 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        end
      end
  
-@@ -648,6 +798,34 @@
+@@ -648,6 +751,53 @@
      end
    end
  
 +  // The overlap with the last ended window is taken when the head starts, as an offset from the head's own
-+  // window start, and it does not age while the head is open. The span from the last ended window's start
-+  // saturates at 511, so a window that can no longer overlap is never taken for one that does.
++  // window start, and it does not age while the head is open. The span from the last ended window's start is
++  // the ended head's age, and like it saturates at 511. In a strobe cycle bx_now has moved and the span not yet.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      previous_span_q <= 9'h1FF;
 +    end else if (clear) begin
 +      previous_span_q <= 9'h1FF;
 +    end else if (pop && !head_flushed) begin
-+      previous_span_q <= {1'b0, bx_now - head_start_q};
++      previous_span_q <= (head_age_q == 9'h1FF) ? 9'h1FF : head_age_q + {8'd0, bx_strobe};
 +    end else if (bx_strobe && (previous_span_q != 9'h1FF)) begin
 +      previous_span_q <= previous_span_q + 9'd1;
 +    end
 +  end
 +
-+  // In a strobe cycle bx_now has moved and the span not yet.
-+  assign head_age = bx_now - head_start_q;
-+  assign previous_gap = {1'b0, previous_span_q} + {9'd0, bx_strobe} - {2'b0, head_age};
++  // The head's age is taken in the second cycle of START, once head_start_q holds the head's window start, and
++  // then counts crossings up to 511, so that a head held long at its end word still leaves an exact span. Like
++  // the span it trails bx_now by a strobe cycle, so from the next cycle on the span less the age is the gap from
++  // the last ended window's start to the head's, whether or not a strobe came between.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      head_age_q <= '0;
++      scan_opened_q <= 1'b0;
++    end else begin
++      if ((state_q == START) && (start_count_q == 2'd1)) begin
++        head_age_q <= {1'b0, bx_now - head_start_q};
++      end else if (bx_strobe && (head_age_q != 9'h1FF)) begin
++        head_age_q <= head_age_q + 9'd1;
++      end
++      scan_opened_q <= start_done;
++    end
++  end
 +
++  assign previous_gap = {1'b0, previous_span_q} - {1'b0, head_age_q};
++
++  // The gap is taken when the scan starts and the overlap from it in the scan's first cycle, three cycles before
++  // the first word is checked, which splits a long path. A gap of 255 or more cannot overlap.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      overlap_q <= '0;
 +    end else if (start_done) begin
-+      overlap_q <= ((previous_span_q != 9'h1FF) && !previous_gap[9] && (previous_gap < {2'b0, window}))
-+                   ? window - previous_gap[7:0] : '0;
++      overlap_q <= ((previous_span_q != 9'h1FF) && !previous_gap[9] && !previous_gap[8]) ? previous_gap[7:0] : 8'hFF;
++    end else if (scan_opened_q) begin
++      overlap_q <= (overlap_q < window) ? window - overlap_q : '0;
 +    end
 +  end
 +

@@ -115,8 +115,7 @@ tests, and `make g140-fix-trial` tries their proposed fixes on copies
 period, `make eco2-faults` the completeness runs on releases 1.2 and 2.1
 (which CI runs too) and `make eco2-faults-before` the same runs on 1.1 and
 2.0, where they fail; `make eco2-probes` and `make eco2-window-probe`
-measure the function, `make eco2-small-trial` tries a smaller patch on
-copies, and `make eco2-layout g140-eco2-layout` and
+measure the function, and `make eco2-layout g140-eco2-layout` and
 `make signoff-eco2` are the layout and sign-off of releases 1.2 and 2.1,
 which do not close yet (`runs/eco2.rst`).
 
