@@ -5,7 +5,7 @@
 # CI) and must pass on releases 1.2 and 2.1 (eco2-faults). Included from
 # eco/eco2.mk, after the copies' rules.
 ECO2_FAULT_RUNS := one_merge deep_latency one_merge_small one_merge_latency deep_latency_small \
-  c1_lone_after_fill derandomizer_wait fill_band reset_ro_traffic long_fill full_hold
+  c1_lone_after_fill derandomizer_wait fill_band reset_ro_traffic long_fill full_hold overlap_wrap
 ECO2_RANDOM_SEEDS := $(shell seq 1 40)
 ECO2_FAULT_JOBS := 4
 

@@ -655,6 +655,7 @@ module eoc_eco2_tb;
       "reset_ro_traffic": run_reset_ro_traffic();
       "long_fill": run_long_fill();
       "full_hold": run_full_hold();
+      "overlap_wrap": run_overlap_wrap();
       "random_completeness": run_random();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
@@ -1089,6 +1090,55 @@ module eoc_eco2_tb;
       required_untruncated.push_back(triggers.size());
       send_trigger();
       wait_crossings(age_limit + 12);
+    end
+    conclude(first);
+  endtask
+
+  // Review row H1: partitions 1 to 3 at a steady rate fill the derandomizer
+  // with lone triggers at LATENCY 100, WINDOW 71, SETTLE 56 and AGE_LIMIT
+  // 130 (legal). Partition 0 is hit only in the stamps between A's window
+  // and B's, so it ends A early and then holds B's end word behind the other
+  // partitions' frames until B's window start is more than 255 crossings
+  // old. C, 62 crossings after A, overlaps B's window in those stamps and
+  // must send none of B's hits and all of its own.
+  localparam int WRAP_ROUNDS = 2;
+  localparam int WRAP_LONE = 6;
+  localparam int WRAP_GAP_B = 8;
+  localparam int WRAP_GAP_C = 62;
+  localparam int WRAP_RATE = 512;
+  localparam int WRAP_HIT_RATE = 1000;
+
+  task automatic run_overlap_wrap();
+    int first;
+    int a_crossing;
+    startup();
+    truncation_allowed = 1;
+    configure_from_reset(100, 71, 56, 130);
+    for (int p = 1; p < 4; p++)
+      set_rate(p, WRAP_RATE);
+    wait_crossings(140);
+    first = triggers.size();
+    for (int round = 0; round < WRAP_ROUNDS; round++) begin
+      for (int i = 0; i < WRAP_LONE; i++) begin
+        send_trigger();
+        wait_crossings(131);
+      end
+      a_crossing = crossing + 130;
+      wait_crossing(a_crossing - 100 + 71 + 2);
+      for (int d = 0; d < 8; d++)
+        hit_rate[0][d] = WRAP_HIT_RATE;
+      wait_crossing(a_crossing - 100 + WRAP_GAP_B + 70 - 2);
+      for (int d = 0; d < 8; d++)
+        hit_rate[0][d] = 0;
+      wait_crossing(a_crossing);
+      $display("round %0d: A at crossing %0d, B %0d later, C %0d later, partition 0 hit from stamp %0d to %0d",
+               round, crossing, WRAP_GAP_B, WRAP_GAP_C, a_crossing - 100 + 73, a_crossing - 100 + WRAP_GAP_B + 68);
+      send_trigger();
+      wait_crossings(WRAP_GAP_B - 1);
+      send_trigger();
+      wait_crossings(WRAP_GAP_C - WRAP_GAP_B - 1);
+      send_trigger();
+      wait_crossings(300);
     end
     conclude(first);
   endtask
