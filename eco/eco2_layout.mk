@@ -84,18 +84,23 @@ ECO2_VIEW_FILES := $(ECO2_VIEWS)/eoc_partition.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_VIEWS)/eoc_partition_$(corner).lib)
 
 # Release 1.1's partition lies about 220 um2 under the window's top, less than
-# the change needs. Repair buffers that no longer pay go first, and the tie
-# cells of neighbouring SRAM pins are shared (about 7,500 um2 on release
-# 1.1's database); then cells on paths with slack take smaller drives. The
+# the change needs. Repair buffers and inverter pairs that no longer pay go
+# first, and the tie cells of neighbouring SRAM pins are shared (7,562 um2
+# without the pairs on release 1.1's database); then cells on paths with
+# slack take smaller drives. The
 # matrix outputs meet the top's ports by abutment, so their buffers drive no
 # wire of the top and may shrink too.
 ECO2_UNBUFFER_UM2 := 7500
 ECO2_RECOVERY_UM2 := 2000
+
+# The partition's repair may spend area on the patch's paths: 1% of the
+# period is worth 20% of area in its price (tools/hooks/repair_price.tcl).
+ECO2_REPAIR_PRICE := 20
 ECO2_RECOVERY_OUTPUTS := mx_ack* mx_ts*
 ECO2_PARTITION_ENV = FLOW_THREADS=$(ECO2_THREADS) FLOW_GRADE= FLOW_RESULTS=$(ECO2_PARTITION) \
   FLOW_SETTINGS=$(PARTITION_SETTINGS) FLOW_SDC=$(firstword $(PARTITION_SDC)) \
   FLOW_SHIFT_SDC=$(PARTITION_SHIFT_SDC) FLOW_CAPTURE_SDC=$(PARTITION_CAPTURE_SDC) \
-  ECO_START=$(ECO2_PARTITION)/recover.odb ECO_PATCH=$(ECO2_PARTITION)/endpoints/patch.tcl \
+  ECO_START=$(ECO2_PARTITION)/priced.odb ECO_PATCH=$(ECO2_PARTITION)/endpoints/patch.tcl \
   ECO_CHAINS=$(ECO1_PARTITION)/reports/scan_chains.tsv ECO_UTILIZATION_TOP=$(lastword $(UTILIZATION_WINDOW))
 ECO2_TOP_ENV = FLOW_THREADS=$(ECO2_THREADS) FLOW_GRADE= FLOW_RESULTS=$(ECO2_TOP) FLOW_SETTINGS=$(TOP_SETTINGS) \
   FLOW_SDC=$(firstword $(TOP_SDC)) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_CAPTURE_SDC=$(TOP_CAPTURE_SDC) \
@@ -106,7 +111,7 @@ ECO2_PARTITION_CONSTRAINTS := $(PARTITION_SDC)
 ECO2_TOP_CONSTRAINTS := $(TOP_SDC)
 
 # partition
-$(ECO2_PARTITION)/unbuffer.odb: $(call content,flow/eco/unbuffer.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+$(ECO2_PARTITION)/unbuffer.odb: $(call content,flow/eco/unbuffer.tcl tools/hooks/trial.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
     $(call content,$(ECO2_PARTITION_CONSTRAINTS) $(PARTITION_SHIFT_SDC) $(PARTITION_CAPTURE_SDC)) $(ECO1_PARTITION)/final.odb
 	$(call run_stage,$(ECO2_PARTITION_ENV) ECO_START=$(ECO1_PARTITION)/final.odb ECO_UNBUFFER_UM2=$(ECO2_UNBUFFER_UM2),flow/eco/unbuffer.tcl,$(ECO2_PARTITION)/logs/unbuffer.log)
 
@@ -119,13 +124,46 @@ $(ECO2_PARTITION)/endpoints/patch.tcl: $(call content,flow/eco/changed_endpoints
     $(ECO1_PARTITION)/final.odb
 	$(call eco2_endpoints,eoc_partition,$(ECO1_PARTITION_NETLIST),$(ECO2_PARTITION_NETLIST),$(ECO1_PARTITION)/final.v,$(KIT_SRAM_LEF))
 
-$(ECO2_PARTITION)/cones.odb: $(call content,flow/eco/bring_cones.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
-    $(ECO2_PARTITION)/endpoints/patch.tcl $(ECO2_PARTITION)/recover.odb
-	$(call run_stage,$(ECO2_PARTITION_ENV),flow/eco/bring_cones.tcl,$(ECO2_PARTITION)/logs/cones.log)
+$(ECO2_PARTITION)/priced.odb: $(call content,flow/eco/price.tcl tools/hooks/repair_price.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+    $(ECO2_PARTITION)/recover.odb
+	$(call run_stage,$(ECO2_PARTITION_ENV) ECO_PRICE_FROM=$(ECO2_PARTITION)/recover.odb ECO_PRICE_TO=$@ \
+	  ECO_REPAIR_PRICE=$(ECO2_REPAIR_PRICE),flow/eco/price.tcl,$(ECO2_PARTITION)/logs/price.log)
 
-$(ECO2_PARTITION)/route.odb: $(call content,flow/eco/place_route.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS) $(ECO2_PARTITION_CONSTRAINTS)) \
-    $(ECO2_PARTITION)/cones.odb
-	$(call run_stage,$(ECO2_PARTITION_ENV),flow/eco/place_route.tcl,$(ECO2_PARTITION)/logs/route.log)
+# The cones, their placement and routing, and the first repair run in a
+# folder of their own, so that the retiming stage leaves the repaired
+# database that the finish stage reads.
+ECO2_PRE := $(ECO2_PARTITION)/pre
+ECO2_PRE_ENV = $(ECO2_PARTITION_ENV) FLOW_RESULTS=$(ECO2_PRE)
+
+$(ECO2_PRE)/cones.odb: $(call content,flow/eco/bring_cones.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+    $(ECO2_PARTITION)/endpoints/patch.tcl $(ECO2_PARTITION)/priced.odb
+	$(call run_stage,$(ECO2_PRE_ENV),flow/eco/bring_cones.tcl,$(ECO2_PRE)/logs/cones.log)
+
+$(ECO2_PRE)/route.odb: $(call content,flow/eco/place_route.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS) $(ECO2_PARTITION_CONSTRAINTS)) \
+    $(ECO2_PRE)/cones.odb
+	$(call run_stage,$(ECO2_PRE_ENV),flow/eco/place_route.tcl,$(ECO2_PRE)/logs/route.log)
+
+$(ECO2_PRE)/repair.odb: $(call content,flow/eco/repair.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS) $(ECO2_PARTITION_CONSTRAINTS)) \
+    $(call content,$(PARTITION_SHIFT_SDC) $(PARTITION_CAPTURE_SDC)) $(ECO2_PRE)/route.odb
+	$(call run_stage,$(ECO2_PRE_ENV),flow/eco/repair.tcl,$(ECO2_PRE)/logs/repair.log)
+
+# Retiming moves cells on the first repair's parasitics, and release 1.1's
+# crowded partition routes its moved cones with longer detours than release
+# 2.0's. So the retimed database is routed, extracted and repaired once more
+# by the repair stage itself, whose area recovery also brings the partition
+# back under the window's top.
+ECO2_MID := $(ECO2_PARTITION)/mid
+ECO2_MID_ENV = $(ECO2_PARTITION_ENV) FLOW_RESULTS=$(ECO2_MID)
+
+$(ECO2_MID)/repair.odb: $(call content,flow/eco/retime.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS) $(ECO2_PARTITION_CONSTRAINTS)) \
+    $(call content,$(PARTITION_SHIFT_SDC) $(PARTITION_CAPTURE_SDC)) $(ECO2_PRE)/repair.odb
+	$(call run_stage,$(ECO2_MID_ENV) ECO_RETIME_FROM=$(ECO2_PRE),flow/eco/retime.tcl,$(ECO2_MID)/logs/retime.log)
+
+$(ECO2_PARTITION)/route.odb: $(ECO2_MID)/repair.odb
+	mkdir -p $(@D)/reports
+	cp $(ECO2_MID)/reports/start_cells.tsv $(@D)/reports/start_cells.tsv
+	sort -u $(ECO2_MID)/reports/route_nets.txt $(ECO2_MID)/reports/repair_nets.txt > $(@D)/reports/route_nets.txt
+	cp $< $@
 
 $(ECO2_PARTITION)/repair.odb: $(call content,flow/eco/repair.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS) $(ECO2_PARTITION_CONSTRAINTS)) \
     $(call content,$(PARTITION_SHIFT_SDC) $(PARTITION_CAPTURE_SDC)) $(ECO2_PARTITION)/route.odb
@@ -236,8 +274,10 @@ G140_RELEASE_TOP := $(G140)/eoc_top
 G140_ECO2_PARTITION_ENV = FLOW_THREADS=$(ECO2_THREADS) FLOW_GRADE=g140 FLOW_RESULTS=$(G140_ECO2_PARTITION) \
   FLOW_SETTINGS=$(PARTITION_SETTINGS) FLOW_SDC=$(G140_PARTITION_FUNC_SDC) \
   FLOW_SHIFT_SDC=$(PARTITION_SHIFT_SDC) FLOW_CAPTURE_SDC=$(PARTITION_CAPTURE_SDC) \
-  ECO_START=$(G140_RELEASE_PARTITION)/final.odb ECO_PATCH=$(G140_ECO2_PARTITION)/endpoints/patch.tcl \
+  ECO_START=$(G140_ECO2_PARTITION)/priced.odb ECO_PATCH=$(G140_ECO2_PARTITION)/endpoints/patch.tcl \
   ECO_CHAINS=$(G140_RELEASE_PARTITION)/reports/scan_chains.tsv ECO_UTILIZATION_TOP=$(lastword $(UTILIZATION_WINDOW))
+G140_ECO2_PRE := $(G140_ECO2_PARTITION)/pre
+G140_ECO2_PRE_ENV = $(G140_ECO2_PARTITION_ENV) FLOW_RESULTS=$(G140_ECO2_PRE)
 G140_ECO2_TOP_ENV = FLOW_THREADS=$(ECO2_THREADS) FLOW_GRADE=g140 FLOW_RESULTS=$(G140_ECO2_TOP) FLOW_SETTINGS=$(TOP_SETTINGS) \
   FLOW_SDC=$(G140_TOP_FUNC_SDC) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_CAPTURE_SDC=$(TOP_CAPTURE_SDC) \
   FLOW_PARTITION_VIEWS=$(G140_ECO2_VIEWS) ECO_CROSSINGS=flow/top/crossings.tcl \
@@ -252,18 +292,31 @@ $(G140_ECO2_PARTITION)/endpoints/patch.tcl: \
     $(G140_RELEASE_PARTITION)/final.odb
 	$(call eco2_endpoints,eoc_partition,$(G140_PARTITION_NETLIST),$(G140_ECO2_PARTITION_NETLIST),$(G140_RELEASE_PARTITION)/final.v,$(KIT_SRAM_LEF))
 
-$(G140_ECO2_PARTITION)/cones.odb: $(call content,flow/eco/bring_cones.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
-    $(call content,flow/partition/settings_g140.tcl) $(G140_ECO2_PARTITION)/endpoints/patch.tcl $(G140_RELEASE_PARTITION)/final.odb
-	$(call run_stage,$(G140_ECO2_PARTITION_ENV),flow/eco/bring_cones.tcl,$(G140_ECO2_PARTITION)/logs/cones.log)
+$(G140_ECO2_PARTITION)/priced.odb: $(call content,flow/eco/price.tcl tools/hooks/repair_price.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+    $(call content,flow/partition/settings_g140.tcl) $(G140_RELEASE_PARTITION)/final.odb
+	$(call run_stage,$(G140_ECO2_PARTITION_ENV) ECO_PRICE_FROM=$(G140_RELEASE_PARTITION)/final.odb ECO_PRICE_TO=$@ \
+	  ECO_REPAIR_PRICE=$(ECO2_REPAIR_PRICE),flow/eco/price.tcl,$(G140_ECO2_PARTITION)/logs/price.log)
 
-$(G140_ECO2_PARTITION)/route.odb: $(call content,flow/eco/place_route.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
-    $(call content,flow/partition/settings_g140.tcl $(G140_ECO2_PARTITION_CONSTRAINTS)) $(G140_ECO2_PARTITION)/cones.odb
-	$(call run_stage,$(G140_ECO2_PARTITION_ENV),flow/eco/place_route.tcl,$(G140_ECO2_PARTITION)/logs/route.log)
+# The cones, their placement and routing, and the first repair run in a
+# folder of their own, so that the retiming stage leaves the repaired
+# database that the finish stage reads.
+$(G140_ECO2_PRE)/cones.odb: $(call content,flow/eco/bring_cones.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+    $(call content,flow/partition/settings_g140.tcl) $(G140_ECO2_PARTITION)/endpoints/patch.tcl $(G140_ECO2_PARTITION)/priced.odb
+	$(call run_stage,$(G140_ECO2_PRE_ENV),flow/eco/bring_cones.tcl,$(G140_ECO2_PRE)/logs/cones.log)
 
-$(G140_ECO2_PARTITION)/repair.odb: $(call content,flow/eco/repair.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+$(G140_ECO2_PRE)/route.odb: $(call content,flow/eco/place_route.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+    $(call content,flow/partition/settings_g140.tcl $(G140_ECO2_PARTITION_CONSTRAINTS)) $(G140_ECO2_PRE)/cones.odb
+	$(call run_stage,$(G140_ECO2_PRE_ENV),flow/eco/place_route.tcl,$(G140_ECO2_PRE)/logs/route.log)
+
+$(G140_ECO2_PRE)/repair.odb: $(call content,flow/eco/repair.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
     $(call content,flow/partition/settings_g140.tcl $(G140_ECO2_PARTITION_CONSTRAINTS) $(PARTITION_SHIFT_SDC) $(PARTITION_CAPTURE_SDC)) \
-    $(G140_ECO2_PARTITION)/route.odb
-	$(call run_stage,$(G140_ECO2_PARTITION_ENV),flow/eco/repair.tcl,$(G140_ECO2_PARTITION)/logs/repair.log)
+    $(G140_ECO2_PRE)/route.odb
+	$(call run_stage,$(G140_ECO2_PRE_ENV),flow/eco/repair.tcl,$(G140_ECO2_PRE)/logs/repair.log)
+
+$(G140_ECO2_PARTITION)/repair.odb: $(call content,flow/eco/retime.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS)) \
+    $(call content,flow/partition/settings_g140.tcl $(G140_ECO2_PARTITION_CONSTRAINTS) $(PARTITION_SHIFT_SDC) $(PARTITION_CAPTURE_SDC)) \
+    $(G140_ECO2_PRE)/repair.odb
+	$(call run_stage,$(G140_ECO2_PARTITION_ENV) ECO_RETIME_FROM=$(G140_ECO2_PRE),flow/eco/retime.tcl,$(G140_ECO2_PARTITION)/logs/retime.log)
 
 $(G140_ECO2_PARTITION)/final.odb: $(call content,flow/eco/finish.tcl $(ECO_SCRIPTS) $(PARTITION_SETTINGS) scripts/utilization.tcl) \
     $(call content,flow/partition/settings_g140.tcl) $(G140_ECO2_PARTITION)/repair.odb
@@ -316,6 +369,7 @@ $(G140_ECO2_TOP)/verify/verify.txt: $(call content,flow/eco/changed_endpoints.py
 	$(call verify_layout,eoc_top,$(G140_ECO2_TOP_NETLIST),$(G140_ECO2_TOP)/final.v,$(KIT_SRAM_LEF) $(G140_ECO2_PARTITION_NETLIST))
 
 G140_ECO2_FILES := $(G140_ECO2_PARTITION_NETLIST) $(G140_ECO2_TOP_NETLIST) \
+  $(G140_ECO2_PARTITION)/priced.odb $(addprefix $(G140_ECO2_PRE)/,cones.odb route.odb repair.odb) \
   $(foreach level,$(G140_ECO2_PARTITION) $(G140_ECO2_TOP),$(addprefix $(level)/,endpoints/patch.tcl cones.odb route.odb repair.odb final.odb final.gds)) \
   $(G140_ECO2_VIEW_FILES)
 $(G140_ECO2_FILES): THREADS := $(ECO2_THREADS)

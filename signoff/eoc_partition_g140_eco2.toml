@@ -178,21 +178,21 @@ modes = ["shift", "capture"]
 output_ns = [-0.3, 4.2]
 load_ff = 20
 
-# Targets of the ECO: sign-off's own count of the layout of the stand-in RTL
-# patch, with a little in hand. They must be set again from the real patch's
-# layout before its sign-off run. Release 2.0's partition has room under the
-# window's top, so no area is recovered and no release cell moves.
+# Targets of the ECO: sign-off's own count of the laid-out patch (frozen
+# check, run on its own before the sign-off run), with a little in hand.
+# Release 2.0's partition has room under the window's top, so no area is
+# recovered and no release cell moves.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 1550
 
 [[goal]]
 figure = "cells_removed"
-max = 130
+max = 800
 
 [[goal]]
 figure = "cells_resized"
-max = 10
+max = 20
 
 [[goal]]
 figure = "cells_moved"
@@ -200,4 +200,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 440
+max = 3700

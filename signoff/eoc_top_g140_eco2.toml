@@ -51,13 +51,10 @@ timescale = "1ns/1ps"
 files = ["build/g140_eco2/src/model/eoc_model.sv", "build/g140_eco2/src/tb/eoc_stimulus.sv", "build/g140_eco2/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_scan_rate_tb.sv"]
 plusargs = ["+test=shared_port"]
 
-# Targets of the ECO: sign-off's own count of the layout over the stand-in
-# RTL patch's partition, with a little in hand. They must be set again from
-# the real patch's layout before its sign-off run. The top's RTL does not
-# change. Its added cells are buffers of the ECO's repair, which times the
-# test modes with the functional crossing bounds and finds the derandomizer
-# SRAMs' read path at -0.491 ns there, as on release 2.0 with its own views;
-# sign-off times the test modes without those bounds.
+# Targets of the ECO: sign-off's own count of the laid-out top over the
+# patched partition (frozen check, run on its own before the sign-off run),
+# with a little in hand. The top's RTL does not change, and its 26 added
+# cells are buffers of the ECO's repair over the partition's new views.
 [[goal]]
 figure = "cells_added"
 max = 30
