@@ -84,10 +84,10 @@ ECO2_VIEW_FILES := $(ECO2_VIEWS)/eoc_partition.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_VIEWS)/eoc_partition_$(corner).lib)
 
 # Release 1.1's partition lies about 220 um2 under the window's top, less than
-# the change needs. Repair buffers and inverter pairs that no longer pay go
-# first, and the tie cells of neighbouring SRAM pins are shared (7,562 um2
-# without the pairs on release 1.1's database); then cells on paths with
-# slack take smaller drives. The
+# the change needs. Repair buffers, hold buffers and inverter pairs that no
+# longer pay go first, and the tie cells of neighbouring SRAM pins are shared
+# (8,836 um2 on release 1.1's database); then cells on paths with slack take
+# smaller drives. The
 # matrix outputs meet the top's ports by abutment, so their buffers drive no
 # wire of the top and may shrink too.
 ECO2_UNBUFFER_UM2 := 7500
@@ -409,3 +409,27 @@ G140_ECO2_CHECK_INPUTS = CHECKS=build/checks/g140_eco2 RESET_DESIGN=$(G140_ECO2)
 g140-eco2-checks: $(G140_ECO2)/design.json
 	$(G140_ECO2_MAKE) -k checks $(G140_ECO2_PARTITION)/verify/verify.txt $(G140_ECO2_TOP)/verify/verify.txt g140-eco2-slack \
 	  $(G140_ECO2_CHECK_INPUTS)
+
+# Release 2.1's partition for the documents
+.PHONY: g140-eco2-pictures
+g140-eco2-pictures: doc/images/eoc_partition_g140_eco2.png
+
+$(G140_ECO2_PARTITION)/final.png: $(call content,flow/picture.tcl) $(G140_ECO2_PARTITION)/final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(G140_ECO2_PARTITION)/final.def FLOW_PICTURE_WIDTH=700 FLOW_PICTURE_CELLS=1 \
+	  FLOW_PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(G140_ECO2_PARTITION)/logs/picture.log 2>&1
+
+doc/images/eoc_partition_g140_eco2.png: $(G140_ECO2_PARTITION)/final.png
+	convert $< -colors 16 PNG8:$@
+
+# Hand-off views of release 2.1, and its top timed over the partition's views
+# against flat timing. Release 1.2 follows once its layout closes.
+G140_ECO2_HANDOFF = HANDOFF=$(G140_ECO2)/handoff HANDOFF_ECO="ECO 2 on release 2.0 (release 2.1), clk_ro at 140 MHz" \
+  HANDOFF_PARTITION_DIR=$(G140_ECO2_PARTITION) HANDOFF_TOP_DIR=$(G140_ECO2_TOP) HANDOFF_FLAT=build/checks/g140_eco2/flat
+
+.PHONY: g140-eco2-handoff
+g140-eco2-handoff: $(G140_ECO2)/design.json
+	$(G140_ECO2_MAKE) handoff handoff-abstract $(G140_ECO2_HANDOFF)
+
+ifndef FLOW_GRADE
+handoff: g140-eco2-handoff
+endif

@@ -1,7 +1,7 @@
 # Area recovery on a routed release before an ECO adds its cells: repair
-# buffers that no longer pay are taken out one at a time, and tie cells of
-# neighbouring SRAM pins are shared. Each edit is a trial that is taken back
-# unless every limit below still holds.
+# buffers and inverter pairs that no longer pay are taken out one at a time,
+# and tie cells of neighbouring SRAM pins are shared. Each edit is a trial
+# that is taken back unless every limit below still holds.
 #
 # An edit leaves nets without wires, whose extraction is gone, so this stage
 # times every mode at the slow and fast corners on the placement's
@@ -105,15 +105,18 @@ set recovered 0.0
 
 # buffers
 # A candidate is a buffer of repair on a signal net: not a port's, not on a
-# clock, not a hold delay and not dont_touch, with at least unbuffer_slack
+# clock, not a delay cell and not dont_touch, with at least unbuffer_slack
 # of setup slack, and whose driver would drive at most fanout_limit sinks
 # without it. The most slack goes first. A removal stays where the driver's
 # pin keeps unbuffer_slack, every former sink keeps its hold, and no slew,
-# capacitance or fanout limit is newly broken.
+# capacitance or fanout limit is newly broken. Buffers of hold repair count
+# too: where their sinks keep the hold margin without them, they pad more
+# than the margin asks.
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![is_buffer_master $master] || [hold_delay $inst] || [$inst isDoNotTouch]} {
+  if {[$master isBlock] || ![is_buffer_master $master] || [string match sg13g2_dlygate* [$master getName]]
+      || [$inst isDoNotTouch]} {
     continue
   }
   lassign [buffer_nets $inst] in out
@@ -165,6 +168,93 @@ set buffers_removed [expr {[llength $lines] - 1}]
 set buffers_tried $tried
 write_lines $results/reports/unbuffer_buffers.tsv $lines
 puts [format "ECO: %d of %d buffers taken out, %.1f um2" $buffers_removed $tried $recovered]
+
+# inverter pairs
+# Repair also strings inverter pairs. A pair qualifies where the first
+# inverter drives only the second, neither is dont_touch, no net of it
+# meets a port or a clock, and the first inverter's driver would drive at
+# most fanout_limit sinks without it. The pair's sinks move to that driver,
+# and the removal stays under the same limits as a buffer's.
+proc inverter_master {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_inverter]}]
+}
+
+proc plain_net {net} {
+  return [expr {$net ne "" && [$net getSigType] ni {CLOCK POWER GROUND} && [llength [$net getBTerms]] == 0}]
+}
+
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || ![inverter_master [$inst getMaster]]} {
+    continue
+  }
+  lassign [buffer_nets $inst] in middle
+  if {![plain_net $in] || ![plain_net $middle] || [net_driver $in] eq ""} {
+    continue
+  }
+  set sinks [lmap iterm [$middle getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] != 1} {
+    continue
+  }
+  set second [[lindex $sinks 0] getInst]
+  if {[$second isDoNotTouch] || ![inverter_master [$second getMaster]]} {
+    continue
+  }
+  lassign [buffer_nets $second] unused out
+  if {![plain_net $out] || [sink_count $in] - 1 + [sink_count $out] > $fanout_limit} {
+    continue
+  }
+  set slack [get_property [sta::db_to_sta_pin [$second getFirstOutput]] slack_max]
+  if {[timed $slack] && $slack >= $unbuffer_slack} {
+    lappend pairs [list $slack [$inst getName] [$second getName]]
+  }
+}
+
+set pair_lines [list [join {first second saving_um2 driver_setup_ns} "\t"]]
+set pairs_tried 0
+foreach pair [lsort -real -decreasing -index 0 $pairs] {
+  lassign $pair slack first_name second_name
+  set first [$block findInst $first_name]
+  set second [$block findInst $second_name]
+  if {$first eq "NULL" || $second eq "NULL"} {
+    continue
+  }
+  lassign [buffer_nets $first] in middle
+  lassign [buffer_nets $second] unused out
+  if {$middle ne $unused} {
+    continue
+  }
+  set driver [net_driver $in]
+  set driver_inst [$driver getInst]
+  set driver_pin [[$driver getMTerm] getName]
+  set holds [sink_holds $out]
+  set saving [expr {[area_um2 [$first getMaster]] + [area_um2 [$second getMaster]]}]
+  incr pairs_tried
+  trial_begin
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $in
+    }
+  }
+  odb::dbInst_destroy $first
+  odb::dbInst_destroy $second
+  odb::dbNet_destroy $middle
+  odb::dbNet_destroy $out
+  set driver [$driver_inst findITerm $driver_pin]
+  if {[kept_setup $driver] && [kept_holds $holds] && [electrical_violations] <= $violations} {
+    trial_keep
+    set recovered [expr {$recovered + $saving}]
+    lappend pair_lines [join [list $first_name $second_name [format %.2f $saving] \
+      [format %.3f [get_property [sta::db_to_sta_pin $driver] slack_max]]] "\t"]
+  } else {
+    trial_undo
+  }
+}
+set pairs_removed [expr {[llength $pair_lines] - 1}]
+write_lines $results/reports/unbuffer_pairs.tsv $pair_lines
+puts [format "ECO: %d of %d inverter pairs taken out, %.1f um2 recovered so far" $pairs_removed $pairs_tried $recovered]
 
 # tie cells
 # Each constant pin of an SRAM has a tie cell of its own. Ties of one master
@@ -256,6 +346,7 @@ lassign [cell_area] area free
 set figures [list \
   "buffers_removed\t$buffers_removed" \
   "buffers_tried\t$buffers_tried" \
+  "inverter_pairs_removed\t$pairs_removed" \
   "ties_removed\t$ties_removed" \
   [format "area_before_um2\t%.1f" $start_area] \
   [format "area_after_um2\t%.1f" $area] \
