@@ -9,19 +9,20 @@ ECO2_FAULT_RUNS := one_merge deep_latency one_merge_small one_merge_latency deep
 ECO2_RANDOM_SEEDS := $(shell seq 1 40)
 ECO2_FAULT_JOBS := 4
 
-# $(call eco2_faults,COPY): builds the bench on the copy whose description is
-# COPY/design.json, in COPY/eco2_faults, and runs every run there at the
-# copy's period, four at a time. A log without a verdict counts as a failure.
+# $(call eco2_faults,COPY[,FOLDER]): builds the bench on the copy whose
+# description is COPY/design.json, in COPY/FOLDER (eco2_faults unless given),
+# and runs every run there at the copy's period, four at a time. A log
+# without a verdict counts as a failure.
 define eco2_faults
-	rm -rf $(1)/eco2_faults && mkdir -p $(1)/eco2_faults
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -Itests/bench --top-module eoc_eco2_tb -Mdir $(1)/eco2_faults/obj \
+	rm -rf $(1)/$(or $(2),eco2_faults) && mkdir -p $(1)/$(or $(2),eco2_faults)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -Itests/bench --top-module eoc_eco2_tb -Mdir $(1)/$(or $(2),eco2_faults)/obj \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))') \
 	  tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(1)/src/model/eoc_model.sv $(1)/src/tb/eoc_stimulus.sv \
 	  $(1)/src/tb/eoc_matrix_model.sv tests/bench/eoc_eco2_tb.sv \
-	  $(REGRESS_CELLS)/sg13g2_stdcell.v $(REGRESS_CELLS)/sg13g2_udp.v > $(1)/eco2_faults/build.log 2>&1 \
-	  || { tail -30 $(1)/eco2_faults/build.log; exit 1; }
+	  $(REGRESS_CELLS)/sg13g2_stdcell.v $(REGRESS_CELLS)/sg13g2_udp.v > $(1)/$(or $(2),eco2_faults)/build.log 2>&1 \
+	  || { tail -30 $(1)/$(or $(2),eco2_faults)/build.log; exit 1; }
 	@period=$$(python3 -c 'import json; print(json.load(open("$(1)/design.json"))["clocks"][0]["period_ns"])'); \
-	folder=$(1)/eco2_faults; \
+	folder=$(1)/$(or $(2),eco2_faults); \
 	{ for run in $(ECO2_FAULT_RUNS); do echo "$$folder/obj/Veoc_eco2_tb $$run 3 $$period $$folder/$$run.log"; done; \
 	  for seed in $(ECO2_RANDOM_SEEDS); do \
 	    echo "$$folder/obj/Veoc_eco2_tb random_completeness $$seed $$period $$folder/random_completeness.$$seed.log"; \
@@ -83,3 +84,21 @@ eco2-faults-eco2: $(ECO2)/design.json
 
 eco2-faults-g140-eco2: $(G140_ECO2)/design.json
 	$(call eco2_faults,$(G140_ECO2))
+
+# Review rows J2 and J3: WINDOW or LATENCY changed between two triggers while
+# the first one's words are still buffered. Releases 1.2 and 2.1 fail these
+# runs (signoff/pending), so they stay out of eco2-faults and CI.
+ECO2_SETTINGS_RUNS := window_grow window_shrink latency_grow
+
+.PHONY: eco2-settings-faults eco2-settings-faults-eco2 eco2-settings-faults-g140-eco2
+eco2-settings-faults:
+	$(MAKE) --no-print-directory -k -j2 eco2-settings-faults-eco2 eco2-settings-faults-g140-eco2
+
+eco2-settings-faults-eco2 eco2-settings-faults-g140-eco2: ECO2_FAULT_RUNS := $(ECO2_SETTINGS_RUNS)
+eco2-settings-faults-eco2 eco2-settings-faults-g140-eco2: ECO2_RANDOM_SEEDS :=
+
+eco2-settings-faults-eco2: $(ECO2)/design.json
+	$(call eco2_faults,$(ECO2),eco2_settings)
+
+eco2-settings-faults-g140-eco2: $(G140_ECO2)/design.json
+	$(call eco2_faults,$(G140_ECO2),eco2_settings)

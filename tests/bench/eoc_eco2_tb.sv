@@ -656,6 +656,9 @@ module eoc_eco2_tb;
       "long_fill": run_long_fill();
       "full_hold": run_full_hold();
       "overlap_wrap": run_overlap_wrap();
+      "window_grow": run_window_change(40, 71, 87);
+      "window_shrink": run_window_change(71, 20, 59);
+      "latency_grow": run_latency_grow();
       "random_completeness": run_random();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
@@ -1141,6 +1144,53 @@ module eoc_eco2_tb;
       wait_crossings(300);
     end
     conclude(first);
+  endtask
+
+  // Review rows J2 and J3: a setting changed between two triggers, after the
+  // first has ended and while its words are still in the buffer. Partition
+  // 0's double columns 0 to 7 at a low rate. The second trigger must end
+  // with every owed hit and send none of the first's.
+  task automatic settings_first(int new_latency, int new_window, int new_age, int rate, output int a);
+    int start;
+    startup();
+    truncation_allowed = 1;
+    configure_from_reset(new_latency, new_window, 56, new_age);
+    for (int d = 0; d < 8; d++)
+      hit_rate[0][d] = rate;
+    wait_crossings(160);
+    a = triggers.size();
+    send_trigger();
+    start = crossing;
+    while (p0_end_of(a) < 0 && crossing - start < 200)
+      wait_crossings(1);
+    wait_crossings(2);
+    $display("A at crossing %0d, window %0d..%0d, partition 0 end word at crossing %0d", triggers[a].abs_crossing,
+             window_start(a), window_end(a), p0_end_of(a));
+  endtask
+
+  task automatic run_window_change(int first_window, int second_window, int new_age);
+    int a;
+    settings_first(100, first_window, new_age, 100, a);
+    write_register(5, second_window);
+    wait_cycles(2 * CONFIG_DELAY);
+    required_untruncated.push_back(triggers.size());
+    send_trigger();
+    $display("B at crossing %0d, window %0d..%0d", triggers[a + 1].abs_crossing, window_start(a + 1),
+             window_end(a + 1));
+    wait_crossings(new_age + 20);
+    conclude(a);
+  endtask
+
+  task automatic run_latency_grow();
+    int a;
+    settings_first(100, 40, 76, 30, a);
+    write_register(4, 143);
+    wait_cycles(2 * CONFIG_DELAY);
+    send_trigger();
+    $display("B at crossing %0d, window %0d..%0d", triggers[a + 1].abs_crossing, window_start(a + 1),
+             window_end(a + 1));
+    wait_crossings(100);
+    conclude(a);
   endtask
 
   // Random legal settings, saturated double columns and trigger gaps, one
