@@ -376,13 +376,28 @@ Functional ECO 2: completeness under a full buffer
 ECO 2 moves a trigger's end moment to the last wait of a merge on a full
 buffer plus ``SETTLE``, in every rule that finishes a scan, and makes the
 lone release follow the scan at every legal ``LATENCY``. The plan's section
-on it had been reviewed before the work began (C1 to C5). The patch was
-then reviewed by a reviewer who had no part in it, given the requirements,
-the plan, the specification and the patch. The reviewer worked the cases
-through the RTL and simulated each doubtful one on copies of releases 1.2
-and 2.1, with a bench of random legal settings at their extremes, which
-gave D1 to D9. The fixes were reviewed again in the same way (F1 to F5),
-and so were the later fix of D3 and two shorter paths (G1 to G3).
+on it had been reviewed before the work began (C1 to C5). A first patch was
+then reviewed three times by reviewers who had no part in it, given the
+requirements, the plan, the specification and the patch. They worked the
+cases through the RTL and simulated each doubtful one on copies of releases
+1.2 and 2.1, with a bench of random legal settings at their extremes, which
+gave D1 to D9, F1 to F5 and G1 to G3.
+
+That patch added 67 registers and did not fit release 1.1's partition. A
+smaller mechanism replaced it: one wait age for both buffers, a count of
+crossings left that runs to the window's end plus ``SETTLE`` and stops at
+zero, and the time rule alone once a wait after the window has moved the
+end. It keeps the first patch's answers to D1 to D4 and F1 to F4. A fourth
+reviewer, who had no part in either patch, reviewed it in the same way and
+reproduced one fault in simulation (H1 to H6). The smaller patch, with the
+fixes of H1 and H5 and nine registers added to split its longest paths
+(53 in all), is the one laid out. Those changes came after the review:
+each head's age counted to 511 (H1's fix), the wait kept as an age count
+instead of a crossing, the moved end decided from the two ages, and the
+scan's start crossing registered. A fifth reviewer, who had no part in
+them, checked them cycle by cycle against the reviewed revision and found
+them equivalent where they should be, and looked at setting changes between
+triggers, which no earlier review had (J1 to J5).
 
 The plan's own review asked for these, and the patch answers them as
 follows.
@@ -395,17 +410,21 @@ follows.
      - Answer in the patch
      - Covered by
    * - C1
-     - Every finishing rule takes the moved end. The counts of crossings
-       left are 9 bits wide and follow every wait during the scan, and the
-       scan no longer falls back to holding the release at its window start.
+     - Every finishing rule takes the moved end. Until a wait after the
+       window moves it, the count of crossings left (8 bits, at most 144
+       crossings) and the stamp rule end the scan at the window's end plus
+       ``SETTLE``. Once it has moved, the time rule alone ends the scan, with
+       the end pointer following the write pointer. The scan never falls back
+       to holding the release at its window start.
      - ``c1_lone_after_fill`` in ``tests/bench/eoc_eco2_tb.sv`` at both
        periods (``make eco2-faults``), failing on releases 1.1 and 2.0
        (``make eco2-faults-before``); ``random_completeness``
    * - C2
-     - The patch adds 67 registers. Release 1.2's ECO stage recovers area by
-       smaller drives on paths with slack before it places the change, but
-       only 2,240 um2 of them exist, so the patch does not fit release 1.1's
-       partition. This stays open for a smaller patch.
+     - The patch adds 53 registers. Before it places the change, release
+       1.2's ECO stage takes out repair buffers that no longer pay and shares
+       the tie cells of neighbouring SRAM pins (7,548 um2), then gives cells
+       on paths with slack smaller drives (2,000 um2), each kept only where
+       timing and every electrical limit hold.
      - Release 1.2's ECO record (``runs/eco2.rst``), sign-off's ECO goals
        and the project's utilization check
    * - C3
@@ -420,8 +439,8 @@ follows.
        (``runs/eco2.rst``); the specification's figures
    * - C5
      - A wait is recorded only from the first crossing after a reset or
-       clear, is cleared by both, and is compared as an age that expires at
-       240 crossings.
+       clear, is cleared by both, and is kept as an age that expires at 240
+       crossings.
      - ``reset_ro_traffic`` at both periods
 
 .. list-table::
@@ -580,3 +599,122 @@ follows.
      - Recorded against the room of release 1.1's partition.
      - ``runs/eco2.rst``
 
+
+On the smaller patch the first patch's rows stand as follows. D1 to D4 and
+F1 to F4 hold with the same fixes, by the same runs. D5 and D6 concern the
+9-bit counts and the register that trailed ``bx_now``, which the smaller
+patch does not have, and their text left the specification. D7, F5 and G3
+give way to H6, and D9 to the figures measured again. G1 and G2 are fixed
+by H1's fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - G1 on a legal load. The span to the last ended window still started
+       from an 8-bit age when the older trigger ended. With partitions 1 to
+       3 at a steady rate filling the derandomizer (``LATENCY`` 100,
+       ``WINDOW`` 71, ``SETTLE`` 56, ``AGE_LIMIT`` 130), partition 0 hit
+       only between two windows A and B 8 crossings apart, and C 62
+       crossings after A, B's end word left 258 crossings after its window
+       start. C's frame then carried hits that B owned (11 at 8.474 ns, 10
+       at 7.142 ns), and 20 hits that had gone out before.
+     - Each head counts its own age, 9 bits saturating at 511, from the
+       second cycle of its start, and that age becomes the span when it
+       ends.
+     - ``overlap_wrap`` in ``tests/bench/eoc_eco2_tb.sv`` at both periods
+   * - H2
+     - minor
+     - A scan that starts after its moved end has passed reads up to the
+       live write pointer rather than the pointer at the moved end. In
+       ``c1_lone_after_fill`` at 8.474 ns both lone triggers of partition 0
+       end truncated, their end words 91 and 87 crossings after the
+       trigger against ``AGE_LIMIT`` 87, where the first patch ended them at
+       84 and 87. Truncation is allowed there, so the run passes.
+     - Open. The fix would look up the record of the moved end, as the
+       unmoved end does, while it is still held.
+     - ``c1_lone_after_fill``; the specification states the cost
+   * - H3
+     - text
+     - Once the end has moved, the lone release stops at the window's end
+       plus ``SETTLE``, which the specification did not say. A lone scan
+       still cannot fill a buffer, with about 24 words to spare at
+       7.142 ns.
+     - Stated with its bound in the specification.
+     - "The release of a lone trigger" in the specification
+   * - H4
+     - text
+     - The specification described the first patch.
+     - Rewritten for the smaller patch, with its figures measured again.
+     - "Completeness under a full buffer" in the specification
+   * - H5
+     - cosmetic
+     - A comment put ``bx_now`` one crossing off in the moved-end compare,
+       which is right.
+     - The comment.
+     - reading
+   * - H6
+     - text
+     - The record's register count did not match the RTL.
+     - Counted from the synthesized netlist, 53 registers with the fixes.
+     - ``runs/eco2.rst``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - serious if a legal load reaches it, which is undecided
+     - H1's fix is exact for a head that starts before it expires. A head
+       that expires in the queue and starts 256 or more crossings after its
+       window start loads a wrapped 8-bit age, which then sets the span, so
+       the next head can take a false overlap or miss a real one. Found by
+       reading. The reviewer's load got an expired head to start 238
+       crossings after its window start, not 256.
+     - Open. An expired head's true age is the 8-bit age plus 256 while
+       that is below ``LATENCY + AGE_LIMIT`` + 256, which would give the
+       ninth bit.
+     - reading only
+   * - J2
+     - serious where settings change between triggers
+     - The overlap takes the current ``WINDOW`` as the ended window's
+       length. ``WINDOW`` changed from 40 to 71 after a trigger had ended
+       left the next trigger untruncated without 13 of its 70 owed hits at
+       8.474 ns (19 of 83 at 7.142 ns), and a change from 71 to 20 sent 11
+       hits twice (12). Release 1.1 also compares the last ended window with
+       the current ``WINDOW``.
+     - Open. The ended window's ``WINDOW`` would be kept with the span.
+     - ``window_grow``, ``window_shrink`` (``make eco2-settings-faults``,
+       failing)
+   * - J3
+     - serious where settings change between triggers
+     - Raised between two triggers, ``LATENCY`` can start the new window
+       before the ended one. The gap is then negative, no overlap is taken,
+       and the new trigger sent 5 hits of the ended window a second time.
+     - Open. A negative gap down to -``WINDOW`` would be taken as an
+       overlap at the new window's end.
+     - ``latency_grow`` (``make eco2-settings-faults``, failing)
+   * - J4
+     - text
+     - The specification said the span is exact however long the older
+       trigger waited, and nothing of expired heads (J1).
+     - The limit is stated.
+     - "Overlapping windows" in the specification
+   * - J5
+     - cosmetic
+     - A comment put the head's age valid from the scan's start, where it
+       is valid from the last cycle of START.
+     - Open, with the next change of the patch.
+     - reading

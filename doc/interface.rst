@@ -846,21 +846,31 @@ full. Ready is registered, so the buffer stops taking words once it holds
 reach 512, where a mark lies exactly 512 words past the release pointer and
 the release takes it for one behind, so a buffer that stayed full past
 ``LATENCY`` + 16 crossings kept its release for good. The matcher keeps the
-crossing ``L`` of the last wait of either merge, with a valid bit:
+crossing ``L`` of the last wait of either merge as its age, a count of the
+crossings since the wait, with a valid bit:
 
-- ``L`` takes ``bx_now`` in every cycle in which a merge waits, from the
-  first crossing after a ``rst_ro_n`` release or a clear on. A merge held
-  while the buffer is not yet ready after a reset therefore sets nothing,
-  and a wait in the crossings of a clear leaves no crossing of the old count.
+- The age restarts at zero and the valid bit is set in every cycle in which
+  a merge waits, from the first crossing after a ``rst_ro_n`` release or a
+  clear on. A merge held while the buffer is not yet ready after a reset
+  therefore sets nothing, and a wait in the crossings of a clear leaves no
+  age of the old count.
 - A clear and ``rst_ro_n`` clear the valid bit.
-- ``L`` is compared only as an age, ``bx_now - L``. The valid bit drops when
-  that age reaches 240. A live trigger's window start is at most
-  ``LATENCY + AGE_LIMIT`` <= 230 crossings old, so a wait that could still
-  matter never expires, and no comparison wraps.
+- The age steps at every crossing and stops at 240, where the valid bit
+  drops. A live trigger's window start is at most ``LATENCY + AGE_LIMIT``
+  <= 230 crossings old, so a wait that could still matter never expires,
+  and no comparison wraps. In a strobe cycle ``bx_now`` has moved and the
+  count not yet, so the strobe is added to the count. A count keeps the wait
+  off ``bx_now``, whose register drives most of the matcher and which a
+  subtraction from ``L`` would load further.
 
-A wait counts for the oldest open trigger if ``L`` is not older than the
-window's start. Its end moment is then the later of the window's end and
-``L``, plus ``SETTLE``. A wait inside the window leaves the end where it was.
+A wait moves the end of the oldest open trigger if ``L`` lies at or after
+the window's end, the first crossing past the window. Its end moment is then
+``L`` plus ``SETTLE``. A wait inside the window leaves the end where it was,
+at the window's end plus ``SETTLE``, because every hit that waited there is
+written within the merge's share after ``L`` (see below), before that end.
+The matcher decides this from two ages and never from ``bx_now``: each head
+counts the crossings since its window start, and the wait lies after the
+window when that count exceeds the wait's age by at least ``WINDOW``.
 
 Every finishing rule takes the moved end:
 
@@ -870,29 +880,26 @@ Every finishing rule takes the moved end:
   later wait makes it follow the write pointer again. A scan that starts
   after a moved end has passed takes the live write pointer, which lies
   beyond the end, rather than the noted one.
-- The count of crossings left, which implements the time rule word by
-  word: each buffer counts down from the span between the scan's start note
-  and the end moment, by the write crossings of the words it checks, and
-  stops at the first word written at or after the end moment. The span
-  takes a wait recorded before the scan started, and every wait during the
-  scan moves the span and both counts by the same step. The counts are 9
-  bits wide. A wait counts only while its trigger is open, at most 251
-  crossings after the window start (the hard limit of 124 crossings past a
-  window end plus ``SETTLE`` of at most 127), ``SETTLE`` is at most 126,
-  and the start note lies at most 17 crossings before the window start, so
-  a span is at most 251 + 1 + 126 + 17 = 395 crossings and always fits.
-  The scan therefore never falls back to holding the release at its window
-  start.
-- The stamp rule (a word stamped past the end stops the scan) is not used
-  once the end has moved, because a stamp cannot be compared with an end
-  more than 127 crossings past the window start. The count and the time
-  rule end such a scan at the moved end. With the end in place, a word
-  stamped past it is written at most 2 crossings before the end moment, so
-  only a word that the count places there stops the scan by its stamp. A
-  hit that waited long behind a full buffer can carry a stamp more than 128
-  crossings older than its write, which wraps into the range past the
-  window, and it must not end the scan. A scan without a count does not use
-  the stamp rule while a wait is recorded.
+- The count of crossings left implements the time rule word by word while
+  the end is in place. Each buffer counts down from the span between the
+  scan's start note and the window's end plus ``SETTLE``, by the write
+  crossings of the words it checks, and stops at the first word written at
+  or after that moment. The count is 8 bits and stops at zero. The start
+  note lies at most 17 crossings before the window start and
+  ``WINDOW + SETTLE <= 127``, so a span is at most 144 crossings and always
+  fits, and the scan never falls back to holding the release at its window
+  start. Once the end has moved, the count no longer stops the scan, and the
+  time rule alone ends it.
+- The stamp rule (a word stamped past the window's end plus ``SETTLE`` stops
+  the scan) holds only while the end is in place, and only for a word that
+  the count places within 2 crossings of the end moment, because a word
+  stamped past the end is written at most 2 crossings before it. A hit that
+  waited long behind a full buffer can carry a stamp more than 128 crossings
+  older than its write, which wraps into the range past the window, and it
+  must not end the scan. A scan without a count does not use the stamp rule
+  while a wait is recorded. A moved end can lie more than 127 crossings past
+  the window start, where no stamp compares with it, so the stamp rule is
+  not used once the end has moved.
 
 A buffer that has finished stays finished, and later waits do not move it.
 
@@ -902,11 +909,9 @@ written within the merge's share, 144 cycles at a staging depth of 2 (48.8
 crossings at 8.474 ns and 41.1 at 7.142 ns), and a word stamped after the
 end moment is written after all of them. With the 3 crossings of stamp
 offset, synchronizer and pipeline, 51.8 and 44.1 crossings stay under the
-``SETTLE`` minimum of 56. The count takes the span of a wait from a
-register that trails ``bx_now`` by one cycle, so a wait that ends in the
-first cycle of a crossing, or a scan that starts in the first cycle of a
-crossing after a wait, puts the count's end one crossing early, which that
-margin covers.
+``SETTLE`` minimum of 56. The recorded wait and the moved end are
+registered, so a moved end takes effect two cycles after the wait, well
+inside that margin.
 
 One crossing serves both buffers. The plan keeps one per buffer, and a
 single one is cheaper by 9 registers and a comparator. It moves a buffer's
@@ -929,12 +934,21 @@ from filling the buffers at any legal ``LATENCY``:
 
 - A buffer whose scan is done, or that has checked every word written so
   far, counts as none left, so an idle buffer no longer holds the release
-  at the scan's start (the fault "Idle buffer holds the release"), also
-  while a moved end keeps its scan open.
+  at the scan's start (the fault "Idle buffer holds the release").
 - A scan without a held start note counts its crossings from the first
   crossing of the group of 16 that holds ``T - LATENCY - 2``, where the
   buffers' own note has put the release pointer, and keeps its count (the
   fault "Start note too old").
+
+The counts run to the window's end plus ``SETTLE`` and stop at zero, so once
+the end has moved the release holds at the 16-crossing mark before that
+moment until the trigger ends. Words written after it are read by the scan
+but released only when the trigger ends. By the hard limit of 124 crossings
+past the window's end plus ``SETTLE`` that is at most about 139 crossings of
+words, 486 at 7.142 ns and 410 at 8.474 ns at the full write rate, so a lone
+trigger whose end has moved cannot fill a buffer by itself. A merge that
+keeps waiting fills it sooner than it would if the release followed the
+moved end, and such triggers end truncated earlier.
 
 Stamps are 8 bits, so a hit compares correctly with a window only while its
 delay from stamp to write stays under 240 - ``WINDOW`` crossings (169 at the
@@ -942,7 +956,8 @@ largest ``WINDOW`` of 71). A hit that waited longer behind a full buffer can
 be taken for one 256 crossings later and go out with a later trigger. A
 trigger that reaches its age limit releases the buffers well before that,
 but a trigger held at its end word by a link backlog has no such bound. The
-longest delay seen in the runs of ECO 2 was 133 crossings.
+longest such delay in the completeness runs of an earlier form of ECO 2
+was 133 crossings, and it was not measured again on this one.
 
 A merge that keeps waiting keeps moving the end moment, and the age limit
 then truncates the trigger. That is the specified outcome for a buffer that
@@ -952,7 +967,7 @@ saturated merge at a ``LATENCY`` in the fill band at 7.142 ns.
 Figures of ECO 2
 ~~~~~~~~~~~~~~~~
 
-Measured on the ECO 2 design at commit 0bd266f (``runs/eco2.rst``), with
+Measured on the ECO 2 design at commit 4b3141f (``runs/eco2.rst``), with
 every double column of a partition saturated unless a line says otherwise.
 
 .. list-table::
@@ -973,7 +988,7 @@ every double column of a partition saturated unless a line says otherwise.
      - ``make eco2-probes``
    * - Smallest ``LATENCY`` at which a saturated buffer fills, with
        ``AGE_LIMIT`` = min(87, 187 - ``LATENCY``)
-     - 109
+     - 110
      - 136
      - ``make eco2-probes``
    * - ``LATENCY`` from which a saturated partition's triggers end truncated
@@ -983,17 +998,16 @@ every double column of a partition saturated unless a line says otherwise.
      - ``make eco2-probes``
    * - ``late_quiet``'s ``filled_window`` load: last end word after the
        trigger, margin to ``AGE_LIMIT`` 80, words read a cycle
-     - 39.7 crossings, 40.3, 0.79 to 0.94
+     - 36.9 crossings, 43.1, 0.82 to 0.94
      - 44.4 crossings, 35.6, 0.83 to 0.94
      - ``make eco2-window-probe``
 
 Triggers end truncated from ``LATENCY`` 105 because the largest legal
 ``AGE_LIMIT`` there falls below the scan's cost of about 84 crossings, well
 before the buffer fills. With merge 0 alone saturated at the reset settings
-the buffer never fills and no trigger ends truncated. ECO 2 adds 67
+the buffer never fills and no trigger ends truncated. ECO 2 adds 53
 registers to the partition, and its synthesized worst estimate at 7.142 ns
-is -0.251 ns, on the path from ``bx_now`` to a count when a scan starts,
-against -0.185 ns for release 2.0.
+is -0.185 ns, on release 2.0's SRAM read path, as for release 2.0.
 
 Overlapping windows
 ~~~~~~~~~~~~~~~~~~~
@@ -1018,10 +1032,21 @@ It is not sent, and it is counted as lost when the older trigger's scan had
 not reached it. The record of the older window's start now serves only the
 lost count of words outside the head's window.
 
-The span is taken from an 8-bit age when the older trigger ends, so the
-overlap is exact only while that end comes within 255 crossings of the older
-window's start. A trigger held at its end word by a full derandomizer for
-more than about 26 crossings past its age limit gets past that, and the
-next head can then skip hits of its own window or send hits of the older
-one. No load of the project reached it without forcing the derandomizer
-full.
+Each head counts its own age from its window start while it is open, from
+the second cycle of its start on, and the count saturates at 511. A head
+that has not expired starts within ``LATENCY + AGE_LIMIT`` <= 230 crossings
+of its window start, so the count starts exact. When the
+head ends, that age becomes the span, so the span is exact however long the
+older trigger's end word waited, for example behind a full derandomizer
+while the link is busy. A head that expires in the queue before it starts
+is counted from an 8-bit age too, which wraps if it starts 256 or more
+crossings after its window start, and the next head's overlap is then
+wrong. No load of the project has reached that.
+
+The overlap takes the current ``WINDOW`` as the length of the ended window,
+and a window that starts before the ended one takes no overlap. A change of
+``WINDOW`` or a raise of ``LATENCY`` between two triggers, while the first
+one's words are still buffered, can therefore lose hits of the second or
+send hits of the first again (``make eco2-settings-faults``). The gap between the two window starts is taken in
+the cycle the scan starts, and the overlap from it one cycle later, three
+cycles before the scan checks its first word.

@@ -909,13 +909,11 @@ the scan. Only the loads above were run.
 
 Functional ECO 2 fixes both faults and the end rule itself, with a buffer
 that stops at 511 words and an overlap with the last ended window that no
-longer ages (specification, Completeness under a full buffer). Its function
-passes every completeness run at both periods, but the patch adds 67
-registers and about 14,400 um2 of cells, against the plan's two 8-bit
-crossings, two valid bits and a wider count. Release 1.1's partition lies
-220 um2 under the window's top with 2,240 um2 of smaller drives to recover,
-and release 2.0's ECO lays out at 53.11% and misses setup by 5.68 ns, so
-releases 1.2 and 2.1 wait for a smaller patch and a placement of its cones
-that meets timing (``runs/eco2.rst``). A smaller patch on trial, with 35
-registers and about 6,500 um2 at synthesis, passes the same runs and lays
-out in release 2.0's partition at 52.64%, 0.427 ns short of setup.
+longer ages (specification, Completeness under a full buffer). A first
+patch of 67 registers did not fit, and a smaller one of 53 registers
+replaced it. Its function passes every completeness run and the locked
+testbench at both periods. Release 2.1's ECO lays out at 52.75% with setup
+and hold met at both levels. Release 1.2's lays out 0.07 points over the
+utilization window's top and 0.370 ns short of setup at the slow corner
+after recovering 10,837 um2 from release 1.1's partition
+(``runs/eco2.rst``).

@@ -113,6 +113,15 @@ Runs
        ``LATENCY`` + 16 crossings (required at 7.142 ns only). Then 3 lone
        triggers 221 crossings apart.
      - the 3 lone triggers
+   * - ``overlap_wrap``
+     - ``LATENCY`` 100, ``WINDOW`` 71, ``SETTLE`` 56, ``AGE_LIMIT`` 130.
+       Partitions 1 to 3 at a steady rate, lone triggers 131 crossings
+       apart until the derandomizer is full, then triggers A, B 8 crossings
+       later and C 62 after A, with partition 0 hit only in the stamps
+       between A's window and B's. Partition 0 holds B's end word until
+       B's window start is more than 255 crossings old. Two rounds. Row H1
+       of "Grayling-EOC design review".
+     - none, but no hit of B may go out with C
    * - ``random_completeness``
      - 40 seeds per period over the legal settings: ``WINDOW`` 1 to 71 and
        ``SETTLE`` 56 to 127 - ``WINDOW``, each weighted to its reset value
@@ -129,9 +138,12 @@ Runs
 The lone trigger of ``c1_lone_after_fill`` reads the words from its window
 start to the last wait plus ``SETTLE``, and the bench prints when partition
 0 sent its end word. On release 2.1 that was 72 crossings after each lone
-trigger, 15 before the age limit. On release 1.2 it was 84 and 87
-crossings after, 3 and 0 before the age limit by the bench's count, which
-runs up to a crossing ahead of the design's ``bx_now``. The load leaves
+trigger, 15 before the age limit. On release 1.2 it was 91 and 87
+crossings after, 4 past and 0 before the age limit by the bench's count,
+which runs up to a crossing ahead of the design's ``bx_now``, so both
+lone triggers end truncated there. The first patch ended them 84 and 87
+crossings after: a scan that starts after its moved end has passed reads
+to the live write pointer (review row H2). The load leaves
 room to the age limit at 7.142 ns only, so the run requires the
 untruncated end there and allows truncation at 8.474 ns.
 
@@ -170,8 +182,9 @@ Results
 
 The table gives owed hits left unsent of the owed hits checked, with the
 triggers that had a truncated end word, from ``make eco2-faults-before``
-and ``make eco2-faults``. Releases 1.2 and 2.1 were built from the final
-RTL patch (``eco/eco2_rtl.patch``, sha256 a35208573066...). "512" marks a run in which a buffer held 512 words,
+and ``make eco2-faults``. Releases 1.2 and 2.1 were built from the RTL
+patch of commit 4b3141f, the smaller mechanism, with the bench of commit
+2e6c964. "512" marks a run in which a buffer held 512 words,
 "older window" counts the hit words that the model fails as sent twice or
 sent with the wrong trigger, and "matrix stuck" a run that ended with
 requests waiting in the matrix.
@@ -212,7 +225,7 @@ requests waiting in the matrix.
    * - ``c1_lone_after_fill``
      - fails (39 of 86 lost, 2 of 6; 512)
      - fails (46 of 102 lost, 2 of 6; 512)
-     - passes (0 of 64, 3 of 6)
+     - passes (0 of 47, 4 of 6)
      - passes (0 of 45, 4 of 6)
    * - ``derandomizer_wait``
      - passes (0 of 142, 37 of 40)
@@ -232,18 +245,23 @@ requests waiting in the matrix.
    * - ``long_fill``
      - fails (6 of 303 lost, 8 of 18; 512, 11 older window)
      - fails (59 of 356 lost, 8 of 18; 512, 11 older window)
-     - passes (0 of 85, 12 of 18)
-     - passes (0 of 109, 12 of 18)
+     - passes (0 of 89, 12 of 18)
+     - passes (0 of 103, 12 of 18)
    * - ``full_hold``
      - fails (0 of 4, 1 of 5; 512, 4 older window, matrix stuck)
      - fails (0 of 4, 1 of 5; 512, matrix stuck)
      - passes (0 of 13, 1 of 5)
      - passes (0 of 8, 2 of 5)
+   * - ``overlap_wrap``
+     - fails (nothing owed, 18 of 18; 512, 111 older window)
+     - fails (nothing owed, 18 of 18; 512, 111 older window)
+     - passes (nothing owed, 18 of 18)
+     - passes (nothing owed, 18 of 18)
    * - ``random_completeness``
      - 32 of 40 seeds fail, 303 of 3,501 lost in 8 seeds, 182 of 228, 512 in 32 seeds, 1,189 older window in 11 seeds, matrix stuck in 3
      - 31 of 40 seeds fail, 93 of 6,100 lost in 3 seeds, 173 of 232, 512 in 31 seeds, 766 older window in 10 seeds, matrix stuck in 4
-     - 0 of 40 seeds fail, 0 of 2,441, 204 of 235
-     - 0 of 40 seeds fail, 0 of 4,972, 206 of 238
+     - 0 of 40 seeds fail, 0 of 2,614, 203 of 235
+     - 0 of 40 seeds fail, 0 of 5,017, 206 of 238
 
 Releases 1.1 and 2.0 fail the occupancy check in every run that fills a
 buffer, including ``one_merge``, ``one_merge_small`` and

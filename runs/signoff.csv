@@ -47,6 +47,22 @@ eoc_partition_g140,setup_slack_ns,0.348093
 eoc_partition_g140,synth_cells,34209
 eoc_partition_g140,timed_endpoints,55133
 eoc_partition_g140,wire_length_um,1.77794e+06
+eoc_partition_g140_eco2,bench_column_hits_per_1000_cycles,248
+eoc_partition_g140_eco2,bench_link_words_per_1000_cycles,500
+eoc_partition_g140_eco2,bench_partition_hits_per_1000_cycles,1998
+eoc_partition_g140_eco2,cell_area_um2,668590
+eoc_partition_g140_eco2,core_area_um2,1.56869e+06
+eoc_partition_g140_eco2,die_area_um2,1.59011e+06
+eoc_partition_g140_eco2,excepted_endpoints,2
+eoc_partition_g140_eco2,exceptions,9
+eoc_partition_g140_eco2,hold_slack_ns,0.112587
+eoc_partition_g140_eco2,max_delays_ns,7
+eoc_partition_g140_eco2,period_ns,7.142
+eoc_partition_g140_eco2,power_mw,43.6188
+eoc_partition_g140_eco2,setup_slack_ns,0.35113
+eoc_partition_g140_eco2,synth_cells,34823
+eoc_partition_g140_eco2,timed_endpoints,55601
+eoc_partition_g140_eco2,wire_length_um,1.85571e+06
 eoc_top,bench_column_hits_per_1000_cycles,248
 eoc_top,bench_link_words_per_1000_cycles,500
 eoc_top,bench_partition_hits_per_1000_cycles,1998

@@ -31,11 +31,16 @@ and proposed fixes are in the specification's known faults, and they stay
 open items with failing tests (`runs/g140_losses.rst`). Release 1.1 (commit
 e6a54f2) is release 1.0 with ECO 1 laid into its routed databases
 (`runs/eco1.rst`); its partitions end SIGNOFF PASS and its tops SIGNOFF OPEN
-on the same two items. Functional ECO 2, which makes an untruncated trigger
-send every hit it owes when a latency buffer fills, is done in function
-for releases 1.2 and 2.1 but not yet laid out: its patch does not fit
-release 1.1's partition and misses timing in release 2.0's
-(`runs/eco2.rst`). The 3,300 matrix ports meet the partitions' pins by
+on the same two items. Functional ECO 2, which makes an untruncated trigger send every hit it owes
+when a latency buffer fills, is done in function for releases 1.2 and 2.1:
+one patch of 53 registers passes every completeness run and the locked
+testbench at both periods (`runs/eco2.rst`). Release 2.1 (ECO 2 on release
+2.0) is laid out with timing met at both levels, and its partition ends
+SIGNOFF PASS.
+Release 1.2 (ECO 2 on release 1.1) meets timing in its ECO stage but ends
+0.08 points over the utilization window in release 1.1's full partition, so
+it is not signed off. Neither is released yet, because the release run from
+a clean checkout has not been made. The 3,300 matrix ports meet the partitions' pins by
 abutment, so they have no top-level wire to extract and their port buffers
 sit inside the partitions; the floorplan check (`pins:sides`) and the
 partition's own items stand in. `signoff/pending` lists every open item
