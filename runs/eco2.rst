@@ -13,10 +13,11 @@ buffer). It is a patch of the partition's trigger matcher and latency
 buffers, for release 1.2 (on release 1.1, 8.474 ns) and release 2.1 (on
 release 2.0, 7.142 ns).
 
-The function is done and holds at both periods. The layout is not: laid
-into the routed databases, the patch does not fit release 1.1's partition
-and misses timing on release 2.0's, so releases 1.2 and 2.1 are not built
-yet (see "Layout" below).
+The first patch (67 registers) held the function but did not fit release
+1.1's partition and missed timing on release 2.0's. It was replaced by a
+smaller mechanism with the same rule, reviewed again, and laid out by an
+ECO stage that now recovers area by buffer removal and tie sharing and
+retimes the patch's cells after the first repair (see "Layout" below).
 
 Failing runs before the fix
 ---------------------------
@@ -54,15 +55,21 @@ trigger owes, and the full table. In short, on releases 1.1 and 2.0
    * - ``full_hold`` (review row D2)
      - matrix stuck, buffer never releases again
      - matrix stuck
+   * - ``overlap_wrap`` (review row H1)
+     - 111 hits of an older window sent, buffer reaches 512 words
+     - 111 hits of an older window sent, buffer reaches 512 words
    * - ``random_completeness``, 40 seeds
      - 32 seeds fail, 303 of 3,501 lost
      - 31 seeds fail, 93 of 6,100 lost
 
 ``reset_ro_traffic`` passes on both releases and ``derandomizer_wait`` on
 release 1.1. They are kept, because they hold the rule on the ECO 2 design.
-With the patch every run passes at both periods (``make eco2-faults``,
-commit 0bd266f): no owed hit is lost, no hit goes out twice or outside its
-window, and no buffer holds more than 511 words.
+With the patch every run passes at both periods (``make eco2-faults``):
+no owed hit is lost, no hit goes out twice or outside its window, and no
+buffer holds more than 511 words. ``overlap_wrap`` was added with the review
+of the smaller patch and fails on releases 1.1 and 2.0 as well (run again
+with ``make eco2-faults-before`` at commit 2e6c964, with the other runs
+unchanged).
 
 Cause and fix
 -------------
@@ -77,29 +84,39 @@ scan too early, a buffer reaches 512 words and never releases again, and
 the record of the last ended window ages out while an overlapping head
 still reads it.
 
-``eco/eco2_rtl.patch`` therefore keeps the crossing of the last wait of
-either merge on a full buffer, moves the end in the time rule, the count of
-crossings left (9 bits, following every wait) and the stamp rule, adds the
-two release gates, stops a buffer at 511 words, and takes the overlap with
-the last ended window when a head starts. It adds 67 registers to the
-partition. ``eco/eco2_bench.patch`` settles the locked ``late_quiet`` run's
-``full_buffer`` case, whose second trigger now ends truncated as the
-specification says, and adds the ``filled_window`` load that keeps the
-case's intent. The reference model needs no patch.
+``eco/eco2_rtl.patch`` therefore keeps the age of the last wait of either
+merge on a full buffer, as a count of crossings. A wait after the window
+moves the end to the wait plus ``SETTLE``. Before a move the count of
+crossings left (8 bits, stopping at zero) and the stamp rule end the scan as
+in release 1.1, and once the end has moved the time rule alone ends it,
+with the end pointer following the write pointer. The patch adds the two
+release gates, stops a buffer at 511 words, and takes the overlap with the
+last ended window when a head starts, from the ended head's own age, which
+it counts to 511. ``eco/eco2_bench.patch`` settles the locked
+``late_quiet`` run's ``full_buffer`` case, whose second trigger now ends
+truncated as the specification says, and adds the ``filled_window`` load
+that keeps the case's intent. The reference model needs no patch.
 
-The patch was reviewed three times by reviewers who had no part in it
-("Grayling-EOC design review", section Functional ECO 2). Their simulated
-cases led to the fixes of D1 to D6 and F1. The third review found the
-overlap exact while the older trigger ends within 255 crossings of its
-window start, and wrong beyond that (G1). Only a trigger held at its end
-word by a full derandomizer for more than 26 crossings past its age limit
-gets there, which no load without a forced stall reached. G1 and the lost
-count that follows it (G2) are open.
+The first patch was reviewed three times by reviewers who had no part in
+it ("Grayling-EOC design review", section Functional ECO 2), which led to
+the fixes of D1 to D6 and F1, and to G1, a span that wrapped when the older
+trigger ended 256 or more crossings after its window start. The smaller
+patch keeps those fixes and was reviewed once more. That review reproduced
+G1 on a legal load (H1, now ``overlap_wrap``), which each head's own age
+count fixes, and found a cost of the smaller mechanism (H2): a scan that
+starts after its moved end has passed reads to the live write pointer, so
+it can end later than the first patch's and be truncated where the first
+patch's was not. H2 is open. The patch's paths were then split for the
+layout, without a change of function: the overlap is taken over two
+cycles, the scan's start crossing is registered, and the moved end is
+decided from the wait's and the head's ages, with no path from ``bx_now``.
+It adds 53 registers to the partition.
 
 Checks of the function
 ----------------------
 
-All on the patch of commit 0bd266f, at both periods:
+All on the patch of commit 4b3141f (the bench of 2e6c964), at both
+periods:
 
 .. list-table::
    :header-rows: 1
@@ -108,16 +125,19 @@ All on the patch of commit 0bd266f, at both periods:
      - Result
    * - Locked testbench with the bench patch
      - 12 of 12 runs pass at 8.474 and at 7.142 ns
-   * - Regression and scan-rate benches
-     - pass at both periods
-   * - Fault bench (the five runs of the known losses)
-     - pass at both periods
-   * - ``make eco2-faults``
-     - every run and 40 random seeds a period pass
+   * - Regression and scan-rate benches (``make eco2-regress
+       g140-eco2-regress``)
+     - every run passes at both periods (``wrap``, ``lead``, ``phases``,
+       ``pairs``, ``shared_port``)
+   * - ``make eco2-faults``: the five runs of the known losses, the seven
+       of ECO 2 and 40 random seeds a period
+     - every run passes, no owed hit unsent of 2,614 (8.474 ns) and 5,017
+       (7.142 ns) in the random runs, 203 of 235 and 206 of 238 triggers
+       truncated there
    * - ``make eco2-window-probe`` (``filled_window``)
      - the trigger ends untruncated with every hit, its last end word 44.4
-       crossings after the trigger at 8.474 ns and 39.7 at 7.142 ns, 35.6
-       and 40.3 before ``AGE_LIMIT`` 80, reading 0.79 to 0.94 words a cycle
+       crossings after the trigger at 8.474 ns and 36.9 at 7.142 ns, 35.6
+       and 43.1 before ``AGE_LIMIT`` 80, reading 0.82 to 0.94 words a cycle
    * - ``make eco2-probes``, scan cost at the reset settings, both buffers
        at the full rate
      - end word up to 84.3 crossings after the trigger at 7.142 ns and 84.7
@@ -128,24 +148,14 @@ All on the patch of commit 0bd266f, at both periods:
    * - ``make eco2-probes``, onset of a full buffer with every double
        column of a partition saturated and ``AGE_LIMIT`` at min(87, 187 -
        ``LATENCY``)
-     - ``LATENCY`` 109 at 7.142 ns and 136 at 8.474 ns. Triggers end
+     - ``LATENCY`` 110 at 7.142 ns and 136 at 8.474 ns. Triggers end
        truncated from ``LATENCY`` 105 at both periods, because the age
        limit then falls below the scan's cost, and every trigger from 112.
 
-Sign-off's function checks ran on the ECO 2 copies alone, since the
-layouts do not exist yet (``signoff run ... --only``): ``gatesim`` passes
-24 of 24 items on the synthesized partition of each product, and
-``coverage`` passes at both tops (880 of 880 lines, 362 of 364 branches
-at both periods). ``mutants`` catches 29 of 30 at both tops, and 18 of 20
-control mutants at 8.474 ns and 19 of 20 at 7.142 ns, where the grade's
-extra benches catch survivor 96 as they do for release 2.0. Survivor 92 is
-release 2.0's, argued in ``runs/g140_regress.rst``. Survivor 23 is new: bit
-6 of the recorded wait crossing stuck at 1, which moves a recorded wait 64
-crossings later and so stops the end from moving. The completeness bench
-would see it, but it reads the latency buffers' write ports through the
-hierarchy, which sign-off's mutant runs do not keep, so it cannot serve as
-an extra bench there (tried: it does not build). A test at the ports alone
-that catches survivor 23 is still to be written.
+The four-state simulations, coverage and mutants of the ECO 2 copy ran
+inside release 2.1's partition sign-off (see "Sign-off" below). Survivor 23
+of the first patch (a bit of its recorded wait crossing stuck) has no
+counterpart, because the smaller patch keeps the wait as an age.
 
 Synthesis of the partition (``tools/synth.tcl``, the release's script and
 constraints):
@@ -164,90 +174,197 @@ constraints):
      - 832,498
      - +0.470 ns
    * - ECO 2 at 8.474 ns
-     - 35,171
-     - 6,053
-     - 844,584
-     - -0.106 ns (the start note's lookup, a path of release 1.1)
+     - 34,802
+     - 6,039
+     - 840,615
+     - +0.450 ns
    * - Release 2.0 at 7.142 ns
      - 34,211
      - 5,986
      - 832,703
      - -0.185 ns (the SRAM read, closed by the early SRAM clock)
    * - ECO 2 at 7.142 ns
-     - 35,143
-     - 6,053
-     - 844,312
-     - -0.251 ns (``bx_now`` to the count at a scan's start)
+     - 34,770
+     - 6,039
+     - 840,115
+     - -0.185 ns (release 2.0's SRAM read)
 
 Layout
 ------
 
-The ECO stage (``make eco2-layout g140-eco2-layout``, ``eco/eco2_layout.mk``)
-brings the changed cones into the routed databases. It does not close:
+The ECO stage (``eco/eco2_layout.mk``) brings the changed registers' cones
+into the routed databases, places and routes them, repairs every mode at the
+slow and fast corners on sign-off's parasitics, and finishes the block. Two
+stages were added for ECO 2. Both run in their own folders, so that
+releases 1.1 and 2.0 keep their stages and databases:
 
-- Release 1.2: the change adds about 14,400 um2 of cells in release 2.0's
-  partition, where it was laid out to the end, and release 1.1's
-  partition lies 220 um2 under the 53% top of the
-  utilization window. The area recovery stage (``flow/eco/recover.tcl``)
-  finds only 2,240 um2 of smaller drives on paths with slack, because
-  nearly every cell of release 1.1 already has its smallest drive. The
-  partition cannot stay inside the window with this patch.
-- Release 2.1: 53.11% utilization, 1,444 um2 over the window's top, and
-  the functional mode misses setup at the slow corner by 5.68 ns on the
-  path from ``bx_now_q`` to a count (``written_left_q``) through 24 cells of
-  the patch, which the stage places at the centroid of their pins with
-  long wires between them.
+- Area recovery before the cones come in, for release 1.2 only
+  (``flow/eco/unbuffer.tcl``, then the smaller drives of
+  ``flow/eco/recover.tcl``). Repair buffers, hold buffers and inverter
+  pairs whose sinks keep the hold margin and whose drivers keep 0.8 ns of
+  estimated setup slack and every electrical limit without them are taken
+  out one at a time, and the tie cells of neighbouring SRAM pins are shared,
+  up to 8 pins within 20 um. Each edit is a trial that the layout tool takes
+  back unless every limit holds.
+- Retiming after the first repair (``flow/eco/retime.tcl``). The first
+  repair keeps every cell where it stands, and the cones, placed at the
+  centroids of their pins, zig-zag with 40 to 80 um between cells, so that
+  their paths miss by wire. With the release's cells locked and held, the
+  new cells' places are improved for wire length, and the setup repair may
+  then move, size and buffer them. The stage also stores a higher price of
+  area against period for the repair (``flow/eco/price.tcl``), which alone
+  did not close the paths.
 
-Both come from the size of the patch: 67 registers and about 1,900 cells,
-where the plan sized the change at two 8-bit crossings, two valid bits, a
-wider count and two gates. A smaller mechanism is on trial
-(``eco/trials/eco2_rtl_small.patch``, ``make eco2-small-trial``). It keeps
-one crossing of the last wait, counts towards the window's end as release
-1.1 does (8 bits, stopping at zero), drops the count's stop once the end has
-moved and leaves that to the time rule, and keeps the overlap with the last
-ended window as the patch does. It adds 35 registers and synthesizes 6,413
-um2 larger at 7.142 ns and 6,639 at 8.474 ns, with the worst estimate of
-release 2.0 at 7.142 ns (-0.185 ns). Every completeness run passes at both periods (no owed
-hit unsent of 2,614 and 5,017 in the random runs), and the locked
-testbench with the bench patch passes 12 of 12 runs at both periods.
-It was not reviewed. Laid into release 2.0's routed partition by the ECO
-stage (``make g140-eco2-partition`` with the trial patch and its own
-folder), it ends at 52.64% utilization, inside the window, with 1,395 cells
-added, 708 removed and 8 resized, hold met (+0.111 ns at func fast) and
-setup missed by 0.427 ns at func slow on the path from the window start to
-the overlap, which the trial already splits over the head's start. Two
-shorter paths that the stage first found (the overlap in one step at
--0.839 ns, and the moved end into the end pointer at -0.942 ns) were split
-or registered in the trial patch before that run, which also passed
-``make eco2-small-trial`` again. It would not fit release 1.1's partition. An earlier form
-that kept the record of the last ended window while a head is open, instead
-of taking the overlap when a head starts, saved 17 more registers but failed
-11 completeness runs: end words counted more lost hits than went unsent, and
-one hit went out with a newer trigger. The trial's release does not follow
-a scan whose end has moved, beyond the window's end plus ``SETTLE``.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (on 2.0)
+     - Release 1.2 (on 1.1)
+   * - Area recovered before the cones
+     - none needed
+     - 8,836 um2 (780 of 1,240 buffers, 1 inverter pair, 416 of 486 tie
+       cells), then 2,001 um2 of smaller drives: 52.98% to 52.11%
+   * - Setup at func slow, first repair
+     - -0.444 ns
+     - -1.219 ns
+   * - Setup at func slow, after retiming (the stage's own timing)
+     - +0.331 ns
+     - +0.160 ns
+   * - Setup at func slow, after a second repair on the retimed database
+     - not needed
+     - +0.050 ns
+   * - Final ECO database, setup / hold (worst scene)
+     - +0.329 / +0.113 ns
+     - +0.050 / +0.099 ns
+   * - Utilization (window 51% to 53%)
+     - 52.75%
+     - 53.08%, outside
+   * - Cells added / removed / resized (the stage's count)
+     - 1,495 / 750 / 8
+     - 1,809 / 740 / 18
+   * - Top: setup / hold, cells added
+     - +0.149 / +0.069 ns, 26 buffers of repair
+     - not run
+
+Release 2.1's partition and top close in the ECO stage (commit 4b3141f's
+patch). Release 1.2 meets timing, because its retimed database, routed on
+release 1.1's crowded partition, is repaired once more, but the repairs'
+buffers and sizes take the partition 0.08 points over the window's top
+(about 1,000 um2), and the repair's own area recovery finds 693 um2. The
+figures of release 1.2 come from the scripts of commit 0910897. Its
+utilization stays open (``eco2-layout`` in ``signoff/pending``).
+
+Sign-off
+--------
+
+Release 2.1's partition (``signoff/eoc_partition_g140_eco2.toml``, goals
+set from sign-off's own frozen count before the run) passed every check but
+the record, which had no row for it. A second run with ``--record`` wrote
+the rows into ``runs/signoff.csv`` and ended::
+
+   PASS  bench        16 of 16 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 2392 s
+   PASS  goals        8 of 8 items passed
+   SIGNOFF PASS eoc_partition_g140_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its setup slack is +0.351 ns and its hold slack +0.113 ns, against +0.329
+and +0.113 ns in the ECO stage's own timing on sign-off's parasitics.
+Sign-off counts 1,495 cells added, 750 removed, 8 resized, none moved and
+3,560 nets rerouted.
+
+Its ``--release`` run, in a folder of its own, ended
+``SIGNOFF PASS eoc_partition_g140_eco2: 31 passed; not applicable: rebuilt,
+levels, faults``. Sign-off's mutants on the partition catch 30 of 30 and
+19 of 20 control mutants by the design's own testbench, and the partition's
+routed netlist is proved equal to the synthesized patch at all 19,091
+endpoints (``flow/eco/changed_endpoints.py --verify``).
+
+Release 2.1's top (``signoff/eoc_top_g140_eco2.toml``) ran first with
+``--record``. The two items that the sign-off command cannot judge at a
+top had no pending row for this configuration yet and failed there, so the
+rows of release 2.0's top were given to it, with the same reasons, and the
+top ran again::
+
+   PASS  slack        72 of 72 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 1377 s
+   PASS  lvs          11 of 11 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN eoc_top_g140_eco2 (not signed off): 30 passed; open: parasitics, electrical; not applicable: rebuilt, faults
+
+Its setup slack is +0.203 ns and its hold slack +0.142 ns (the ECO stage
+read +0.149 and +0.069 ns, timing the test modes with the functional
+crossing bounds), with 26 buffers added by the ECO's repair. Power in the
+workload is 189.9 mW for the whole block. Mutants at the top catch 29 of 30
+and 18 of 20 control mutants by the design's own testbench. Survivor 92 is
+release 2.0's, argued in ``runs/g140_regress.rst``. Survivor 93, also at the
+partition, inverts the test that expires the wait (``wait_age[7:4] ==
+4'hF``), so the wait's valid bit drops one cycle after each wait and a wait
+no longer moves the end. The completeness bench would see it, but it reads
+the latency buffers' write ports through the hierarchy and cannot serve as
+a sign-off bench, and the locked testbench's reference model judges a
+hit's lateness by capture time. No test at the ports catches it yet.
+
+The project's own checks on release 2.1 (``make g140-eco2-checks`` with
+the top's sign-off parasitics) all pass::
+
+   PASS flat timing func slow: setup WNS 0.203 ns TNS 0.000 ns, hold WNS 0.297 ns TNS 0.000 ns
+   PASS flat timing func fast: setup WNS 1.814 ns TNS 0.000 ns, hold WNS 0.113 ns TNS 0.000 ns
+   PASS flat timing shift fast: setup WNS 23.017 ns TNS 0.000 ns, hold WNS 0.063 ns TNS 0.000 ns
+   PASS flat timing capture fast: setup WNS 23.017 ns TNS 0.000 ns, hold WNS 0.113 ns TNS 0.000 ns
+   PASS utilization: within 51% to 53%
+   PASS channels: all 3 at most 40.0 um
+   PASS hold buffers eoc_partition: 0.82% of standard cell area (5481 of 668541 um2), limit 8%
+   PASS hold buffers eoc_top: 2.01% of standard cell area (4213 of 209779 um2), limit 8%
+   PASS clock tree clk_ro slow: insertion 3.183 ns (limit 5.1), skew 0.582 ns (limit 0.6), 25728 registers
+   scan shift: eoc_partition passes, 4 chains
+   scan shift: eoc_top passes, 20 chains
+   reset check: 1 passed, 0 failed
+   layout against the change: 10473 endpoints, 7484 alike in structure, 2989 proved, 0 not proved
+
+The clock tree's skew over both levels grew from 0.299 ns on release 2.0 to
+0.582 ns, near the limit of 0.6 ns, because the patch's 53 registers hang
+on new leaves one level up. The checks ran as one make. After its checks
+it went on to the routed ECO's own verification, and with it rebuilt
+release 2.0's partition and the ECO's first stages, because a picture made
+earlier from the top-level make had refreshed release 2.0's synthesized
+netlist. The run was stopped before it wrote the ECO's repaired database,
+and the rebuilt partition gives sign-off's frozen count of release 2.1
+exactly as before (1,495 added, 750 removed, 8 resized, 3,560 rerouted). The
+two verifications were then run by hand, with the commands of the make
+rule, and pass.
 
 Open
 ----
 
-- Releases 1.2 and 2.1: no layout inside the utilization window with timing
-  met, and so no sign-off. The next step is a smaller patch that keeps the
-  function of ``make eco2-faults`` (the trial's is a candidate for release
-  2.1, at 52.64% and -0.427 ns in its ECO stage), and a placement of the
-  changed cones that meets timing at 7.142 ns. Release 1.1's partition holds other area
-  that a recovery could reach: a count of its routed netlist finds 4,699
-  buffers inserted by timing repair (30,939 um2) and 4,959 buffers and
-  inverters from synthesis (27,399 um2), some of which lie on paths with
-  slack at 8.474 ns. A scratch trial on the release's database removed at
-  once the 4,269 repair buffers whose outputs keep 1.5 ns of setup slack:
-  that frees 19,300 um2 (51.43%) but leaves 7,127 slew, 65 capacitance and
-  2,076 fanout violations, and the electrical repair that follows adds back
-  more than was removed (56.26%). A removal buffer by buffer that keeps
-  every electrical limit, as the recovery stage does for drives, was not
-  tried.
-- The overlap with the last ended window is wrong when the older trigger's
-  end word goes out 256 or more crossings after its window start (G1, G2).
-- Mutant survivor 23 has no test that catches it yet.
+- Release 1.2: the ECO stage meets timing but ends over the utilization
+  window. With the released patch, two runs of the recovery, one with
+  buffers and hold buffers kept at 0.8 ns of estimated setup slack (the
+  scripts of commit 0910897) and one with delay cells added at 0.6 ns,
+  recovered 8,836 and 8,963 um2 before the cones and 2,001 um2 of smaller
+  drives, and the ECO then added about 12,000 um2. They ended at 53.08%
+  with +0.050 ns of setup and at 53.10% with -0.287 ns. Release 1.1's partition has no more drives to give, and the
+  candidates that stay are held by hold, slew or fanout limits. Release
+  1.2 is not signed off, and its top was not laid out.
+- Review rows J2 and J3: a change of ``WINDOW``, or a raise of ``LATENCY``,
+  between two triggers while the first one's words are still buffered can
+  lose hits of the second or send hits of the first twice.
+  ``make eco2-settings-faults`` fails on releases 1.2 and 2.1. Release
+  1.1's record of the last ended window takes the current ``WINDOW`` too.
+- Review rows H2 (a late scan reads to the live write pointer) and J1 (an
+  expired head that starts 256 or more crossings after its window start)
+  are open, J1 by reading only.
+- Releases 1.2 and 2.1 are not released: the run of ``make -j3 signoff``
+  and ``make handoff`` from a clean checkout of a release commit has not
+  been made, and ``make signoff`` still builds releases 1.0, 1.1 and 2.0
+  only (``make signoff-eco2`` holds ECO 2's parts).
 - ``make eco2-faults`` takes about 8 minutes, most of it building the
-  bench for each copy. CI runs the same runs beside the grade's parts: a
-  clean clone of commit b04591a passed ``.ci/run`` in 855 s, where the
-  same runs in series had taken 1,184 s (commit f3575d5).
+  bench for each copy. CI runs the same runs beside the grade's parts.

@@ -111,3 +111,19 @@ eoc_top_g140,setup_slack_ns,0.203186
 eoc_top_g140,synth_cells,7718
 eoc_top_g140,timed_endpoints,29779
 eoc_top_g140,wire_length_um,1.24913e+06
+eoc_top_g140_eco2,bench_column_hits_per_1000_cycles,248
+eoc_top_g140_eco2,bench_link_words_per_1000_cycles,500
+eoc_top_g140_eco2,bench_partition_hits_per_1000_cycles,1998
+eoc_top_g140_eco2,cell_area_um2,212278
+eoc_top_g140_eco2,core_area_um2,1.18802e+07
+eoc_top_g140_eco2,die_area_um2,1.19444e+07
+eoc_top_g140_eco2,excepted_endpoints,322
+eoc_top_g140_eco2,exceptions,21
+eoc_top_g140_eco2,hold_slack_ns,0.141729
+eoc_top_g140_eco2,max_delays_ns,7
+eoc_top_g140_eco2,period_ns,7.142
+eoc_top_g140_eco2,power_mw,189.91
+eoc_top_g140_eco2,setup_slack_ns,0.203191
+eoc_top_g140_eco2,synth_cells,7718
+eoc_top_g140_eco2,timed_endpoints,29779
+eoc_top_g140_eco2,wire_length_um,1.24922e+06

@@ -35,8 +35,10 @@ on the same two items. Functional ECO 2, which makes an untruncated trigger send
 when a latency buffer fills, is done in function for releases 1.2 and 2.1:
 one patch of 53 registers passes every completeness run and the locked
 testbench at both periods (`runs/eco2.rst`). Release 2.1 (ECO 2 on release
-2.0) is laid out with timing met at both levels, and its partition ends
-SIGNOFF PASS.
+2.0) is laid out with timing met at both levels. Its partition ends
+SIGNOFF PASS, also under the release bars, its top SIGNOFF OPEN on the two
+items that the sign-off command cannot judge at a top, and every check of
+the project's own passes (`make g140-eco2-checks`).
 Release 1.2 (ECO 2 on release 1.1) meets timing in its ECO stage but ends
 0.08 points over the utilization window in release 1.1's full partition, so
 it is not signed off. Neither is released yet, because the release run from
