@@ -410,16 +410,16 @@ g140-eco2-checks: $(G140_ECO2)/design.json
 	$(G140_ECO2_MAKE) -k checks $(G140_ECO2_PARTITION)/verify/verify.txt $(G140_ECO2_TOP)/verify/verify.txt g140-eco2-slack \
 	  $(G140_ECO2_CHECK_INPUTS)
 
-# Release 2.1's partition for the documents
+# Release 2.1's partition for the documents. The picture is made in the
+# grade's make, as every file that depends on release 2.0's.
 .PHONY: g140-eco2-pictures
-g140-eco2-pictures: doc/images/eoc_partition_g140_eco2.png
+g140-eco2-pictures: $(G140_ECO2)/design.json
+	$(G140_ECO2_MAKE) $(G140_ECO2_PARTITION)/final.png
+	convert $(G140_ECO2_PARTITION)/final.png -colors 16 PNG8:doc/images/eoc_partition_g140_eco2.png
 
 $(G140_ECO2_PARTITION)/final.png: $(call content,flow/picture.tcl) $(G140_ECO2_PARTITION)/final.odb
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(G140_ECO2_PARTITION)/final.def FLOW_PICTURE_WIDTH=700 FLOW_PICTURE_CELLS=1 \
 	  FLOW_PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(G140_ECO2_PARTITION)/logs/picture.log 2>&1
-
-doc/images/eoc_partition_g140_eco2.png: $(G140_ECO2_PARTITION)/final.png
-	convert $< -colors 16 PNG8:$@
 
 # Hand-off views of release 2.1, and its top timed over the partition's views
 # against flat timing. Release 1.2 follows once its layout closes.
