@@ -912,8 +912,9 @@ that stops at 511 words and an overlap with the last ended window that no
 longer ages (specification, Completeness under a full buffer). A first
 patch of 67 registers did not fit, and a smaller one of 53 registers
 replaced it. Its function passes every completeness run and the locked
-testbench at both periods. Release 2.1's ECO lays out at 52.75% with setup
-and hold met at both levels. Release 1.2's lays out 0.07 points over the
-utilization window's top and 0.370 ns short of setup at the slow corner
-after recovering 10,837 um2 from release 1.1's partition
-(``runs/eco2.rst``).
+testbench at both periods. Release 2.1's ECO lays out at 52.75%, and its
+partition is signed off and its top open on the two tool rows alone.
+Release 1.2's ECO meets timing after recovering 10,837 um2 from release
+1.1's partition but ends 0.08 points over the utilization window's top, so
+it waits for more room (``runs/eco2.rst``). Neither release has been made
+from a clean checkout yet.

@@ -367,3 +367,45 @@ placed standard-cell area without fill, decap and taps.
      - 0 router markers
      - 667,173
      - ``eco2.rst``
+   * - eoc_partition
+     - ECO 2 (53 registers, first form of the final patch) on release 2.0,
+       ECO stage without retiming; setup missed by wire on the new cones
+     - -0.508 (ECO stage)
+     - not read
+     - +0.255 (func slow)
+     - n/a
+     - 0 router markers
+     - 668,942
+     - ``eco2.rst``
+   * - eoc_partition
+     - release 2.1 (commit 4b3141f's patch) on release 2.0, ECO stage with
+       retiming, then whole sign-off; SIGNOFF PASS, also under
+       ``--release``
+     - +0.351
+     - 0
+     - +0.113 (all modes and corners)
+     - n/a
+     - 0
+     - 668,590
+     - ``eco2.rst``
+   * - eoc_top
+     - release 2.1 over its partition, ECO stage and whole sign-off; OPEN on
+       the two tool rows alone
+     - +0.203
+     - 0
+     - +0.142 (all modes and corners)
+     - n/a
+     - 0
+     - 209,779
+     - ``eco2.rst``
+   * - eoc_partition
+     - release 1.2 (same patch) on release 1.1, recovery of 8,836 um2,
+       retiming and a second repair (scripts of commit 0910897); failed
+       utilization (53.08%)
+     - +0.050 (ECO stage)
+     - not read
+     - +0.099 (func fast)
+     - n/a
+     - 0 router markers
+     - 661,138
+     - ``eco2.rst``
