@@ -342,6 +342,28 @@ exactly as before (1,495 added, 750 removed, 8 resized, 3,560 rerouted). The
 two verifications were then run by hand, with the commands of the make
 rule, and pass.
 
+Hand-off
+--------
+
+``make g140-eco2-handoff`` (part of ``make handoff``) builds release 2.1's
+views into ``build/g140_eco2/handoff``, whose manifest names its origin as
+ECO 2 on release 2.0 (30 files), and times the top over the partition's
+Liberty against flat timing of both levels::
+
+   mode     corner abstract setup flat setup difference abstract hold flat hold difference
+   func     slow            0.149      0.203     -0.054         0.422     0.297     +0.125
+   func     fast            1.789      1.814     -0.025         0.142     0.113     +0.029
+   shift    fast           23.016     23.017     -0.001         0.119     0.063     +0.056
+
+Setup over the views is within 54 ps of flat timing and on the safe side.
+Hold over the views reads up to 125 ps more than flat timing at the slow
+corner and 56 ps more in shift mode at the fast corner, where release 2.0's
+views read within 65 ps. Flat timing is the sign-off's figure for both
+(own checks above). The first attempt of the comparison failed, as it
+should, because the flat timing logs were older than the layouts, which
+the hand-off's make had rebuilt unchanged (the same DEF, netlists and
+views, new GDS dates); the checks and the comparison were run again.
+
 Open
 ----
 
@@ -351,7 +373,9 @@ Open
   scripts of commit 0910897) and one with delay cells added at 0.6 ns,
   recovered 8,836 and 8,963 um2 before the cones and 2,001 um2 of smaller
   drives, and the ECO then added about 12,000 um2. They ended at 53.08%
-  with +0.050 ns of setup and at 53.10% with -0.287 ns. Release 1.1's partition has no more drives to give, and the
+  with +0.050 ns of setup and at 53.10% with -0.287 ns. A third run, as
+  the second but with the repair at the tool's default price of area,
+  ended at 53.11% with -0.128 ns, so the price does not explain the area. Release 1.1's partition has no more drives to give, and the
   candidates that stay are held by hold, slew or fanout limits. Release
   1.2 is not signed off, and its top was not laid out.
 - Review rows J2 and J3: a change of ``WINDOW``, or a raise of ``LATENCY``,
