@@ -106,12 +106,16 @@ the grade G140 afresh (`make g140-layout`), runs the whole sign-off of every
 level and configuration of those releases (`signoff/eoc_*.toml`) and then the project's own
 checks (`scripts/checks.mk`) on each; `make -j4 signoff` runs them side by
 side. `make handoff` then builds the hand-off views of release 1.1 into
-`build/handoff` and of the grade into `build/g140/handoff` (GDS, LEF,
+`build/handoff`, of the grade into `build/g140/handoff` and of release 2.1
+into `build/g140_eco2/handoff` (GDS, LEF,
 Liberty at slow, typical and fast, netlists with and without supply pins,
 SPEF per corner, SDC per mode, hold-buffer reports and a manifest that
 names the databases), and `make handoff-abstract` compares 1.1's top timed
 over the partition's Liberty with flat timing (the grade's comparison is
-part of its hand-off). `doc/integration.rst` says how to use them.
+part of its hand-off, as is release 2.1's). `make signoff-eco2` runs the
+sign-off of releases 1.2 and 2.1 and their own checks, which `make signoff`
+leaves out until release 1.2's layout closes. `doc/integration.rst` says
+how to use them.
 `make bench` runs the testbench locally, `make eco1-bench` on the patched
 copy and `make g140-bench` on the grade's; `make g140-probes` measures the
 grade's function beside the bench (`runs/g140_function.rst`).
