@@ -13,11 +13,10 @@ start = "build/eco1/eoc_partition/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the partition's abstract and its place at the top stay those of release 1.1"
 
-# Targets of the ECO: sign-off's own count of the layout of the stand-in RTL
-# patch, with a little in hand. They must be set again from the real patch's
-# layout before its sign-off run. Nearly all of cells_resized and most of
-# nets_rerouted come from the area recovery (742 cells made smaller, each
-# with its nets routed again), which does not depend on the patch.
+# Targets of the ECO, not yet set from the patch's layout: release 1.2's
+# ECO stage ends over the utilization window (runs/eco2.rst), so sign-off
+# has not counted it. They must be set from sign-off's own frozen count
+# before its sign-off run.
 [[goal]]
 figure = "cells_added"
 max = 170

@@ -21,12 +21,11 @@ start = "build/eco1/eoc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the block's abstract and its pins at the chip stay those of release 1.1"
 
-# Targets of the ECO: the ECO stage's count over the stand-in RTL patch's
-# partition, with a little in hand. They must be set again from the real
-# patch's layout before its sign-off run. The top's RTL does not change, so
-# its cells change only where repair answers the partition's new views. Over
-# the stand-in's views nothing changed, the final DEF equals release 1.1's,
-# and sign-off's frozen check refuses a start that equals the result.
+# Targets of the ECO, not yet set from the patch's layout: release 1.2's
+# partition does not close yet, so its top was not laid out again. The
+# top's RTL does not change, so its cells change only where repair answers
+# the partition's new views. They must be set from sign-off's own frozen
+# count before its sign-off run.
 [[goal]]
 figure = "cells_added"
 max = 5

@@ -147,7 +147,7 @@ The project needs:
 | `model/`, `tb/` | reference model and the self-checking testbench |
 | `constraints/` | SDC for `func`, `shift` and `capture` at both levels |
 | `flow/` | layout stages, from floorplan to GDS and hand-off views; `flow/eco/` the ECO stage on routed databases |
-| `eco/` | ECO 1 and ECO 2: patches of the RTL, model and bench, applied by make to copies in `build/`, ECO 2's make includes, a probe and a smaller ECO 2 on trial |
+| `eco/` | ECO 1 and ECO 2: patches of the RTL, model and bench, applied by make to copies in `build/`, ECO 2's make includes and a probe |
 | `g140/` | the speed grade G140: its make include, clock patch, the probes of its function and the proposed fixes of its known losses |
 | `tests/` | the regression and scan-rate benches, the fault bench with the known losses' failing runs and ECO 2's completeness bench, on a shared harness, and the cases that each own check must reject |
 | `scripts/` | the project's own checks |
