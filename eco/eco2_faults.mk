@@ -102,3 +102,18 @@ eco2-settings-faults-eco2: $(ECO2)/design.json
 
 eco2-settings-faults-g140-eco2: $(G140_ECO2)/design.json
 	$(call eco2_faults,$(G140_ECO2),eco2_settings)
+
+# The lone trigger after a fill at the design's ports alone, in the fault
+# bench, which sign-off could run: at 7.142 ns it must send every hit
+# captured in its window. It catches mutant survivor 93 (runs/eco2.rst).
+.PHONY: eco2-fill-ports eco2-fill-ports-eco2 eco2-fill-ports-g140-eco2
+eco2-fill-ports:
+	$(MAKE) --no-print-directory -k -j2 eco2-fill-ports-eco2 eco2-fill-ports-g140-eco2
+
+eco2-fill-ports-eco2 eco2-fill-ports-g140-eco2: FAULT_RUNS := lone_after_fill
+
+eco2-fill-ports-eco2: $(ECO2)/design.json
+	$(call faults,$(ECO2))
+
+eco2-fill-ports-g140-eco2: $(G140_ECO2)/design.json
+	$(call faults,$(G140_ECO2))

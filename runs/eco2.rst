@@ -308,10 +308,19 @@ and 18 of 20 control mutants by the design's own testbench. Survivor 92 is
 release 2.0's, argued in ``runs/g140_regress.rst``. Survivor 93, also at the
 partition, inverts the test that expires the wait (``wait_age[7:4] ==
 4'hF``), so the wait's valid bit drops one cycle after each wait and a wait
-no longer moves the end. The completeness bench would see it, but it reads
-the latency buffers' write ports through the hierarchy and cannot serve as
-a sign-off bench, and the locked testbench's reference model judges a
-hit's lateness by capture time. No test at the ports catches it yet.
+no longer moves the end. The completeness bench sees it
+(``c1_lone_after_fill`` fails at both periods on a copy with the mutant),
+but it reads the latency buffers' write ports through the hierarchy and
+cannot serve as a sign-off bench, and the locked testbench's reference
+model judges a hit's lateness by capture time. A run at the ports alone now
+catches it: ``lone_after_fill`` in the fault bench
+(``tests/bench/eoc_fault_tb.sv``, ``make eco2-fill-ports``) places the fill
+at the crossing that the completeness bench measured and requires the lone
+trigger at 7.142 ns to end untruncated with every hit captured in its
+window. It passes on both ECO 2 copies. On a copy with survivor 93 it fails
+at both periods (0 of 17 and 0 of 28 hits sent at 7.142 ns, 12 of 17 and 0
+of 24 untruncated at 8.474 ns). The sign-off configurations do not list the
+fault bench yet, so sign-off's own count still shows the survivor.
 
 The project's own checks on release 2.1 (``make g140-eco2-checks`` with
 the top's sign-off parasitics) all pass::

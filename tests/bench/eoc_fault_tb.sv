@@ -213,6 +213,7 @@ module eoc_fault_tb;
       "one_merge_small": run_few_triggers(4, 100, 87, 2, 108, 4);
       "one_merge_latency": run_few_triggers(8, 110, 77, 2, 112, 8);
       "deep_latency_small": run_few_triggers(4, 126, 61, 3, 63, 0);
+      "lone_after_fill": run_lone_after_fill();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     end_run();
@@ -224,6 +225,63 @@ module eoc_fault_tb;
     fail("bench", "watchdog: the run did not end in 300 us");
     end_run();
   end
+
+  // Merge 0 of partition 0 saturated at the reset settings. Two triggers 4
+  // crossings apart fill buffer 0, and a lone trigger follows whose window
+  // starts 4 (then 8) crossings before the fill. Its hits wait in the matrix
+  // behind the merge's wait on the full buffer, up to about 90 crossings
+  // past their stamps, and all of that delay is the block's own. The fill
+  // comes a fixed number of crossings after the pair, measured with the
+  // buffer's write port in view (eoc_eco2_tb). At 7.142 ns the lone trigger
+  // must end untruncated and send every hit captured in its window; at
+  // 8.474 ns its scan reaches the age limit, so truncation is allowed there.
+  localparam int FILL_PAIR_GAP = 4;
+  localparam int FILL_ROUNDS = 2;
+  localparam int FILL_AFTER_PAIR_FAST [FILL_ROUNDS] = '{46, 41};
+  localparam int FILL_AFTER_PAIR_SLOW [FILL_ROUNDS] = '{73, 68};
+  localparam real FILL_UNTRUNCATED_BELOW_NS = 8.0;
+
+  task automatic run_lone_after_fill();
+    int lone [FILL_ROUNDS];
+    startup();
+    truncation_allowed = 1;
+    for (int d = 0; d < 8; d++)
+      saturate[0][d] = 1;
+    wait_crossings(ONE_MERGE_LEAD);
+    for (int round = 0; round < FILL_ROUNDS; round++) begin
+      int pair_start;
+      int fill;
+      while ((crossing & 15) != 6 + 5 * round)
+        wait_crossings(1);
+      pair_start = crossing;
+      send_trigger();
+      wait_crossings(FILL_PAIR_GAP - 1);
+      send_trigger();
+      fill = pair_start + ((period_ro < FILL_UNTRUNCATED_BELOW_NS) ? FILL_AFTER_PAIR_FAST[round]
+                                                                    : FILL_AFTER_PAIR_SLOW[round]);
+      wait_crossing(fill - 4 - 4 * round + DEFAULT_LATENCY);
+      lone[round] = triggers.size();
+      send_trigger();
+      wait_crossings(DEFAULT_AGE_LIMIT + 20);
+    end
+    finish_run();
+    foreach (lone[round]) begin
+      int total;
+      int sent;
+      int longest;
+      bit truncated;
+      string text;
+      window_all(lone[round], 0, total, sent, longest);
+      truncated = triggers[lone[round]].truncated_ends[0];
+      text = $sformatf("lone trigger at crossing %0d: %0d of %0d hits captured in its window sent by partition 0 (captured up to %0d crossings after the stamp), truncated %0d",
+                       triggers[lone[round]].abs_crossing & 255, sent, total, longest, truncated);
+      $display("%s", text);
+      if (period_ro < FILL_UNTRUNCATED_BELOW_NS)
+        expect_true("lone_trigger", triggers[lone[round]].state == TRIGGER_FRAMED && !truncated && sent == total, text);
+      else
+        expect_true("lone_trigger", triggers[lone[round]].state == TRIGGER_FRAMED && (truncated || sent == total), text);
+    end
+  endtask
 
   // Merge 0 of partition 0 alone saturated (double columns 0 to 7) at the
   // reset settings. Triggers 101 crossings apart, more than AGE_LIMIT,
