@@ -241,9 +241,12 @@ and the partition counts it.
 
 Requests are served first come, first served, by the order in which the
 arbiter first saw them high. Requests first seen in the same cycle are served
-in ascending region index. The arbiter grants only while the double column's
-staging buffer (``STAGING_DEPTH`` entries) has a free entry, counting the
-grant in progress.
+in ascending region index. A request that falls before its grant is dropped
+and gets no grant. The grant for edge k is decided from the requests
+registered at edge k - 2, so a request first registered low at edge k - 1 is
+still acknowledged at edge k. The arbiter grants only while the double
+column's staging buffer (``STAGING_DEPTH`` entries) has a free entry,
+counting the grant in progress.
 
 Masking and unmasking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +272,8 @@ the restart. A region whose request falls while the clock runs gets no
 grant. The stopped arbiter sees nothing, so a recorded region whose request
 falls and rises again while the clock is stopped keeps its recorded place,
 and one whose request is low at the restart gets no grant. Regions that raise
-a request later are served normally.
+a request later are served normally. Clearing the bit before the clock has
+stopped has the same outcome.
 
 The column's clock gate is what makes a masked column cost no power, and it
 cannot stop the clock in the middle of a handshake. Requests that arrive in
@@ -310,15 +314,18 @@ Every word is 32 bits, with its type in [31:28].
 The partition drives zero in the partition field. The frame builder puts the
 number of the FIFO that the word came from there. The counts in an end word
 are those since the partition's previous end word, and saturate at 255. The
-hit count in a trailer saturates at 4095. The frame number counts accepted
-triggers from 0 after the ``clk_ro`` reset and wraps at 256.
+hit count in a trailer saturates at 4095, and the refusal count in a header
+at 255. The frame number counts accepted triggers from 0 after the
+``clk_ro`` reset and wraps at 256.
 
 Commands
 --------
 
-``cmd`` is sampled at each ``clk_bx`` edge. ``cmd[3]`` is the trigger bit and
-is read in every crossing, whatever ``cmd[2:0]`` carries, so a trigger never
-waits behind a configuration packet.
+``cmd`` is sampled at each ``clk_bx`` edge. A symbol presented while the
+counter holds n is sampled at the edge that ends that crossing and belongs to
+crossing n. ``cmd[3]`` is the trigger bit and is read in every crossing,
+whatever ``cmd[2:0]`` carries, so a trigger never waits behind a
+configuration packet.
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +436,10 @@ whose stamps lie in its window, ``[T - LATENCY, T - LATENCY + WINDOW - 1]``
 modulo 256. The top accepts the trigger only while every partition has fewer
 than ``TRIGGER_QUEUE_DEPTH`` (8) accepted triggers that have not yet ended,
 as counted by end words taken from its FIFO, and while the frame builder's
-own queue has room. An accepted trigger goes to all four partitions on
-``bx_trigger`` and gets a frame. A refused trigger is counted and reported in
-the next frame header, and never gets a frame.
+own queue, which holds 8 accepted triggers whose headers are not yet written,
+has room. An accepted trigger goes to all four partitions on ``bx_trigger``
+and gets a frame. A refused trigger is counted and reported in the next
+frame header, and never gets a frame.
 
 Each partition ends every accepted trigger with exactly one end word, in the
 order in which the triggers were accepted.
@@ -455,16 +463,17 @@ Rules that decide where a hit goes:
 - A hit goes out at most once, with the oldest accepted trigger whose window
   holds its stamp.
 - A hit that is inside the window of a trigger that has already ended is not
-  sent. If the matcher reads it, it counts it in the lost field.
+  sent. If the matcher reads it and that trigger did not send it, it counts
+  it once in the lost field.
 - A hit inside an open window waits for credit, and is never dropped for lack
   of it.
 - A hit that no open or later trigger can select is released from the buffer
   without being read. Such hits are expected and are not counted.
 - A trigger that is still open ``AGE_LIMIT`` crossings after T is truncated.
-  It sends nothing more and its end word has the truncated bit set. A trigger
-  that reaches the age limit while still queued is truncated the same way
-  and reads nothing. In-window words that a later trigger's scan finds inside
-  the truncated window are counted as lost.
+  It reads nothing more and sends only the words already queued for the hit
+  port, and its end word has the truncated bit set. A trigger that reaches
+  the age limit while still queued is truncated the same way and reads
+  nothing.
 - Whatever ``AGE_LIMIT`` says, a trigger is truncated once ``bx_now`` is 124
   crossings past its window's end plus ``SETTLE``, so no comparison wraps.
 
@@ -533,8 +542,9 @@ the top's FIFOs go into their frames as usual.
 Hits in flight at the clear (in the matrix, staging buffers and merges) carry
 stamps of the old count. For 128 crossings after a clear, a word whose stamp
 is more than ``bx_now`` + 2 is taken as an old hit: it is discarded when
-written and counted as lost. An old hit whose stamp is not above that bound
-cannot be told apart and is treated as a new one.
+written and counted as lost. A ``rst_ro_n`` ends this watch. An old hit whose
+stamp is not above that bound cannot be told apart and is treated as a new
+one.
 
 Hit port and credits
 ~~~~~~~~~~~~~~~~~~~~
@@ -606,6 +616,8 @@ Where requests meet
    * - A trigger and a clear in the same crossing
      - The trigger belongs to the old count; the clear in the next crossing
        flushes it
+   * - A trigger in the first crossing after a clear
+     - It belongs to the new count and is not flushed
    * - A configuration write during an open trigger
      - Free outcome for that trigger
    * - A mask set during a grant
@@ -642,9 +654,10 @@ Resets of one domain
      - Partitions, configuration, frame builder and the derandomizer's write
        side restart, and the derandomizer is emptied on both sides. All
        buffered hits, open triggers and frames are lost, and the frame number
-       restarts at 0. The latency buffers take no word until the first
-       crossing after the release has arrived, so hits granted at once wait
-       in the staging buffers for up to about 4 crossings. The link finishes the word it is sending and then sends
+       restarts at 0. Lost counts after the release cover only windows of
+       triggers accepted after it. The latency buffers take no word until
+       the first crossing after the release has arrived, so hits granted at
+       once wait in the staging buffers for up to about 4 crossings. The link finishes the word it is sending and then sends
        idle words, so a frame on the link can end without its trailer.
        Crossing entries made during the reset are dropped, and ``bx_now``
        resumes from the next entry's count.
@@ -821,9 +834,10 @@ Releases 1.2 and 2.1 are releases 1.1 and 2.0 with functional ECO 2, which
 changes the partition's trigger matcher and latency buffers. A trigger that ends without the
 truncated bit has sent every hit whose stamp lies in its window and whose
 delay from its stamp to its write into the latency buffer, less the time
-its merge waited on a full buffer, is within ``SETTLE``. Time spent waiting
-on a full buffer is the block's own and never counts against ``SETTLE``.
-Any other trigger ends truncated. The rules that decide where a hit goes
+its merge waited on a full buffer, is within ``SETTLE``. The delay is the
+``bx_now`` of the write less the stamp, in crossings. Time spent waiting on a
+full buffer is the block's own and never counts against ``SETTLE``. Any
+other trigger ends truncated. The rules that decide where a hit goes
 are unchanged, so a hit still goes out at most once and only with a
 trigger whose window holds its stamp.
 
@@ -1028,9 +1042,9 @@ comes from a count of crossings since the last ended window's start, which
 saturates at 511 and is cleared by a counter clear, so a window that can no
 longer overlap is never taken for one that does. A word whose offset from
 the head's window start is below the overlap belongs to the older trigger.
-It is not sent, and it is counted as lost when the older trigger's scan had
-not reached it. The record of the older window's start now serves only the
-lost count of words outside the head's window.
+It is not sent, and if the older trigger did not send it, the matcher counts
+it once in the lost field. The record of the older window's start now serves
+only the lost count of words outside the head's window.
 
 Each head counts its own age from its window start while it is open, from
 the second cycle of its start on, and the count saturates at 511. A head
