@@ -50,7 +50,7 @@ ci-early: $(PARTITION_DIR)/stitch.odb $(HANDOFF_VIEWS) build/synth/eoc_top/synth
 	$(SIGNOFF) run signoff/eoc_partition.toml --early $(PARTITION_DIR)/stitch.def --out build/ci/partition_early
 	$(SIGNOFF) run signoff/eoc_top.toml --early build/synth/eoc_top/synth.v --out build/ci/top_early
 
-ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad
+ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad rdc-check-before
 
 # The grade G140: its bench at 7.142 ns, the regression benches at 1.1's
 # ratio and at the grade's, and its

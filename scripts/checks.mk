@@ -98,6 +98,35 @@ check-reset: $(CELL_MODELS)
 	  --models scripts/clock_gate_models.v $(addprefix --models ,$(SRAM_MODELS)) \
 	  --work $(CHECKS)/reset --simulator '$(CHECK_SIM)')
 
+# reset-domain crossings of a patched copy's RTL, release 2.1 unless
+# RDC_COPY names another copy
+RDC_COPY ?= build/g140_eco2
+RDC_WORK := $(CHECKS)/rdc
+RDC_CHECK = python3 scripts/reset_crossings.py --lib $(MODEL_CELL_LIB) --lib $(MODEL_SRAM_LIB)
+RDC_CASES := tests/cases/reset_crossings
+
+.PHONY: rdc-check rdc-check-before
+rdc-check: $(RDC_COPY)/design.json
+	@mkdir -p $(RDC_WORK)
+	$(RDC_CHECK) --design $< --work $(RDC_WORK)/$(notdir $(RDC_COPY)) 2>&1 | tee $(RDC_WORK)/$(notdir $(RDC_COPY)).log; \
+	  exit $${PIPESTATUS[0]}
+
+# Releases 1.2 and 2.1 must fail with every crossing that their fault record
+# names (delivered.txt), and for no reason but crossings.
+rdc-check-before: build/eco2/design.json build/g140_eco2/design.json
+	@mkdir -p $(RDC_WORK)
+	@for copy in build/eco2 build/g140_eco2; do \
+	  log=$(RDC_WORK)/before_$$(basename $$copy).log; \
+	  if $(RDC_CHECK) --design $$copy/design.json --work $(RDC_WORK)/before_$$(basename $$copy) > $$log 2>&1; then \
+	    echo "$$copy: the check passed, see $$log"; exit 1; \
+	  fi; \
+	  grep -qx "FAIL reset crossings" $$log || { echo "$$copy: the check did not run, see $$log"; tail -3 $$log; exit 1; }; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" $$log || { echo "$$copy: missing from $$log: $$line"; exit 1; }; \
+	  done < $(RDC_CASES)/delivered.txt; \
+	  echo "$$copy: fails as it should:"; grep -E "^FAIL crossing|crossings: [0-9]" $$log | sed 's/^/  /'; \
+	done
+
 # flat timing, every mode at both corners
 FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
@@ -194,6 +223,13 @@ checks-bad: $(CELL_MODELS) $(SRAM_STUB)
 	  $(CHECK_RUN) scripts/hold_buffers.tcl)
 	$(call expect_failure,channels_wide,CHECK_PARTITION=RM_IHPSG13_2P_512x32_c2_bm_bist \
 	  CHECK_LAYOUT=$(CASES)/layout/wide_channel.def $(CHECK_RUN) scripts/channels.tcl)
+	$(call expect_failure,reset_crossings_unsafe,$(RDC_CHECK) --design $(RDC_CASES)/unsafe.json \
+	  --work $(CASES)/reset_crossings/unsafe)
+	$(call expect_failure,reset_crossings_unknown_reset,$(RDC_CHECK) --design $(RDC_CASES)/unknown_reset.json \
+	  --work $(CASES)/reset_crossings/unknown_reset)
+	@echo "the safe reset-crossing case still passes:"
+	@$(RDC_CHECK) --design $(RDC_CASES)/safe.json --work $(CASES)/reset_crossings/safe > $(CASES)/reset_crossings_safe.log 2>&1; \
+	  status=$$?; tail -1 $(CASES)/reset_crossings_safe.log; exit $$status
 	@echo "the good scan case still passes:"
 	@$(SCAN_SIM) --top scan_case --netlist $(CASES)/scan_shift/good.v --chains $(CASES)/scan_shift/chains.tsv \
 	  --work $(CASES)/scan_shift/good | tail -1
