@@ -445,6 +445,73 @@ reset in the same cycle. In test mode the partition takes its reset after
 that register, so that the register can sit in a scan chain without
 resetting the chains while it shifts (R12 in the design review).
 
+Reset crossings
+~~~~~~~~~~~~~~~
+
+An asynchronous reset can clear a register in the middle of another
+clock's cycle, or of its own clock's cycle while the logic that reads the
+register stays out of reset. A register that samples it then takes a
+half-cleared value. Zero-delay simulation never shows this, so ``make
+rdc-check`` looks for such paths in the RTL of a patched copy
+(``RDC_COPY``, release 2.1's ``build/g140_eco2`` unless given).
+
+The check (``scripts/reset_crossings.py``) elaborates the top with its
+partitions flat in Yosys. It traces every reset net back through the reset
+synchronizers, the joins and the test-mode bypasses, with ``test_mode``
+low, to ``rst_bx_n``, ``rst_ro_n`` and ``rst_link_n``. For each pad reset it
+notes whether the net is asserted at any moment (through an asynchronous
+clear) or only on the edge of one clock (through a register's data input).
+For example, ``rst_crossing_ro_n`` is asserted at any moment by both
+``rst_bx_n`` and ``rst_ro_n``, because ``u_reset_bx_in_ro`` and the
+crossing stage assert their outputs asynchronously.
+
+A register fails when its data or enable input depends, through
+combinational logic, on a source register that some pad reset clears at any
+moment, and the receiver's own reset is not asserted at any moment by that
+pad. Three structures pass:
+
+- the source's reset is asserted by that pad only on the edge of the
+  receiver's clock;
+- the receiver is the first stage of an ``eoc_sync`` whose input is one
+  register bit with no logic in front;
+- the receiver's reset is asserted at any moment by every pad reset that
+  clears the source.
+
+A receiver whose own reset asserts only later, on its clock, is not
+covered, because it can hold the half-cleared value for a cycle and pass it
+on to logic that no reset reaches. The enable of each clock gate is judged
+with the pad resets that every register behind the gate shares, and each
+SRAM write port with those of the registers that drive its write enable. An
+SRAM read is followed through to the register that takes the data, as if
+the address reached it directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Expected verdict
+   * - ``make rdc-check``
+     - ``RDC_COPY/design.json``
+     - PASS once the crossings are mended
+   * - ``make rdc-check-before``
+     - releases 1.2 and 2.1
+     - FAIL, with every line of ``tests/cases/reset_crossings/delivered.txt``
+   * - ``make checks-bad``
+     - ``tests/cases/reset_crossings``
+     - ``safe`` passes, ``unsafe`` fails with three pairs, ``unknown_reset``
+       cannot run
+
+The check fails when it cannot run: a missing source, an elaboration
+error, no registers, a clock that does not reach a clock pad, a reset
+that reaches anything but a pad reset through these structures, an
+unsupported register type or a kit cell inside a data path. It judges
+assertion only. Reset release, test mode, the ports to the matrix and the
+chip, the words held in the SRAMs and the synthesized netlist are not
+checked, and a path counts even where the logic blocks it in every
+reachable state. The findings on releases 1.2 and 2.1 are in
+``runs/reset_crossings.rst``.
+
 Floorplan
 ---------
 

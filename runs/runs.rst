@@ -409,3 +409,13 @@ placed standard-cell area without fill, decap and taps.
      - 0 router markers
      - 661,138
      - ``eco2.rst``
+   * - eoc_top
+     - reset-crossing check of the RTL of releases 1.2 and 2.1; FAIL, 104
+       source and receiver pairs in 4 groups
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``reset_crossings.rst``

@@ -99,8 +99,12 @@ ECO 1's patched copy, on the grade's copy at 7.142 ns and on ECO 2's copies
 at both periods, ECO 2's completeness runs, the regression
 and scan-rate benches at both ratios, the partition's flow through scan
 stitching for release 1.0 and for the grade, equivalence of both placed
-partitions with their RTL, the early sign-off, and the floorplan and scan
-check. `make signoff` builds both levels of release 1.0 to GDS from a clean
+partitions with their RTL, the early sign-off, the floorplan and scan
+check, and the reset-crossing check on releases 1.2 and 2.1, which must
+fail there with the crossings of their fault record. `make rdc-check`
+runs that check on one copy's RTL (`RDC_COPY`, release 2.1 by default;
+plan section "Reset crossings", `runs/reset_crossings.rst`).
+`make signoff` builds both levels of release 1.0 to GDS from a clean
 checkout, lays ECO 1 into them (`make eco1-layout`), builds both levels of
 the grade G140 afresh (`make g140-layout`), runs the whole sign-off of every
 level and configuration of those releases (`signoff/eoc_*.toml`) and then the project's own
