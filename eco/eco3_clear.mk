@@ -1,0 +1,77 @@
+# Clear, clk_bx reset and LATENCY raise tests at the ports of eoc_top.
+# Included from eco/eco2.mk, after the copies' rules.
+#
+# eoc_clear_tb runs each test at the clk_ro period of the copy that it is
+# built on, and every copy is built at staging depths 2 and 3. The tests fail
+# on releases 1.2 and 2.1 (eco3-clear-before, kept out of CI) and must pass on
+# the ECO 3 copies (eco3-clear), whose folders ECO3 and G140_ECO3 name.
+CLEAR_TESTS := clear_full_rate reset_bx_full_rate reset_bx_open latency_raise latency_raise_deep
+CLEAR_DEPTHS := 2 3
+CLEAR_JOBS := 2
+CLEAR_BUILD_JOBS := 3
+
+# $(call clear_tests,COPY): copies COPY's RTL into COPY/clear_depthN with
+# STAGING_DEPTH set to N, builds the bench there and runs every test at the
+# copy's period, two at a time. One verdict line per test and depth; a log
+# without a verdict counts as a failure.
+define clear_tests
+	@test -n "$(1)" && test -f "$(1)/design.json" || { echo "no copy in '$(1)': $(1)/design.json is missing"; exit 1; }
+	@for depth in $(CLEAR_DEPTHS); do \
+	  folder=$(1)/clear_depth$$depth; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(1)/src/rtl $$folder/rtl || exit 1; \
+	  sed -i 's/^\( *localparam int STAGING_DEPTH = \)[0-9]*;/\1'$$depth';/' $$folder/rtl/eoc_pkg.sv; \
+	  grep -q "^ *localparam int STAGING_DEPTH = $$depth;" $$folder/rtl/eoc_pkg.sv \
+	    || { echo "STAGING_DEPTH is not $$depth in $$folder/rtl/eoc_pkg.sv"; exit 1; }; \
+	  files=$$(python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], os.path.basename(f)) for f in json.load(open(sys.argv[1]))["files"]))' \
+	    $(1)/design.json $$folder/rtl) || exit 1; \
+	  echo "building eoc_clear_tb on $(1) at staging depth $$depth"; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CLEAR_BUILD_JOBS) -Itests/bench --top-module eoc_clear_tb -Mdir $$folder/obj \
+	    $$files tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(1)/src/model/eoc_model.sv $(1)/src/tb/eoc_stimulus.sv \
+	    $(1)/src/tb/eoc_matrix_model.sv tests/bench/eoc_clear_tb.sv \
+	    $(REGRESS_CELLS)/sg13g2_stdcell.v $(REGRESS_CELLS)/sg13g2_udp.v > $$folder/build.log 2>&1 \
+	    || { tail -30 $$folder/build.log; exit 1; }; \
+	done
+	@period=$$(python3 -c 'import json; print(json.load(open("$(1)/design.json"))["clocks"][0]["period_ns"])'); \
+	{ for depth in $(CLEAR_DEPTHS); do for test in $(CLEAR_TESTS); do \
+	    echo "$(1)/clear_depth$$depth/obj/Veoc_clear_tb $$test $$period $(1)/clear_depth$$depth/$$test.log"; \
+	  done; done; } \
+	  | xargs -P $(CLEAR_JOBS) -L 1 sh -c '"$$0" +test=$$1 +period_ns=$$2 > "$$3" 2>&1' || true; \
+	failed=""; \
+	for depth in $(CLEAR_DEPTHS); do for test in $(CLEAR_TESTS); do \
+	  log=$(1)/clear_depth$$depth/$$test.log; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
+	  echo "$$test depth $$depth at $$period ns: $$last"; \
+	  grep -h "^$$test: " $$log | sed 's/^/  /'; \
+	  [ "$$last" = "BENCH PASS" ] || failed="$$failed $$test/$$depth"; \
+	done; done; \
+	[ -z "$$failed" ] || { echo "failing tests at $$period ns (test/depth):$$failed"; exit 1; }
+endef
+
+# Releases 1.2 and 2.1, which have the faults; expected to fail. Both copies
+# run even when the first fails.
+.PHONY: eco3-clear-before eco3-clear-before-eco2 eco3-clear-before-g140-eco2
+eco3-clear-before:
+	$(MAKE) --no-print-directory -k eco3-clear-before-eco2 eco3-clear-before-g140-eco2
+
+eco3-clear-before-eco2: $(ECO2)/design.json
+	$(call clear_tests,$(ECO2))
+
+eco3-clear-before-g140-eco2: $(G140_ECO2)/design.json
+	$(call clear_tests,$(G140_ECO2))
+
+# The ECO 3 copies at 8.474 and 7.142 ns; every test must pass. The copies'
+# own rules make them. Their folders are read when the recipe runs, so the
+# rules may be defined after this file.
+.PHONY: eco3-clear eco3-clear-eco3 eco3-clear-g140-eco3
+eco3-clear:
+	$(MAKE) --no-print-directory -k eco3-clear-eco3 eco3-clear-g140-eco3
+
+eco3-clear-eco3:
+	@test -n "$(ECO3)" || { echo "ECO3 names no copy folder"; exit 1; }
+	$(MAKE) --no-print-directory $(ECO3)/design.json
+	$(call clear_tests,$(ECO3))
+
+eco3-clear-g140-eco3:
+	@test -n "$(G140_ECO3)" || { echo "G140_ECO3 names no copy folder"; exit 1; }
+	$(MAKE) --no-print-directory $(G140_ECO3)/design.json
+	$(call clear_tests,$(G140_ECO3))

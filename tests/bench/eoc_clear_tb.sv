@@ -1,0 +1,520 @@
+// Clears, clk_bx resets and settings changes at eoc_top's ports
+`timescale 1ns/1ps
+
+module eoc_clear_tb;
+
+  import eoc_model::*;
+  import eoc_stimulus::*;
+
+  `include "eoc_bench_harness.svh"
+
+  // ------------------------------------------------------------------
+  // frames
+
+  // frame serial (as the model numbers checked frames) of each trigger
+  int frame_serial_of [int];
+
+  function automatic void frame_received(logic [31:0] words[$]);
+    int index;
+    index = match_trigger(int'(words[0][27:20]));
+    if (index >= 0)
+      frame_serial_of[index] = frames_checked + 1;
+  endfunction
+
+  function automatic bit sent_with(int index, int id);
+    return hits[id].state == HIT_SENT && frame_serial_of.exists(index)
+           && hits[id].frame == frame_serial_of[index];
+  endfunction
+
+  // Timely hits of partition p in the window of trigger index that no older
+  // trigger owns, and how many of them its frame carried
+  function automatic void window_hits(int index, int p, output int sent, output int total);
+    sent = 0;
+    total = 0;
+    for (int s = window_start(index); s <= window_end(index); s++) begin
+      longint key;
+      int ids[$];
+      key = stamp_key(triggers[index].epoch, s);
+      if (!hits_by_stamp.exists(key))
+        continue;
+      ids = hits_by_stamp[key];
+      foreach (ids[j]) begin
+        if (hits[ids[j]].partition != p || !must_send(index, ids[j]))
+          continue;
+        total++;
+        if (sent_with(index, ids[j]))
+          sent++;
+      end
+    end
+  endfunction
+
+  // One line per partition. An end word passes with its own bit set
+  // (flushed or truncated, as the rule allows) or with every timely hit of
+  // the window in its frame.
+  function automatic int judge_trigger(string group, int index, bit flushed_ok, bit truncated_ok, string label);
+    int unsent;
+    unsent = 0;
+    if (triggers[index].state != TRIGGER_FRAMED) begin
+      fail(group, $sformatf("%s: trigger at crossing %0d has no frame (state %0d)", label,
+                            triggers[index].abs_crossing, triggers[index].state));
+      return 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      int sent;
+      int total;
+      bit flushed;
+      bit truncated;
+      string text;
+      window_hits(index, p, sent, total);
+      flushed = triggers[index].flushed_ends[p];
+      truncated = triggers[index].truncated_ends[p];
+      text = $sformatf("%s: trigger at crossing %0d (window %0d..%0d) partition %0d sent %0d of %0d timely hits, truncated %0d, flushed %0d, lost %0d",
+                       label, triggers[index].abs_crossing & 255, window_start(index) & 255,
+                       window_end(index) & 255, p, sent, total, truncated, flushed, triggers[index].lost_field[p]);
+      $display("%s", text);
+      if ((flushed_ok && flushed) || (truncated_ok && truncated) || sent == total)
+        pass(group);
+      else
+        fail(group, text);
+      if (!(flushed && flushed_ok) && !(truncated && truncated_ok))
+        unsent += total - sent;
+    end
+    return unsent;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // resets
+
+  // All three domains reset together. The clk_ro and clk_link resets end
+  // first, then clk_bx, whose first crossing acts as a clear.
+  task automatic restart();
+    clear_settings();
+    reset_all();
+    #(1.0);
+    rst_bx_n = 1'b0;
+    rst_ro_n = 1'b0;
+    rst_link_n = 1'b0;
+    bx_reset_asserted();
+    ro_reset_asserted();
+    link_in_reset = 1;
+    aligned = 0;
+    have_upper = 0;
+    frame_cut = in_frame;
+    #(150.0);
+    fork
+      begin
+        @(negedge clk_ro);
+        rst_ro_n = 1'b1;
+        repeat (3) @(posedge clk_ro);
+        ro_reset_released(cycle);
+        matrix_active = 1;
+      end
+      release_link_reset();
+    join
+    link_active = 1;
+    repeat (4) @(posedge clk_ro);
+    release_bx_reset();
+    wait_crossings(3);
+  endtask
+
+  task automatic startup();
+    int unsigned seed_value;
+    seed_value = 3;
+    void'($value$plusargs("seed=%d", seed_value));
+    seed(seed_value);
+    $display("seed %0d", seed_value);
+    verbose = $test$plusargs("verbose");
+    restart();
+  endtask
+
+  task automatic assert_bx_reset();
+    @(negedge clk_bx);
+    #(0.1);
+    rst_bx_n = 1'b0;
+    bx_reset_asserted();
+  endtask
+
+  // The counter holds 0 from the second edge after the release, and the
+  // model moves once that edge has passed.
+  task automatic release_bx_reset();
+    @(negedge clk_bx);
+    #(0.1);
+    rst_bx_n = 1'b1;
+    repeat (2) @(posedge clk_bx);
+    #(0.02);
+    bx_reset_released();
+    #(0.03);
+  endtask
+
+  // ------------------------------------------------------------------
+  // commands
+
+  task automatic send_clear();
+    symbol_queue.push_back(3'b001);
+    while (symbol_queue.size() > 0)
+      @(posedge clk_bx);
+    #(0.05);
+  endtask
+
+  // From the reset settings, AGE_LIMIT goes to 1 first and to its value
+  // last, so that the settings stay legal between packets.
+  task automatic configure_from_reset(int new_latency, int new_window, int new_settle, int new_age);
+    write_register(7, 1);
+    if (new_window != window)
+      write_register(5, new_window);
+    if (new_settle != settle)
+      write_register(6, new_settle);
+    if (new_latency != latency)
+      write_register(4, new_latency);
+    write_register(7, new_age);
+    wait_cycles(2 * CONFIG_DELAY);
+  endtask
+
+  // A packet whose last data symbol is sampled in the crossing returned in
+  // last_symbol
+  task automatic write_setting(int address, int data, output int last_symbol);
+    logic [23:0] bits;
+    bits = {address[7:0], data[15:0]};
+    symbol_queue.push_back(3'b010);
+    for (int i = 11; i >= 0; i--)
+      symbol_queue.push_back({1'b1, bits[2 * i +: 2]});
+    while (symbol_queue.size() > 0)
+      @(posedge clk_bx);
+    @(posedge clk_bx);
+    #(0.05);
+    last_symbol = crossing - 2;
+  endtask
+
+  task automatic wait_frames(int limit_crossings);
+    int start;
+    start = crossing;
+    while (unresolved_triggers() > 0 && crossing - start < limit_crossings)
+      wait_crossings(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // verdict
+
+  string test_name = "clear_full_rate";
+  string rule_group = "";
+  string rule_text = "";
+
+  task automatic finish_bench();
+    string failing;
+    print_summary();
+    failing = "";
+    foreach (group_names[i])
+      if (group_errors[group_names[i]] > 0)
+        failing = {failing, failing == "" ? "" : ", ", group_names[i]};
+    if (total_errors == 0)
+      $display("BENCH PASS");
+    else if (rule_group != "" && group_errors.exists(rule_group) && group_errors[rule_group] > 0)
+      $display("BENCH FAIL %s (%s): %0d checks failed in %s", rule_group, rule_text, total_errors, failing);
+    else
+      $display("BENCH FAIL: %0d checks failed in %s", total_errors, failing);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "clear_full_rate";
+    $display("run %s, clk_ro period %0.3f ns, staging depth %0d", test_name, period_ro, eoc_pkg::STAGING_DEPTH);
+    case (test_name)
+      "clear_full_rate": run_full_rate(0);
+      "reset_bx_full_rate": run_full_rate(1);
+      "reset_bx_open": run_reset_bx_open();
+      "latency_raise": run_latency_raise(20, 87, 100, 87, 39, 223, 0);
+      "latency_raise_deep": run_latency_raise(100, 87, 140, 47, 40, 140, 1);
+      default: fail("bench", $sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+  // watchdog
+  initial begin
+    #(1_000_000.0);
+    fail("bench", "watchdog: the run did not end in 1000 us");
+    finish_bench();
+  end
+
+  // ------------------------------------------------------------------
+  // clear at a merge's full rate
+
+  // Reset settings, no trigger, and one of three loads: every double column
+  // of partition 0 saturated, double columns 0 to 3 saturated (one merge at
+  // its full rate), or about 5 hits a crossing in every partition. Then one
+  // clear symbol, or rst_bx_n alone for 1 to 4 crossings. The clear empties
+  // the buffers, so each partition must go on taking hits at three quarters
+  // of its rate before the clear or more, serve every waiting request once
+  // the hits stop, and send a later trigger's hits. Each round starts from a
+  // reset of all three domains, because a partition that has stopped comes
+  // back only with rst_ro_n.
+  //
+  // Right after a clear the matcher names the mark of count 154, taken at
+  // count 144 of the old count, so the rounds put the clear at counts 60 to
+  // 170, where that mark is 172 to 282 crossings old and lies more than 512
+  // words behind the write pointer in the busier loads.
+  localparam int LOAD_ALL_COLUMNS = 0;
+  localparam int LOAD_ONE_MERGE = 1;
+  localparam int LOAD_STEADY = 2;
+  localparam int FULL_RATE_ROUNDS = 12;
+  int full_rate_load [FULL_RATE_ROUNDS] = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 2, 2, 2};
+  int full_rate_clear_at [FULL_RATE_ROUNDS] = '{316, 338, 360, 382, 404, 426, 338, 360, 382, 360, 382, 398};
+  int full_rate_reset_length [FULL_RATE_ROUNDS] = '{1, 2, 3, 4, 2, 1, 4, 3, 1, 2, 4, 1};
+  localparam int MEASURE_CROSSINGS = 100;
+  localparam int STEADY_HITS_PER_CROSSING = 5;
+  localparam int MEASURED_LEAST = 100;
+
+  task automatic run_full_rate(bit by_reset);
+    int stopped_rounds;
+    rule_group = "clear_empties";
+    rule_text = "a clear empties both latency buffers and a full buffer only makes hits wait, so the partition takes hits again at once";
+    startup();
+    stopped_rounds = 0;
+    for (int round = 0; round < FULL_RATE_ROUNDS; round++) begin
+      int clear_at;
+      int taken_before [4];
+      int taken_after [4];
+      bit stopped;
+      int pending;
+      longint start;
+      string how;
+      clear_at = full_rate_clear_at[round];
+      if (round > 0)
+        restart();
+      truncation_allowed = 1;
+      case (full_rate_load[round])
+        LOAD_ALL_COLUMNS: begin
+          for (int d = 0; d < 16; d++)
+            saturate[0][d] = 1;
+          how = "double columns 0 to 15 of partition 0 saturated";
+        end
+        LOAD_ONE_MERGE: begin
+          for (int d = 0; d < 4; d++)
+            saturate[0][d] = 1;
+          how = "double columns 0 to 3 of partition 0 saturated";
+        end
+        default: begin
+          set_all_rates(int'(real'(STEADY_HITS_PER_CROSSING) * 65536.0 * period_ro / (256.0 * 25.0)));
+          how = $sformatf("every partition at %0d hits a crossing", STEADY_HITS_PER_CROSSING);
+        end
+      endcase
+      measuring = 1;
+
+      // rate before the clear
+      wait_crossing(clear_at - MEASURE_CROSSINGS);
+      taken_before = captures_partition;
+      wait_crossing(clear_at);
+      for (int p = 0; p < 4; p++)
+        taken_before[p] = captures_partition[p] - taken_before[p];
+
+      if (by_reset) begin
+        how = $sformatf("%s, rst_bx_n for %0d crossings at count %0d", how, full_rate_reset_length[round], clear_at & 255);
+        assert_bx_reset();
+        wait_crossings(full_rate_reset_length[round]);
+        release_bx_reset();
+      end else begin
+        how = $sformatf("%s, clear symbol at count %0d", how, clear_at & 255);
+        send_clear();
+      end
+
+      // rate after the clear
+      taken_after = captures_partition;
+      wait_crossings(MEASURE_CROSSINGS);
+      stopped = 0;
+      for (int p = 0; p < 4; p++) begin
+        taken_after[p] = captures_partition[p] - taken_after[p];
+        if (taken_before[p] < MEASURED_LEAST)
+          continue;
+        $display("round %0d, %s: partition %0d took %0d hits in the %0d crossings before and %0d in the %0d after",
+                 round, how, p, taken_before[p], MEASURE_CROSSINGS, taken_after[p], MEASURE_CROSSINGS);
+        expect_true(rule_group, 4 * taken_after[p] >= 3 * taken_before[p],
+                    $sformatf("round %0d, %s: partition %0d took %0d hits in %0d crossings after it, %0d before",
+                              round, how, p, taken_after[p], MEASURE_CROSSINGS, taken_before[p]));
+        if (4 * taken_after[p] < 3 * taken_before[p])
+          stopped = 1;
+      end
+      stopped_rounds += stopped;
+
+      // every waiting request served
+      stop_all();
+      start = cycle;
+      do begin
+        wait_cycles(16);
+        pending = 0;
+        for (int p = 0; p < 4; p++)
+          pending += pending_requests[p];
+      end while (pending > 0 && cycle - start < 3000);
+      expect_true(rule_group, pending == 0,
+                  $sformatf("round %0d, %s: %0d requests still waiting %0d cycles after the hits stopped",
+                            round, how, pending, cycle - start));
+
+      // a trigger over fresh hits in every partition
+      probe_trigger(round, how);
+      wait_frames(300);
+      wait_link_quiet(200);
+    end
+    $display("%s: a partition stopped taking hits in %0d of %0d rounds", test_name, stopped_rounds, FULL_RATE_ROUNDS);
+    final_checks();
+  endtask
+
+  task automatic probe_trigger(int round, string how);
+    int stamp;
+    int first_hit;
+    int index;
+    wait_crossings(1);
+    wait_cycles(1);
+    stamp = crossing - 1;
+    first_hit = hits.size();
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++)
+        hit(p, 4 * k + p, 8 + k, k, 8 * p + k);
+    wait_crossing(stamp + latency);
+    index = triggers.size();
+    send_trigger();
+    wait_crossings(window + settle + 8);
+    wait_frames(200);
+    for (int i = first_hit; i < hits.size(); i++)
+      expect_true(rule_group, sent_with(index, i),
+                  $sformatf("round %0d, %s: hit of partition %0d column %0d region %0d, stamp %0d, not sent with the trigger over it",
+                            round, how, hits[i].partition, hits[i].column, hits[i].region, hits[i].stamp));
+  endtask
+
+  // ------------------------------------------------------------------
+  // rst_bx_n alone while triggers are open
+
+  // LATENCY 9, WINDOW 5, SETTLE 60 and AGE_LIMIT 179, sparse hits on every
+  // column and 6 directed hits stamped in each crossing from 92 to 99.
+  // Triggers at counts 101, 103 and 104 wait about 60 crossings for their
+  // end moment, and rst_bx_n is asserted some crossings later. Each of them
+  // must end flushed, or with every timely hit of its window. The counter
+  // restarts at 0 after each release, so the rounds follow one another.
+  localparam int OPEN_ROUNDS = 8;
+  int open_delay [OPEN_ROUNDS] = '{10, 13, 16, 19, 22, 25, 28, 30};
+  int open_length [OPEN_ROUNDS] = '{1, 6, 3, 2, 5, 4, 1, 6};
+  int open_trigger_at [3] = '{101, 103, 104};
+  localparam int OPEN_SPARSE_RATE = 30;
+
+  task automatic run_reset_bx_open();
+    int unsent;
+    rule_group = "reset_bx_flush";
+    rule_text = "the first entry after the rst_bx_n release acts as a clear and flushes every trigger still open, and a trigger that ends untruncated and unflushed has sent every timely hit of its window";
+    startup();
+    truncation_allowed = 0;
+    configure_from_reset(9, 5, 60, 179);
+    set_all_rates(OPEN_SPARSE_RATE);
+    unsent = 0;
+    for (int round = 0; round < OPEN_ROUNDS; round++) begin
+      int index [3];
+      int delay;
+      int length;
+      delay = open_delay[round];
+      length = open_length[round];
+      wait_crossing(92);
+
+      // directed hits stamped 92 to 99
+      for (int s = 92; s <= 99; s++) begin
+        wait_crossing(s + 1);
+        wait_cycles(1);
+        for (int k = 0; k < 6; k++)
+          hit(k % 4, (2 * (s - 92) + k / 4) % 16, (3 * s + k) % 16, k, (s + 7 * k) % 64);
+      end
+
+      foreach (open_trigger_at[t]) begin
+        wait_crossing(open_trigger_at[t]);
+        index[t] = triggers.size();
+        send_trigger();
+      end
+      wait_crossings(delay);
+      $display("round %0d: triggers at counts %0d, %0d and %0d, rst_bx_n at count %0d for %0d crossings",
+               round, open_trigger_at[0], open_trigger_at[1], open_trigger_at[2], crossing & 255, length);
+      assert_bx_reset();
+      wait_crossings(length);
+      release_bx_reset();
+      wait_frames(300);
+      foreach (index[t])
+        unsent += judge_trigger(rule_group, index[t], 1, 0, $sformatf("round %0d", round));
+    end
+    $display("%s: %0d timely hits missing from end words that were neither flushed nor truncated", test_name, unsent);
+    stop_all();
+    wait_frames(300);
+    wait_link_quiet(200);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // LATENCY raised between triggers
+
+  // Steady sparse hits on every column at LATENCY first_latency and
+  // AGE_LIMIT first_age, WINDOW 8, SETTLE 56. A trigger at count
+  // first_trigger ends and its frame leaves, so no trigger is open; then
+  // LATENCY goes to second_latency (AGE_LIMIT to second_age) and a second
+  // trigger follows at count second_trigger, at least 4 crossings after the
+  // last data symbol. It must send every timely hit of its window or end
+  // truncated. The settings go back before the next round.
+  localparam int RAISE_ROUNDS = 3;
+  localparam int RAISE_SPARSE_RATE = 100;
+  localparam int RAISE_SETTING_GAP = 4;
+
+  task automatic run_latency_raise(int first_latency, int first_age, int second_latency, int second_age,
+                                   int first_trigger, int second_trigger, bit age_first);
+    int unsent;
+    rule_group = "complete_untruncated";
+    rule_text = "a trigger that ends without the truncated bit has sent every timely hit of its window, also after a setting changed while no trigger was open";
+    startup();
+    truncation_allowed = 1;
+    configure_from_reset(first_latency, 8, 56, first_age);
+    set_all_rates(RAISE_SPARSE_RATE);
+    unsent = 0;
+    for (int round = 0; round < RAISE_ROUNDS; round++) begin
+      int base;
+      int second;
+      int last_symbol;
+      int write_start;
+      base = 256 * (round + 1);
+      wait_crossing(base + first_trigger);
+      send_trigger();
+      wait_frames(200);
+
+      // A packet's last data symbol is sampled 12 crossings after its
+      // start, and the next packet starts 2 crossings after that.
+      write_start = base + second_trigger - RAISE_SETTING_GAP - (second_age != first_age ? 26 : 12);
+      expect_true("scenario", crossing < write_start && unresolved_triggers() == 0,
+                  $sformatf("round %0d: the first trigger's frame was not out by count %0d", round, write_start & 255));
+      wait_crossing(write_start);
+      if (age_first && second_age != first_age)
+        write_setting(7, second_age, last_symbol);
+      write_setting(4, second_latency, last_symbol);
+      if (!age_first && second_age != first_age)
+        write_setting(7, second_age, last_symbol);
+      wait_crossing(base + second_trigger);
+      expect_true("scenario", crossing - last_symbol >= RAISE_SETTING_GAP,
+                  $sformatf("round %0d: second trigger only %0d crossings after the last data symbol", round,
+                            crossing - last_symbol));
+      second = triggers.size();
+      send_trigger();
+      wait_frames(second_age + 40);
+      $display("round %0d: trigger at count %0d with LATENCY %0d, then LATENCY %0d and a trigger at count %0d, %0d crossings after the last data symbol",
+               round, first_trigger, first_latency, second_latency, second_trigger,
+               triggers[second].abs_crossing - last_symbol);
+      unsent += judge_trigger(rule_group, second, 0, 1, $sformatf("round %0d", round));
+
+      // back to the first settings
+      if (age_first) begin
+        write_register(4, first_latency);
+        if (second_age != first_age)
+          write_register(7, first_age);
+      end else begin
+        if (second_age != first_age)
+          write_register(7, first_age);
+        write_register(4, first_latency);
+      end
+    end
+    $display("%s: %0d timely hits missing from untruncated end words", test_name, unsent);
+    stop_all();
+    wait_frames(300);
+    wait_link_quiet(200);
+    final_checks();
+  endtask
+
+endmodule
