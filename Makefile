@@ -26,6 +26,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include g140/g140.mk
 include eco/eco2.mk
+include eco/eco3_match.mk
 
 .PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks ci-g140 ci-eco2 signoff handoff
 
