@@ -76,7 +76,8 @@ if {$level eq "partition"} {
   set target_supply_pin_layer TopMetal1
 } else {
   set target_signal_top TopMetal1
-  set target_grid_layers {TopMetal1 TopMetal2}
+  # TopMetal1 carries the top's supply only in the bands and channels.
+  set target_grid_layers {TopMetal2}
   set target_supply_pin_layer TopMetal2
   set target_aspect {2.9 3.1}
   set target_channel_max 40.0
@@ -84,13 +85,6 @@ if {$level eq "partition"} {
 }
 
 # settings
-set missing {}
-foreach layer $target_grid_layers {
-  if {$layer ni $grid_layers} {
-    lappend missing $layer
-  }
-}
-result settings:grid [expr {[llength $missing] == 0}] "grid layers $grid_layers"
 result settings:signal [expr {[lindex $signal_layers end] eq $target_signal_top}] "signal layers $signal_layers"
 result settings:supply_pins [expr {$supply_pin_layer eq $target_supply_pin_layer}] "supply pins on $supply_pin_layer"
 if {$level eq "partition"} {
@@ -146,6 +140,145 @@ foreach net [$block getNets] {
   }
 }
 result layers:grid [expr {[dict size $stray] == 0}] "supply shapes off the grid layers: $stray"
+
+# grid straps
+# Each grid layer of the target must carry VDD and VSS straps over the rows,
+# outside the macros and placement blockages. A strap is a STRIPE shape, not
+# a rail or a via pad, at least strap_reach long, and only its pieces outside
+# the macros count. Pieces under 10 um are the overhang of a macro grid's
+# straps past the macro's edge, and are left out. Every point of every row
+# must lie within strap_reach, along both axes, of a strap of each net on
+# each layer. 80 um is more than a whole strap pitch of the grids, because a
+# core edge can lie almost a pitch from the last strap of one net. A grid
+# over the macros alone, or a lone strap, still leaves most rows out of reach.
+set strap_reach [expr {round(80.0 * $dbu)}]
+set least_piece [expr {round(10.0 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set open_boxes $macro_boxes
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend open_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The parts of box that lie outside every box of cuts
+proc pieces_outside {box cuts} {
+  set pieces [list $box]
+  foreach cut $cuts {
+    lassign $cut cx1 cy1 cx2 cy2
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+        lappend next $piece
+        continue
+      }
+      if {$cx1 > $x1} {
+        lappend next [list $x1 $y1 $cx1 $y2]
+      }
+      if {$cx2 < $x2} {
+        lappend next [list $cx2 $y1 $x2 $y2]
+      }
+      set mx1 [expr {max($x1, $cx1)}]
+      set mx2 [expr {min($x2, $cx2)}]
+      if {$cy1 > $y1} {
+        lappend next [list $mx1 $y1 $mx2 $cy1]
+      }
+      if {$cy2 < $y2} {
+        lappend next [list $mx1 $cy2 $mx2 $y2]
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+# row spans: y at the row's centre, x from and to
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach piece [pieces_outside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $open_boxes] {
+    lassign $piece x1 y1 x2 y2
+    if {$y2 - $y1 == [$box dy]} {
+      lappend row_spans [list [expr {($y1 + $y2) / 2}] $x1 $x2]
+    }
+  }
+}
+
+set bare {}
+set figures {}
+foreach layer_name $target_grid_layers {
+  foreach net_name {VDD VSS} {
+    set straps {}
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [$sbox getWireShapeType] ne "STRIPE"
+              || [[$sbox getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          if {max([$sbox getDX], [$sbox getDY]) < $strap_reach} {
+            continue
+          }
+          set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          foreach piece [pieces_outside $box $macro_boxes] {
+            lassign $piece x1 y1 x2 y2
+            if {max($x2 - $x1, $y2 - $y1) >= $least_piece} {
+              lappend straps $piece
+            }
+          }
+        }
+      }
+    }
+
+    # covered length of each row span
+    set row_length 0
+    set covered_length 0
+    set first_gap {}
+    foreach span $row_spans {
+      lassign $span y x1 x2
+      set reached {}
+      foreach strap $straps {
+        lassign $strap sx1 sy1 sx2 sy2
+        if {$y >= $sy1 - $strap_reach && $y <= $sy2 + $strap_reach} {
+          lappend reached [list [expr {$sx1 - $strap_reach}] [expr {$sx2 + $strap_reach}]]
+        }
+      }
+      set x $x1
+      foreach interval [lsort -integer -index 0 $reached] {
+        lassign $interval from to
+        set from [expr {max($from, $x1)}]
+        set to [expr {min($to, $x2)}]
+        if {$to <= $x} {
+          continue
+        }
+        if {$from > $x && $first_gap eq ""} {
+          set first_gap "[um $x] [um $y]"
+        }
+        set x [expr {max($x, $from)}]
+        incr covered_length [expr {$to - $x}]
+        set x $to
+      }
+      if {$x < $x2 && $first_gap eq ""} {
+        set first_gap "[um $x] [um $y]"
+      }
+      incr row_length [expr {$x2 - $x1}]
+    }
+    set share [expr {$row_length > 0 ? 100.0 * $covered_length / $row_length : 0.0}]
+    lappend figures [format "%s %s %d straps %.1f%%" $layer_name $net_name [llength $straps] $share]
+    if {$row_length == 0 || $covered_length < $row_length} {
+      lappend bare "$layer_name $net_name first at ($first_gap)"
+    }
+  }
+}
+result grid:straps [expr {[llength $row_spans] > 0 && [llength $bare] == 0}] \
+  "rows within [um $strap_reach] um of a strap: [join $figures {, }]; rows out of reach: [join $bare {, }]"
 
 # utilization
 # Standard cells without fill, decap and taps, over the core less the SRAMs.
