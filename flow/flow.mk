@@ -92,16 +92,20 @@ flow-check-top: $(TOP_DIR)/place.odb
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_DIR)/place.def CHECK_LEFS=$(HANDOFF_DIR)/eoc_partition.lef \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a partition whose west SRAM is turned by 90 degrees.
+# The check must fail on a partition whose west SRAM is turned by 90 degrees,
+# and on one whose vertical Metal5 straps are taken out.
 flow-check-bad: $(PARTITION_DIR)/place.odb
 	@mkdir -p build/flow/cases
 	tclsh tests/cases/turn_sram.tcl $(PARTITION_DIR)/place.def build/flow/cases/turned_sram.def
-	@if CHECK_LEVEL=partition CHECK_DEF=build/flow/cases/turned_sram.def $(OPENROAD) scripts/check_floorplan.tcl \
-	    > build/flow/cases/turned_sram.log 2>&1; then \
-	  echo "the floorplan check passed a turned SRAM"; exit 1; \
-	else \
-	  grep -E "^FAIL|passed" build/flow/cases/turned_sram.log; \
-	fi
+	tclsh tests/cases/drop_metal5_straps.tcl $(PARTITION_DIR)/place.def build/flow/cases/no_metal5.def
+	@for case in turned_sram no_metal5; do \
+	  if CHECK_LEVEL=partition CHECK_DEF=build/flow/cases/$$case.def $(OPENROAD) scripts/check_floorplan.tcl \
+	      > build/flow/cases/$$case.log 2>&1; then \
+	    echo "the floorplan check passed the case $$case"; exit 1; \
+	  else \
+	    grep -E "^FAIL|passed" build/flow/cases/$$case.log; \
+	  fi; \
+	done
 
 flow-early: $(PARTITION_DIR)/place.odb
 	$(SIGNOFF) run signoff/eoc_partition.toml --early $(PARTITION_DIR)/place.def

@@ -25,6 +25,9 @@ set scan_enable_port scan_en
 set shift_hold_skip_ports {}
 
 # power grid
+# Metal5 and TopMetal1 straps both run vertically over the rows, each Metal5
+# strap under a TopMetal1 strap of its net at the same width, pitch and
+# offset. The SRAM grids keep horizontal Metal5 straps.
 set rail_width 0.44
 set topmetal1_strap_width 2.20
 set topmetal1_strap_pitch 75.60
