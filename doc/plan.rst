@@ -719,10 +719,32 @@ Power
 -----
 
 A partition routes signals on Metal1 to Metal5 and carries its grid on
-Metal5 (horizontal) and TopMetal1 (vertical), with its supply pins on
-TopMetal1. The horizontal Metal5 straps cross each SRAM's vertical Metal4
-bars (``VDD!``, ``VDDARRAY!``, ``VSS!``). A rotated SRAM would turn its
-bars parallel to the straps and leave it unpowered (R10).
+Metal5 and TopMetal1, with its supply pins on TopMetal1. Over the rows both
+layers run vertically. The TopMetal1 straps are 2.2 um wide and repeat
+every 75.6 um for each net, with ``VDD`` and ``VSS`` 37.8 um apart, and a
+Metal5 strap of the same width and net lies under each of them. The grid
+builder joins the Metal1 rails to Metal5 wherever they cross, and Metal5
+to TopMetal1 along the whole length of each pair. We had planned Metal5
+horizontal, but horizontal straps would run parallel to the rails, which
+the builder cannot join to them, so the partition's horizontal direction
+is left to the rails and to the top's TopMetal2 straps.
+
+Metal5 takes TopMetal1's width, pitch and offset. A vertical Metal5 strap
+cuts every horizontal Metal5 track where it stands, so there is one under
+each TopMetal1 strap, where the builder joins it to both the rails and
+TopMetal1. More Metal5 straps between them would be fed only through the
+rails and would not shorten a rail's path to the nearest strap of its net,
+which stays at most 37.8 um. With rails of that length the partition's
+static drop stays near 0.1%, well inside its share of 1.5%.
+
+The regular straps put only a ``VDD`` strap across the rows of the gap
+between the SRAMs, where the clock roots and the top-facing pins are. A
+``VSS`` pair on Metal5 and TopMetal1 therefore runs halfway between that
+strap and the ``VSS`` strap at the gap's west edge (x = 717.7 um). Over
+each SRAM, horizontal Metal5 straps (2.0 um every 20 um) cross its
+vertical Metal4 bars (``VDD!``, ``VDDARRAY!``, ``VSS!``) and reach the
+TopMetal1 straps above. A rotated SRAM would turn its bars parallel to the
+straps and leave it unpowered (R10).
 
 The top routes signals up to TopMetal1 and carries power on TopMetal2
 (horizontal), joined to the partitions' TopMetal1 pins. The supply enters

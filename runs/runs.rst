@@ -419,3 +419,13 @@ placed standard-cell area without fill, decap and taps.
      - n/a
      - n/a
      - ``reset_crossings.rst``
+   * - eoc_partition
+     - release 1.0 with Metal5 straps over the rows, routed, ECO and
+       finish stages, then sign-off's ``ir`` check alone (0.097%)
+     - +1.680 (flow's estimate)
+     - 0
+     - +0.136 (flow's estimate)
+     - 0.0993
+     - 0
+     - 646,854
+     - ``partition_grid.rst``
