@@ -63,7 +63,11 @@ read_sdc -read_dir /opt/signoff $sdc
 set clock_cells [get_cells -quiet -hierarchical -filter {ref_name =~ sg13g2_slgcp_* || ref_name == sg13g2_mux2_2} *u_cell]
 if {[llength $clock_cells]} { set_dont_touch $clock_cells }
 
-synthesize -stages $out_dir/stages
+# A product with time to spare may ask for area first
+set build_options {}
+if {[info exists ::env(SYNTH_GOAL)]} { lappend build_options -goal $::env(SYNTH_GOAL) }
+if {[info exists ::env(SYNTH_EFFORT)]} { lappend build_options -effort $::env(SYNTH_EFFORT) }
+synthesize -stages $out_dir/stages {*}$build_options
 
 # Results
 write_netlist $out_dir/synth.v
