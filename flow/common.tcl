@@ -383,3 +383,56 @@ proc write_corner_spef {nominal corner path} {
   }
   puts "wrote $path with capacitance times $scale"
 }
+
+# SRAM ties
+# The repairs give each constant pin of an SRAM a tie cell of its own, 512 in
+# a partition. Pins of one SRAM and one tie master along its edge share a tie
+# in runs of up to eight pins within 20 um, which saves about 3,000 um2. The
+# repairs split shared ties again, so this runs after the last of them.
+proc share_sram_ties {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tie_masters {sg13g2_tiehi sg13g2_tielo}
+  set tie_runs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tie_masters} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1 || [llength [$net getBTerms]] > 0 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set sink [lindex $sinks 0]
+    dict lappend tie_runs [list [[$inst getMaster] getName] [[$sink getInst] getName] [[$sink getBBox] yMin]] \
+      [list [[$sink getBBox] xMin] $inst $sink]
+  }
+  set tie_span [expr {round(20.0 * $dbu)}]
+  set ties_removed 0
+  dict for {key members} $tie_runs {
+    set run {}
+    foreach member [concat [lsort -integer -index 0 $members] {{}}] {
+      if {[llength $run] > 0 && ($member eq "" || [llength $run] == 8 || [lindex $member 0] - [lindex $run 0 0] > $tie_span)} {
+        set keeper [lindex $run [expr {[llength $run] / 2}] 1]
+        set shared [[$keeper getFirstOutput] getNet]
+        foreach other $run {
+          lassign $other x tie sink
+          if {$tie eq $keeper} {
+            continue
+          }
+          set old [[$tie getFirstOutput] getNet]
+          $sink disconnect
+          $sink connect $shared
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $old
+          incr ties_removed
+        }
+        set run {}
+      }
+      if {$member ne ""} {
+        lappend run $member
+      }
+    }
+  }
+  puts "SRAM ties: $ties_removed of [llength [concat {*}[dict values $tie_runs]]] removed"
+}

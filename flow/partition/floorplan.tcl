@@ -56,8 +56,16 @@ if {[info exists outline_rows]} {
   lassign $outline_rows least most
   puts "outline: $rows rows at the target, release $least rows, cap $most rows"
   set rows [expr {max($rows, $least)}]
+  # Over the cap, a product whose settings give a utilization ceiling takes
+  # the cap's rows when the estimate there stays under the ceiling.
   if {$rows > $most} {
-    fail "the cells need $rows rows, over the cap of $most"
+    set free_at_cap [expr {$most * $row_height * $core_width - 2 * $sram_width * $sram_height}]
+    set estimate_at_cap [expr {($cell_area + $scan_growth) * $layout_growth / $free_at_cap}]
+    if {![info exists utilization_ceiling] || $estimate_at_cap > $utilization_ceiling} {
+      fail [format "the cells need %d rows, over the cap of %d (%.2f%% expected there)" $rows $most [expr {100 * $estimate_at_cap}]]
+    }
+    puts [format "outline: the cap of %d rows, %.2f%% expected after routing" $most [expr {100 * $estimate_at_cap}]]
+    set rows $most
   }
 }
 set core_height [expr {$rows * $row_height}]

@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
 set channel [open $results/reports/route_hold_cells.txt w]
 puts $channel [join $hold_cells "\n"]
 close $channel
+share_sram_ties
 detailed_placement
 global_connect
 global_route -end_incremental
