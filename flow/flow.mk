@@ -16,7 +16,9 @@ TOP_FUNC_SDC ?= constraints/eoc_top_func.sdc
 PARTITION_DIR := build/eoc_partition
 TOP_DIR := build/eoc_top
 
-FLOW_COMMON := flow/common.tcl
+# A grade's or product's own settings follow the release's, so every stage
+# follows them too.
+FLOW_COMMON := flow/common.tcl $(wildcard $(if $(FLOW_GRADE),flow/partition/settings_$(FLOW_GRADE).tcl flow/top/settings_$(FLOW_GRADE).tcl))
 PARTITION_SETTINGS := flow/partition/settings.tcl
 TOP_SETTINGS := flow/top/settings.tcl
 PARTITION_CONSTRAINTS := $(PARTITION_FUNC_SDC) constraints/eoc_partition_ports.sdc
