@@ -273,31 +273,52 @@ side, which has 4.26 ns.
 Resets
 ------
 
-``rst_bx_n``, ``rst_ro_n`` and ``rst_link_n`` are active low. Each is
-asserted asynchronously, which needs no clock, and released through a
-two-stage synchronizer on its own clock. The chip can assert each one at
-any time, and each one alone has the outcome given in "Grayling-EOC
-interface", section "Resets of one domain". Every crossing structure stays
-in reset until both of its domains are released.
+``rst_bx_n``, ``rst_ro_n`` and ``rst_link_n`` are active low, and each is
+released through a two-stage synchronizer on its own clock. The chip can
+assert each one at any time, and each one alone has the outcome given in
+"Grayling-EOC interface", section "Resets of one domain". Some of the logic
+takes a reset only on a clock edge, so the three functional clocks must run
+while any reset is low, and ``rst_link_n`` must be held low for at least
+10 ns. The derandomizer stays in reset until both of its domains are
+released.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Released after
      - Logic
+     - Asserted
+     - Released after
    * - ``rst_bx_n``
-     - 2 ``clk_bx`` edges, 3 in the partitions
-     - counter and command decoder, and the partitions' ``mx_ts``
-       registers, which take one more stage
+     - counter and command decoder
+     - on the second ``clk_bx`` edge, or the third
+     - 2 ``clk_bx`` edges
+   * -
+     - the partitions' ``mx_ts`` registers
+     - at once
+     - 3 ``clk_bx`` edges
    * - ``rst_ro_n``
+     - partitions, configuration, crossing FIFO read side, frame builder
+       and derandomizer write side, all in the same cycle (two synchronizer
+       stages and one extra stage at every ``clk_ro`` register)
+     - at once
      - 3 ``clk_ro`` edges
-     - partitions, configuration, frame builder and derandomizer write
-       side, all in the same cycle (two synchronizer stages and one extra
-       stage at every ``clk_ro`` register)
+   * -
+     - crossing FIFO write side and held configuration word
+     - at once
+     - 2 ``clk_bx`` edges
+   * -
+     - derandomizer read side
+     - on the second ``clk_link`` edge, or the third
+     - 3 ``clk_link`` edges
    * - ``rst_link_n``
-     - 2 ``clk_link`` edges
      - derandomizer read side, encoder and link
+     - at once
+     - 2 ``clk_link`` edges
+   * -
+     - derandomizer write side
+     - on the second ``clk_ro`` edge, or the third
+     - 3 ``clk_ro`` edges
 
 The release order is free. At power-up the chip asserts all three resets
 with the clocks running and releases them. The testbench does it in this
@@ -393,7 +414,9 @@ write is a configuration packet on ``cmd[2:0]`` (13 crossings), while the
 trigger bit on ``cmd[3]`` keeps working. It takes effect within 8
 ``clk_ro`` cycles of the last data symbol, less than 3 crossings, so the
 chip waits 3 crossings before it sends the next trigger that should see the
-new value. Settings should be changed only while no trigger is open. The
+new value. Settings should be changed only while no trigger is open. What
+a change between triggers does to the next window is given in
+"Grayling-EOC interface", section "Settings changed between triggers". The
 registers keep their values through ``rst_bx_n`` and ``rst_link_n``.
 
 Test mode and scan

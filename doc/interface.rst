@@ -6,8 +6,9 @@ matrix,
 keeps them for a programmable latency, and sends the hits that a trigger
 selects off chip as frames on a 22-lane link. This document gives what is
 seen at the ports of ``eoc_top`` and of the hardened partition
-``eoc_partition``, and every rule that verification needs. Sizes and codes
-named here are in ``rtl/eoc_pkg.sv``.
+``eoc_partition``, and every rule that verification needs, for releases 1.3
+(8.474 ns) and 2.2 (7.142 ns). Sizes and codes named here are in
+``rtl/eoc_pkg.sv``.
 
 Clocks and resets
 -----------------
@@ -34,12 +35,19 @@ Clocks and resets
 The functional clocks are mutually asynchronous. One crossing is one
 ``clk_bx`` period, so a crossing lasts 2.95 ``clk_ro`` cycles.
 
-Each reset (``rst_bx_n``, ``rst_ro_n``, ``rst_link_n``) is active low,
-asserted asynchronously and released through a two-stage synchronizer of
-its own clock. Each partition registers the synchronized ``clk_ro`` and
-``clk_bx`` resets once more, and the top's own ``clk_ro`` units take the same
-extra stage, so that every ``clk_ro`` register leaves reset in the same cycle. A port never accepts a transfer
-while the logic behind it is in reset.
+Each reset (``rst_bx_n``, ``rst_ro_n``, ``rst_link_n``) is active low and
+is released through a two-stage synchronizer of its own clock. Each
+partition registers the synchronized ``clk_ro`` and ``clk_bx`` resets once
+more, and the top's own ``clk_ro`` units take the same extra stage, so that
+every ``clk_ro`` register leaves reset in the same cycle. A port never
+accepts a transfer while the logic behind it is in reset.
+
+A reset is asserted asynchronously in most of its own domain's logic. The
+counter and the command decoder take ``rst_bx_n`` on a ``clk_bx`` edge, and
+each side of the derandomizer takes the other domain's reset on its own
+clock. The three functional clocks must therefore run while any reset is
+low, and ``rst_link_n`` must be held low for at least 10 ns. What each reset
+alone does is given in "Resets of one domain".
 
 Top-level ports
 ---------------
@@ -420,8 +428,8 @@ Gray code on ``bx_gray``. For every crossing it writes one entry into the
 crossing FIFO: the 8-bit count, the trigger bit and the clear flag. The
 ``clk_ro`` side takes one entry at a time and presents it for one cycle as
 ``bx_strobe`` with ``bx_now``, ``bx_trigger`` and ``bx_clear``. ``bx_now``
-is loaded from the entry and never counted on the ``clk_ro`` side, so after
-any reset it agrees with the stamps.
+is loaded from the entry and never counted on the ``clk_ro`` side, so from
+the first entry after any reset it agrees with the stamps.
 
 A clear symbol sampled in crossing n makes the counter 0 in crossing n + 1,
 and that crossing's entry carries the clear flag. The first entry after
@@ -463,8 +471,8 @@ Rules that decide where a hit goes:
 - A hit goes out at most once, with the oldest accepted trigger whose window
   holds its stamp.
 - A hit that is inside the window of a trigger that has already ended is not
-  sent. If the matcher reads it and that trigger did not send it, it counts
-  it once in the lost field.
+  sent. If the matcher reads a hit of the last ended window that no trigger
+  sent, it counts it once in the lost field (see "Overlapping windows").
 - A hit inside an open window waits for credit, and is never dropped for lack
   of it.
 - A hit that no open or later trigger can select is released from the buffer
@@ -485,6 +493,30 @@ A buffer that is full stops its merge. The merge then stops taking staged
 words, the staging buffers fill, and the arbiters stop granting, so hits
 wait in the matrix and none is lost there. A buffer releases words without
 reading them, so its read port is used only by the matcher's reading.
+
+Settings changed between triggers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trigger is matched with the settings that stand while it is open. The
+matcher keeps the last ended window with the ``WINDOW`` it was selected
+with, so a change between triggers never moves a window that has ended. For
+example, a trigger selects stamps 176 to 246 with ``WINDOW`` 71, it ends,
+and ``WINDOW`` is written to 8. The next trigger selects stamps 246 to 253,
+shares only stamp 246 with the ended window, and sends no hit stamped
+246. The same holds when a raise of
+``LATENCY`` starts the new window before the ended one.
+
+While no trigger is queued, the buffers release every word that the current
+``LATENCY`` no longer needs. After a raise of ``LATENCY`` the next trigger's
+window can therefore start before the release pointer. When that trigger
+becomes the oldest open one, each buffer moves its release pointer back to
+its note of the group of 16 crossings that holds ``T - LATENCY - 2``,
+provided that fewer than 508 words have been written since that note, and
+the scan reads those words as usual. Otherwise the words may have been
+written over, so the scan starts at the release pointer and the trigger's
+end word carries the truncated bit, whatever the scan finds. At the full
+write rate 508 words take about 172 crossings at 8.474 ns and 145 at
+7.142 ns.
 
 Scan cost
 ~~~~~~~~~
@@ -533,11 +565,12 @@ crossing, can also reach the age limit.
 Counter clear
 ~~~~~~~~~~~~~
 
-A clear empties both latency buffers and the partition's trigger queue. The
-partition then sends one end word with the flushed bit set for each accepted
-trigger that it had not yet ended, so every frame still completes and later
-frames keep their triggers apart. Words already in the output register or in
-the top's FIFOs go into their frames as usual.
+A clear empties both latency buffers and the partition's trigger queue, and
+the merges write into the buffers again at once, however full they were.
+The partition then sends one end word with the flushed bit set for each
+accepted trigger that it had not yet ended, so every frame still completes
+and later frames keep their triggers apart. Words already in the output
+register or in the top's FIFOs go into their frames as usual.
 
 Hits in flight at the clear (in the matrix, staging buffers and merges) carry
 stamps of the old count. For 128 crossings after a clear, a word whose stamp
@@ -641,32 +674,48 @@ Resets of one domain
    * - Reset asserted alone
      - Outcome
    * - ``rst_bx_n``
-     - The counter and command decoder restart, and a packet in progress is
-       lost. The crossing FIFO and the configuration crossing are reset on
-       both sides, so no entry and no configuration write is made up. The
-       configuration registers keep their values. The first entry after the
-       release acts as a clear, which flushes the partitions. During the reset
-       no crossing arrives and no trigger is taken. The crossing FIFO's
-       ``clk_ro`` side is reset too, so the partitions see ``bx_now`` at 0
-       until the first entry after the release, and words written meanwhile
-       carry crossing 0. The clear that the first entry brings empties them.
+     - The counter and the command decoder restart, and a configuration
+       packet in progress is lost. They take the reset on the second
+       ``clk_bx`` edge after the assertion, or on the third when the
+       synchronizer resolves late, so every crossing that ends before that
+       edge is taken with its entry, trigger and symbol. The crossing that
+       ends at that edge loses its entry and trigger, but a packet whose last
+       data symbol is sampled there is still written. The crossing FIFO and
+       the held configuration word are not cleared. Entries already in
+       flight arrive, no entry is written while the reset is low, and the
+       configuration registers keep their values. During the reset no
+       crossing arrives and no trigger is taken, and ``bx_now`` keeps its
+       last count. No end moment or age limit passes, so open triggers wait.
+       Hits latched meanwhile carry stamp 0. The first entry after the
+       release carries count 0 and the clear flag and acts as a clear, so
+       every trigger still open ends with the flushed bit and the buffers are
+       emptied.
    * - ``rst_ro_n``
-     - Partitions, configuration, frame builder and the derandomizer's write
-       side restart, and the derandomizer is emptied on both sides. All
-       buffered hits, open triggers and frames are lost, and the frame number
-       restarts at 0. Lost counts after the release cover only windows of
-       triggers accepted after it. The latency buffers take no word until
-       the first crossing after the release has arrived, so hits granted at
-       once wait in the staging buffers for up to about 4 crossings. The link finishes the word it is sending and then sends
-       idle words, so a frame on the link can end without its trailer.
-       Crossing entries made during the reset are dropped, and ``bx_now``
-       resumes from the next entry's count.
+     - Partitions, configuration, the crossing FIFO, the held configuration
+       word, the frame builder and the derandomizer's write side restart at
+       once. The derandomizer's read side takes the reset through a
+       synchronizer that asserts on ``clk_link``, on the second or third
+       edge after the assertion, so the derandomizer is emptied. All
+       buffered hits, open triggers and frames are lost, a configuration
+       packet that completes during the reset is not written, and the frame
+       number restarts at 0. Lost counts after the release cover only
+       windows of triggers accepted after it. The latency buffers take no
+       word until the first crossing after the release has arrived, so hits
+       granted at once wait in the staging buffers for up to about 4
+       crossings. The link finishes the word it is sending, can send up to
+       two words already queued, and then sends idle words, so a frame on
+       the link can end without its trailer. Crossing entries made during
+       the reset are dropped, and ``bx_now`` resumes from the next entry's
+       count.
    * - ``rst_link_n``
-     - The link sends idle words (all lanes low) and the derandomizer is
-       emptied on both sides. The frame builder waits while the derandomizer
-       is in reset and then resumes with its next word, so the link can start
-       with the rest of a frame. A receiver takes frames from the next
-       header on.
+     - The link sends idle words (all lanes low), and the derandomizer's
+       read side restarts at once. Its write side takes the reset through a
+       synchronizer that asserts on ``clk_ro``, on the second or third edge
+       after the assertion, so the derandomizer is emptied, and words that
+       the frame builder hands over in that gap are emptied with it. The
+       frame builder waits while the write side is in reset and then resumes
+       with its next word, so the link can start with the rest of a frame. A
+       receiver takes frames from the next header on.
 
 Speed grade G140
 ----------------
@@ -827,27 +876,27 @@ buffers, so the locked run and this specification disagree once the lone
 release works at every ``LATENCY``. The next release must settle that
 with the testbench's owners before it takes both fixes.
 
-Completeness under a full buffer (releases 1.2 and 2.1)
+Completeness under a full buffer (releases 1.3 and 2.2)
 -------------------------------------------------------
 
-Releases 1.2 and 2.1 are releases 1.1 and 2.0 with functional ECO 2, which
-changes the partition's trigger matcher and latency buffers. A trigger that ends without the
-truncated bit has sent every hit whose stamp lies in its window and whose
-delay from its stamp to its write into the latency buffer, less the time
-its merge waited on a full buffer, is within ``SETTLE``. The delay is the
-``bx_now`` of the write less the stamp, in crossings. Time spent waiting on a
-full buffer is the block's own and never counts against ``SETTLE``. Any
-other trigger ends truncated. The rules that decide where a hit goes
-are unchanged, so a hit still goes out at most once and only with a
-trigger whose window holds its stamp.
+Releases 1.3 and 2.2 are releases 1.1 and 2.0 with functional ECOs 2 and 3,
+which change the partition's trigger matcher and latency buffers and the
+top's reset crossings. A trigger that ends without the truncated bit has
+sent every hit whose stamp lies in its window and whose delay from its
+stamp to its write into the latency buffer, less the time its merge waited
+on a full buffer, is within ``SETTLE``. The delay is the ``bx_now`` of the
+write less the stamp, in crossings. Time spent waiting on a full buffer is
+the block's own and never counts against ``SETTLE``. Any other trigger ends
+truncated. The rules that decide where a hit goes still hold, so a hit goes
+out at most once and only with a trigger whose window holds its stamp.
 
 Releases 1.1 and 2.0 end a buffer's scan at the first word written after
 ``bx_now`` passed the window's end plus ``SETTLE``. That assumes every hit
 captured in time is written by then, and a full buffer breaks it: its merge
 waits, hits wait in the staging buffers and the matrix, and they are written
-after the end moment. The two known faults below make a lone trigger fill
-the buffer. Other fills are part of normal operation and stay: two open
-triggers, the frame builder waiting on a full derandomizer, and, at
+after the end moment. The two known faults of the grade make a lone
+trigger fill the buffer. Other fills are part of normal operation and stay:
+two open triggers, the frame builder waiting on a full derandomizer, and, at
 7.142 ns, a ``LATENCY`` so high that a saturated buffer cannot hold the
 window's words even with the release following the scan.
 
@@ -856,10 +905,10 @@ The last wait
 
 A merge waits on a full buffer when it holds a word while its buffer is
 full. Ready is registered, so the buffer stops taking words once it holds
-510 and holds at most 511. Releases 1.1 and 2.0 stopped at 511 and could
-reach 512, where a mark lies exactly 512 words past the release pointer and
-the release takes it for one behind, so a buffer that stayed full past
-``LATENCY`` + 16 crossings kept its release for good. The matcher keeps the
+510 and holds at most 511. A buffer compares a note with its release
+pointer by their distances behind the write pointer, which are exact for
+every note of the last 256 crossings, so a note far behind is never taken
+for one ahead, however long the buffer stays full. The matcher keeps the
 crossing ``L`` of the last wait of either merge as its age, a count of the
 crossings since the wait, with a valid bit:
 
@@ -983,6 +1032,7 @@ Figures of ECO 2
 
 Measured on the ECO 2 design at commit 4b3141f (``runs/eco2.rst``), with
 every double column of a partition saturated unless a line says otherwise.
+They have not been measured again with ECO 3.
 
 .. list-table::
    :header-rows: 1
@@ -1026,25 +1076,21 @@ is -0.185 ns, on release 2.0's SRAM read path, as for release 2.0.
 Overlapping windows
 ~~~~~~~~~~~~~~~~~~~
 
-Releases 1.1 and 2.0 drop the record of the last ended window when its
-start is 224 crossings old, so that a stamp 256 crossings later is never
-taken for it. The legal settings keep a trigger open until its own window
-start is up to 230 crossings old, and an older window that overlaps it can
-then be about 300 crossings old. With overlapping windows and ``LATENCY`` +
-``AGE_LIMIT`` from about 190 up, the overlap's hits could go out a second
-time, or with the newer trigger when the older one had ended truncated
-(``LATENCY`` 0, ``WINDOW`` 71, ``SETTLE`` 56, ``AGE_LIMIT`` 230 and two
-triggers 63 crossings apart sent 37 hits twice at 8.474 ns).
-
-ECO 2 takes the overlap when a head starts: the number of crossings from
-the head's window start to the end of the last ended window, or none. It
-comes from a count of crossings since the last ended window's start, which
-saturates at 511 and is cleared by a counter clear, so a window that can no
-longer overlap is never taken for one that does. A word whose offset from
-the head's window start is below the overlap belongs to the older trigger.
-It is not sent, and if the older trigger did not send it, the matcher counts
-it once in the lost field. The record of the older window's start now serves
-only the lost count of words outside the head's window.
+The matcher keeps the last ended window's start stamp, its ``WINDOW`` and
+a count of crossings since its start, which saturates at 511 and is cleared
+by a counter clear. When a head starts, the gap from the ended window's
+start to the head's window start follows from that count and the head's own
+age. The gap is negative when a raise of ``LATENCY`` starts the head's
+window first. The two windows overlap when they share a crossing, that is
+when the gap lies between minus the head's ``WINDOW`` and the ended
+window's own ``WINDOW``, both excluded.
+The matcher then tells the older trigger's words by their stamp's offset
+from the ended window's start, which is exact over that range. Such a word
+is not sent with the head. A window that can no longer overlap is never
+taken for one that does. Once the ended window's start is 224 crossings
+old, its words outside the head's window are no longer recognized, so they
+are neither sent nor counted. The overlap decided at the head's start still
+holds.
 
 Each head counts its own age from its window start while it is open, from
 the second cycle of its start on, and the count saturates at 511. A head
@@ -1057,10 +1103,20 @@ is counted from an 8-bit age too, which wraps if it starts 256 or more
 crossings after its window start, and the next head's overlap is then
 wrong. No load of the project has reached that.
 
-The overlap takes the current ``WINDOW`` as the length of the ended window,
-and a window that starts before the ended one takes no overlap. A change of
-``WINDOW`` or a raise of ``LATENCY`` between two triggers, while the first
-one's words are still buffered, can therefore lose hits of the second or
-send hits of the first again (``make eco2-settings-faults``). The gap between the two window starts is taken in
-the cycle the scan starts, and the overlap from it one cycle later, three
-cycles before the scan checks its first word.
+Each buffer keeps two pointers for the lost count. The stop pointer is the
+furthest that any earlier trigger's scan reached, and the reach pointer is
+where the last ended trigger's scan stopped. A word of the last ended
+window that the head reads is counted as lost when it lies at or past the
+stop pointer, because no earlier trigger read it. It is also counted when it
+lies at or past the reach pointer, unless its stamp also lies in the window
+before, which owned it. Words that a truncated trigger still sends from its
+output queues lie behind its reach pointer and are never counted. For example, a
+truncated trigger whose scan of buffer 1 reached word 373 leaves its reach
+pointer there, even though an earlier trigger had read that buffer to word
+411. A later trigger that reads buffer 1 from word 372 counts each word of
+the truncated window from word 373 on, apart from those that the earlier
+trigger's window also holds.
+
+The gap between the two window starts is taken in the cycle the scan
+starts, and the end of the ended window as an offset from the head's start
+one cycle later, three cycles before the scan checks its first word.

@@ -133,10 +133,13 @@ Top units
      - all
      - Three ``eoc_clock_mux`` cells that replace the functional clocks by
        ``clk_scan`` while ``test_mode`` is high.
-   * - ``eoc_reset_sync`` (3)
+   * - ``eoc_reset_sync`` (7)
      - own
-     - Asynchronous assertion and two-stage synchronized release, passed
-       straight through in test mode.
+     - Synchronized release, passed straight through in test mode. One per
+       domain and ``u_reset_ro_in_bx`` assert at once. The other three have
+       ``CLOCKED`` set, so only their first stage is cleared and their output
+       is asserted on a clock edge too. The two whose output drives a clear
+       have three stages.
    * - ``eoc_crossing_counter``
      - ``clk_bx``
      - Counts crossings modulo 256, drives the Gray count to the
@@ -421,22 +424,27 @@ Resets
      - Resets
    * - ``rst_bx_n``
      - ``clk_bx``
-     - counter, command decoder, the write side of the crossing FIFO and
-       of the configuration word, and each partition's ``mx_ts`` register
+     - counter and command decoder (on a clock edge), each partition's
+       ``mx_ts`` register. It stops the writes into the crossing FIFO and
+       the configuration word.
    * - ``rst_ro_n``
      - ``clk_ro``
-     - partitions, configuration registers, the read side of the crossing
-       FIFO, frame builder, derandomizer write side
+     - partitions, configuration registers and their toggle synchronizer,
+       both sides of the crossing FIFO, the held configuration word, frame
+       builder, derandomizer write side, and the derandomizer read side (on
+       a ``clk_link`` edge)
    * - ``rst_link_n``
      - ``clk_link``
-     - derandomizer read side, encoder and link
+     - derandomizer read side, encoder and link, and the derandomizer write
+       side (on a ``clk_ro`` edge)
 
-Each reset is asserted asynchronously and released through its own
-two-stage synchronizer at the top. Every crossing structure (crossing FIFO,
-configuration word, derandomizer) is reset on both sides when either of its
-resets is asserted, so that no side can see a half-reset partner. What a
-reset of one domain does to traffic is given in "Grayling-EOC interface",
-section "Resets of one domain".
+Each reset is released through its own two-stage synchronizer at the top.
+A crossing structure is reset with either domain, except that a ``clk_bx``
+reset stops the writes into the crossing FIFO and the configuration word
+instead of clearing them. No register that stays out of reset samples a
+register that another domain's reset clears between its edges. What a reset
+of one domain does to traffic is given in "Grayling-EOC interface", section
+"Resets of one domain".
 
 The synchronized ``clk_ro`` reset has to reach four partitions across the
 die, so each partition registers it once more, and the top's ``clk_ro``
@@ -451,7 +459,48 @@ Reset crossings
 An asynchronous reset can clear a register in the middle of another
 clock's cycle, or of its own clock's cycle while the logic that reads the
 register stays out of reset. A register that samples it then takes a
-half-cleared value. Zero-delay simulation never shows this, so ``make
+half-cleared value. In the frame builder, for example, a trigger that is
+cleared just before a ``clk_ro`` edge can reach some of the trigger counters
+and not others, and no later clear repairs that. The top avoids such pairs
+as follows.
+
+- The crossing FIFO's write side and the held configuration word are
+  cleared only by ``clk_ro``'s reset, synchronized on ``clk_bx``
+  (``u_reset_ro_in_bx``). The FIFO's read side and the configuration's
+  toggle synchronizer take the top's own ``clk_ro`` reset, as the logic
+  that reads them does. A ``clk_bx`` reset clears none of them, so the frame
+  builder and the configuration registers never see them cleared between
+  edges.
+- The counter and the command decoder take ``rst_bx_n`` through a clocked
+  copy of the reset synchronizer (``u_reset_bx_clocked``, ``eoc_reset_sync``
+  with ``CLOCKED`` set). Only its first stage is cleared by the pad, so its
+  output also falls on a ``clk_bx`` edge. The counter and the decoder use it
+  as a synchronous reset, and the crossing FIFO as its write enable, so
+  while ``clk_bx`` is in reset the FIFO stops writing and its ``clk_ro``
+  side keeps its last count. The clocked stage can catch the assertion
+  between levels, so its output goes only to data inputs, never to a clear.
+- Each side of the derandomizer is cleared by its own domain at once, and
+  by the other domain through a three-stage clocked synchronizer on its own
+  clock (``u_reset_link_in_ro``, ``u_reset_ro_in_link``). The frame builder
+  therefore sees ``write_ready`` fall on a ``clk_ro`` edge, and the link
+  sees ``word_valid`` and ``word`` fall on a ``clk_link`` edge. These
+  outputs drive asynchronous clears, so the third stage keeps a value
+  caught between levels away from them.
+
+The clocked synchronizers assert only on a clock edge, so the three
+functional clocks must run while any reset is low. They also set the least
+width of ``rst_link_n``. The derandomizer's write side is cleared at most
+about two ``clk_ro`` periods after the assertion (16.9 ns at 8.474 ns,
+14.3 ns at 7.142 ns), and the read side leaves reset on the second
+``clk_link`` edge after the release, at least 10 ns after it. A pulse
+shorter than about 7 ns could let the read side start while the write side
+still holds its old pointer, and the link would then send stale words. The
+interface asks for at least 10 ns, which leaves about 3 ns in hand at
+8.474 ns. After ``rst_ro_n`` the frame builder cannot write before the
+first trigger has crossed, well after the read side has been cleared, so
+``rst_ro_n`` needs no such width.
+
+Zero-delay simulation never shows a half-cleared value, so ``make
 rdc-check`` looks for such paths in the RTL of a patched copy
 (``RDC_COPY``, release 2.1's ``build/g140_eco2`` unless given).
 
@@ -461,9 +510,10 @@ synchronizers, the joins and the test-mode bypasses, with ``test_mode``
 low, to ``rst_bx_n``, ``rst_ro_n`` and ``rst_link_n``. For each pad reset it
 notes whether the net is asserted at any moment (through an asynchronous
 clear) or only on the edge of one clock (through a register's data input).
-For example, ``rst_crossing_ro_n`` is asserted at any moment by both
-``rst_bx_n`` and ``rst_ro_n``, because ``u_reset_bx_in_ro`` and the
-crossing stage assert their outputs asynchronously.
+For example, ``rst_ro_in_bx_n`` is asserted at any moment by ``rst_ro_n``,
+while ``rst_bx_clocked_n`` is asserted by ``rst_bx_n`` only on a ``clk_bx``
+edge, because its last stage takes the pad's effect through its data
+input.
 
 A register fails when its data or enable input depends, through
 combinational logic, on a source register that some pad reset clears at any
@@ -492,8 +542,8 @@ the address reached it directly.
      - Input
      - Expected verdict
    * - ``make rdc-check``
-     - ``RDC_COPY/design.json``
-     - PASS once the crossings are mended
+     - ``RDC_COPY/design.json`` of a copy with ECO 3
+     - PASS
    * - ``make rdc-check-before``
      - releases 1.2 and 2.1
      - FAIL, with every line of ``tests/cases/reset_crossings/delivered.txt``
@@ -510,7 +560,8 @@ assertion only. Reset release, test mode, the ports to the matrix and the
 chip, the words held in the SRAMs and the synthesized netlist are not
 checked, and a path counts even where the logic blocks it in every
 reachable state. The findings on releases 1.2 and 2.1 are in
-``runs/reset_crossings.rst``.
+``runs/reset_crossings.rst``. The check has not yet been run on a copy
+with ECO 3.
 
 Floorplan
 ---------
