@@ -438,8 +438,12 @@ def judge(check):
         connections = check.cells[cell_name]["connections"]
         enable = connections.get("EN", [])
         data = [[d, *enable] for d in connections["D"]]
-        synchronizer = (check.source_file(cell_name) == "eoc_sync.sv" and cell_name.endswith("stage_1")
-                        and len(data) == 1 and not enable
+        # The first stage of a data synchronizer, and the second stage of a
+        # clocked reset copy, whose first stage the pad clears between edges
+        # by design: each takes one register bit and has a stage behind it.
+        first_stage = ((check.source_file(cell_name) == "eoc_sync.sv" and cell_name.endswith("stage_1"))
+                       or (check.source_file(cell_name) == "eoc_reset_sync.sv" and cell_name.endswith("stage_2")))
+        synchronizer = (first_stage and len(data) == 1 and not enable
                         and net.functional_driver(connections["D"][0]) in check.registers)
         reset_name = net.name(reset[0]) if reset else "none"
         receivers.append(Receiver(check.register_name(cell_name), cell_name, clock, reset_name, covered,
