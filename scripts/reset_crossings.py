@@ -440,7 +440,10 @@ def judge(check):
         data = [[d, *enable] for d in connections["D"]]
         # The first stage of a data synchronizer, and the second stage of a
         # clocked reset copy, whose first stage the pad clears between edges
-        # by design: each takes one register bit and has a stage behind it.
+        # by design. Each takes one register bit. A further stage follows
+        # both, except in the two-stage clk_bx copy, which feeds only data
+        # inputs of clk_bx registers and so leaves its second stage a whole
+        # 25 ns period to settle.
         first_stage = ((check.source_file(cell_name) == "eoc_sync.sv" and cell_name.endswith("stage_1"))
                        or (check.source_file(cell_name) == "eoc_reset_sync.sv" and cell_name.endswith("stage_2")))
         synchronizer = (first_stage and len(data) == 1 and not enable
