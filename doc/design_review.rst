@@ -718,3 +718,132 @@ by H1's fix.
        is valid from the last cycle of START.
      - Open, with the next change of the patch.
      - reading
+
+Functional ECO 3
+----------------
+
+The RTL patch of ECO 3 mends the clear that stopped a partition, the
+``rst_bx_n`` reset of open triggers, the raise of ``LATENCY`` between
+triggers, the record of the last ended window, the lost count of truncated
+windows and the reset crossings of the top. The change for stamp ages was
+not yet part of it. A reviewer who had no part in the patch read it against
+the specification and the plan, worked the cases through the RTL and ran
+them on copies of release 1.2 with and without the patch at 8.474 ns, at
+staging depths 2 and 3. The review bench was derived from
+``tests/bench/eoc_match_tb.sv`` and is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - serious, wrong data
+     - ``LATENCY`` 20, ``WINDOW`` 8, ``SETTLE`` 56, ``AGE_LIMIT`` 87, every
+       column at 2 hits per 1000 region-crossings. Trigger Z, then A 50
+       crossings later, both ended. ``LATENCY`` is written to 143 and
+       trigger B follows 73 crossings after A, so B's window is Z's and
+       does not meet A's. B sent 58 of Z's hits a second time in three
+       rounds, at both depths. Release 1.2 sends none of them there. In
+       START the release goes back to B's own mark, past the windows of
+       triggers ended before the last one, and only the last ended window
+       is recorded.
+     - Open. Either the restore goes back no further than the stop pointer
+       and a head that needs more gets the truncated bit, or the matcher
+       keeps every ended window that a restore can reach.
+     - none yet
+   * - K2
+     - serious, wrong data
+     - ``LATENCY`` 143, ``WINDOW`` 71, ``SETTLE`` 56, ``AGE_LIMIT`` 87,
+       every column at 0.5 hits per 1000 region-crossings. Trigger Z ends,
+       ``WINDOW`` is written to 8, then triggers A and B follow 10
+       crossings apart. Both windows lie inside Z's and do not meet each
+       other. B sent 8 of Z's hits a second time in four rounds, at both
+       depths. Release 1.2 sends 23 twice in the same load, the rest
+       through the cause that the patch mends. A lowered ``WINDOW`` lets an
+       older window end after the last one, and only the last is recorded.
+     - Open. The matcher would also keep the ended window that ends
+       latest.
+     - none yet
+   * - K3
+     - serious for sign-off
+     - ``make rdc-check`` on the patched copy fails with three pairs. In
+       each, the clocked second stage of ``u_reset_bx_clocked``,
+       ``u_reset_link_in_ro`` or ``u_reset_ro_in_link`` takes the first
+       stage, which the pad reset clears at any moment. In the two
+       three-stage synchronizers the second and third stages are a
+       two-flop synchronizer of the assertion, which the check does not
+       know. ``u_reset_bx_clocked`` has two stages, so a single flop
+       synchronizes the assertion and drives the synchronous resets of the
+       counter and command decoder and the write enable of the crossing
+       FIFO directly.
+     - Open. Build the clocked assertion from ``eoc_sync``, so that two
+       flops synchronize it and the check's own rule covers it. For
+       ``clk_bx`` one more crossing entry is then written after the
+       assertion, which the specification would have to state.
+     - ``make rdc-check`` with ``RDC_COPY`` on the patched copy (fails)
+   * - K4
+     - minor, lost count
+     - Found by reading. When the ended head P started before the window
+       of the trigger ended before it (a negative gap after a raise of
+       ``LATENCY``), its older share is kept as an offset from P's start to
+       the end of that window. P's own crossings before the older window's
+       start then count as the older trigger's, so words of P's window
+       that a truncated P did not reach, but the older trigger's scan
+       passed, are not counted lost by the next trigger. No load was built.
+     - Open. Keep the share as a range (its start and end offsets) when
+       the gap is negative.
+     - reading only
+   * - K5
+     - text
+     - The patch makes parts of the specification false. In "Resets of
+       one domain" ``rst_bx_n`` no longer resets the crossing FIFO or the
+       configuration crossing on either side, and ``bx_now`` keeps its
+       last count during the reset instead of going to 0. In "Clocks and
+       resets" not every reset is asserted asynchronously any more. The
+       last paragraph of "Overlapping windows" describes the current
+       ``WINDOW`` and the missing overlap for a negative gap, which the
+       patch mends. "Trigger matching" does not say that a head whose
+       window's words were written over before its scan ends truncated
+       while it still reads and sends the rest.
+     - To be rewritten with the patch.
+     - "Resets of one domain", "Clocks and resets", "Overlapping
+       windows" and "Trigger matching" in the specification
+   * - K6
+     - text
+     - The plan's "Resets" gives ``rst_bx_n`` the write side of the
+       crossing FIFO and of the configuration word, and says that every
+       crossing structure is reset on both sides when either reset is
+       asserted. With the patch both are reset by ``rst_ro_n`` alone, and
+       the example net ``rst_crossing_ro_n`` of "Reset crossings" no
+       longer exists.
+     - To be rewritten with the patch.
+     - "Resets" and "Reset crossings" in the plan
+   * - K7
+     - cosmetic
+     - The header of ``eoc_top`` says that a ``clk_bx`` reset only stops
+       the writes into the crossing FIFO and the configuration word. It
+       also restarts the counter and the command decoder, and the
+       configuration word is not touched.
+     - The comment.
+     - reading
+
+The reviewer found these sound: a clear in every cycle of an emptying and
+of a lookup (the lookup read in the emptying cycle is dropped, and the
+matcher's notes are set in the same cycle as the buffers' marks), the
+restore's bound of 508 words against the registered ready, and the check
+that ends a head truncated only when its words were written over. The
+derandomizer's far-domain resets assert no later than the pointer
+synchronizers deliver a cleared pointer, so neither side reads a pointer of
+a half-reset partner. The patched copy passes every test of
+``make eco3-clear-eco3`` at both depths, the runs ``window_raise``,
+``window_lower`` and ``lost_overlap``, ECO 2's completeness runs with 12
+random seeds, and ``window_grow``, ``window_shrink`` and ``latency_grow``,
+which fail on release 1.2. The grade's copy at 7.142 ns, the change for
+stamp ages, hits captured during ``rst_bx_n`` while a window that holds
+stamp 0 is open, and synthesis, timing and area of the patch were not
+checked.
