@@ -729,7 +729,8 @@ windows and the reset crossings of the top. The change for stamp ages was
 not yet part of it. A reviewer who had no part in the patch read it against
 the specification and the plan, worked the cases through the RTL and ran
 them on copies of release 1.2 with and without the patch at 8.474 ns, at
-staging depths 2 and 3. The review bench was derived from
+staging depths 2 and 3, and K1 and K2 also on release 2.1 with the patch
+at 7.142 ns and a staging depth of 2. The review bench was derived from
 ``tests/bench/eoc_match_tb.sv`` and is not kept.
 
 .. list-table::
@@ -748,10 +749,10 @@ staging depths 2 and 3. The review bench was derived from
        crossings later, both ended. ``LATENCY`` is written to 143 and
        trigger B follows 73 crossings after A, so B's window is Z's and
        does not meet A's. B sent 58 of Z's hits a second time in three
-       rounds, at both depths. Release 1.2 sends none of them there. In
-       START the release goes back to B's own mark, past the windows of
-       triggers ended before the last one, and only the last ended window
-       is recorded.
+       rounds at both depths, and 50 at 7.142 ns. Release 1.2 sends none
+       of them there. In START the release goes back to B's own mark, past
+       the windows of triggers ended before the last one, and only the last
+       ended window is recorded.
      - Open. Either the restore goes back no further than the stop pointer
        and a head that needs more gets the truncated bit, or the matcher
        keeps every ended window that a restore can reach.
@@ -762,10 +763,11 @@ staging depths 2 and 3. The review bench was derived from
        every column at 0.5 hits per 1000 region-crossings. Trigger Z ends,
        ``WINDOW`` is written to 8, then triggers A and B follow 10
        crossings apart. Both windows lie inside Z's and do not meet each
-       other. B sent 8 of Z's hits a second time in four rounds, at both
-       depths. Release 1.2 sends 23 twice in the same load, the rest
-       through the cause that the patch mends. A lowered ``WINDOW`` lets an
-       older window end after the last one, and only the last is recorded.
+       other. B sent 8 of Z's hits a second time in four rounds at both
+       depths, and 3 at 7.142 ns. Release 1.2 sends 23 twice in the same
+       load at 8.474 ns, the rest through the cause that the patch mends. A
+       lowered ``WINDOW`` lets an older window end after the last one, and
+       only the last is recorded.
      - Open. The matcher would also keep the ended window that ends
        latest.
      - none yet
@@ -840,10 +842,11 @@ that ends a head truncated only when its words were written over. The
 derandomizer's far-domain resets assert no later than the pointer
 synchronizers deliver a cleared pointer, so neither side reads a pointer of
 a half-reset partner. The patched copy passes every test of
-``make eco3-clear-eco3`` at both depths, the runs ``window_raise``,
+``make eco3-clear-eco3`` and ``make eco3-clear-g140-eco3`` at both depths
+(8.474 and 7.142 ns), and at 8.474 ns the runs ``window_raise``,
 ``window_lower`` and ``lost_overlap``, ECO 2's completeness runs with 12
 random seeds, and ``window_grow``, ``window_shrink`` and ``latency_grow``,
-which fail on release 1.2. The grade's copy at 7.142 ns, the change for
+which fail on release 1.2. The other runs at 7.142 ns, the change for
 stamp ages, hits captured during ``rst_bx_n`` while a window that holds
 stamp 0 is open, and synthesis, timing and area of the patch were not
 checked.
