@@ -90,6 +90,17 @@ foreach layer [[$db getTech] getLayers] {
 set strip_top [expr {round($partition_y * $dbu)}]
 odb::dbBlockage_create $block $x1 $y2 $x2 $strip_top
 
+# channels
+# The channels between the partitions carry the wires that run north past
+# them, at most 76 tracks across a 39.84 um channel at the global route's
+# settings, so they take no cells beside the partitions. Registers placed
+# there pulled their nets in, and the middle channel overflowed.
+for {set column 1} {$column < [llength $partitions]} {incr column} {
+  set channel_x [expr {$column * ($partition_width + $channel_width) - $channel_width}]
+  odb::dbBlockage_create $block [expr {round($channel_x * $dbu)}] $strip_top \
+    [expr {round(($channel_x + $channel_width) * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+
 set halo [expr {round($keepout_row_halo * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
