@@ -1,9 +1,11 @@
 # Trigger matching at the ports: where each hit goes and what the end words
 # count, in tests/bench/eoc_match_tb.sv at staging depths 2 and 3. The runs
 # fail on releases 1.2 and 2.1 (eco3-match-before) and must pass on the
-# copies with ECO 3 (eco3-match). Included from the Makefile after
-# eco/eco2.mk.
-MATCH_RUNS := alias_backlog alias_burst alias_unmask alias_reset window_raise window_lower lost_overlap
+# copies with ECO 3 (eco3-match). k1_latency_restore is the exception on the
+# releases, because its fault came with the restore of ECO 3, so it passes
+# there. Included from the Makefile after eco/eco2.mk.
+MATCH_RUNS := alias_backlog alias_burst alias_unmask alias_reset window_raise window_lower lost_overlap \
+  k1_latency_restore k2_window_lower
 MATCH_DEPTHS := 2 3
 MATCH_JOBS := 2
 
@@ -44,7 +46,8 @@ define eco3_match
 	[ -z "$$failed" ] || { echo "failing runs at $$period ns:$$failed"; exit 1; }
 endef
 
-# Releases 1.2 and 2.1; every test fails at least where its fault shows.
+# Releases 1.2 and 2.1; every test but k1_latency_restore fails at least
+# where its fault shows.
 # Both copies run even when the first fails.
 .PHONY: eco3-match-before eco3-match-before-eco2 eco3-match-before-g140-eco2
 eco3-match-before:

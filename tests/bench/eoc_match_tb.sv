@@ -943,6 +943,8 @@ module eoc_match_tb;
       "window_raise": run_window_raise();
       "window_lower": run_window_lower();
       "lost_overlap": run_lost_overlap();
+      "k1_latency_restore": run_k1_latency_restore();
+      "k2_window_lower": run_k2_window_lower();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     end_run();
@@ -1182,6 +1184,166 @@ module eoc_match_tb;
     check_lost(0);
     expect_true("scenario", counted_pairs > 0,
                 "no untruncated trigger had unsent hits of the previous window in its own window");
+  endtask
+
+  // End words are watched where the partitions hand them to the frame
+  // builder, because a frame trails its trigger's end by up to 50 crossings
+  // on the link, longer than a settings write may wait.
+  int end_crossings [256][$];
+
+  always @(posedge clk_ro)
+    for (int p = 0; p < 4; p++)
+      if (dut.hit_valid[p] === 1'b1 && dut.hit_word[p][31:28] == WORD_END)
+        end_crossings[dut.hit_word[p][23:16]].push_back(crossing);
+
+  function automatic int ends_of(int index);
+    int count;
+    count = 0;
+    foreach (end_crossings[triggers[index].abs_crossing & 255][k])
+      if (end_crossings[triggers[index].abs_crossing & 255][k] >= triggers[index].abs_crossing)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_ended(int index, int limit);
+    int start;
+    start = crossing;
+    while (ends_of(index) < 4 && crossing - start < limit)
+      wait_crossings(1);
+    expect_true("scenario", ends_of(index) == 4,
+                $sformatf("%s ended in %0d partitions within %0d crossings", trigger_text(index), ends_of(index),
+                          limit));
+  endtask
+
+  function automatic bit windows_meet(int first_index, int second_index);
+    return window_start(first_index) <= window_end(second_index)
+           && window_start(second_index) <= window_end(first_index);
+  endfunction
+
+  function automatic int sent_in_window(int sender, int index);
+    int count;
+    count = 0;
+    foreach (pixel_hits[id])
+      if (pixel_hits[id].sent_with == sender && holds(index, id))
+        count++;
+    return count;
+  endfunction
+
+  // LATENCY 20, WINDOW 8, SETTLE 56 and AGE_LIMIT 87, every column at 2
+  // hits per 1000 region-crossings. Triggers Z and A, 50 crossings apart,
+  // both end. LATENCY then goes to 143 and trigger B follows A by 73
+  // crossings, so that B's window is Z's and does not meet A's. B must send
+  // none of Z's hits. LATENCY returns to 20 before the next round.
+  // Note that B runs with LATENCY + AGE_LIMIT - WINDOW - SETTLE at 166,
+  // above the legal 123. +age_limit=44 keeps every setting legal, but then
+  // Z and A reach the age limit and end truncated.
+  localparam int RESTORE_ROUNDS = 3;
+
+  task automatic run_k1_latency_restore();
+    int first;
+    int z;
+    int a;
+    int b;
+    int owed;
+    int age;
+    age = 87;
+    void'($value$plusargs("age_limit=%d", age));
+    startup();
+    configure(20, 8, 56, age);
+    set_all_rates(rate_per_cycle(2.0));
+    wait_crossings(160);
+    first = triggers.size();
+    owed = 0;
+    for (int round = 0; round < RESTORE_ROUNDS; round++) begin
+      send_trigger(z);
+      wait_crossing(triggers[z].abs_crossing + 50);
+      send_trigger(a);
+      wait_ended(z, 120);
+      wait_ended(a, 120);
+      write_register(4, 143);
+      expect_true("scenario", crossing <= triggers[a].abs_crossing + 73,
+                  $sformatf("round %0d: LATENCY was written at crossing %0d, too late for B at crossing %0d", round,
+                            crossing, triggers[a].abs_crossing + 73));
+      wait_crossing(triggers[a].abs_crossing + 73);
+      send_trigger(b);
+      $display("round %0d: Z %s, A %s, B %s", round, trigger_text(z), trigger_text(a), trigger_text(b));
+      expect_true("scenario", triggers[a].abs_crossing - triggers[z].abs_crossing == 50
+                              && triggers[b].abs_crossing - triggers[a].abs_crossing == 73,
+                  $sformatf("round %0d: triggers at crossings %0d, %0d and %0d", round, triggers[z].abs_crossing,
+                            triggers[a].abs_crossing, triggers[b].abs_crossing));
+      expect_true("scenario", triggers[b].latency == 143 && !triggers[b].free
+                              && window_start(b) == window_start(z) && window_end(b) == window_end(z)
+                              && !windows_meet(a, b),
+                  $sformatf("round %0d: B's window is not Z's, or meets A's", round));
+      wait_frame(z, 200);
+      wait_frame(a, 200);
+      wait_frame(b, 200);
+      owed += sent_in_window(z, b);
+      write_register(4, 20);
+      wait_crossings(100);
+    end
+    finish_run();
+    report(first);
+    $display("Z sent %0d hits of B's windows", owed);
+    expect_true("scenario", owed > 0, "Z sent no hit, so B had none to send again");
+  endtask
+
+  // LATENCY 143, WINDOW 71, SETTLE 56 and AGE_LIMIT 87, every column at 0.5
+  // hits per 1000 region-crossings. Trigger Z ends, WINDOW goes to 8, and
+  // triggers A and B follow 10 crossings apart. Both windows lie inside
+  // Z's and do not meet, so A's window ends before Z's. B must send none of
+  // Z's hits. WINDOW returns to 71 before the next round.
+  // Note that A and B run with LATENCY + AGE_LIMIT - WINDOW - SETTLE at 166,
+  // above the legal 123. +age_limit=44 keeps every setting legal.
+  localparam int LOWER_ROUNDS = 4;
+
+  task automatic run_k2_window_lower();
+    int first;
+    int z;
+    int a;
+    int b;
+    int owed;
+    int age;
+    age = 87;
+    void'($value$plusargs("age_limit=%d", age));
+    startup();
+    configure(143, 71, 56, age);
+    set_all_rates(rate_per_cycle(0.5));
+    wait_crossings(200);
+    first = triggers.size();
+    owed = 0;
+    for (int round = 0; round < LOWER_ROUNDS; round++) begin
+      send_trigger(z);
+      wait_ended(z, 120);
+      write_register(5, 8);
+      expect_true("scenario", crossing <= triggers[z].abs_crossing + 40,
+                  $sformatf("round %0d: WINDOW was written at crossing %0d, too late for A at crossing %0d", round,
+                            crossing, triggers[z].abs_crossing + 40));
+      wait_crossing(triggers[z].abs_crossing + 40);
+      send_trigger(a);
+      wait_crossing(triggers[a].abs_crossing + 10);
+      send_trigger(b);
+      $display("round %0d: Z %s, A %s, B %s", round, trigger_text(z), trigger_text(a), trigger_text(b));
+      expect_true("scenario", triggers[b].abs_crossing - triggers[a].abs_crossing == 10
+                              && triggers[a].window == 8 && triggers[b].window == 8
+                              && !triggers[a].free && !triggers[b].free,
+                  $sformatf("round %0d: A and B at crossings %0d and %0d with WINDOW %0d and %0d", round,
+                            triggers[a].abs_crossing, triggers[b].abs_crossing, triggers[a].window,
+                            triggers[b].window));
+      expect_true("scenario", window_start(a) >= window_start(z) && window_end(b) <= window_end(z)
+                              && !windows_meet(a, b),
+                  $sformatf("round %0d: A's and B's windows are not inside Z's, or meet", round));
+      wait_frame(z, 200);
+      wait_frame(a, 200);
+      wait_frame(b, 200);
+      owed += sent_in_window(z, b);
+      write_register(5, 71);
+      wait_crossings(120);
+    end
+    finish_run();
+    report(first);
+    $display("Z sent %0d hits of B's windows", owed);
+    expect_true("scenario", owed > 0, "Z sent no hit in B's window, so B had none to send again");
   endtask
 
 endmodule
