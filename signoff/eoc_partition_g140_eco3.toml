@@ -1,0 +1,182 @@
+include = ["signoff/eoc_partition_g140.limits.toml", "signoff/eoc_partition.common.toml"]
+design = "build/g140_eco3/designs/eoc_partition.json"
+
+# Release 2.2: release 2.1's function with ECO 3, laid out afresh from its
+# own synthesis at 7.142 ns
+[files]
+synth = "build/g140_eco3/synth/eoc_partition/synth.v"
+def = "build/g140_eco3/eoc_partition/final.def"
+gds = "build/g140_eco3/eoc_partition/final.gds"
+
+# Regression runs of the matcher's release rules (review items E6 and E7 of
+# ECO 1) and of two mutants that the locked bench misses at 7.142 ns, with
+# the rest of the top around the partition. Sign-off runs them under
+# coverage and mutants.
+[[extra_bench]]
+top = "eoc_regress_tb"
+timescale = "1ns/1ps"
+files = ["build/g140_eco3/src/rtl/eoc_sync.sv", "build/g140_eco3/src/rtl/eoc_reset_sync.sv", "build/g140_eco3/src/rtl/eoc_clock_mux.sv", "build/g140_eco3/src/rtl/eoc_clock_root.sv", "build/g140_eco3/src/rtl/eoc_command_decoder.sv", "build/g140_eco3/src/rtl/eoc_crossing_counter.sv", "build/g140_eco3/src/rtl/eoc_crossing_sync.sv", "build/g140_eco3/src/rtl/eoc_config.sv", "build/g140_eco3/src/rtl/eoc_frame_builder.sv", "build/g140_eco3/src/rtl/eoc_derandomizer.sv", "build/g140_eco3/src/rtl/eoc_secded_encoder.sv", "build/g140_eco3/src/rtl/eoc_link_tx.sv", "build/g140_eco3/src/rtl/eoc_top.sv", "build/g140_eco3/src/model/eoc_model.sv", "build/g140_eco3/src/tb/eoc_stimulus.sv", "build/g140_eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_regress_tb.sv"]
+plusargs = ["+test=wrap", "+test=lead", "+test=phases", "+test=pairs"]
+
+# The scan's rate with both buffers sharing the hit port, which catches a
+# hold on every rewind that the other benches miss
+[[extra_bench]]
+top = "eoc_scan_rate_tb"
+timescale = "1ns/1ps"
+files = ["build/g140_eco3/src/rtl/eoc_sync.sv", "build/g140_eco3/src/rtl/eoc_reset_sync.sv", "build/g140_eco3/src/rtl/eoc_clock_mux.sv", "build/g140_eco3/src/rtl/eoc_clock_root.sv", "build/g140_eco3/src/rtl/eoc_command_decoder.sv", "build/g140_eco3/src/rtl/eoc_crossing_counter.sv", "build/g140_eco3/src/rtl/eoc_crossing_sync.sv", "build/g140_eco3/src/rtl/eoc_config.sv", "build/g140_eco3/src/rtl/eoc_frame_builder.sv", "build/g140_eco3/src/rtl/eoc_derandomizer.sv", "build/g140_eco3/src/rtl/eoc_secded_encoder.sv", "build/g140_eco3/src/rtl/eoc_link_tx.sv", "build/g140_eco3/src/rtl/eoc_top.sv", "build/g140_eco3/src/model/eoc_model.sv", "build/g140_eco3/src/tb/eoc_stimulus.sv", "build/g140_eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_scan_rate_tb.sv"]
+plusargs = ["+test=shared_port"]
+
+# A lone trigger after a buffer fill sends every hit captured in its window,
+# which catches an inverted expiry of the merge's wait
+[[extra_bench]]
+top = "eoc_fault_tb"
+timescale = "1ns/1ps"
+files = ["build/g140_eco3/src/rtl/eoc_sync.sv", "build/g140_eco3/src/rtl/eoc_reset_sync.sv", "build/g140_eco3/src/rtl/eoc_clock_mux.sv", "build/g140_eco3/src/rtl/eoc_clock_root.sv", "build/g140_eco3/src/rtl/eoc_command_decoder.sv", "build/g140_eco3/src/rtl/eoc_crossing_counter.sv", "build/g140_eco3/src/rtl/eoc_crossing_sync.sv", "build/g140_eco3/src/rtl/eoc_config.sv", "build/g140_eco3/src/rtl/eoc_frame_builder.sv", "build/g140_eco3/src/rtl/eoc_derandomizer.sv", "build/g140_eco3/src/rtl/eoc_secded_encoder.sv", "build/g140_eco3/src/rtl/eoc_link_tx.sv", "build/g140_eco3/src/rtl/eoc_top.sv", "build/g140_eco3/src/model/eoc_model.sv", "build/g140_eco3/src/tb/eoc_stimulus.sv", "build/g140_eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_fault_tb.sv"]
+plusargs = ["+test=lone_after_fill"]
+
+# Modes. Shift and capture run on the 50 ns scan clock, as in release 1.1.
+# Budgets toward the top on clk_ro take half the grade's period on each side
+# in functional mode, and those of release 1.1 in the test modes.
+[[mode]]
+name = "func"
+sdc = ["constraints/eoc_partition_g140_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eoc_partition_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/eoc_partition_capture.sdc"]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_strobe"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_strobe"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_now*"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_now*"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_trigger"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_trigger"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_clear"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "bx_clear"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "hit_credit"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "hit_credit"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_ro_n"
+modes = ["func"]
+input_ns = [0.3, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_ro_n"
+modes = ["shift", "capture"]
+input_ns = [0.3, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "hit_valid"
+modes = ["func"]
+output_ns = [-0.3, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_valid"
+modes = ["shift", "capture"]
+output_ns = [-0.3, 4.2]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_word*"
+modes = ["func"]
+output_ns = [-0.3, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_word*"
+modes = ["shift", "capture"]
+output_ns = [-0.3, 4.2]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_last"
+modes = ["func"]
+output_ns = [-0.3, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "hit_last"
+modes = ["shift", "capture"]
+output_ns = [-0.3, 4.2]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.3, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [-0.3, 4.2]
+load_ff = 20
