@@ -43,6 +43,12 @@ global_route -end_incremental
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
+# A product that meets its clock with time to spare but fills its rows first
+# gives the spare slack back for area, and the repairs below restore setup
+# and hold.
+if {[info exists recover_power] && $recover_power > 0} {
+  repair_timing -recover_power $recover_power
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

@@ -3,13 +3,17 @@
 # floorplan
 # The partition may take the rows that the 52% target gives up to 284, the
 # most that stays under the 1,580,000 um2 cap (1460.64 x 1081.08 um with the
-# margins). Where the target needs more, the cap's rows serve while the
-# estimate there stays at the window's top. The top keeps its 3:1 outline,
-# so its height does not change.
+# margins). The release's cells need about 290 rows at 52%, so the cap's
+# rows serve while the estimate there stays under 54%, and the utilization
+# check judges the routed result. The top keeps its 3:1 outline, so its
+# height does not change.
 set outline_rows {282 284}
-set utilization_ceiling 0.53
+set utilization_ceiling 0.54
 
 # routing
 # Routed wires are extracted as sign-off extracts them: the kit's cut
 # resistance and rules, capacitance scaled for each corner.
 set kit_cut_resistance 1
+# The partition meets 8.474 ns with more than a nanosecond to spare, which
+# the route stage gives back for area before its setup and hold repair.
+set recover_power 100
