@@ -1229,14 +1229,14 @@ module eoc_match_tb;
     return count;
   endfunction
 
-  // LATENCY 20, WINDOW 8, SETTLE 56 and AGE_LIMIT 87, every column at 2
+  // LATENCY 20, WINDOW 8, SETTLE 56 and AGE_LIMIT 44, every column at 2
   // hits per 1000 region-crossings. Triggers Z and A, 50 crossings apart,
-  // both end. LATENCY then goes to 143 and trigger B follows A by 73
-  // crossings, so that B's window is Z's and does not meet A's. B must send
-  // none of Z's hits. LATENCY returns to 20 before the next round.
-  // Note that B runs with LATENCY + AGE_LIMIT - WINDOW - SETTLE at 166,
-  // above the legal 123. +age_limit=44 keeps every setting legal, but then
-  // Z and A reach the age limit and end truncated.
+  // both end, Z and A at their age limit. LATENCY then goes to 143 and
+  // trigger B follows A by 73 crossings, so that B's window is Z's and does
+  // not meet A's. B must send none of the hits that Z sent. LATENCY returns
+  // to 20 before the next round. AGE_LIMIT 44 is the largest that keeps
+  // LATENCY + AGE_LIMIT - WINDOW - SETTLE within 123 at B; +age_limit=N
+  // overrides it.
   localparam int RESTORE_ROUNDS = 3;
 
   task automatic run_k1_latency_restore();
@@ -1246,7 +1246,7 @@ module eoc_match_tb;
     int b;
     int owed;
     int age;
-    age = 87;
+    age = 44;
     void'($value$plusargs("age_limit=%d", age));
     startup();
     configure(20, 8, 56, age);
@@ -1288,13 +1288,13 @@ module eoc_match_tb;
     expect_true("scenario", owed > 0, "Z sent no hit, so B had none to send again");
   endtask
 
-  // LATENCY 143, WINDOW 71, SETTLE 56 and AGE_LIMIT 87, every column at 0.5
+  // LATENCY 143, WINDOW 71, SETTLE 56 and AGE_LIMIT 44, every column at 0.5
   // hits per 1000 region-crossings. Trigger Z ends, WINDOW goes to 8, and
   // triggers A and B follow 10 crossings apart. Both windows lie inside
   // Z's and do not meet, so A's window ends before Z's. B must send none of
-  // Z's hits. WINDOW returns to 71 before the next round.
-  // Note that A and B run with LATENCY + AGE_LIMIT - WINDOW - SETTLE at 166,
-  // above the legal 123. +age_limit=44 keeps every setting legal.
+  // Z's hits. WINDOW returns to 71 before the next round. AGE_LIMIT 44 is
+  // the largest that keeps the settings legal at A and B; +age_limit=N
+  // overrides it.
   localparam int LOWER_ROUNDS = 4;
 
   task automatic run_k2_window_lower();
@@ -1304,7 +1304,7 @@ module eoc_match_tb;
     int b;
     int owed;
     int age;
-    age = 87;
+    age = 44;
     void'($value$plusargs("age_limit=%d", age));
     startup();
     configure(143, 71, 56, age);
