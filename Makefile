@@ -26,94 +26,81 @@ include flow/handoff.mk
 include eco/eco.mk
 include g140/g140.mk
 include eco/eco2.mk
-include eco/eco3_match.mk
+include eco/eco3.mk
 
-.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks ci-g140 ci-eco2 signoff handoff
+.PHONY: all bench ci ci-bench ci-flow ci-equiv ci-early ci-checks ci-late signoff handoff
 
-all: layout
+all: eco3-layout g140-eco3-layout
 
-# testbench in Verilator, every run
+# testbench in Verilator, every run, on the 1.0 sources
 bench:
 	tb/run_bench.sh
 
-# continuous integration
+# continuous integration, on releases 1.3 and 2.2
 ci: ci-bench ci-flow ci-equiv ci-early ci-checks ci-late
 
-ci-bench: $(ECO1)/design.json
-	$(SIGNOFF) run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
-	$(SIGNOFF) run signoff/eoc_top_eco1.toml --only design,bench --out build/ci/top_eco1_bench
+ci-bench: $(ECO3)/design.json $(G140_ECO3)/design.json
+	$(SIGNOFF) run signoff/eoc_top_eco3.toml --only lock,design,bench,coverage,mutants --out build/ci/top_eco3_bench
+	$(SIGNOFF) run signoff/eoc_top_g140_eco3.toml --only design,bench --out build/ci/top_g140_eco3_bench
 
-ci-flow: $(PARTITION_DIR)/stitch.odb
+ci-flow:
+	$(MAKE) eco3-placed g140-eco3-placed
 
-ci-equiv: equiv-partition-placed
+ci-equiv:
+	$(MAKE) eco3-equiv g140-eco3-equiv
 
-ci-early: $(PARTITION_DIR)/stitch.odb $(HANDOFF_VIEWS) build/synth/eoc_top/synth.v
-	$(SIGNOFF) run signoff/eoc_partition.toml --early $(PARTITION_DIR)/stitch.def --out build/ci/partition_early
-	$(SIGNOFF) run signoff/eoc_top.toml --early build/synth/eoc_top/synth.v --out build/ci/top_early
+# The tops' early runs read the partitions' views, so both partitions are
+# laid out first.
+ci-early:
+	$(MAKE) eco3-partition g140-eco3-partition eco3-synth g140-eco3-synth
+	$(SIGNOFF) run signoff/eoc_partition_eco3.toml --early $(ECO3)/eoc_partition/stitch.def --out build/ci/partition_eco3_early
+	$(SIGNOFF) run signoff/eoc_partition_g140_eco3.toml --early $(G140_ECO3)/eoc_partition/stitch.def --out build/ci/partition_g140_eco3_early
+	$(SIGNOFF) run signoff/eoc_top_eco3.toml --early $(ECO3_TOP_NETLIST) --out build/ci/top_eco3_early
+	$(SIGNOFF) run signoff/eoc_top_g140_eco3.toml --early $(G140_ECO3_TOP_NETLIST) --out build/ci/top_g140_eco3_early
 
-ci-checks: flow-check-partition flow-check-bad checks-bad handoff-bad rdc-check-before
+ci-checks: checks-bad handoff-bad rdc-check-before
+	$(ECO3_MAKE) flow-check-partition flow-check-bad
+	$(G140_ECO3_MAKE) flow-check-partition
+	$(MAKE) rdc-check RDC_COPY=$(ECO3)
+	$(MAKE) rdc-check RDC_COPY=$(G140_ECO3)
 
-# The grade G140: its bench at 7.142 ns, the regression benches at 1.1's
-# ratio and at the grade's, and its
-# partition placed, proved equal to the grade's RTL, held to the floorplan
-# and scan targets and checked early. The four parts go side by side once the
-# grade's copy is made.
-ci-g140:
-	$(MAKE) g140-src
-	$(MAKE) ci-g140-parts
-
-ci-g140-parts:
-	$(MAKE) -j4 ci-g140-bench $(addprefix g140-regress-copy-,$(REGRESS_BENCHES)) ci-g140-flow
-
-.PHONY: ci-late ci-g140-parts ci-eco2-parts ci-g140-bench ci-g140-flow
-ci-g140-bench:
-	$(SIGNOFF) run signoff/eoc_top_g140.toml --only design,bench --out build/ci/top_g140_bench
-
-ci-g140-flow:
-	$(MAKE) g140-placed
-	$(MAKE) g140-equiv
-	$(G140_MAKE) flow-check-partition
-	$(SIGNOFF) run signoff/eoc_partition_g140.toml --early $(G140)/eoc_partition/stitch.def --out build/ci/partition_g140_early
-
-# ECO 2: the locked bench with ECO 2's bench patch and the completeness runs,
-# on release 1.2 at 8.474 ns and release 2.1 at 7.142 ns
-ci-eco2:
-	$(MAKE) eco2-src
-	$(MAKE) ci-eco2-parts
-
-ci-eco2-parts:
-	$(MAKE) -j4 ci-eco2-bench ci-g140-eco2-bench ci-eco2-faults ci-g140-eco2-faults
-
-# The grade's and ECO 2's parts go side by side once their copies are made.
-# None of them makes a copy or a stamp, so they cannot race on one.
+# The function's runs on both products: the regression and scan-rate
+# benches, ECO 2's completeness runs and ECO 3's runs. None of them makes a
+# copy or a stamp, so they go side by side once the copies are made.
 ci-late:
-	$(MAKE) g140-src
-	$(MAKE) eco2-src
-	$(MAKE) -j2 ci-g140-parts ci-eco2-parts
+	$(MAKE) eco3-src
+	$(MAKE) -j4 ci-eco3-regress ci-g140-eco3-regress ci-eco3-faults ci-g140-eco3-faults
+	$(MAKE) -j2 ci-eco3-clear ci-eco3-match
 
-.PHONY: ci-eco2-bench ci-g140-eco2-bench ci-eco2-faults ci-g140-eco2-faults
-ci-eco2-bench:
-	$(SIGNOFF) run signoff/eoc_top_eco2.toml --only design,bench --out build/ci/top_eco2_bench
+.PHONY: ci-eco3-regress ci-g140-eco3-regress ci-eco3-faults ci-g140-eco3-faults ci-eco3-clear ci-eco3-match
+ci-eco3-regress:
+	$(call regress,$(ECO3))
 
-ci-g140-eco2-bench:
-	$(SIGNOFF) run signoff/eoc_top_g140_eco2.toml --only design,bench --out build/ci/top_g140_eco2_bench
+ci-g140-eco3-regress:
+	$(call regress,$(G140_ECO3))
 
-ci-eco2-faults:
-	$(call eco2_faults,$(ECO2))
+# ECO 2's completeness runs with its settings runs, which release 1.3 and
+# 2.2 pass
+ci-eco3-faults ci-g140-eco3-faults: ECO2_FAULT_RUNS += $(ECO2_SETTINGS_RUNS)
 
-ci-g140-eco2-faults:
-	$(call eco2_faults,$(G140_ECO2))
+ci-eco3-faults:
+	$(call eco2_faults,$(ECO3))
 
-# Sign-off of both levels of release 1.0, of ECO 1 and of the speed grade
-# G140, from their layouts, then the project's own checks on each. Every part
-# runs, and those of a release, ECO or grade go side by side under make -j;
-# the target fails if any part fails. A top runs after its partition, whose
-# report it reads. ECO 2's levels on release 1.1 and on the grade have parts
-# of their own, run by make signoff-eco2 until their layouts close
-# (runs/eco2.rst).
+ci-g140-eco3-faults:
+	$(call eco2_faults,$(G140_ECO3))
+
+ci-eco3-clear:
+	$(MAKE) eco3-clear
+
+ci-eco3-match:
+	$(MAKE) eco3-match
+
+# Sign-off of both levels of releases 1.3 and 2.2 from their layouts, then
+# the project's own checks on each. Every part runs, and those of a release
+# go side by side under make -j; the target fails if any part fails. A top
+# runs after its partition, whose report it reads.
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_PARTS := partition top checks eco1-partition eco1-top eco1-checks g140-partition g140-top g140-checks
-ECO2_SIGNOFF_PARTS := eco2-partition eco2-top eco2-checks g140-eco2-partition g140-eco2-top g140-eco2-checks
+SIGNOFF_PARTS := eco3-partition eco3-top eco3-checks g140-eco3-partition g140-eco3-top g140-eco3-checks
 
 # $(call signoff_part,NAME,COMMAND): runs one part and notes its exit status
 define signoff_part
@@ -122,51 +109,24 @@ define signoff_part
 	$(2); echo $$? > $(SIGNOFF_STATUS)/$(1)
 endef
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS) $(ECO2_SIGNOFF_PARTS)) signoff-eco2
-signoff-partition: layout-partition
-	$(call signoff_part,partition,$(SIGNOFF) run signoff/eoc_partition.toml)
+.PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS))
+signoff-eco3-partition: eco3-partition
+	$(call signoff_part,eco3-partition,$(SIGNOFF) run signoff/eoc_partition_eco3.toml)
 
-signoff-top: layout-top signoff-partition
-	$(call signoff_part,top,$(SIGNOFF) run signoff/eoc_top.toml)
+signoff-eco3-top: eco3-top signoff-eco3-partition
+	$(call signoff_part,eco3-top,$(SIGNOFF) run signoff/eoc_top_eco3.toml)
 
-signoff-checks: signoff-top
-	$(call signoff_part,checks,$(MAKE) -k checks)
+signoff-eco3-checks: signoff-eco3-top
+	$(call signoff_part,eco3-checks,$(MAKE) -k eco3-checks)
 
-signoff-eco1-partition: eco1-partition
-	$(call signoff_part,eco1-partition,$(SIGNOFF) run signoff/eoc_partition_eco1.toml)
+signoff-g140-eco3-partition: g140-eco3-partition
+	$(call signoff_part,g140-eco3-partition,$(SIGNOFF) run signoff/eoc_partition_g140_eco3.toml)
 
-signoff-eco1-top: eco1-top signoff-eco1-partition
-	$(call signoff_part,eco1-top,$(SIGNOFF) run signoff/eoc_top_eco1.toml)
+signoff-g140-eco3-top: g140-eco3-top signoff-g140-eco3-partition
+	$(call signoff_part,g140-eco3-top,$(SIGNOFF) run signoff/eoc_top_g140_eco3.toml)
 
-signoff-eco1-checks: signoff-eco1-top
-	$(call signoff_part,eco1-checks,$(MAKE) -k eco1-checks)
-
-signoff-g140-partition: g140-partition
-	$(call signoff_part,g140-partition,$(SIGNOFF) run signoff/eoc_partition_g140.toml)
-
-signoff-g140-top: g140-top signoff-g140-partition
-	$(call signoff_part,g140-top,$(SIGNOFF) run signoff/eoc_top_g140.toml)
-
-signoff-g140-checks: signoff-g140-top
-	$(call signoff_part,g140-checks,$(MAKE) -k g140-checks)
-
-signoff-eco2-partition: eco2-partition
-	$(call signoff_part,eco2-partition,$(SIGNOFF) run signoff/eoc_partition_eco2.toml)
-
-signoff-eco2-top: eco2-top signoff-eco2-partition
-	$(call signoff_part,eco2-top,$(SIGNOFF) run signoff/eoc_top_eco2.toml)
-
-signoff-eco2-checks: signoff-eco2-top
-	$(call signoff_part,eco2-checks,$(MAKE) -k eco2-checks)
-
-signoff-g140-eco2-partition: g140-eco2-partition
-	$(call signoff_part,g140-eco2-partition,$(SIGNOFF) run signoff/eoc_partition_g140_eco2.toml)
-
-signoff-g140-eco2-top: g140-eco2-top signoff-g140-eco2-partition
-	$(call signoff_part,g140-eco2-top,$(SIGNOFF) run signoff/eoc_top_g140_eco2.toml)
-
-signoff-g140-eco2-checks: signoff-g140-eco2-top
-	$(call signoff_part,g140-eco2-checks,$(MAKE) -k g140-eco2-checks)
+signoff-g140-eco3-checks: signoff-g140-eco3-top
+	$(call signoff_part,g140-eco3-checks,$(MAKE) -k g140-eco3-checks)
 
 # $(call signoff_summary,PARTS)
 define signoff_summary
@@ -178,6 +138,3 @@ endef
 
 signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	$(call signoff_summary,$(SIGNOFF_PARTS))
-
-signoff-eco2: $(addprefix signoff-,$(ECO2_SIGNOFF_PARTS))
-	$(call signoff_summary,$(ECO2_SIGNOFF_PARTS))

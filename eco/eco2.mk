@@ -79,5 +79,3 @@ eco2-window-probe: $(ECO2)/design.json $(call content,eco/probes/eoc_scan_probe.
 	done
 
 include eco/eco2_faults.mk
-include eco/eco3_clear.mk
-include eco/eco2_layout.mk

@@ -1,20 +1,18 @@
-# Hand-off views of both levels, from their final routed databases, into
-# build/handoff. Included after flow/flow.mk, flow/backend.mk and
-# scripts/checks.mk, whose directories, corners and checks it uses.
+# Hand-off views of both levels, from their final routed databases.
+# Included after flow/flow.mk, flow/backend.mk and scripts/checks.mk, whose
+# directories, corners and checks it uses.
 
 ifndef CHECK_PNR
 $(error CHECK_PNR is not set: include tools/tools.mk first)
 endif
 
-HANDOFF := build/handoff
-
-# Release 1.1 hands off the databases of ECO 1 (eco/eco.mk), which change
-# the partition and the top of release 1.0.
-HANDOFF_ECO := ECO 1 on release 1.0
-HANDOFF_PARTITION_DIR := build/eco1/eoc_partition
-HANDOFF_TOP_DIR := build/eco1/eoc_top
+# Release 1.3's views unless a product's make names its own (eco/eco3.mk)
+HANDOFF := build/eco3/handoff
+HANDOFF_ECO := release 1.3, clk_ro at 118 MHz
+HANDOFF_PARTITION_DIR := build/eco3/eoc_partition
+HANDOFF_TOP_DIR := build/eco3/eoc_top
 HANDOFF_PARTITION_VIEWS := $(HANDOFF_PARTITION_DIR)/views
-HANDOFF_FLAT := build/checks/eco1/flat
+HANDOFF_FLAT := build/checks/eco3/flat
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_STAMPS := $(HANDOFF_LOGS)/stamps.tsv
 HANDOFF_MODES := func shift capture

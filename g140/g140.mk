@@ -94,7 +94,7 @@ g140-checks:
 	$(G140_MAKE) -k checks flow-check $(G140_CHECK_INPUTS)
 
 # Hand-off views of the grade, beside those of release 1.1, and the top timed
-# over the partition's views against flat timing. make handoff builds both.
+# over the partition's views against flat timing
 G140_HANDOFF = HANDOFF=$(G140)/handoff HANDOFF_ECO="speed grade G140 of release 1.1, clk_ro at 140 MHz" \
   HANDOFF_PARTITION_DIR=$(G140)/eoc_partition HANDOFF_TOP_DIR=$(G140)/eoc_top HANDOFF_FLAT=build/checks/g140/flat
 
@@ -102,9 +102,6 @@ G140_HANDOFF = HANDOFF=$(G140)/handoff HANDOFF_ECO="speed grade G140 of release 
 g140-handoff:
 	$(G140_MAKE) handoff handoff-abstract $(G140_HANDOFF)
 
-ifndef FLOW_GRADE
-handoff: g140-handoff
-endif
 
 # pictures of the grade's routed levels for the documents
 .PHONY: g140-pictures
