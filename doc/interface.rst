@@ -512,11 +512,38 @@ window can therefore start before the release pointer. When that trigger
 becomes the oldest open one, each buffer moves its release pointer back to
 its note of the group of 16 crossings that holds ``T - LATENCY - 2``,
 provided that fewer than 508 words have been written since that note, and
-the scan reads those words as usual. Otherwise the words may have been
-written over, so the scan starts at the release pointer and the trigger's
-end word carries the truncated bit, whatever the scan finds. At the full
-write rate 508 words take about 172 crossings at 8.474 ns and 145 at
-7.142 ns.
+the scan reads those words as usual. It goes back no further than the
+furthest word that the scan of an ended trigger reached, because that scan
+may have sent the words before it. Where the note lies further back, or
+the words may have been written over, the scan starts at that word or at
+the release pointer and the trigger's end word carries the truncated bit,
+whatever the scan finds. At the full write rate 508 words take about 172
+crossings at 8.474 ns and 145 at 7.142 ns.
+
+Known faults
+~~~~~~~~~~~~
+
+Two faults of releases 1.3 and 2.2 are open, each with failing runs in
+``tests/bench/eoc_match_tb.sv`` (``make eco3-match-open``), listed in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Failing runs
+   * - A hit that waited long in the matrix goes out with the trigger whose
+       window holds its stamp plus 256
+     - Stamps are compared modulo 256 and no word is dropped by its age, so
+       the rules above hold only while the delay from stamp to write stays
+       under ``240 - WINDOW`` crossings
+     - ``alias_backlog``, ``alias_burst``, ``alias_unmask``, ``alias_reset``
+   * - After ``WINDOW`` is lowered between triggers, a trigger can send hits
+       of a window that ended before the last one again
+     - Only the last ended window is recorded, and a lowered ``WINDOW`` lets
+       an older window end after it
+     - ``k2_window_lower``
 
 Scan cost
 ~~~~~~~~~
