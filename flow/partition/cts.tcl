@@ -395,6 +395,27 @@ while 1 {
   estimate_parasitics -placement
 }
 
+# clk_bx root
+# In the test modes clk_scan reaches both clock pins, and the few clk_bx
+# registers then clock far ahead of the clk_ro registers' mean, against a
+# 1.5 ns limit on port skew. The clk_bx registers are delayed at their root,
+# one buffer at a time, until they lie within 1.0 ns of that mean.
+set bx_delays 0
+while {[mean_clock_arrival clk_ro slow] - [mean_clock_arrival clk_bx slow] > 1.0} {
+  if {[incr bx_delays] > 12} {
+    fail "the clk_bx registers stay over 1.0 ns ahead of the clk_ro registers"
+  }
+  set bx_net [[$block findBTerm clk_bx] getNet]
+  set bx_loads [lmap iterm [$bx_net getITerms] {get_cells [[$iterm getInst] getName]}]
+  unset_dont_touch $bx_loads
+  insert_clock_buffer $leaf_buffer clk_bx_root_delay_$bx_delays [$bx_net getITerms] \
+    [term_location [lindex [$bx_net getBTerms] 0]]
+  set_dont_touch $bx_loads
+  estimate_parasitics -placement
+}
+puts [format "clk_bx registers at %.3f ns behind %d buffers, clk_ro registers at %.3f ns" \
+  [mean_clock_arrival clk_bx slow] $bx_delays [mean_clock_arrival clk_ro slow]]
+
 # forwarded clock
 # The gate's edge, next to the mx_clk pin, must match the matrix port
 # registers, so its clock pin moves up the tree by the gate's own delay. It
