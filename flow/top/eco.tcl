@@ -87,6 +87,53 @@ report_slack $results/reports/eco_shift_before_timing.rpt
 set shift_before [sta::worst_slack -min]
 repair_timing -hold -hold_margin $hold_margin
 
+# diodes at the partitions
+# A repair that splits a net into a partition input leaves the route
+# stage's diode on the other part, and the pin's part breaks the antenna
+# rule unseen (release 1.3's top: 203.91 against 200 on Metal3 into
+# cfg_latency[0]). Each partition input whose net has a top-level cell and
+# no diode gets one beside the pin again.
+set diode_master [[ord::get_db] findMaster $diode]
+set microns [$block getDbUnitsPerMicron]
+set diodes_added 0
+foreach partition [get_cells -filter "ref_name == $partition_master" *] {
+  set inst [sta::sta_to_db_inst $partition]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set cells 0
+    set diodes 0
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master getName] eq $diode} {
+        incr diodes
+      } else {
+        incr cells
+      }
+    }
+    if {$cells == 0 || $diodes > 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set cell [odb::dbInst_create $block $diode_master antenna_eco_$diodes_added]
+    $cell setLocation $x [expr {[$box yMin] - 2 * round($row_height * $microns)}]
+    $cell setPlacementStatus PLACED
+    foreach pin [$cell getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $net
+      }
+    }
+    incr diodes_added
+  }
+}
+puts "ECO: $diodes_added diodes at partition inputs"
+
 # Cells that the repair left alone are locked while the new and resized ones
 # find legal places.
 set locked {}
