@@ -429,3 +429,39 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 646,854
      - ``partition_grid.rst``
+   * - eoc_partition
+     - release 1.3 (ECO 3, 8.474 ns), new run at 284 rows, sign-off PASS
+     - +1.406
+     - 0
+     - +0.141
+     - n/a
+     - 0
+     - 674,676
+     - ``eco3.rst``
+   * - eoc_top
+     - release 1.3, sign-off FAIL on one antenna net, OPEN on the tool rows
+     - +0.748
+     - 0
+     - +0.127
+     - n/a
+     - 0
+     - 208,426
+     - ``eco3.rst``
+   * - eoc_partition
+     - release 2.2 (ECO 3, 7.142 ns), new run at 293 rows, first sign-off FAIL on test-mode port skew, then PASS
+     - +0.338
+     - 0
+     - +0.126
+     - n/a
+     - 0
+     - 677,022
+     - ``eco3.rst``
+   * - eoc_top
+     - release 2.2, global route stopped in the middle channel (187 nets, 76 tracks), then channels closed to cells; sign-off OPEN on the tool rows
+     - +0.522
+     - 0
+     - +0.015
+     - n/a
+     - 0
+     - 207,830
+     - ``eco3.rst``

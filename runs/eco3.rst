@@ -1,0 +1,274 @@
+ECO 3: clears, resets, settings between triggers, lost counts and the grid
+==========================================================================
+
+Releases 1.2 and 2.1 had seven faults of function and one of the
+partition's grid. A clear while a merge wrote at its full rate could stop a
+partition for good. ``rst_bx_n`` alone ended open triggers at once without
+their hits, because ``bx_now`` read 0 for the whole reset. A raise of
+``LATENCY`` between triggers lost the next trigger's hits without the
+truncated bit. The last ended window was taken with the current ``WINDOW``
+and ``LATENCY``, so a settings change lost hits or sent them twice. Words of
+a truncated window were not counted lost. Resets of one domain cleared
+registers that another domain's running logic sampled. Hits that waited
+long in the matrix went out with the trigger whose window holds their stamp
+plus 256. The partition's core had no Metal5 grid.
+
+ECO 3 is one RTL patch (``eco/eco3_rtl.patch``) on ECO 2's, and both
+products are laid out afresh from their copies (``eco/eco3.mk``): release
+1.3 at 8.474 ns on release 1.2's sources and release 2.2 at 7.142 ns on
+release 2.1's. A new run was chosen over an ECO on the routed databases
+because the grid changes under every routed wire of the partition, and
+because release 1.2's ECO stage had already ended over the utilization
+window. The stamp-age fault is not mended (see "Open" below).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Change
+   * - Clear at the full rate stops the partition
+     - the lookup loaded in the emptying cycle held a mark of the old count,
+       and a mark over 512 words back read as ahead of the release pointer
+     - the lookup of the emptying cycle is dropped; a mark is taken only
+       while it lies less than 507 words behind the write pointer; the
+       matcher's record is set in the emptying cycle
+   * - ``rst_bx_n`` ends open triggers without their hits
+     - the crossing FIFO's read side was reset with ``rst_bx_n``, so
+       ``bx_now`` was 0 while the partitions ran
+     - a ``clk_bx`` reset stops the FIFO's writes instead of clearing it,
+       so ``bx_now`` holds, and the first entry after the release flushes
+       the open triggers
+   * - ``LATENCY`` raise loses the next trigger's hits
+     - the release followed the old ``LATENCY`` while no trigger was open
+     - a new head takes the release back to its window's mark, no further
+       than the furthest word an ended scan reached, and ends truncated
+       where it cannot
+   * - Settings change between triggers
+     - the last ended window did not keep its ``WINDOW``
+     - it keeps its ``WINDOW``, and the overlap is decided from the exact
+       span, also for a negative gap
+   * - Truncated window not counted
+     - stop pointers only move forward
+     - each ended trigger leaves a reach pointer per buffer and its older
+       window's share
+   * - Reset crossings
+     - far-domain resets asserted asynchronously into live logic
+     - ``clk_bx``: as above; the FIFO's read side and the configuration's
+       synchronizer take ``clk_ro``'s reset only; each derandomizer side
+       takes the other domain's reset through a synchronizer that asserts
+       on its own clock
+   * - No Metal5 grid in the core
+     - the grid builder refused horizontal Metal5 over the rows (PDN-0179)
+     - vertical Metal5 straps under the TopMetal1 straps
+       (``partition_grid.rst``)
+
+The partition has 6,103 registers against ECO 2's 6,039, and the top keeps
+its 2,071.
+
+The restore's limit came from review row K1 (``doc/design_review.rst``):
+without it, a head after a raise of ``LATENCY`` took the release back past
+windows of triggers ended before the last one, and sent 52 of their hits a
+second time in ``k1_latency_restore`` at 8.474 ns, where release 1.2 sent
+none. With the limit, ``latency_raise`` still sends every hit untruncated,
+and ``latency_raise_deep`` now ends truncated, since its window starts
+before the point the first trigger's scan reached.
+
+Failing runs, before and after
+------------------------------
+
+Each run was made at staging depths 2 and 3, on the copies of releases 1.2
+and 2.1 (before) and 1.3 and 2.2 (after). The benches judge only the ports,
+except where noted in their files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs
+     - Before
+     - After
+   * - Clear at the full rate
+     - ``clear_full_rate``, ``reset_bx_full_rate`` (``make eco3-clear``)
+     - fail: the partition stopped in 9 to 10 of 12 rounds
+     - pass
+   * - ``rst_bx_n`` with open triggers
+     - ``reset_bx_open``
+     - fail: 156 (8.474 ns) and 171 (7.142 ns) hits missing, no bit set
+     - pass, every open trigger ends flushed
+   * - ``LATENCY`` raise
+     - ``latency_raise``, ``latency_raise_deep``
+     - fail: 103 and 101 hits missing at 8.474 ns
+     - pass
+   * - Settings between triggers
+     - ``window_raise``, ``window_lower`` (``make eco3-match``);
+       ``window_grow``, ``window_shrink``, ``latency_grow`` (completeness
+       bench)
+     - fail
+     - pass
+   * - Lost counts
+     - ``lost_overlap``
+     - fail: 8 and 9 end words count too few
+     - pass
+   * - Reset crossings
+     - ``make rdc-check`` (``reset_crossings.rst``)
+     - fail: 104 source and receiver pairs in 4 groups
+     - pass: none
+   * - Grid
+     - floorplan check item ``grid:straps``
+     - fail: Metal5 reaches 0% of the rows
+     - pass: 100%
+   * - Restore past older windows (K1)
+     - ``k1_latency_restore``
+     - pass on releases 1.2 and 2.1, fail on ECO 3 without the limit
+     - pass
+
+ECO 2's completeness runs (12 runs, 40 seeds), the locked bench with ECO
+2's bench patch and the regression and scan-rate benches pass on both
+products. The locked bench's ``late_quiet`` fails its scenario check at
+staging depth 3 and 8.474 ns on releases 1.2 and 1.3 alike; the sign-off
+configurations build the bench at the planned depth of 2.
+
+Layout
+------
+
+Synthesis of release 1.3's partition builds for area first (33,731 against
+34,799 cells for release 1.2's sources), because the partition fills the
+284 rows that its locked outline of 1,580,000 um2 allows. Release 2.2's
+partition takes the rows that the 52% target gives, up to its cap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition
+     - Utilization
+     - Setup / hold (flow's estimate)
+     - Result
+   * - 1.3 trial, release 1.2's sources, default synthesis
+     - 284 rows
+     - 53.27%
+     - +1.80 / +0.12 ns
+     - over the window
+   * - 1.3 trial, synthesis for area
+     - 284 rows
+     - 52.98%
+     -
+     -
+   * - 1.3 trial, SRAM ties shared (416 of 512)
+     - 284 rows
+     - 52.74%
+     - +1.48 / +0.09 ns
+     - within
+   * - 1.3 trial, with the Metal5 grid
+     - 284 rows
+     - 52.92%
+     - +1.46 / +0.08 ns
+     - within; timing-driven placement off gave 52.95%, not kept
+   * - 1.3, ECO 3 without the restore limit, power recovery
+     - 284 rows
+     - 53.06%
+     - +0.60 ns setup
+     - over
+   * - 1.3, ECO 3
+     - 284 rows
+     - 53.79%
+     - +0.717 / +0.033 ns
+     - over; signed off, SIGNOFF PASS
+   * - 1.3, ECO 3, clk_bx root delayed
+     - 284 rows
+     - 53.70%
+     - +1.292 / +0.026 ns
+     - over; the release
+   * - 2.2, ECO 3 without the restore limit
+     - 291 rows
+     - 51.98%
+     - +0.395 / +0.054 ns
+     - top stopped in global route, 187 nets against 76 tracks in the
+       middle channel; with the channels closed to cells it routed at
+       +0.322 / +0.126 ns
+   * - 2.2, ECO 3, channels closed to cells
+     - 293 rows
+     - 51.82%
+     - +0.355 / +0.084 ns
+     - sign-off failed ``clocks``: port skew 1.5605 ns in shift and capture
+   * - 2.2, ECO 3, clk_bx root delayed
+     - 293 rows
+     - 51.85%
+     - +0.347 / +0.092 ns
+     - the release
+
+In the test modes ``clk_scan`` reaches both clock pins of the partition.
+Release 2.2's nine ``clk_bx`` registers clocked at 0.21 ns against a mean
+of 1.77 ns for the ``clk_ro`` registers, over sign-off's 1.5 ns limit on
+port skew. The tree stage now delays the ``clk_bx`` registers at their root
+until they lie within 1.0 ns of the ``clk_ro`` registers' mean at the slow
+corner (six buffers in release 2.2, three in release 1.3).
+
+The top's global route stopped because the placer had put the frame
+builder's ``port_word`` registers and the ``clk_ro`` root mux inside the
+middle channel. The top's floorplan now blocks the three channels beside
+the partitions, and both tops route with no violation: release 1.3's at
++0.734 / +0.076 ns and release 2.2's at +0.517 / +0.044 ns over the final
+partitions, at the flow's estimate.
+
+Outlines: release 1.3's partition 1460.64 x 1081.08 um (1,579,069 um2) and
+top 5962.08 x 1988.28 um; release 2.2's partition 1460.64 x 1115.10 um
+(1,628,760 um2) and top 5962.08 x 2029.86 um (12,102,188 um2).
+
+Sign-off
+--------
+
+Each level was signed off once with ``--record`` (``runs/signoff.csv``),
+and the project's own checks ran on both releases (``make eco3-checks
+g140-eco3-checks``)::
+
+   SIGNOFF PASS eoc_partition_eco3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS eoc_partition_g140_eco3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL eoc_top_eco3 (not signed off): 27 passed; failed: antenna; open: parasitics, electrical; ...
+   SIGNOFF OPEN eoc_top_g140_eco3 (not signed off): 28 passed; open: parasitics, electrical; ...
+   fail nets: 1 nets break an antenna rule: net1065 on Metal3 at u_partition_2/cfg_latency[0] (ratio 203.91, at most 200.00)
+   FAIL flat timing shift fast: setup WNS 22.919 ns TNS 0.000 ns, hold WNS -0.028 ns TNS -1.734 ns   (1.3)
+   FAIL flat timing shift fast: setup WNS 22.755 ns TNS 0.000 ns, hold WNS -0.020 ns TNS -0.127 ns   (2.2)
+   FAIL clock tree clk_bx slow: insertion 2.734 ns (limit 2.7), skew 0.223 ns (limit 0.5), 212 registers   (2.2)
+   FAIL utilization: 53.70% lies outside 51% to 53%   (1.3)
+
+The first sign-off of release 2.2's partition failed ``clocks`` on port
+skew in the test modes, which the ``clk_bx`` root delay mended; its six
+buffers then took the ``clk_bx`` insertion over both levels 34 ps past its
+limit. The first sign-off of release 1.3's top failed the antenna check on
+one net; the ECO stage's new diode pass added its diode to another
+partition input (``hit_credit``), since that net already had one, and the
+same net failed again. The flat shift hold misses were not diagnosed. The
+partitions' mutants left survivors 13, 17, 24 and 92, the tops' survivor 23,
+all in logic that ECO 3 touched. The hand-off views were not built.
+
+Open
+----
+
+- Stamp ages. The matcher compares 8-bit stamps and no word is dropped by
+  its age, so ``alias_backlog``, ``alias_burst``, ``alias_unmask`` and
+  ``alias_reset`` still fail on both products (``make eco3-match-open``).
+  A mend that flagged hits 128 to 253 crossings old at capture and kept a
+  ninth stamp bit was synthesized (36,177 cells, +11,555 um2 over ECO 3's
+  first four mends, -0.859 ns on the packer's path at 7.142 ns) and not
+  simulated; an earlier variant with an epoch bit lost hits captured before
+  the first crossing after ``rst_ro_n``.
+- Review row K2: after ``WINDOW`` is lowered, a trigger can resend hits of
+  a window that ended before the last one (``k2_window_lower``, 17 and 16
+  hits at 8.474 and 7.142 ns without the restore limit). Rows K4 (lost
+  count after a negative gap, by reading) and the helpers' own notes (a
+  head whose start note lies between the release pointer and the restore
+  limit starts without a restore; a head that times out in START can move
+  the limit ahead of unscanned words, which only adds truncated bits) are
+  open.
+- Release 1.3's utilization is over the window, its top fails one antenna
+  net, flat timing misses hold in shift mode at the fast corner on both
+  releases, and release 2.2's ``clk_bx`` insertion is over its limit
+  (``signoff/pending``).
+- Not run: the locked bench at staging depth 3 beyond the runs above, an
+  equivalence run of the partition's RTL against ECO 2's, and any
+  simulation of the restore limit with Poppy.

@@ -8,131 +8,120 @@ with SEC-DED check bits. Four copies of the hardened partition
 `eoc_partition` (16 double columns, two latency-buffer SRAMs each) sit under
 the top level `eoc_top`, which holds the crossing counter, command decoder,
 configuration, frame builder, the derandomizer on two SRAMs and the link.
-It comes in two grades with one function: release 1.1 runs the readout
-clock at 118 MHz at the slow corner (1.08 V, 125 C), and release 2.0, the
+It comes in two grades with one function: release 1.3 runs the readout
+clock at 118 MHz at the slow corner (1.08 V, 125 C), and release 2.2, the
 speed grade G140, at 140 MHz, which lifts a double column's cap from 29.5
-to 35 Mhits/s.
+to 35 Mhits/s. Both carry ECO 1, ECO 2 (an untruncated trigger sends every
+hit it owes when a latency buffer fills) and ECO 3 (clears, resets of one
+domain, settings changed between triggers, lost counts and reset
+crossings), and both are laid out afresh, with a Metal5 grid over the
+partition's rows (`runs/eco3.rst`, `runs/partition_grid.rst`).
 
-![eoc_top of the grade G140 after routing: four partitions along the north edge, the monitor keep-out on the south edge, the frame builder and derandomizer SRAMs in the east band](doc/images/eoc_top_g140.png)
+![eoc_top of release 2.2 after routing: four partitions along the north edge, the monitor keep-out on the south edge, the frame builder and derandomizer SRAMs in the east band](doc/images/eoc_top_g140_eco3.png)
 
-The block is **not signed off** as a whole, because each top level has two
-items open that the sign-off command cannot judge. Release 2.0 (commit
-426cfe0, `doc/release.rst`) builds both levels afresh at 7.142 ns from
-release 1.1's sources (`runs/g140.rst`). Its partition ends SIGNOFF PASS,
-also under the release bars, and its top SIGNOFF OPEN on those two items
-alone. Every other check passes at both levels, and so does every check of
-the project's own. An earlier candidate of the grade ended open on a fault
-of the locked testbench's reference model, which credited a sent hit to an
-older hit of the same content at the grade's clock ratio; the lock now
-holds the corrected model, and the design did not change
-(`runs/g140_function.rst`). The grade's probes found two loads that lose
-in-window hits without the truncated bit, in release 1.1 too. Their causes
-and proposed fixes are in the specification's known faults, and they stay
-open items with failing tests (`runs/g140_losses.rst`). Release 1.1 (commit
-e6a54f2) is release 1.0 with ECO 1 laid into its routed databases
-(`runs/eco1.rst`); its partitions end SIGNOFF PASS and its tops SIGNOFF OPEN
-on the same two items. Functional ECO 2, which makes an untruncated trigger send every hit it owes
-when a latency buffer fills, is done in function for releases 1.2 and 2.1:
-one patch of 53 registers passes every completeness run and the locked
-testbench at both periods (`runs/eco2.rst`). Release 2.1 (ECO 2 on release
-2.0) is laid out with timing met at both levels. Its partition ends
-SIGNOFF PASS, also under the release bars, its top SIGNOFF OPEN on the two
-items that the sign-off command cannot judge at a top, and every check of
-the project's own passes (`make g140-eco2-checks`).
-Release 1.2 (ECO 2 on release 1.1) meets timing in its ECO stage but ends
-0.08 points over the utilization window in release 1.1's full partition, so
-it is not signed off. Neither is released yet, because the release run from
-a clean checkout has not been made. The 3,300 matrix ports meet the partitions' pins by
-abutment, so they have no top-level wire to extract and their port buffers
-sit inside the partitions; the floorplan check (`pins:sides`) and the
-partition's own items stand in. `signoff/pending` lists every open item
-with its reason.
+The block is **not signed off** as a whole. Both partitions end SIGNOFF
+PASS. Release 2.2's top ends SIGNOFF OPEN on the two items that the
+sign-off command cannot judge at a top, and release 1.3's top fails on one
+antenna net into a partition input as well. Flat timing across both levels
+misses hold in shift mode at the fast corner by up to 28 ps, and release
+2.2's `clk_bx` insertion is 34 ps over its limit. Release 1.3's partition routes at
+53.70%, over the 51% to 53% utilization window, in the 284 rows that its
+locked outline of 1,580,000 um2 allows; its cells need about 290 rows at
+52%. Two faults of function are open, each with failing tests
+(`make eco3-match-open`): a hit that waited 256 crossings or nearly so in
+the matrix can go out with the trigger whose window holds its stamp plus
+256, and after `WINDOW` is lowered between triggers a trigger can resend
+hits of a window that ended before the last one. Neither release has been
+made from a clean checkout yet. The 3,300 matrix ports meet the partitions'
+pins by abutment, so they have no top-level wire to extract and their port
+buffers sit inside the partitions; the floorplan check (`pins:sides`) and
+the partition's own items stand in. `signoff/pending` lists every open item
+with its reason. The earlier releases (1.1, 2.0, 2.1 and the unfinished
+1.2) and their records are described in `doc/release.rst` and `runs/`, and
+are built at commit 658b32c.
 
 ## Targets and results
 
-Figures come from `make signoff`, `make handoff` and `make handoff-abstract`
-on clean checkouts of the release commits (`runs/release.rst`): 426cfe0
-for the grade G140 and e6a54f2 for release 1.1. The run at 426cfe0 signed
-off releases 1.0 and 1.1 again, with the corrected model, with the verdicts
-and figures of their release notes.
+Figures come from the sign-off runs (`--record`) and `make eco3-checks
+g140-eco3-checks` on the layouts that `make eco3-layout g140-eco3-layout`
+built from commit cbe1a75 with the top's ECO stage of the commit after it,
+in a working build folder, not from a clean checkout (`runs/eco3.rst`).
 
-| Target | Specification | Release 1.1, 118 MHz (e6a54f2) | Grade G140, 140 MHz (426cfe0) | Run |
+| Target | Specification | Release 1.3, 118 MHz | Release 2.2, 140 MHz | Run |
 |---|---|---|---|---|
-| Setup at slow | WNS >= 0 at 8.474 / 7.142 ns | partition +0.354 ns, top +1.215 ns | partition +0.348 ns, top +0.203 ns | sign-off `slack` |
-| Hold, func/shift/capture, slow and fast | >= 0 | partition +0.104 ns, top +0.113 ns | partition +0.116 ns, top +0.142 ns | sign-off `slack` |
-| Flat timing across both levels, every mode, slow and fast | >= 0 | setup +0.354 ns, hold +0.080 ns | setup +0.203 ns, hold +0.069 ns | own checks |
-| Longest crossing bound | <= 8.0 / 7.0 ns | 8.0 ns | 7.0 ns | sign-off `sdc` |
-| Saturated partition, reset settings, one trigger | every in-window hit, not truncated | 46 or 48 of 48 in 14 triggers, none truncated | 56 of 56 in 14 triggers, none truncated | bench `test=saturated` |
-| Partition hits per 1000 cycles | >= 1980 | 1998 | 1998 | bench `test=workload` |
-| Column hits per 1000 cycles | >= 248 | 248 | 248 | bench `test=workload` |
-| Link words per 1000 cycles | >= 495 | 500 | 500 | bench `test=workload` |
-| Mutants caught (top draw, all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | 29 of 30 / 18 of 20 by the locked bench, 30 of 30 / 19 of 20 with the extra benches | sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | 100% / 99% | 100% / 99.4% | sign-off `coverage` |
-| Cells at synthesis, partition / top | at most 1.5 x 32,000 / 1.5 x 22,000 | 34,185 / 7,750 | 34,209 / 7,718 | sign-off `size` |
-| Placed cells, whole block | about 75,000 | 170,571 | 170,879 (4 x 40,018 + 10,807) | own checks |
-| Partition outline | at most 1,580,000 / 1,660,000 um2 | 1460.64 x 1073.52 um, 1,568,026 um2 | 1460.64 x 1088.64 um, 1,590,111 um2 | sign-off `goals` |
-| Top outline | at most 11,860,000 / 12,230,000 um2 | 5962.08 x 1988.28 um | 5962.08 x 2003.40 um, 11,944,431 um2 | sign-off `goals` |
-| Utilization in the partition | 52%, routed within 51% to 53% | 52.98% | 51.98% | own checks |
+| Sign-off verdict | SIGNOFF PASS | partition PASS; top FAIL on one antenna net, OPEN on the two tool rows | partition PASS; top OPEN on the two tool rows alone | `signoff run` |
+| Setup at slow | WNS >= 0 at 8.474 / 7.142 ns | partition +1.406 ns, top +0.748 ns | partition +0.338 ns, top +0.522 ns | sign-off `slack` |
+| Hold, func/shift/capture, slow and fast | >= 0 | partition +0.141 ns, top +0.127 ns | partition +0.126 ns, top +0.015 ns | sign-off `slack` |
+| Flat timing across both levels, every mode, slow and fast | >= 0 | setup +0.752 ns; hold +0.071 ns except shift fast, **-0.028 ns** | setup +0.338 ns; hold +0.030 ns except shift fast, **-0.020 ns** | own checks |
+| Antenna ratio at the top | <= 200 | **203.91** on one net into a partition input | within | sign-off `antenna` |
+| Saturated partition, reset settings, one trigger | every in-window hit, not truncated | passes | passes | sign-off `bench` |
+| Partition / column / link rate per 1000 cycles | >= 1980 / 248 / 495 | 1998 / 248 / 500 | 1998 / 248 / 500 | bench `test=workload` |
+| Mutants caught, partition (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | sign-off `mutants` |
+| Mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | sign-off `mutants` |
+| Coverage, lines / branches, top | 90% / 90% | 99.7% / 98.1% | 99.7% / 98.1% | sign-off `coverage` |
+| Cells at synthesis, partition / top | at most 1.5 x 32,000 / 1.5 x 22,000 | 34,330 / 7,800 | 35,481 / 7,734 | sign-off `size` |
+| Partition outline | at most 1,580,000 / 1,660,000 um2 | 1460.64 x 1081.08 um, 1,579,069 um2 (284 rows) | 1460.64 x 1115.10 um, 1,628,760 um2 (293 rows) | sign-off `goals` |
+| Top outline | at most 11,860,000 / 12,230,000 um2 | 5962.08 x 1988.28 um | 5962.08 x 2029.86 um | sign-off `goals` |
+| Utilization in the partition | 52%, routed within 51% to 53% | **53.70%** | 51.85% | own checks |
 | Channels between partitions | <= 40 um | 39.84 um | 39.84 um | own checks |
-| `clk_ro` insertion / skew over both levels | <= 5.1 / 0.6 ns | 2.826 / 0.408 ns at slow | 2.876 / 0.299 ns at slow | own checks |
-| `clk_bx`, `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 1.383 / 0.080, 2.086 / 0.165 ns | 1.698 / 0.097, 1.806 / 0.149 ns | own checks |
-| Hold-buffer area per level | < 8% | 0.61% partition, 2.77% top | 0.82% partition, 2.01% top | own checks |
-| Static IR drop per rail and level | <= 1.5% | partition 0.10%, top 1.05% | partition 0.08%, top 1.22% | sign-off `ir` |
-| Power in the workload, whole block | recorded | 163.0 mW | 187.6 mW | sign-off `power` |
+| `clk_ro` insertion / skew over both levels | <= 5.1 / 0.6 ns | 3.157 / 0.596 ns at slow | 3.361 / 0.487 ns at slow | own checks |
+| `clk_bx` insertion / skew | <= 2.7 / 0.5 ns | 2.415 / 0.207 ns | **2.734** / 0.223 ns | own checks |
+| `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 2.091 / 0.165 ns | 2.095 / 0.098 ns | own checks |
+| Hold-buffer area per level | < 8% | 0.98% partition, 1.35% top | 0.96% partition, 1.66% top | own checks |
+| Static IR drop per rail and level | <= 1.5% | partition 0.06%, top 1.06% | partition 0.08%, top 1.27% | sign-off `ir` |
+| Power in the workload, whole block | recorded | 164.5 mW | 192.5 mW | sign-off `power` |
 | DRC and LVS | clean | clean at both levels | clean at both levels | sign-off `drc`, `lvs` |
-| Scan shift through every chain | every bit out after its chain length | 20 chains pass | 20 chains pass | own checks |
+| Scan shift through every chain | every bit out after its chain length | 24 chains pass | 24 chains pass | own checks |
 | No unknown output after reset (four-state) | none | none in 20,800 samples | none in 20,800 samples | own checks |
-| Top timed over the partition's Liberty against flat timing | recorded | within 64 ps but `func` slow setup (estimates) | setup within 54 ps, hold within 65 ps (estimates) | `make handoff-abstract` |
+| Reset crossings | none | none | none | `make rdc-check` |
 
-The own checks are `make eco1-checks` for release 1.1 and `make g140-checks`
-for the grade. The top's DRC leaves out the kit's extra rules, as a release
-run of a design of this size does.
+Figures in bold miss their target; `signoff/pending` gives each with its
+cause. The top's DRC leaves out the kit's extra rules, as a release run of a
+design of this size does. The hand-off views and their comparison with flat
+timing have not been built for these releases yet.
 
 ## Using the repository
 
-The test command, which CI runs through `.ci/run`, is
+The delivered function is the RTL in `rtl/` (release 1.0) with the patches
+of ECO 1, ECO 2 and ECO 3 in `eco/`, which make applies to copies in
+`build/`: `build/eco3` for release 1.3 at 8.474 ns and `build/g140_eco3`
+for release 2.2 at 7.142 ns, which also takes the grade's clock patch. The
+test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench through the sign-off command on the 1.0 sources, on
-ECO 1's patched copy, on the grade's copy at 7.142 ns and on ECO 2's copies
-at both periods, ECO 2's completeness runs, the regression
-and scan-rate benches at both ratios, the partition's flow through scan
-stitching for release 1.0 and for the grade, equivalence of both placed
-partitions with their RTL, the early sign-off, the floorplan and scan
-check, and the reset-crossing check on releases 1.2 and 2.1, which must
-fail there with the crossings of their fault record. `make rdc-check`
-runs that check on one copy's RTL (`RDC_COPY`, release 2.1 by default;
-plan section "Reset crossings", `runs/reset_crossings.rst`).
-`make signoff` builds both levels of release 1.0 to GDS from a clean
-checkout, lays ECO 1 into them (`make eco1-layout`), builds both levels of
-the grade G140 afresh (`make g140-layout`), runs the whole sign-off of every
-level and configuration of those releases (`signoff/eoc_*.toml`) and then the project's own
-checks (`scripts/checks.mk`) on each; `make -j4 signoff` runs them side by
-side. `make handoff` then builds the hand-off views of release 1.1 into
-`build/handoff`, of the grade into `build/g140/handoff` and of release 2.1
-into `build/g140_eco2/handoff` (GDS, LEF,
-Liberty at slow, typical and fast, netlists with and without supply pins,
-SPEF per corner, SDC per mode, hold-buffer reports and a manifest that
-names the databases), and `make handoff-abstract` compares 1.1's top timed
-over the partition's Liberty with flat timing (the grade's comparison is
-part of its hand-off, as is release 2.1's). `make signoff-eco2` runs the
-sign-off of releases 1.2 and 2.1 and their own checks, which `make signoff`
-leaves out until release 1.2's layout closes. `doc/integration.rst` says
-how to use them.
-`make bench` runs the testbench locally, `make eco1-bench` on the patched
-copy and `make g140-bench` on the grade's; `make g140-probes` measures the
-grade's function beside the bench (`runs/g140_function.rst`).
-`make g140-faults` and `make eco1-faults` run the known losses' failing
-tests, and `make g140-fix-trial` tries their proposed fixes on copies
-(`runs/g140_losses.rst`). For ECO 2, `make eco2-bench` and
-`make g140-eco2-bench` run the testbench with ECO 2's patches at each
-period, `make eco2-faults` the completeness runs on releases 1.2 and 2.1
-(which CI runs too) and `make eco2-faults-before` the same runs on 1.1 and
-2.0, where they fail; `make eco2-probes` and `make eco2-window-probe`
-measure the function, and `make eco2-layout g140-eco2-layout` and
-`make signoff-eco2` are the layout and sign-off of releases 1.2 and 2.1,
-which do not close yet (`runs/eco2.rst`).
+It runs, on both releases, the locked testbench through the sign-off
+command (with coverage and mutants on release 1.3's top), the partition's
+flow through scan stitching with equivalence of the placed partition and
+its RTL, the early sign-off of both levels, the regression and scan-rate
+benches, ECO 2's completeness runs, ECO 3's clear and matching runs
+(`make eco3-clear`, `make eco3-match`), and the reset-crossing check
+(`make rdc-check`, plan section "Reset crossings"), which must also fail
+on releases 1.2 and 2.1. It runs the floorplan and scan check on release
+2.2's placed partition, and every own check's bad cases.
+
+`make signoff` lays out both levels of both releases from a clean checkout
+(`make eco3-layout g140-eco3-layout`), runs the whole sign-off of each
+level (`signoff/eoc_*_eco3.toml`) and then the project's own checks
+(`scripts/checks.mk`, `make eco3-checks g140-eco3-checks`); `make -j4
+signoff` runs them side by side. `make eco3-handoff g140-eco3-handoff`
+then builds the hand-off views of each release into `build/eco3/handoff`
+and `build/g140_eco3/handoff` (GDS, LEF, Liberty at slow, typical and fast,
+netlists with and without supply pins, SPEF per corner, SDC per mode,
+hold-buffer reports, the top timed over the partition's Liberty against
+flat timing, and a manifest that names the databases).
+`doc/integration.rst` says how to use them.
+
+`make eco3-match-open` runs the failing tests of the open faults, and
+`make eco3-clear-before`, `make eco3-match-before` and `make
+rdc-check-before` show ECO 3's tests failing on releases 1.2 and 2.1
+(`runs/eco3.rst`). `make bench` runs the locked testbench on the 1.0
+sources. The benches, probes and failing runs of the earlier releases
+(`make eco1-faults`, `make g140-faults`, `make eco2-faults`,
+`make eco2-probes` and others) still run on their copies. The layouts of
+releases 1.0 and 2.0, the ECO stages of releases 1.1, 1.2 and 2.1
+(`eco/eco.mk`, `eco/eco2_layout.mk`, `flow/eco/`) and their sign-off run at
+commit 658b32c, before ECO 3 changed the grid and the flow.
 
 The project needs:
 
@@ -150,10 +139,10 @@ The project needs:
 | `rtl/` | SystemVerilog RTL, one module per file; `eoc_pkg.sv` sets `STAGING_DEPTH` |
 | `model/`, `tb/` | reference model and the self-checking testbench |
 | `constraints/` | SDC for `func`, `shift` and `capture` at both levels |
-| `flow/` | layout stages, from floorplan to GDS and hand-off views; `flow/eco/` the ECO stage on routed databases |
-| `eco/` | ECO 1 and ECO 2: patches of the RTL, model and bench, applied by make to copies in `build/`, ECO 2's make includes and a probe |
+| `flow/` | layout stages, from floorplan to GDS and hand-off views; `flow/eco/` the ECO stages of earlier releases |
+| `eco/` | ECO 1, ECO 2 and ECO 3: patches of the RTL, model and bench, applied by make to copies in `build/`, their make includes (`eco3.mk` lays out releases 1.3 and 2.2) and a probe |
 | `g140/` | the speed grade G140: its make include, clock patch, the probes of its function and the proposed fixes of its known losses |
-| `tests/` | the regression and scan-rate benches, the fault bench with the known losses' failing runs and ECO 2's completeness bench, on a shared harness, and the cases that each own check must reject |
+| `tests/` | the regression and scan-rate benches, the fault bench, ECO 2's completeness bench and ECO 3's clear and matching benches, and the cases that each own check must reject |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | plan, interface specification, integration notes, design review, release note |
