@@ -753,10 +753,10 @@ at 7.142 ns and a staging depth of 2. The review bench was derived from
        of them there. In START the release goes back to B's own mark, past
        the windows of triggers ended before the last one, and only the last
        ended window is recorded.
-     - Open. Either the restore goes back no further than the stop pointer
-       and a head that needs more gets the truncated bit, or the matcher
-       keeps every ended window that a restore can reach.
-     - none yet
+     - Fixed. The matcher keeps a floor per buffer, the furthest word an
+       ended, unflushed trigger's scan reached, and a restore goes back no
+       further; a head whose mark lies behind it ends truncated.
+     - ``k1_latency_restore`` (``make eco3-match``)
    * - K2
      - serious, wrong data
      - ``LATENCY`` 143, ``WINDOW`` 71, ``SETTLE`` 56, ``AGE_LIMIT`` 87,
@@ -770,7 +770,7 @@ at 7.142 ns and a staging depth of 2. The review bench was derived from
        only the last is recorded.
      - Open. The matcher would also keep the ended window that ends
        latest.
-     - none yet
+     - ``k2_window_lower`` (``make eco3-match-open``, failing)
    * - K3
      - serious for sign-off
      - ``make rdc-check`` on the patched copy fails with three pairs. In
