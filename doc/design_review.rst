@@ -725,8 +725,8 @@ Functional ECO 3
 The RTL patch of ECO 3 mends the clear that stopped a partition, the
 ``rst_bx_n`` reset of open triggers, the raise of ``LATENCY`` between
 triggers, the record of the last ended window, the lost count of truncated
-windows and the reset crossings of the top. The change for stamp ages was
-not yet part of it. A reviewer who had no part in the patch read it against
+windows and the reset crossings of the top. The change for stamp ages and
+the fix of K2 came after the review and were not part of it. A reviewer who had no part in the patch read it against
 the specification and the plan, worked the cases through the RTL and ran
 them on copies of release 1.2 with and without the patch at 8.474 ns, at
 staging depths 2 and 3, and K1 and K2 also on release 2.1 with the patch
@@ -768,9 +768,10 @@ at 7.142 ns and a staging depth of 2. The review bench was derived from
        load at 8.474 ns, the rest through the cause that the patch mends. A
        lowered ``WINDOW`` lets an older window end after the last one, and
        only the last is recorded.
-     - Open. The matcher would also keep the ended window that ends
-       latest.
-     - ``k2_window_lower`` (``make eco3-match-open``, failing)
+     - Fixed. A head whose window starts inside the recorded one and ends
+       before it leaves the record as it is, so the record is the ended
+       window that ends latest. The reach pointer then only moves forward.
+     - ``k2_window_lower`` (``make eco3-match``)
    * - K3
      - serious for sign-off
      - ``make rdc-check`` on the patched copy fails with three pairs. In

@@ -466,13 +466,28 @@ trigger when it reads a word stamped later than the window's end plus
 every word written by then has been read. Once both buffers have finished,
 the partition sends the end word.
 
+Stamps travel as 8 bits, but inside the partition each hit and each window
+start carries a ninth bit. The packer adds it when it captures the hit, from
+the hit's age at that moment (``bx_now`` less the stamp, where a stamp up to
+2 crossings ahead counts as current), and window starts take it from the
+crossing count. A hit that waited up to 253 crossings in the matrix
+therefore compares exactly with every window, however long it then waits in
+staging or in the buffer, as long as it is written less than 500 crossings
+after its stamp. A word more than 240 crossings old when it is written is
+not kept, since no open or later trigger can select it, and it is not
+counted. For example, a hit of crossing 89 that is captured in crossing 298
+stays 200 crossings ahead of the window of crossings 289 to 358, although
+that window's 8-bit stamps (33 to 102) hold its own, and it is never sent
+with that window.
+
 Rules that decide where a hit goes:
 
 - A hit goes out at most once, with the oldest accepted trigger whose window
   holds its stamp.
 - A hit that is inside the window of a trigger that has already ended is not
-  sent. If the matcher reads a hit of the last ended window that no trigger
-  sent, it counts it once in the lost field (see "Overlapping windows").
+  sent. If the matcher reads a hit of the recorded ended window that no
+  trigger sent, it counts it once in the lost field (see "Overlapping
+  windows").
 - A hit inside an open window waits for credit, and is never dropped for lack
   of it.
 - A hit that no open or later trigger can select is released from the buffer
@@ -498,13 +513,19 @@ Settings changed between triggers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A trigger is matched with the settings that stand while it is open. The
-matcher keeps the last ended window with the ``WINDOW`` it was selected
+matcher records an ended window with the ``WINDOW`` it was selected
 with, so a change between triggers never moves a window that has ended. For
 example, a trigger selects stamps 176 to 246 with ``WINDOW`` 71, it ends,
 and ``WINDOW`` is written to 8. The next trigger selects stamps 246 to 253,
 shares only stamp 246 with the ended window, and sends no hit stamped
 246. The same holds when a raise of
 ``LATENCY`` starts the new window before the ended one.
+
+A trigger whose window starts inside the recorded one and ends before it
+leaves the record as it is, so the record is the ended window that ends
+latest. For example, trigger Z selects stamps 124 to 194 and ends,
+``WINDOW`` is written to 8, and trigger A selects 164 to 171. Z stays
+recorded, and trigger B, which selects 174 to 181, sends none of Z's hits.
 
 While no trigger is queued, the buffers release every word that the current
 ``LATENCY`` no longer needs. After a raise of ``LATENCY`` the next trigger's
@@ -519,31 +540,6 @@ the words may have been written over, the scan starts at that word or at
 the release pointer and the trigger's end word carries the truncated bit,
 whatever the scan finds. At the full write rate 508 words take about 172
 crossings at 8.474 ns and 145 at 7.142 ns.
-
-Known faults
-~~~~~~~~~~~~
-
-Two faults of releases 1.3 and 2.2 are open, each with failing runs in
-``tests/bench/eoc_match_tb.sv`` (``make eco3-match-open``), listed in
-``signoff/pending``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Fault
-     - Cause
-     - Failing runs
-   * - A hit that waited long in the matrix goes out with the trigger whose
-       window holds its stamp plus 256
-     - Stamps are compared modulo 256 and no word is dropped by its age, so
-       the rules above hold only while the delay from stamp to write stays
-       under ``240 - WINDOW`` crossings
-     - ``alias_backlog``, ``alias_burst``, ``alias_unmask``, ``alias_reset``
-   * - After ``WINDOW`` is lowered between triggers, a trigger can send hits
-       of a window that ended before the last one again
-     - Only the last ended window is recorded, and a lowered ``WINDOW`` lets
-       an older window end after it
-     - ``k2_window_lower``
 
 Scan cost
 ~~~~~~~~~
@@ -1040,14 +1036,10 @@ trigger whose end has moved cannot fill a buffer by itself. A merge that
 keeps waiting fills it sooner than it would if the release followed the
 moved end, and such triggers end truncated earlier.
 
-Stamps are 8 bits, so a hit compares correctly with a window only while its
-delay from stamp to write stays under 240 - ``WINDOW`` crossings (169 at the
-largest ``WINDOW`` of 71). A hit that waited longer behind a full buffer can
-be taken for one 256 crossings later and go out with a later trigger. A
-trigger that reaches its age limit releases the buffers well before that,
-but a trigger held at its end word by a link backlog has no such bound. The
-longest such delay in the completeness runs of an earlier form of ECO 2
-was 133 crossings, and it was not measured again on this one.
+A hit that waits behind a full buffer keeps its place in time through the
+stamp's ninth bit (see "Trigger matching"), so a trigger held at its end
+word by a link backlog, which holds the release for as long as it waits,
+cannot make a later trigger take such a hit for its own.
 
 A merge that keeps waiting keeps moving the end moment, and the age limit
 then truncates the trigger. That is the specified outcome for a buffer that
@@ -1103,7 +1095,7 @@ is -0.185 ns, on release 2.0's SRAM read path, as for release 2.0.
 Overlapping windows
 ~~~~~~~~~~~~~~~~~~~
 
-The matcher keeps the last ended window's start stamp, its ``WINDOW`` and
+The matcher keeps the recorded ended window's start stamp, its ``WINDOW`` and
 a count of crossings since its start, which saturates at 511 and is cleared
 by a counter clear. When a head starts, the gap from the ended window's
 start to the head's window start follows from that count and the head's own
@@ -1132,7 +1124,8 @@ wrong. No load of the project has reached that.
 
 Each buffer keeps two pointers for the lost count. The stop pointer is the
 furthest that any earlier trigger's scan reached, and the reach pointer is
-where the last ended trigger's scan stopped. A word of the last ended
+where the recorded trigger's scan stopped, or further where a trigger inside
+its window read on. A word of the recorded
 window that the head reads is counted as lost when it lies at or past the
 stop pointer, because no earlier trigger read it. It is also counted when it
 lies at or past the reach pointer, unless its stamp also lies in the window

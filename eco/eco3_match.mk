@@ -1,15 +1,11 @@
 # Trigger matching at the ports: where each hit goes and what the end words
 # count, in tests/bench/eoc_match_tb.sv at staging depths 2 and 3. The runs
 # fail on releases 1.2 and 2.1 (eco3-match-before), except
-# k1_latency_restore, whose fault came with ECO 3's first restore. On
-# releases 1.3 and 2.2 the closed runs must pass (eco3-match, in CI), and
-# the open ones still fail (eco3-match-open, kept out of CI and listed in
-# signoff/pending): stamps compared modulo 256 (alias_*) and a lowered
-# WINDOW resending an older window's hits (k2_window_lower). Included from
+# k1_latency_restore, whose fault came with ECO 3's first restore, and must
+# pass on releases 1.3 and 2.2 (eco3-match, in CI). Included from
 # eco/eco3.mk.
-MATCH_CLOSED_RUNS := window_raise window_lower lost_overlap k1_latency_restore
-MATCH_OPEN_RUNS := alias_backlog alias_burst alias_unmask alias_reset k2_window_lower
-MATCH_RUNS := $(MATCH_OPEN_RUNS) $(MATCH_CLOSED_RUNS)
+MATCH_RUNS := alias_backlog alias_burst alias_unmask alias_reset k2_window_lower \
+  window_raise window_lower lost_overlap k1_latency_restore
 MATCH_DEPTHS := 2 3
 MATCH_JOBS := 2
 
@@ -63,26 +59,13 @@ eco3-match-before-eco2: $(ECO2)/design.json
 eco3-match-before-g140-eco2: $(G140_ECO2)/design.json
 	$(call eco3_match,$(G140_ECO2))
 
-# Releases 1.3 and 2.2: the closed runs must pass, the open ones fail.
-.PHONY: eco3-match eco3-match-eco3 eco3-match-g140-eco3 eco3-match-open eco3-match-open-eco3 eco3-match-open-g140-eco3
+# Releases 1.3 and 2.2: every run must pass.
+.PHONY: eco3-match eco3-match-eco3 eco3-match-g140-eco3
 eco3-match:
 	$(MAKE) --no-print-directory -k eco3-match-eco3 eco3-match-g140-eco3
-
-eco3-match-eco3 eco3-match-g140-eco3: MATCH_RUNS := $(MATCH_CLOSED_RUNS)
 
 eco3-match-eco3:
 	$(call eco3_match,$(ECO3))
 
 eco3-match-g140-eco3:
-	$(call eco3_match,$(G140_ECO3))
-
-eco3-match-open:
-	$(MAKE) --no-print-directory -k eco3-match-open-eco3 eco3-match-open-g140-eco3
-
-eco3-match-open-eco3 eco3-match-open-g140-eco3: MATCH_RUNS := $(MATCH_OPEN_RUNS)
-
-eco3-match-open-eco3:
-	$(call eco3_match,$(ECO3))
-
-eco3-match-open-g140-eco3:
 	$(call eco3_match,$(G140_ECO3))

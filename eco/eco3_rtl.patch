@@ -109,7 +109,27 @@ diff -ruN a/rtl/eoc_crossing_sync.sv b/rtl/eoc_crossing_sync.sv
 diff -ruN a/rtl/eoc_latency_buffer.sv b/rtl/eoc_latency_buffer.sv
 --- a/rtl/eoc_latency_buffer.sv
 +++ b/rtl/eoc_latency_buffer.sv
-@@ -26,6 +26,9 @@
+@@ -2,8 +2,9 @@
+ // Hits are written into one 512 x 32 SRAM in arrival order and read back by the trigger matcher. At the first
+ // crossing of every group of 16 the write pointer is noted in a table indexed by crossing, and the release pointer
+ // jumps to the note of the crossing that the matcher names, so expired words leave without being read.
+-// Bits 31:26 of a stored word, which are constant in a hit word, hold bx_now[5:0] of its write instead, so after a
+-// reset no word is taken before the first crossing has arrived.
++// Bits 31:26 of a stored word, which are constant in a hit word, hold the stamp's ninth bit in bit 30 and the low
++// bits of bx_now at its write in the others, so after a reset no word is taken before the first crossing has
++// arrived. A word more than 240 crossings old at its write is not kept, since no trigger can select it.
+ // For 128 crossings after a clear, a word stamped above bx_now + 2 is written but not kept, and counted.
+ module eoc_latency_buffer
+   import eoc_pkg::*;
+@@ -14,6 +15,7 @@
+   // crossings
+   input  logic        bx_strobe,
+   input  logic [7:0]  bx_now,
++  input  logic        bx_epoch,
+   input  logic        bx_clear,
+ 
+   // from the merge
+@@ -26,6 +28,9 @@
    // to and from the trigger matcher
    input  logic [7:0]  release_crossing,
    input  logic        release_enable,
@@ -119,7 +139,7 @@ diff -ruN a/rtl/eoc_latency_buffer.sv b/rtl/eoc_latency_buffer.sv
    output logic [9:0]  write_pointer,
    output logic [9:0]  release_pointer,
    input  logic        read_enable,
-@@ -46,13 +49,19 @@
+@@ -46,13 +51,21 @@
    logic [9:0]  mark_q [MARKS];
    logic [9:0]  lookup_q;
    logic        lookup_enable_q;
@@ -131,6 +151,8 @@ diff -ruN a/rtl/eoc_latency_buffer.sv b/rtl/eoc_latency_buffer.sv
    logic        write;
    logic        stale;
    logic        keep;
++  logic [8:0]  write_age;
++  logic        expired;
    logic [9:0]  occupancy;
 +  logic [9:0]  lookup_distance;
 +  logic [9:0]  lookup_floor_lead;
@@ -139,8 +161,15 @@ diff -ruN a/rtl/eoc_latency_buffer.sv b/rtl/eoc_latency_buffer.sv
    logic        clear;
    logic        mark;
    logic [31:0] sram_read_data;
-@@ -64,8 +73,7 @@
-   assign keep = write & !stale;
+@@ -61,11 +74,13 @@
+   // write side
+   assign write = write_valid & ready_q;
+   assign stale = after_clear_q & ({1'b0, write_word[13:6]} > {1'b0, bx_now} + 9'd2);
+-  assign keep = write & !stale;
++  // Stamps run up to 2 crossings ahead of bx_now, so the top of the age range is taken as negative.
++  assign write_age = {bx_epoch, bx_now} - {write_word[26], write_word[13:6]};
++  assign expired = (write_age > 9'd240) && (write_age < 9'd500);
++  assign keep = write & !stale & !expired;
  
    // Ready is registered, so it drops two words short of full and the buffer holds at most 511 words. The SRAM write
 -  // address then never meets a live word, and a mark never lies 512 words past the release pointer, where the
@@ -149,7 +178,7 @@ diff -ruN a/rtl/eoc_latency_buffer.sv b/rtl/eoc_latency_buffer.sv
    assign occupancy = write_pointer_q - release_pointer_q;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -121,20 +129,42 @@
+@@ -121,26 +136,48 @@
    end
  
    // release
@@ -194,10 +223,77 @@ diff -ruN a/rtl/eoc_latency_buffer.sv b/rtl/eoc_latency_buffer.sv
        end
      end
    end
+ 
+   // memory
+-  assign stored_word = {bx_now[5:0], write_word[25:0]};
++  assign stored_word = {bx_now[5], write_word[26], bx_now[3:0], write_word[25:0]};
+ 
+   eoc_sram_2p_512x32 u_sram (
+     .write_clk     (clk),
+diff -ruN a/rtl/eoc_packer.sv b/rtl/eoc_packer.sv
+--- a/rtl/eoc_packer.sv
++++ b/rtl/eoc_packer.sv
+@@ -13,6 +13,7 @@
+   input  logic [3:0]          capture_region,
+   input  logic                capture_discard,
+   input  logic [BUS_BITS-1:0] bus,
++  input  logic [8:0]          stamp_reference,
+   input  logic                pop,
+   output logic                staged_valid,
+   output logic [31:0]         staged_word,
+@@ -22,8 +23,8 @@
+   output logic                discarded
+ );
+ 
+-  // region, pixel, timestamp and charge; the constant fields are added at the output
+-  localparam int ENTRY_BITS = 22;
++  // stamp epoch, region, pixel, timestamp and charge; the constant fields are added at the output
++  localparam int ENTRY_BITS = 23;
+ 
+   logic                  captured_q;
+   logic [3:0]            captured_region_q;
+@@ -34,6 +35,7 @@
+   logic                  discarded_q;
+ 
+   logic [7:0]            timestamp;
++  logic                  stamp_epoch;
+   logic [ENTRY_BITS-1:0] hit;
+   logic                  write;
+   logic                  popping;
+@@ -68,7 +70,10 @@
+     end
+   end
+ 
+-  assign hit = {captured_region_q, bus[3:0], timestamp, bus[17:12]};
++  // The stamp's ninth bit follows from its age at capture, which is exact for a hit that waited less than 256
++  // crossings in the matrix. It keeps the stamp exact while the word waits in staging and in the buffer.
++  assign stamp_epoch = stamp_reference[8] ^ (timestamp > stamp_reference[7:0]);
++  assign hit = {stamp_epoch, captured_region_q, bus[3:0], timestamp, bus[17:12]};
+   assign write = captured_q & !captured_discard_q & bus[18];
+ 
+   // grant counters
+@@ -135,6 +140,6 @@
+   assign staging_empty = !entry_valid_q[0] & !in_flight & !empty_grant_q & !discarded_q;
+ 
+   assign staged_valid = entry_valid_q[0];
+-  assign staged_word = {TYPE_HIT, 2'b00, column, entry_q[0]};
++  assign staged_word = {TYPE_HIT, 1'b0, entry_q[0][22], column, entry_q[0][21:0]};
+ 
+ endmodule
 diff -ruN a/rtl/eoc_partition.sv b/rtl/eoc_partition.sv
 --- a/rtl/eoc_partition.sv
 +++ b/rtl/eoc_partition.sv
-@@ -93,6 +93,9 @@
+@@ -52,6 +52,9 @@
+ 
+   logic                bx_strobe_q;
+   logic [7:0]          bx_now_q;
++  logic                bx_epoch_q;
++  logic                timed_q;
++  logic [8:0]          stamp_reference;
+   logic                bx_trigger_q;
+   logic                bx_clear_q;
+   logic                hit_credit_q;
+@@ -93,6 +96,9 @@
    logic [1:0][8:0]     read_address;
    logic [7:0]          release_crossing;
    logic                release_enable;
@@ -207,7 +303,68 @@ diff -ruN a/rtl/eoc_partition.sv b/rtl/eoc_partition.sv
  
    // reset retiming
    // In test mode the port reset bypasses this register, so a scan shift never passes through it.
-@@ -264,6 +267,9 @@
+@@ -139,6 +145,7 @@
+     if (!ro_reset_n) begin
+       bx_strobe_q <= 1'b0;
+       bx_now_q <= '0;
++      bx_epoch_q <= 1'b0;
+       bx_trigger_q <= 1'b0;
+       bx_clear_q <= 1'b0;
+       hit_credit_q <= 1'b0;
+@@ -149,6 +156,7 @@
+     end else begin
+       bx_strobe_q <= bx_strobe;
+       bx_now_q <= bx_now;
++      bx_epoch_q <= bx_epoch_q ^ (bx_now_q[7] & !bx_now[7]);
+       bx_trigger_q <= bx_trigger;
+       bx_clear_q <= bx_clear;
+       hit_credit_q <= hit_credit;
+@@ -159,6 +167,19 @@
+     end
+   end
+ 
++  // Stamps are taken as at most 2 crossings ahead of bx_now, as the latency buffers assume after a clear.
++  assign stamp_reference = {bx_epoch_q, bx_now_q} + 9'd2;
++
++  // After a reset the columns grant nothing until the first crossing has arrived, because a hit's age is known
++  // only from then on.
++  always_ff @(posedge clk_ro or negedge ro_reset_n) begin
++    if (!ro_reset_n) begin
++      timed_q <= 1'b0;
++    end else if (bx_strobe_q) begin
++      timed_q <= 1'b1;
++    end
++  end
++
+   // double columns
+   for (genvar d = 0; d < COLUMNS; d++) begin : g_column
+     always_ff @(posedge clk_ro or negedge ro_reset_n) begin
+@@ -193,7 +214,7 @@
+       .rst_n           (ro_reset_n),
+       .mask            (mask_q[d]),
+       .req             (req_q[REGIONS*d +: REGIONS]),
+-      .staging_room    (staging_room[d]),
++      .staging_room    (staging_room[d] & timed_q),
+       .staging_empty   (staging_empty[d]),
+       .ack_next        (ack_next[REGIONS*d +: REGIONS]),
+       .capture_next    (capture_next[d]),
+@@ -210,6 +231,7 @@
+       .capture_region  (capture_region[d]),
+       .capture_discard (capture_discard[d]),
+       .bus             (bus_q[d]),
++      .stamp_reference (stamp_reference),
+       .pop             (pop[d]),
+       .staged_valid    (staged_valid[d]),
+       .staged_word     (staged_word[32*d +: 32]),
+@@ -256,6 +278,7 @@
+       .rst_n            (ro_reset_n),
+       .bx_strobe        (bx_strobe_q),
+       .bx_now           (bx_now_q),
++      .bx_epoch         (bx_epoch_q),
+       .bx_clear         (bx_clear_q),
+       .write_valid      (merged_valid[h]),
+       .write_word       (merged_word[h]),
+@@ -264,6 +287,9 @@
        .stale_drop       (stale_drop[h]),
        .release_crossing (release_crossing),
        .release_enable   (release_enable),
@@ -217,7 +374,15 @@ diff -ruN a/rtl/eoc_partition.sv b/rtl/eoc_partition.sv
        .write_pointer    (write_pointer[h]),
        .release_pointer  (release_pointer[h]),
        .read_enable      (read_enable[h]),
-@@ -294,6 +300,9 @@
+@@ -282,6 +308,7 @@
+     .age_limit        (age_limit_q),
+     .bx_strobe        (bx_strobe_q),
+     .bx_now           (bx_now_q),
++    .bx_epoch         (bx_epoch_q),
+     .bx_trigger       (bx_trigger_q),
+     .bx_clear         (bx_clear_q),
+     .grant_count      (grant_count_q),
+@@ -294,6 +321,9 @@
      .read_address     (read_address),
      .release_crossing (release_crossing),
      .release_enable   (release_enable),
@@ -520,7 +685,25 @@ diff -ruN a/rtl/eoc_top.sv b/rtl/eoc_top.sv
 diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 --- a/rtl/eoc_trigger_matcher.sv
 +++ b/rtl/eoc_trigger_matcher.sv
-@@ -40,6 +40,9 @@
+@@ -6,7 +6,8 @@
+ // is read again later. Once both buffers have finished, the end word follows with the lost and empty grant counts
+ // since the previous one. The crossing of the last wait of either merge on a full buffer is kept, and a wait after
+ // the window's end moves the end moment of both buffers to the wait plus the settling time, so hits that waited are
+-// still read.
++// still read. Stamps and window starts carry a ninth bit, which the packers add from each hit's age at capture, so a
++// hit that waited long in the matrix or in staging is never taken for one 256 crossings later.
+ module eoc_trigger_matcher
+   import eoc_pkg::*;
+ (
+@@ -22,6 +23,7 @@
+   // crossings
+   input  logic             bx_strobe,
+   input  logic [7:0]       bx_now,
++  input  logic             bx_epoch,
+   input  logic             bx_trigger,
+   input  logic             bx_clear,
+ 
+@@ -40,6 +42,9 @@
    output logic [1:0][8:0]  read_address,
    output logic [7:0]       release_crossing,
    output logic             release_enable,
@@ -530,10 +713,30 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
  
    // hit port
    output logic             hit_valid,
-@@ -107,7 +110,11 @@
+@@ -81,7 +86,7 @@
+   } state_t;
+ 
+   // queue
+-  logic [7:0]                     queue_crossing_q [TRIGGER_QUEUE_DEPTH];
++  logic [8:0]                     queue_crossing_q [TRIGGER_QUEUE_DEPTH];
+   logic [TRIGGER_QUEUE_DEPTH-1:0] queue_expired_q;
+   logic [TRIGGER_QUEUE_DEPTH-1:0] queue_flushed_q;
+   logic [QUEUE_BITS-1:0]          head_q;
+@@ -93,7 +98,7 @@
+   // head trigger
+   state_t                         state_q;
+   logic [1:0]                     start_count_q;
+-  logic [7:0]                     head_start_q;
++  logic [8:0]                     head_start_q;
+   logic [7:0]                     head_finish_q;
+   logic                           passed_q;
+   logic                           moved_q;
+@@ -106,8 +111,12 @@
+ 
    // last ended trigger
    logic                           previous_valid_q;
-   logic [7:0]                     previous_start_q;
+-  logic [7:0]                     previous_start_q;
++  logic [8:0]                     previous_start_q;
 +  logic [7:0]                     previous_window_q;
 +  logic [7:0]                     older_share_q;
    logic [9:0]                     stop_pointer_q [BUFFERS];
@@ -542,18 +745,31 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
  
    // scan pipeline
    logic [9:0]                     read_pointer_q [BUFFERS];
-@@ -181,6 +188,10 @@
+@@ -118,8 +127,8 @@
+   logic [BUFFERS-1:0]             load_valid_q;
+   logic [BUFFERS-1:0]             check_valid_q;
+   logic [PAYLOAD_BITS-1:0]        check_word_q [BUFFERS];
+-  logic [7:0]                     window_offset_q [BUFFERS];
+-  logic [7:0]                     previous_offset_q [BUFFERS];
++  logic [8:0]                     window_offset_q [BUFFERS];
++  logic [8:0]                     previous_offset_q [BUFFERS];
+   logic [BUFFERS-1:0]             scan_done_q;
+   logic [BUFFERS-1:0]             hold_q;
+   logic [BUFFERS-1:0]             lost_q;
+@@ -181,6 +190,12 @@
    logic                           scan_opened_q;
    logic [8:0]                     previous_span_q;
    logic [7:0]                     overlap_q;
 +  logic                           overlapping_q;
 +  logic                           gap_inside;
++  logic                           inside_previous;
++  logic                           record_head;
 +  logic [9:0]                     gap_end;
 +  logic                           emptying_q;
    logic [BUFFERS-1:0]             in_overlap;
    logic [7:0]                     now_offset;
    logic                           checked_ahead;
-@@ -214,6 +225,12 @@
+@@ -214,6 +229,12 @@
    logic [BUFFERS-1:0]             in_window;
    logic [BUFFERS-1:0]             beyond;
    logic [BUFFERS-1:0]             after_stop;
@@ -566,7 +782,16 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    logic [BUFFERS-1:0]             found;
    logic [BUFFERS-1:0]             send;
    logic [BUFFERS-1:0]             rewind;
-@@ -250,9 +267,11 @@
+@@ -241,7 +262,7 @@
+   assign clear = bx_strobe & bx_clear;
+   assign pop = end_sent;
+   assign queue_empty = count_q == '0;
+-  assign head_crossing = queue_crossing_q[head_q];
++  assign head_crossing = queue_crossing_q[head_q][7:0];
+   assign head_expired = queue_expired_q[head_q];
+   assign head_flushed = queue_flushed_q[head_q];
+ 
+@@ -250,9 +271,11 @@
      if (!rst_n) begin
        strobe_q <= 1'b0;
        expire_crossing_q <= '0;
@@ -578,7 +803,21 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
      end
    end
  
-@@ -356,6 +375,11 @@
+@@ -263,11 +286,11 @@
+         queue_expired_q[e] <= 1'b0;
+         queue_flushed_q[e] <= 1'b0;
+       end else if (push && (tail_q == QUEUE_BITS'(e))) begin
+-        queue_crossing_q[e] <= bx_now;
++        queue_crossing_q[e] <= {bx_epoch, bx_now};
+         queue_expired_q[e] <= age_limit == 8'd0;
+         queue_flushed_q[e] <= 1'b0;
+       end else begin
+-        if (strobe_q && !queue_flushed_q[e] && (queue_crossing_q[e] == expire_crossing_q)) begin
++        if (strobe_q && !queue_flushed_q[e] && (queue_crossing_q[e][7:0] == expire_crossing_q)) begin
+           queue_expired_q[e] <= 1'b1;
+         end
+         if (clear) begin
+@@ -356,6 +379,11 @@
    assign release_crossing = release_crossing_q;
    assign release_enable = release_enable_q;
  
@@ -590,7 +829,16 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
  
    // head window
    assign finish_distance = bx_now - head_finish_q;
-@@ -449,6 +473,7 @@
+@@ -372,7 +400,7 @@
+     end else begin
+       window_settle_q <= window + settle;
+       if (state_q == START) begin
+-        head_start_q <= head_crossing - latency;
++        head_start_q <= queue_crossing_q[head_q] - {1'b0, latency};
+         head_finish_q <= head_crossing - latency + window_settle_q;
+       end
+       passed_q <= passed;
+@@ -449,6 +477,7 @@
                truncated_q <= !head_flushed;
                state_q <= FINISH;
              end else begin
@@ -598,7 +846,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
                state_q <= SCAN;
              end
            end
-@@ -471,8 +496,8 @@
+@@ -471,8 +500,8 @@
    end
  
    // write pointer record
@@ -609,7 +857,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    assign record_now = bx_strobe && (bx_now[STEP_BITS-1:0] == '0);
  
    for (genvar b = 0; b < BUFFERS; b++) begin : g_record
-@@ -480,7 +505,7 @@
+@@ -480,7 +509,7 @@
        always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
            record_q[b][r] <= '0;
@@ -618,28 +866,55 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
            record_q[b][r] <= write_pointer[b];
          end
        end
-@@ -603,8 +628,14 @@
+@@ -510,7 +539,7 @@
+   // The same crossing from the head's registered window start, for the counts set when the scan starts
+   // Without a held note the scan starts at the release pointer, which sits on the buffers' own note of the first
+   // crossing in that group of 16, so the count starts from there.
+-  assign scan_first_write = head_start_q - STAMP_MARGIN;
++  assign scan_first_write = head_start_q[7:0] - STAMP_MARGIN;
+ 
+   // The crossing is registered, which keeps the window start's arithmetic off the release path. START's second
+   // cycle holds the head's window start and the start note, so it is right from the scan's start on.
+@@ -603,18 +632,24 @@
        stop_distance[b] = check_pointer_q[b] - stop_pointer_q[b];
        stop_lag[b] = stop_pointer_q[b] - release_pointer[b];
        after_stop[b] = !stop_distance[b][9];
 -      in_previous[b] = previous_valid_q && (previous_offset_q[b] < window);
 -      in_overlap[b] = window_offset_q[b] < overlap_q;
+-      in_window[b] = window_offset_q[b] < window;
 +      reach_distance[b] = check_pointer_q[b] - reach_pointer_q[b];
 +      reach_lag[b] = reach_pointer_q[b] - release_pointer[b];
 +      after_reach[b] = !reach_distance[b][9];
 +      floor_lead[b] = check_pointer_q[b] - floor_pointer_q[b];
 +      floor_distance[b] = write_pointer[b] - floor_pointer_q[b];
-+      in_previous[b] = previous_valid_q && (previous_offset_q[b] < previous_window_q);
-+      in_overlap[b] = overlapping_q && (previous_offset_q[b] < previous_window_q);
-+      in_older[b] = previous_offset_q[b] < older_share_q;
-       in_window[b] = window_offset_q[b] < window;
++      in_previous[b] = previous_valid_q && (previous_offset_q[b] < {1'b0, previous_window_q});
++      in_overlap[b] = overlapping_q && (previous_offset_q[b] < {1'b0, previous_window_q});
++      in_older[b] = previous_offset_q[b] < {1'b0, older_share_q};
++      in_window[b] = window_offset_q[b] < {1'b0, window};
        // The count runs to the window's end plus the settling time. Once the end has moved, no word is late by the
        // count, and the time rule ends the scan. A word stamped past the end is written at most 2 crossings before
-@@ -684,23 +715,49 @@
+-      // the end moment, and only such a word stops the scan by its stamp: a word that waited long behind a full
+-      // buffer can carry a stamp that wraps past the window.
++      // the end moment, and only such a word stops the scan by its stamp.
+       written_step[b] = check_written_q[b] - last_written_q[b];
+       late[b] = checking[b] && written_known_q && !moved_q && (LEFT_BITS'(written_step[b]) >= written_left_q[b]);
+       near_end[b] = written_known_q ? (LEFT_BITS'(written_step[b]) + LEFT_BITS'(STAMP_MARGIN) >= written_left_q[b])
+                                     : !wait_valid_q;
+-      beyond[b] = !window_offset_q[b][7] && (window_offset_q[b] >= window_settle_q) && !moved_q && near_end[b];
++      beyond[b] = (window_offset_q[b][8:7] == 2'b00) && (window_offset_q[b][7:0] >= window_settle_q) && !moved_q
++                  && near_end[b];
+       outgoing_free[b] = !outgoing_full[b] || taken[b];
+       found[b] = checking[b] && !late[b] && !in_overlap[b] && in_window[b];
+       send[b] = found[b] && outgoing_free[b];
+@@ -682,25 +717,53 @@
+         check_valid_q[b] <= load_valid_q[b] & !flush[b];
+         check_word_q[b] <= read_word[b][PAYLOAD_BITS-1:0];
          check_written_q[b] <= read_word[b][26 +: WRITTEN_BITS];
-         window_offset_q[b] <= read_word[b][13:6] - head_start_q;
-         previous_offset_q[b] <= read_word[b][13:6] - previous_start_q;
+-        window_offset_q[b] <= read_word[b][13:6] - head_start_q;
+-        previous_offset_q[b] <= read_word[b][13:6] - previous_start_q;
 -        lost_q[b] <= checking[b] & !late[b] & (in_previous[b] | in_overlap[b]) & after_stop[b];
++        window_offset_q[b] <= {read_word[b][30], read_word[b][13:6]} - head_start_q;
++        previous_offset_q[b] <= {read_word[b][30], read_word[b][13:6]} - previous_start_q;
 +        lost_q[b] <= checking[b] & !late[b] & (in_previous[b] | in_overlap[b])
 +                     & (after_stop[b] | (after_reach[b] & !in_older[b]));
        end
@@ -660,7 +935,9 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
          end
 -      end else if (stop_lag[b][9]) begin
 -        stop_pointer_q[b] <= release_pointer[b];
-+        reach_pointer_q[b] <= check_pointer_q[b];
++        if (record_head || after_reach[b]) begin
++          reach_pointer_q[b] <= check_pointer_q[b];
++        end
 +      end else begin
 +        if (stop_lag[b][9]) begin
 +          stop_pointer_q[b] <= release_pointer[b];
@@ -668,9 +945,9 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 +        if (reach_lag[b][9]) begin
 +          reach_pointer_q[b] <= release_pointer[b];
 +        end
-       end
-     end
- 
++      end
++    end
++
 +    // The floor is the furthest word that any scan has reached. Unlike the stop pointer it does not follow the
 +    // release pointer, because a restore must not go back over words that an earlier trigger may have sent. It is
 +    // kept within 508 words of the write pointer, just behind the oldest mark that the buffer takes as near, so the
@@ -682,15 +959,27 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 +        floor_pointer_q[b] <= check_pointer_q[b];
 +      end else if (floor_distance[b] > 10'd507) begin
 +        floor_pointer_q[b] <= write_pointer[b] - 10'd507;
-+      end
-+    end
-+
+       end
+     end
+ 
 +    assign release_floor[b] = floor_pointer_q[b];
 +
      // output queue
      assign outgoing_valid[b] = outgoing_count_q[b] != '0;
      assign outgoing_full[b] = outgoing_count_q[b] == (OUTGOING_BITS + 1)'(OUTGOING_DEPTH);
-@@ -741,19 +798,23 @@
+@@ -734,32 +797,40 @@
+   end
+ 
+   // last ended window
++  // A head whose window starts inside the recorded window and ends before it leaves the record as it is, so a
++  // lowered WINDOW cannot hide an older window that still covers later triggers. Its reach only moves forward.
+   // The record is dropped long before its start could alias with a stamp 256 crossings later.
+-  assign previous_age = bx_now - previous_start_q;
++  assign inside_previous = overlapping_q && (overlap_q <= previous_window_q) && (window < overlap_q);
++  assign record_head = !inside_previous;
++  assign previous_age = bx_now - previous_start_q[7:0];
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        previous_valid_q <= 1'b0;
        previous_start_q <= '0;
@@ -698,7 +987,8 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
 +      older_share_q <= '0;
      end else if (clear) begin
        previous_valid_q <= 1'b0;
-     end else if (pop && !head_flushed) begin
+-    end else if (pop && !head_flushed) begin
++    end else if (pop && !head_flushed && record_head) begin
        previous_valid_q <= 1'b1;
        previous_start_q <= head_start_q;
 +      previous_window_q <= window;
@@ -717,7 +1007,23 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        previous_span_q <= 9'h1FF;
-@@ -786,15 +847,24 @@
+     end else if (clear) begin
+       previous_span_q <= 9'h1FF;
+-    end else if (pop && !head_flushed) begin
++    end else if (pop && !head_flushed && record_head) begin
+       previous_span_q <= (head_age_q == 9'h1FF) ? 9'h1FF : head_age_q + {8'd0, bx_strobe};
+     end else if (bx_strobe && (previous_span_q != 9'h1FF)) begin
+       previous_span_q <= previous_span_q + 9'd1;
+@@ -776,7 +847,7 @@
+       scan_opened_q <= 1'b0;
+     end else begin
+       if ((state_q == START) && (start_count_q == 2'd1)) begin
+-        head_age_q <= {1'b0, bx_now - head_start_q};
++        head_age_q <= {1'b0, bx_now - head_start_q[7:0]};
+       end else if (bx_strobe && (head_age_q != 9'h1FF)) begin
+         head_age_q <= head_age_q + 9'd1;
+       end
+@@ -786,15 +857,24 @@
  
    assign previous_gap = {1'b0, previous_span_q} - {1'b0, head_age_q};
  

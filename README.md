@@ -27,11 +27,7 @@ misses hold in shift mode at the fast corner by up to 28 ps, and release
 2.2's `clk_bx` insertion is 34 ps over its limit. Release 1.3's partition routes at
 53.70%, over the 51% to 53% utilization window, in the 284 rows that its
 locked outline of 1,580,000 um2 allows; its cells need about 290 rows at
-52%. Two faults of function are open, each with failing tests
-(`make eco3-match-open`): a hit that waited 256 crossings or nearly so in
-the matrix can go out with the trigger whose window holds its stamp plus
-256, and after `WINDOW` is lowered between triggers a trigger can resend
-hits of a window that ended before the last one. Neither release has been
+52%. Neither release has been
 made from a clean checkout yet. The 3,300 matrix ports meet the partitions'
 pins by abutment, so they have no top-level wire to extract and their port
 buffers sit inside the partitions; the floorplan check (`pins:sides`) and
@@ -112,7 +108,6 @@ hold-buffer reports, the top timed over the partition's Liberty against
 flat timing, and a manifest that names the databases).
 `doc/integration.rst` says how to use them.
 
-`make eco3-match-open` runs the failing tests of the open faults, and
 `make eco3-clear-before`, `make eco3-match-before` and `make
 rdc-check-before` show ECO 3's tests failing on releases 1.2 and 2.1
 (`runs/eco3.rst`). `make bench` runs the locked testbench on the 1.0
