@@ -19,7 +19,8 @@ products are laid out afresh from their copies (``eco/eco3.mk``): release
 release 2.1's. A new run was chosen over an ECO on the routed databases
 because the grid changes under every routed wire of the partition, and
 because release 1.2's ECO stage had already ended over the utilization
-window. The stamp-age fault is not mended (see "Open" below).
+window. The stamp ages and review row K2 were mended in a second step of
+the same patch, before the layouts that the sign-off below judges.
 
 Changes
 -------
@@ -65,9 +66,28 @@ Changes
      - the grid builder refused horizontal Metal5 over the rows (PDN-0179)
      - vertical Metal5 straps under the TopMetal1 straps
        (``partition_grid.rst``)
+   * - Hits sent with the window of their stamp plus 256
+     - the matcher compared 8-bit stamps alone, and a word that waited long
+       in the matrix or in staging read as a later one
+     - the packers add a ninth stamp bit from the hit's age at capture,
+       window starts take it from the crossing count, a buffer keeps no
+       word more than 240 crossings old at its write, and after a reset the
+       columns grant nothing until the first crossing has arrived
+   * - A lowered ``WINDOW`` resends an older window's hits (K2)
+     - only the last ended window was recorded
+     - a head inside the recorded window that ends before it leaves the
+       record as it is
 
-The partition has 6,103 registers against ECO 2's 6,039, and the top keeps
-its 2,071.
+The partition has 6,155 registers against ECO 2's 6,039 (6,103 before the
+stamp mend), and the top keeps its 2,071. The stamp mend added 52 registers
+and 7,525 um2 of synthesized area at 8.474 ns (853,992 um2) and 8,053 um2
+at 7.142 ns (857,445 um2); the synthesized worst estimates are +0.06 ns and
+-0.02 ns, the latter on the SRAM read path as before.
+
+The first form of the stamp mend failed ECO 2's ``reset_ro_traffic``: hits
+captured after ``rst_ro_n`` but before the first crossing took their ninth
+bit from a ``bx_now`` of 0, read as 250 crossings old and were dropped (8
+owed hits unsent). The columns now wait for that crossing before they grant.
 
 The restore's limit came from review row K1 (``doc/design_review.rst``):
 without it, a head after a raise of ``LATENCY`` took the release back past
@@ -124,6 +144,17 @@ except where noted in their files.
    * - Restore past older windows (K1)
      - ``k1_latency_restore``
      - pass on releases 1.2 and 2.1, fail on ECO 3 without the limit
+     - pass
+   * - Stamp ages
+     - ``alias_backlog``, ``alias_burst``, ``alias_unmask``,
+       ``alias_reset`` (``make eco3-match``)
+     - fail on releases 1.2 and 2.1 and on ECO 3 before the stamp mend:
+       554, 53, 35 and 53 hits sent outside their window at depth 2 and
+       8.474 ns
+     - pass
+   * - Lowered ``WINDOW`` (K2)
+     - ``k2_window_lower``
+     - fail: 17 hits sent twice at depth 2 and 8.474 ns before the mend
      - pass
 
 ECO 2's completeness runs (12 runs, 40 seeds), the locked bench with ECO
@@ -249,22 +280,11 @@ all in logic that ECO 3 touched. The hand-off views were not built.
 Open
 ----
 
-- Stamp ages. The matcher compares 8-bit stamps and no word is dropped by
-  its age, so ``alias_backlog``, ``alias_burst``, ``alias_unmask`` and
-  ``alias_reset`` still fail on both products (``make eco3-match-open``).
-  A mend that flagged hits 128 to 253 crossings old at capture and kept a
-  ninth stamp bit was synthesized (36,177 cells, +11,555 um2 over ECO 3's
-  first four mends, -0.859 ns on the packer's path at 7.142 ns) and not
-  simulated; an earlier variant with an epoch bit lost hits captured before
-  the first crossing after ``rst_ro_n``.
-- Review row K2: after ``WINDOW`` is lowered, a trigger can resend hits of
-  a window that ended before the last one (``k2_window_lower``, 17 and 16
-  hits at 8.474 and 7.142 ns without the restore limit). Rows K4 (lost
-  count after a negative gap, by reading) and the helpers' own notes (a
-  head whose start note lies between the release pointer and the restore
-  limit starts without a restore; a head that times out in START can move
-  the limit ahead of unscanned words, which only adds truncated bits) are
-  open.
+- Review row K4 (a lost count after a negative gap) and two cases found by
+  reading are open: a head whose start note lies between the release
+  pointer and the restore limit starts without a restore, and a head that
+  times out in START can move the limit ahead of unscanned words, which
+  only adds truncated bits.
 - Release 1.3's utilization is over the window, its top fails one antenna
   net, flat timing misses hold in shift mode at the fast corner on both
   releases, and release 2.2's ``clk_bx`` insertion is over its limit

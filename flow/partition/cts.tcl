@@ -261,7 +261,9 @@ set tap_price 0.002
 set tap_shift 0.05
 set root_buffer sg13g2_buf_8
 set sram_lead 0.8
-set sram_lead_tolerance 0.2
+# A tap up to 0.25 ns late is taken. Where the best taps lie below the
+# register root, delaying the root moves them with it and gains nothing.
+set sram_lead_tolerance 0.25
 set hold_margin 0.1
 
 # SRAM clock pins
@@ -389,7 +391,12 @@ while 1 {
   foreach buffer $sram_buffers {
     drop_clock_buffer $buffer
   }
+  # A second delay goes in front of the first, which is dont_touch.
+  set root_inst [$tree_root getInst]
+  set root_held [$root_inst isDoNotTouch]
+  $root_inst setDoNotTouch 0
   set delay [insert_clock_buffer $leaf_buffer clk_ro_root_delay [list $tree_root] [list $tree_x $tree_y]]
+  $root_inst setDoNotTouch $root_held
   set tree_root [$delay findITerm A]
   set tree [tree_nets $port_net]
   estimate_parasitics -placement
