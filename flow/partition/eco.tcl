@@ -20,6 +20,8 @@ set_wire_values
 
 set block [ord::get_db_block]
 set hold_margin 0.1
+set hold_buffer sg13g2_buf_1
+set hold_setup_reserve 0.3
 set diode sg13g2_antennanp
 
 # parasitics
@@ -53,6 +55,43 @@ proc net_pins {} {
   return $pins
 }
 
+# hold mending
+# Each end still under the margin on the extracted wires gets a buffer in
+# front of it, round by round. repair_timing -hold also pads every end that
+# meets the margin narrowly, some 260 cells for a score of misses here,
+# which the rows cannot spare. Ends on dont_touch nets or with too little
+# setup slack for a buffer, and ends still short after the rounds, are left
+# to it.
+proc mend_hold {margin} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    set mended 0
+    foreach name [lsort -unique $ends] {
+      set pin [get_ports -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_pins $name]
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] isDoNotTouch]
+          || [get_property $pin slack_max] < $::hold_setup_reserve} {
+        continue
+      }
+      insert_buffer -buffer_cell $::hold_buffer -load_pins $pin -buffer_name hold -net_name hold_net
+      incr mended
+    }
+    puts "hold mending, round $round: [llength [lsort -unique $ends]] ends under $margin ns, $mended buffered"
+    if {$mended == 0} {
+      break
+    }
+  }
+  if {[sta::worst_slack -min] < $margin} {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
 read_parasitics
 report_slack $results/reports/eco_before_timing.rpt
 set setup_before [sta::worst_slack -max]
@@ -70,7 +109,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+mend_hold $hold_margin
 
 # shift hold
 # The extracted clock trees differ from the clock tree stage's estimates:
@@ -80,7 +119,7 @@ set functional_setup [sta::worst_slack -max]
 read_shift_constraints $shift_hold_skip_ports
 report_slack $results/reports/eco_shift_before_timing.rpt
 set shift_before [sta::worst_slack -min]
-repair_timing -hold -hold_margin $hold_margin
+mend_hold $hold_margin
 
 # Cells that the repair left alone are locked while the new and resized ones
 # find legal places.

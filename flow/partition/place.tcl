@@ -19,6 +19,20 @@ set dbu [$block getDbUnitsPerMicron]
 set inserted [buffer_every_port $port_buffer]
 puts "ports buffered by insert_buffer: $inserted"
 
+# The matrix ports lie under the top's own pins, so their wires outside are
+# a few microns long and a smaller buffer serves. At the acknowledges its
+# delay also covers most of the hold that the test modes ask at the fast
+# corner, which hold buffers gave before.
+set matrix_master [[ord::get_db] findMaster $matrix_port_buffer]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^mx_(req|ack|bus)\[} [$bterm getName]]} {
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    $buffer setDoNotTouch 0
+    $buffer swapMaster $matrix_master
+    $buffer setDoNotTouch 1
+  }
+}
+
 # matrix band
 # Requests and bus bits are registered at the north edge and acknowledges
 # leave from registers there, so that the 0.8 ns hold and 4.2 ns setup
@@ -143,12 +157,114 @@ for {set column 0} {$column < 16} {incr column} {
 }
 puts [format "matrix band: %d cells in the top %d rows" $band_cells $band_rows]
 
+# wide nets
+# The reset and the scan enable reach every register. Timing-driven
+# placement buffers such nets as chains up to 70 cells deep, so they are
+# kept out of its repair and get trees by place after it.
+set fanout_limit 8
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [tied_net $net]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > $fanout_limit * $fanout_limit
+      && ![sta::is_clock [sta::db_to_sta_pin [lindex $loads 0]]]} {
+    lappend wide_nets $net
+    $net setDoNotTouch 1
+  }
+}
+
 # global placement
 set options [list -density $place_density -random_seed $place_seed -routability_driven]
 if {$place_timing_driven} {
   lappend options -timing_driven
 }
 global_placement {*}$options
+
+# trees of the wide nets
+proc load_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Loads ({x y iterm}) split by place into groups of the given size, all full
+# but the last
+proc split_loads {loads size} {
+  set count [expr {([llength $loads] + $size - 1) / $size}]
+  if {$count <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$across ? 0 : 1}] $loads]
+  set cut [expr {$count / 2 * $size}]
+  return [concat [split_loads [lrange $loads 0 [expr {$cut - 1}]] $size] \
+    [split_loads [lrange $loads $cut end] $size]]
+}
+
+# Each group of loads gets a buffer at its centre, level by level, until the
+# net's own driver has no more than the fanout limit. The buffers and their
+# nets are dont_touch, so that the repairs do not chain them again.
+proc build_tree {net cells} {
+  set block [ord::get_db_block]
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? [list {*}[load_location $iterm] $iterm] : [continue]}
+  }]
+  set buffers {}
+  for {set level 0} {[llength $loads] > $::fanout_limit} {incr level} {
+    set next {}
+    set index 0
+    foreach group [split_loads $loads $::fanout_limit] {
+      set xs [lmap load $group {lindex $load 0}]
+      set ys [lmap load $group {lindex $load 1}]
+      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      foreach {cell reach} $cells {
+        if {$reach eq "inf" || $span <= $reach} {
+          break
+        }
+      }
+      set master [[ord::get_db] findMaster $cell]
+      set name [string map {[ _ ] _ / _} [$net getName]]_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm X] connect $output
+      foreach load $group {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $output
+      }
+      lappend buffers $buffer
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    set loads $next
+  }
+  foreach load $loads {
+    [lindex $load 2] connect $net
+  }
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+  }
+  puts "[$net getName]: tree of [llength $buffers] buffers in $level levels"
+}
+
+foreach net $wide_nets {
+  $net setDoNotTouch 0
+  build_tree $net $wide_net_cells
+}
 
 # buffering and legalization
 estimate_parasitics -placement
