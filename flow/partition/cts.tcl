@@ -406,11 +406,11 @@ while 1 {
 # In the test modes clk_scan reaches both clock pins, and the few clk_bx
 # registers then clock far ahead of the clk_ro registers' mean, against a
 # 1.5 ns limit on port skew. The clk_bx registers are delayed at their root,
-# one buffer at a time, until they lie within 1.0 ns of that mean.
+# one buffer at a time, until they lie within bx_lag of that mean.
 set bx_delays 0
-while {[mean_clock_arrival clk_ro slow] - [mean_clock_arrival clk_bx slow] > 1.0} {
+while {[mean_clock_arrival clk_ro slow] - [mean_clock_arrival clk_bx slow] > $bx_lag} {
   if {[incr bx_delays] > 12} {
-    fail "the clk_bx registers stay over 1.0 ns ahead of the clk_ro registers"
+    fail "the clk_bx registers stay over $bx_lag ns ahead of the clk_ro registers"
   }
   set bx_net [[$block findBTerm clk_bx] getNet]
   set bx_loads [lmap iterm [$bx_net getITerms] {get_cells [[$iterm getInst] getName]}]

@@ -23,6 +23,11 @@ set scan_enable_port scan_en
 
 # clock tree and repair
 set shift_hold_skip_ports {}
+# Most that the clk_bx registers may lead the clk_ro registers' mean at the
+# slow corner. Each delay buffer at their root takes about 0.12 ns of the
+# lead and adds as much to the clk_bx insertion over both levels, so 1.25 ns
+# keeps about 0.2 ns to both limits.
+set bx_lag 1.25
 
 # power grid
 # Metal5 and TopMetal1 straps both run vertically over the rows, each Metal5
