@@ -55,7 +55,7 @@ set matrix_port_buffer sg13g2_buf_1
 set matrix_band_fill 0.7
 # Cells of the trees of the reset and the scan enable, each with the longest
 # half-perimeter of its loads in um. Longer reaches for the smaller cells
-# left the upper nets open to crosstalk (RSZ-9971).
+# left the upper nets open to crosstalk.
 set wide_net_cells {sg13g2_buf_1 120 sg13g2_buf_2 250 sg13g2_buf_4 400 sg13g2_buf_8 700 sg13g2_buf_16 inf}
 
 # speed grade
