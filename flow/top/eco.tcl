@@ -22,6 +22,7 @@ read_sdc_strict $sdc
 set_wire_values
 
 set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
 set hold_margin 0.1
 set diode sg13g2_antennanp
 
@@ -67,10 +68,162 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+global_route -start_incremental
+
+# partition clock balance
+# Flat timing counts the test modes' port budgets from the mean clock of all
+# registers, nine in ten of them inside the partitions. The tree reaches the
+# partitions nearest the root about 0.25 ns before the others at the fast
+# corner, which took the acknowledges of those partitions below their hold
+# budget in shift (release 1.3: -0.028 ns), while the top alone, timed over
+# the partitions' views, saw them pass. Each partition whose acknowledges
+# leave early at the fast corner gets buffers at its clk_ro pin, one at a
+# time in turn, up to the latest partition. A buffer that would take the slow
+# corner's clk_ro skew over both levels past balance_skew, or raise it where
+# it is over already, is taken out again: buffers add twice as much there as
+# at the fast corner.
+proc partition_latency {scene} {
+  foreach line [split [read_text [required_file $::partition_views/${::partition_master}_${scene}_latency.txt]] "\n"] {
+    if {[lindex $line 0] eq "clk_ro"} {
+      return [lrange $line 1 3]
+    }
+  }
+  fail "no clk_ro latency in the $scene view"
+}
+
+# A partition's clock as the early arrival of its acknowledges at the fast
+# corner, taken through its view so that the slew at its clk_ro pin counts,
+# and its earliest and latest register's late arrival at the slow corner
+proc partition_clock {pin} {
+  set partition [get_full_name [get_cells -of_objects $pin]]
+  set acknowledges [get_pins $partition/mx_ack*]
+  set sum 0.0
+  foreach output $acknowledges {
+    set sum [expr {$sum + min([get_property $output arrival_min_rise], [get_property $output arrival_min_fall])}]
+  }
+  lassign [partition_latency slow] first mean last
+  set slow [get_property $pin arrival_max_rise]
+  return [list [expr {$sum / [llength $acknowledges]}] [expr {$slow + $first}] [expr {$slow + $last}]]
+}
+
+proc slow_skew {pins top_range} {
+  lassign $top_range earliest latest
+  foreach pin $pins {
+    lassign [partition_clock $pin] fast first last
+    set earliest [expr {min($earliest, $first)}]
+    set latest [expr {max($latest, $last)}]
+  }
+  return [expr {$latest - $earliest}]
+}
+
+proc balance_buffer {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - round(8 * $::row_height * $::microns)}]]]
+  set name [string map {/ _} [get_full_name $pin]]_balance
+  return [insert_buffer -buffer_cell $::balance_buffer -load_pins [list $pin] -location $location \
+    -buffer_name $name -net_name $name]
+}
+
+set balance_buffer sg13g2_buf_8
+set balance_tolerance 0.02
+set balance_skew 0.5
+set balance_pins [lmap cell [get_cells -filter "ref_name == $partition_master" *] {get_pins [get_full_name $cell]/clk_ro}]
+set top_arrivals {}
+foreach pin [all_registers -rise_clock clk_ro -edge_triggered -clock_pins] {
+  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set top_range [list [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals]]
+set balance_target 0.0
+foreach pin $balance_pins {
+  set fast [lindex [partition_clock $pin] 0]
+  dict set balance_before [get_full_name $pin] $fast
+  set balance_target [expr {max($balance_target, $fast)}]
+}
+puts [format "ECO: partition acknowledges up to %.3f ns at the fast corner, clk_ro slow skew %.3f ns" \
+  $balance_target [slow_skew $balance_pins $top_range]]
+
+set balance_buffers {}
+set open [lmap pin $balance_pins {
+  expr {$balance_target - [dict get $balance_before [get_full_name $pin]] < $balance_tolerance ? [continue] : $pin}
+}]
+while {[llength $open] > 0} {
+  set still {}
+  foreach pin $open {
+    set fast [lindex [partition_clock $pin] 0]
+    set skew [slow_skew $balance_pins $top_range]
+    set buffer [balance_buffer $pin]
+    set after [lindex [partition_clock $pin] 0]
+    if {[slow_skew $balance_pins $top_range] > max($skew, $balance_skew) + 0.001
+        || $after - $balance_target > $balance_target - $fast} {
+      remove_buffers $buffer
+      continue
+    }
+    lappend balance_buffers $buffer
+    if {$balance_target - $after >= $balance_tolerance} {
+      lappend still $pin
+    }
+  }
+  set open $still
+}
+foreach buffer $balance_buffers {
+  set_dont_touch $buffer
+}
+foreach pin $balance_pins {
+  puts [format "ECO: %s acknowledges at %.3f to %.3f ns" [get_full_name $pin] \
+    [dict get $balance_before [get_full_name $pin]] [lindex [partition_clock $pin] 0]]
+}
+puts [format "ECO: %d clock balance buffers, slow skew %.3f ns" [llength $balance_buffers] [slow_skew $balance_pins $top_range]]
+
+# buffers at the partitions
+# The partitions' abstract shows the router no gate below Metal4, so no
+# check in this flow sees what a top-level wire into a partition does to
+# the gate behind the pin, while sign-off counts it on every layer (release
+# 1.3's top: 203.91 against 200 on Metal3 into cfg_latency[0]; with a diode
+# right under the pin the router still joined the diode on Metal4 and left
+# 545 on Metal3). Each data input of a partition that a top-level cell drives
+# from afar gets a buffer of its own near the pin, so that the pin's net
+# stays short and the long wire ends at a gate that the check sees.
+set pin_buffer sg13g2_buf_2
+set pin_reach [expr {round(40 * $microns)}]
+set pin_buffers 0
+foreach partition [get_cells -filter "ref_name == $partition_master" *] {
+  foreach iterm [[sta::sta_to_db_inst $partition] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } elseif {$other ne $iterm && [[[$other getInst] getMaster] getName] ne $diode} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {$loads == 0 && abs($driver_x - $x) + abs($driver_y - $y) <= $pin_reach} {
+      continue
+    }
+    set name [string map {/ _ [ _ ] _} [get_full_name $partition]_[[$iterm getMTerm] getName]]_pin
+    set buffer [insert_buffer -buffer_cell $pin_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - round(8 * $row_height * $microns)}]]] \
+      -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    incr pin_buffers
+  }
+}
+puts "ECO: $pin_buffers partition inputs buffered at the pin"
+
 # repair
 # Slew on the extracted wires first: a few long nets pass on the global
 # routes' estimate and miss the limit once extracted.
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
@@ -88,41 +241,83 @@ set shift_before [sta::worst_slack -min]
 repair_timing -hold -hold_margin $hold_margin
 
 # diodes at the partitions
-# A repair that splits a net into a partition input leaves the route
-# stage's diode on the other part, and the pin's part breaks the antenna
-# rule unseen (release 1.3's top: 203.91 against 200 on Metal3 into
-# cfg_latency[0]). Each partition input whose net has a top-level cell and
-# no diode gets one beside the pin again.
+# Each partition input that a top-level cell drives also gets a diode right
+# under the pin, with its pin on the pin's Metal2 column, in place of the
+# route stage's diode beside it. The clock pins, which get no buffer above,
+# rely on it alone. The inputs lie one site apart, so the diodes are
+# staggered over the rows nearest the partition, and cells on those sites
+# move aside.
 set diode_master [[ord::get_db] findMaster $diode]
-set microns [$block getDbUnitsPerMicron]
+set diode_pin [[$diode_master findMTerm A] getBBox]
+set diode_offset [expr {([$diode_pin xMin] + [$diode_pin xMax]) / 2}]
+set diode_width [$diode_master getWidth]
+set site [expr {round($site_width * $microns)}]
+set rows [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$row getOrient]
+}]
+set pin_diodes {}
+set pin_diode_names {}
+set diode_spans {}
 set diodes_added 0
+set diodes_removed 0
 foreach partition [get_cells -filter "ref_name == $partition_master" *] {
   set inst [sta::sta_to_db_inst $partition]
-  set box [$inst getBBox]
+  set edge [[$inst getBBox] yMin]
+  set inputs {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
       continue
     }
     set cells 0
-    set diodes 0
     foreach other [$net getITerms] {
       set master [[$other getInst] getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[$master getName] eq $diode} {
-        incr diodes
-      } else {
-        incr cells
+      incr cells [expr {![$master isBlock] && [$master getName] ne $diode}]
+    }
+    if {$cells > 0} {
+      lassign [$iterm getAvgXY] found x y
+      lappend inputs [list $x $iterm]
+    }
+  }
+  foreach input [lsort -integer -index 0 $inputs] {
+    lassign $input x iterm
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] getName] eq $diode && [regexp {^antenna_(block|eco)_} [$cell getName]]} {
+        odb::dbInst_destroy $cell
+        incr diodes_removed
       }
     }
-    if {$cells == 0 || $diodes > 0} {
-      continue
+    set under [lsort -integer -decreasing -index 2 [lmap row $rows {
+      lassign $row row_left row_right row_bottom row_top
+      expr {$row_top <= $edge && $row_left <= $x && $x <= $row_right ? $row : [continue]}
+    }]]
+    set spot ""
+    foreach row [lrange $under 0 3] {
+      lassign $row row_left row_right row_bottom row_top orient
+      set left [expr {$row_left + round(double($x - $diode_offset - $row_left) / $site) * $site}]
+      set left [expr {max($row_left, min($left, $row_right - $diode_width))}]
+      set free 1
+      foreach span [expr {[dict exists $diode_spans $row_bottom] ? [dict get $diode_spans $row_bottom] : {}}] {
+        if {$left < [lindex $span 1] && [lindex $span 0] < $left + $diode_width} {
+          set free 0
+        }
+      }
+      if {$free} {
+        set spot [list $left $row_bottom $orient]
+        break
+      }
     }
-    lassign [$iterm getAvgXY] found x y
-    set cell [odb::dbInst_create $block $diode_master antenna_eco_$diodes_added]
-    $cell setLocation $x [expr {[$box yMin] - 2 * round($row_height * $microns)}]
+    if {$spot eq ""} {
+      fail "no site for a diode under [get_full_name $partition]/[[$iterm getMTerm] getName]"
+    }
+    lassign $spot left bottom orient
+    dict lappend diode_spans $bottom [list $left [expr {$left + $diode_width}]]
+    set cell [odb::dbInst_create $block $diode_master antenna_pin_$diodes_added]
+    $cell setOrient $orient
+    $cell setLocation $left $bottom
     $cell setPlacementStatus PLACED
     foreach pin [$cell getITerms] {
       if {[$pin isInputSignal]} {
@@ -130,17 +325,49 @@ foreach partition [get_cells -filter "ref_name == $partition_master" *] {
       }
     }
     incr diodes_added
+    lappend pin_diodes $cell
+    dict set pin_diode_names [$cell getName] 1
   }
 }
-puts "ECO: $diodes_added diodes at partition inputs"
+
+# A diode keeps its site unless a fixed cell or another such diode holds it.
+set diode_sites {}
+foreach cell $pin_diodes {
+  dict lappend diode_sites [lindex [$cell getLocation] 1] $cell
+}
+set aside {}
+set held {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $diode_sites [$box yMin]]} {
+    continue
+  }
+  foreach cell [dict get $diode_sites [$box yMin]] {
+    set left [lindex [$cell getLocation] 0]
+    if {$cell eq $inst || [$box xMax] <= $left || [$box xMin] >= $left + $diode_width} {
+      continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $pin_diode_names [$inst getName]]} {
+      dict set held [$cell getName] 1
+    } else {
+      dict set aside [$inst getName] 1
+    }
+  }
+}
+puts "ECO: $diodes_added diodes under partition inputs for $diodes_removed beside them,\
+  [dict size $aside] cells moved aside, [dict size $held] diodes left to the placer"
 
 # Cells that the repair left alone are locked while the new and resized ones
 # find legal places.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lrange [dict get $placed $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $aside $name] || [dict exists $held $name]} {
+    continue
+  }
+  if {([dict exists $pin_diode_names $name] && [$inst getPlacementStatus] eq "PLACED")
+      || ([dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+          && [lrange [dict get $placed $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
