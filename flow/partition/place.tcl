@@ -20,15 +20,17 @@ set inserted [buffer_every_port $port_buffer]
 puts "ports buffered by insert_buffer: $inserted"
 
 # The matrix ports lie under the top's own pins, so their wires outside are
-# a few microns long and a smaller buffer serves. At the acknowledges its
-# delay also covers most of the hold that the test modes ask at the fast
-# corner, which hold buffers gave before.
-set matrix_master [[ord::get_db] findMaster $matrix_port_buffer]
+# a few microns long and a smaller buffer serves the requests and buses. The
+# acknowledges leave through a delay cell: in the test modes the top times
+# them against its own registers' mean clock, which comes up to 0.7 ns after
+# the partition's at the slow corner, and the top has no cell of its own on
+# these wires to pad.
 foreach bterm [$block getBTerms] {
-  if {[regexp {^mx_(req|ack|bus)\[} [$bterm getName]]} {
+  if {[regexp {^mx_(req|ack|bus)\[} [$bterm getName] -> kind]} {
+    set cell [expr {$kind eq "ack" ? $matrix_ack_buffer : $matrix_port_buffer}]
     set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
     $buffer setDoNotTouch 0
-    $buffer swapMaster $matrix_master
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
     $buffer setDoNotTouch 1
   }
 }

@@ -52,6 +52,7 @@ set place_timing_driven 1
 set place_seed 1
 set port_buffer sg13g2_buf_2
 set matrix_port_buffer sg13g2_buf_1
+set matrix_ack_buffer sg13g2_dlygate4sd3_1
 set matrix_band_fill 0.7
 # Cells of the trees of the reset and the scan enable, each with the longest
 # half-perimeter of its loads in um. Longer reaches for the smaller cells
