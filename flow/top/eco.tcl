@@ -180,11 +180,11 @@ puts [format "ECO: %d clock balance buffers, slow skew %.3f ns" [llength $balanc
 # The partitions' abstract shows the router no gate below Metal4, so no
 # check in this flow sees what a top-level wire into a partition does to
 # the gate behind the pin, while sign-off counts it on every layer (release
-# 1.3's top: 203.91 against 200 on Metal3 into cfg_latency[0]; with a diode
-# right under the pin the router still joined the diode on Metal4 and left
-# 545 on Metal3). Each data input of a partition that a top-level cell drives
-# from afar gets a buffer of its own near the pin, so that the pin's net
-# stays short and the long wire ends at a gate that the check sees.
+# 1.3's top: 203.91 against 200 on Metal3 into cfg_latency[0]). A diode right
+# under the pin did not settle it, as the router joined the diode on Metal4
+# and left 545 on Metal3. Each data input of a partition that a top-level
+# cell drives from afar gets a buffer of its own near the pin, so that the
+# pin's net stays short and the long wire ends at a gate that the check sees.
 set pin_buffer sg13g2_buf_2
 set pin_reach [expr {round(40 * $microns)}]
 set pin_buffers 0
@@ -242,9 +242,9 @@ repair_timing -hold -hold_margin $hold_margin
 
 # diodes at the partitions
 # Each partition input that a top-level cell drives also gets a diode right
-# under the pin, with its pin on the pin's Metal2 column, in place of the
-# route stage's diode beside it. The clock pins, which get no buffer above,
-# rely on it alone. The inputs lie one site apart, so the diodes are
+# under the pin, with its pin on the pin's Metal2 column. A route stage diode
+# still on the pin's net goes. The clock pins, which get no buffer above,
+# rely on this diode alone. The inputs lie one site apart, so the diodes are
 # staggered over the rows nearest the partition, and cells on those sites
 # move aside.
 set diode_master [[ord::get_db] findMaster $diode]
