@@ -288,7 +288,9 @@ Open
 - Release 1.3's utilization is over the window, its top fails one antenna
   net, flat timing misses hold in shift mode at the fast corner on both
   releases, and release 2.2's ``clk_bx`` insertion is over its limit
-  (``signoff/pending``).
+  (``signoff/pending``). The antenna net and the flat shift hold were
+  mended later in the top's ECO stage (``partition_pin_antennas.rst``,
+  ``partition_clock_balance.rst``).
 - Not run: the locked bench at staging depth 3 beyond the runs above, an
   equivalence run of the partition's RTL against ECO 2's, and any
   simulation of the restore limit with Poppy.

@@ -465,3 +465,35 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 207,830
      - ``eco3.rst``
+   * - eoc_top
+     - release 1.3, ECO stage with the partition clock balance and a diode
+       under each partition pin (run 2); ``antenna`` FAIL, ``net1065`` at
+       545.34 on Metal3; flat shift hold at fast +0.061
+     - +0.754 (flat)
+     - 0
+     - +0.061 (flat)
+     - n/a
+     - 0
+     - not recorded
+     - ``partition_pin_antennas.rst``
+   * - eoc_top
+     - release 1.3, ECO stage with the balance and a buffer at each
+       partition data input (run 3); ``antenna`` and ``timing`` PASS but the
+       tool rows; flat shift hold at fast +0.064
+     - +0.750
+     - 0
+     - +0.127
+     - n/a
+     - 0
+     - 215,060
+     - ``partition_clock_balance.rst``, ``partition_pin_antennas.rst``
+   * - eoc_top
+     - release 2.2, as release 1.3's run 3; ``antenna`` and ``timing`` PASS
+       but the tool rows; flat shift hold at fast +0.039
+     - +0.518
+     - 0
+     - +0.134
+     - n/a
+     - 0
+     - 214,550
+     - ``partition_clock_balance.rst``, ``partition_pin_antennas.rst``

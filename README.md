@@ -20,11 +20,15 @@ partition's rows (`runs/eco3.rst`, `runs/partition_grid.rst`).
 ![eoc_top of release 2.2 after routing: four partitions along the north edge, the monitor keep-out on the south edge, the frame builder and derandomizer SRAMs in the east band](doc/images/eoc_top_g140_eco3.png)
 
 The block is **not signed off** as a whole. Both partitions end SIGNOFF
-PASS. Release 2.2's top ends SIGNOFF OPEN on the two items that the
-sign-off command cannot judge at a top, and release 1.3's top fails on one
-antenna net into a partition input as well. Flat timing across both levels
-misses hold in shift mode at the fast corner by up to 28 ps, and release
-2.2's `clk_bx` insertion is 34 ps over its limit. Release 1.3's partition routes at
+PASS. Release 2.2's top ended its recorded run SIGNOFF OPEN on the two items
+that the sign-off command cannot judge at a top, and release 1.3's top
+failed on one antenna net into a partition input as well. The top's ECO
+stage now buffers the partitions' inputs at their pins and balances the
+partitions' clocks: sign-off's antenna and timing groups pass on both tops,
+and flat timing across both levels meets hold in every mode, but the whole
+sign-off has not been run again on these layouts
+(`runs/partition_pin_antennas.rst`, `runs/partition_clock_balance.rst`).
+Release 2.2's `clk_bx` insertion is 37 ps over its limit. Release 1.3's partition routes at
 53.70%, over the 51% to 53% utilization window, in the 284 rows that its
 locked outline of 1,580,000 um2 allows; its cells need about 290 rows at
 52%. Neither release has been
@@ -41,15 +45,19 @@ are built at commit 658b32c.
 Figures come from the sign-off runs (`--record`) and `make eco3-checks
 g140-eco3-checks` on the layouts that `make eco3-layout g140-eco3-layout`
 built from commit cbe1a75 with the top's ECO stage of the commit after it,
-in a working build folder, not from a clean checkout (`runs/eco3.rst`).
+in a working build folder, not from a clean checkout (`runs/eco3.rst`). The
+tops' setup, hold and antenna figures, flat timing, the clock trees and the
+top's hold buffers come from the top's later ECO stage (commit f65fbbd), with
+sign-off's antenna and timing groups alone and the own checks
+(`runs/partition_clock_balance.rst`).
 
 | Target | Specification | Release 1.3, 118 MHz | Release 2.2, 140 MHz | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | partition PASS; top FAIL on one antenna net, OPEN on the two tool rows | partition PASS; top OPEN on the two tool rows alone | `signoff run` |
-| Setup at slow | WNS >= 0 at 8.474 / 7.142 ns | partition +1.406 ns, top +0.748 ns | partition +0.338 ns, top +0.522 ns | sign-off `slack` |
-| Hold, func/shift/capture, slow and fast | >= 0 | partition +0.141 ns, top +0.127 ns | partition +0.126 ns, top +0.015 ns | sign-off `slack` |
-| Flat timing across both levels, every mode, slow and fast | >= 0 | setup +0.752 ns; hold +0.071 ns except shift fast, **-0.028 ns** | setup +0.338 ns; hold +0.030 ns except shift fast, **-0.020 ns** | own checks |
-| Antenna ratio at the top | <= 200 | **203.91** on one net into a partition input | within | sign-off `antenna` |
+| Sign-off verdict | SIGNOFF PASS | partition PASS; top FAIL on one antenna net, OPEN on the two tool rows, in its recorded run | partition PASS; top OPEN on the two tool rows alone | `signoff run` |
+| Setup at slow | WNS >= 0 at 8.474 / 7.142 ns | partition +1.406 ns, top +0.750 ns | partition +0.338 ns, top +0.518 ns | sign-off `slack` |
+| Hold, func/shift/capture, slow and fast | >= 0 | partition +0.141 ns, top +0.127 ns | partition +0.126 ns, top +0.134 ns | sign-off `slack` |
+| Flat timing across both levels, every mode, slow and fast | >= 0 | setup +0.754 ns; hold +0.064 ns (shift fast) | setup +0.338 ns; hold +0.035 ns (func fast), +0.039 ns in shift fast | own checks |
+| Antenna ratio at the top | <= 200 | within (203.91 on one net into a partition input before) | within | sign-off `antenna` |
 | Saturated partition, reset settings, one trigger | every in-window hit, not truncated | passes | passes | sign-off `bench` |
 | Partition / column / link rate per 1000 cycles | >= 1980 / 248 / 495 | 1998 / 248 / 500 | 1998 / 248 / 500 | bench `test=workload` |
 | Mutants caught, partition (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | sign-off `mutants` |
@@ -60,10 +68,10 @@ in a working build folder, not from a clean checkout (`runs/eco3.rst`).
 | Top outline | at most 11,860,000 / 12,230,000 um2 | 5962.08 x 1988.28 um | 5962.08 x 2029.86 um | sign-off `goals` |
 | Utilization in the partition | 52%, routed within 51% to 53% | **53.70%** | 51.85% | own checks |
 | Channels between partitions | <= 40 um | 39.84 um | 39.84 um | own checks |
-| `clk_ro` insertion / skew over both levels | <= 5.1 / 0.6 ns | 3.157 / 0.596 ns at slow | 3.361 / 0.487 ns at slow | own checks |
-| `clk_bx` insertion / skew | <= 2.7 / 0.5 ns | 2.415 / 0.207 ns | **2.734** / 0.223 ns | own checks |
-| `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 2.091 / 0.165 ns | 2.095 / 0.098 ns | own checks |
-| Hold-buffer area per level | < 8% | 0.98% partition, 1.35% top | 0.96% partition, 1.66% top | own checks |
+| `clk_ro` insertion / skew over both levels | <= 5.1 / 0.6 ns | 3.300 / 0.425 ns at slow | 3.554 / 0.412 ns at slow | own checks |
+| `clk_bx` insertion / skew | <= 2.7 / 0.5 ns | 2.412 / 0.193 ns | **2.737** / 0.210 ns | own checks |
+| `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 2.091 / 0.165 ns | 2.094 / 0.098 ns | own checks |
+| Hold-buffer area per level | < 8% | 0.98% partition, 1.11% top | 0.96% partition, 1.46% top | own checks |
 | Static IR drop per rail and level | <= 1.5% | partition 0.06%, top 1.06% | partition 0.08%, top 1.27% | sign-off `ir` |
 | Power in the workload, whole block | recorded | 164.5 mW | 192.5 mW | sign-off `power` |
 | DRC and LVS | clean | clean at both levels | clean at both levels | sign-off `drc`, `lvs` |
