@@ -123,6 +123,11 @@ first sign-off and of run 2 had been rebuilt before it ran. Run 3's layouts
 also passed sign-off's ``equiv`` and ``structure`` on both tops, and the
 scan shift simulation passed all 20 chains of release 1.3's top. The clock pins rest on their diode alone, and
 whether a later route leaves them clean is up to the router, as it was for
-``net1065`` before. The whole sign-off was not run again, so the ``record``
+``net1065`` before. Their drivers stand up to 660 um away (``clk_bx`` of
+the partitions, and ``clk_ro`` of release 2.2's partition 3 at 550 um). A
+buffer there would add to the ``clk_bx`` insertion that release 2.2 already
+misses. The sounder place for that protection is the partition itself: a
+diode on each input inside its outline, next to the pin, would show in its
+abstract as diffusion area, which every check of the top counts. The whole sign-off was not run again, so the ``record``
 check and ``runs/signoff.csv`` still hold the figures from before this
 change (standard-cell area grew by about 2%).
