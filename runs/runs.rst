@@ -497,3 +497,39 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 214,550
      - ``partition_clock_balance.rst``, ``partition_pin_antennas.rst``
+   * - eoc_partition
+     - release 1.3, trees for the wide nets, hold mended end by end, plain buffers at the acknowledges; 52.79%, but the top's shift hold on ``p*_mx_ack`` missed by 0.195 ns (flow figures)
+     - +0.800
+     - 0
+     - +0.101
+     - n/a
+     - 0
+     - 663,243
+     - ``partition_area.rst``
+   * - eoc_partition
+     - release 1.3, as above with delay cells at the acknowledges and the clk_bx lead at 1.25 ns; 53.03%, over the window; sign-off slack, clocks and electrical pass
+     - +1.091
+     - 0
+     - +0.093
+     - n/a
+     - 0
+     - 666,338
+     - ``partition_area.rst``
+   * - eoc_partition
+     - release 2.2, the same flow; 51.43%; sign-off slack, clocks and electrical pass
+     - +0.425
+     - 0
+     - +0.091
+     - n/a
+     - 0
+     - 671,560
+     - ``partition_area.rst``
+   * - eoc_top
+     - releases 1.3 and 2.2 laid out again over these partitions (flow figures in functional mode, 1.3 then 2.2; 2.2's shift setup is open, see the record); clk_bx insertion over both levels 2.122 and 2.130 ns
+     - +0.716, +0.767
+     - 0
+     - +0.125, +0.130
+     - n/a
+     - 0
+     - 211,434, 209,550
+     - ``clk_bx_lag.rst``
