@@ -29,6 +29,7 @@ $(G140_ECO3)/design.json: $(call content,$(G140_ECO3_COPY_PATCHES) eco/copy_sour
 # hit goes (eoc_match_tb), at both staging depths
 include eco/eco3_clear.mk
 include eco/eco3_match.mk
+include eco/eco3_mutants.mk
 
 .PHONY: eco3-src eco3-bench g140-eco3-bench eco3-regress g140-eco3-regress
 eco3-src: $(ECO3)/design.json $(G140_ECO3)/design.json
