@@ -395,14 +395,23 @@ module eoc_pointer_tb;
   // the same crossing. The trigger belongs to the old count and ends
   // flushed, but its end word waits for credit, so its partition keeps a
   // flushed head for the 100 crossings measured. The clear empties the
-  // buffers, so every partition must take hits at three quarters of its
-  // rate before the clear or more. The two rounds put the trigger at both
+  // buffers, so each merge must take hits at three quarters of its rate
+  // before the clear or more. The two rounds put the trigger at both
   // parities of the crossing (its window's note 0 and 1 crossings before
   // the window), since at 7.142 ns a clear that comes 4 cycles after the
   // trigger finds its scan already started.
   localparam int START_ROUNDS = 2;
   localparam int START_MEASURE = 100;
   localparam int START_NOTE_WORDS = 420;
+
+  // hits taken so far by each merge, as 2 * partition + half
+  function automatic void half_taken(output int taken [8]);
+    for (int k = 0; k < 8; k++) begin
+      taken[k] = 0;
+      for (int d = 0; d < 8; d++)
+        taken[k] += captures_column[k / 2][8 * (k % 2) + d];
+    end
+  endfunction
 
   task automatic run_clear_in_start();
     int start_latency;
@@ -420,8 +429,9 @@ module eoc_pointer_tb;
       int clear_at;
       int credit[$];
       int ids[$];
-      int taken_before [4];
-      int taken_after [4];
+      int taken_before [8];
+      int taken_after [8];
+      int count [8];
 
       // P spends the credits. The frame builder holds P's header and takes
       // one more word, which returns a credit, so partition 0's first hit is
@@ -458,24 +468,26 @@ module eoc_pointer_tb;
       while (((clear_at - latency - 2) & 15) != round)
         clear_at++;
 
-      // rates before and after
+      // rates before and after, per merge
       wait_crossing(clear_at - START_MEASURE);
-      taken_before = captures_partition;
+      half_taken(taken_before);
       wait_crossing(clear_at);
-      for (int p = 0; p < 4; p++)
-        taken_before[p] = captures_partition[p] - taken_before[p];
+      half_taken(count);
+      for (int k = 0; k < 8; k++)
+        taken_before[k] = count[k] - taken_before[k];
       t_index = triggers.size();
       trigger_request = 1;
       send_clear();
-      taken_after = captures_partition;
+      half_taken(taken_after);
       wait_crossings(START_MEASURE);
-      for (int p = 0; p < 4; p++) begin
-        taken_after[p] = captures_partition[p] - taken_after[p];
-        $display("round %0d: partition %0d took %0d hits in the %0d crossings before the clear and %0d in the %0d after",
-                 round, p, taken_before[p], START_MEASURE, taken_after[p], START_MEASURE);
-        expect_true("clear_empties", 4 * taken_after[p] >= 3 * taken_before[p],
-                    $sformatf("round %0d: partition %0d took %0d hits in %0d crossings after the clear, %0d before",
-                              round, p, taken_after[p], START_MEASURE, taken_before[p]));
+      half_taken(count);
+      for (int k = 0; k < 8; k++) begin
+        taken_after[k] = count[k] - taken_after[k];
+        $display("round %0d: partition %0d half %0d took %0d hits in the %0d crossings before the clear and %0d in the %0d after",
+                 round, k / 2, k % 2, taken_before[k], START_MEASURE, taken_after[k], START_MEASURE);
+        expect_true("clear_empties", 4 * taken_after[k] >= 3 * taken_before[k],
+                    $sformatf("round %0d: partition %0d half %0d took %0d hits in %0d crossings after the clear, %0d before",
+                              round, k / 2, k % 2, taken_after[k], START_MEASURE, taken_before[k]));
       end
       measuring = 0;
       stop_all();
