@@ -3,7 +3,7 @@
 # releases 1.3 and 2.2 at their own periods. Each run answers a mutant that
 # the other benches let through; the sign-off configurations of both levels
 # take the same runs as an extra bench. Included from eco/eco3.mk.
-POINTER_RUNS := overlap_span restore_raise lost_share clear_in_start
+POINTER_RUNS := overlap_span restore_raise lost_share clear_in_start held_release
 POINTER_DEPTHS := 2 3
 POINTER_JOBS := 2
 

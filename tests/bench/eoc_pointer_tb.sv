@@ -135,6 +135,7 @@ module eoc_pointer_tb;
       "restore_raise": run_restore_raise();
       "lost_share": run_lost_share();
       "clear_in_start": run_clear_in_start();
+      "held_release": run_held_release();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     end_run();
@@ -499,6 +500,66 @@ module eoc_pointer_tb;
         expect_true("clear_empties", triggers[t_index].flushed_ends[p],
                     $sformatf("round %0d: %s not flushed in partition %0d", round, trigger_text(t_index), p));
     end
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // release held by a head that waits for credit
+
+  // LATENCY 100, WINDOW 71, SETTLE 56 and AGE_LIMIT 87, with the link held
+  // in reset. Head H at crossing T has 10 hits in every partition at the
+  // end of its window, so it has read its window but waits for credit with
+  // words still queued. Trigger G at T + 70 selects T - 30 to T + 40 and
+  // waits behind it. The buffers' note of H's window start (T - 117) is taken
+  // again at T + 139, so a release that followed H's window start would
+  // then jump past G's window. The link comes back at T + 141, G becomes
+  // the head with 16 crossings of its age left, and it must send its hits
+  // untruncated, since H held the release point until it ended.
+  localparam int HELD_GAP = 70;
+  localparam int HELD_LINK_RELEASE = 141;
+
+  task automatic run_held_release();
+    int t;
+    int h;
+    int g;
+    int ids[$];
+    int g_hits[$];
+    startup();
+    configure(100, 71, 56, 87);
+    truncation_allowed = 1;
+    t = crossing + 140;
+    while (((t - latency - 2) & 15) != 15)
+      t++;
+    wait_crossing(t - 40);
+    assert_link_reset();
+    wait_crossing(t - 35);
+    for (int r = 0; r < 5; r++)
+      place_hits(6, r, 0, ids);
+    wait_crossing(t - 19);
+    place_hits(1, 4, 0, ids);
+    g_hits = {g_hits, ids};
+    wait_crossing(t);
+    h = triggers.size();
+    send_trigger();
+    wait_crossing(t + 11);
+    place_hits(2, 5, 0, ids);
+    g_hits = {g_hits, ids};
+    wait_crossing(t + 31);
+    place_hits(3, 6, 0, ids);
+    g_hits = {g_hits, ids};
+    wait_crossing(t + HELD_GAP);
+    g = triggers.size();
+    send_trigger();
+    wait_crossing(t + HELD_GAP + 2);
+    expect_true("scenario", stamps_inside(g_hits, window_end(h) + 1, window_end(g)),
+                "G's hits outside its window or inside H's");
+    wait_crossing(t + HELD_LINK_RELEASE);
+    release_link_reset();
+    wait_frames(100);
+    $display("H %s, G %s", trigger_text(h), trigger_text(g));
+    expect_true("scenario", triggers[h].state == TRIGGER_FRAMED, "H got no frame");
+    expect_whole("held", g, "G");
+    expect_sent("held", g, g_hits, "G");
     finish_run();
   endtask
 
