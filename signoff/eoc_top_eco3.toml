@@ -40,3 +40,10 @@ top = "eoc_fault_tb"
 timescale = "1ns/1ps"
 files = ["build/eco3/src/model/eoc_model.sv", "build/eco3/src/tb/eoc_stimulus.sv", "build/eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_fault_tb.sv"]
 plusargs = ["+test=lone_after_fill"]
+
+# Span, restore, stop pointer, lost count and held release of the matcher, which catch mutants that the other benches miss
+[[extra_bench]]
+top = "eoc_pointer_tb"
+timescale = "1ns/1ps"
+files = ["build/eco3/src/model/eoc_model.sv", "build/eco3/src/tb/eoc_stimulus.sv", "build/eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_pointer_tb.sv"]
+plusargs = ["+test=overlap_span", "+test=restore_raise", "+test=lost_share", "+test=clear_in_start", "+test=held_release"]
