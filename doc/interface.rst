@@ -492,11 +492,13 @@ Rules that decide where a hit goes:
   of it.
 - A hit that no open or later trigger can select is released from the buffer
   without being read. Such hits are expected and are not counted.
-- A trigger that is still open ``AGE_LIMIT`` crossings after T is truncated.
-  It reads nothing more and sends only the words already queued for the hit
+- A trigger whose scan has not finished ``AGE_LIMIT`` crossings after T is
+  truncated. It reads nothing more and sends only the words already queued for the hit
   port, and its end word has the truncated bit set. A trigger that reaches
   the age limit while still queued is truncated the same way and reads
-  nothing.
+  nothing. A trigger that has finished its scan and waits only for credit
+  to send its end word is not truncated, since it has sent or queued every
+  word of its window.
 - Whatever ``AGE_LIMIT`` says, a trigger is truncated once ``bx_now`` is 124
   crossings past its window's end plus ``SETTLE``, so no comparison wraps.
 
@@ -532,13 +534,14 @@ While no trigger is queued, the buffers release every word that the current
 window can therefore start before the release pointer. When that trigger
 becomes the oldest open one, each buffer moves its release pointer back to
 its note of the group of 16 crossings that holds ``T - LATENCY - 2``,
-provided that fewer than 508 words have been written since that note, and
+provided that fewer than 507 words have been written since that note two
+cycles into the trigger's start, and
 the scan reads those words as usual. It goes back no further than the
 furthest word that the scan of an ended trigger reached, because that scan
 may have sent the words before it. Where the note lies further back, or
 the words may have been written over, the scan starts at that word or at
 the release pointer and the trigger's end word carries the truncated bit,
-whatever the scan finds. At the full write rate 508 words take about 172
+whatever the scan finds. At the full write rate 507 words take about 172
 crossings at 8.474 ns and 145 at 7.142 ns.
 
 Scan cost
