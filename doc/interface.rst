@@ -534,8 +534,8 @@ While no trigger is queued, the buffers release every word that the current
 window can therefore start before the release pointer. When that trigger
 becomes the oldest open one, each buffer moves its release pointer back to
 its note of the group of 16 crossings that holds ``T - LATENCY - 2``,
-provided that fewer than 507 words have been written since that note two
-cycles into the trigger's start, and
+provided that fewer than 507 words have been written since that note when
+the trigger starts, and
 the scan reads those words as usual. It goes back no further than the
 furthest word that the scan of an ended trigger reached, because that scan
 may have sent the words before it. Where the note lies further back, or
