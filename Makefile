@@ -67,14 +67,16 @@ ci-checks: checks-bad handoff-bad rdc-check-before
 	$(MAKE) rdc-check RDC_COPY=$(G140_ECO3)
 
 # The function's runs on both products: the regression and scan-rate
-# benches, ECO 2's completeness runs and ECO 3's runs. None of them makes a
+# benches, ECO 2's completeness runs and ECO 3's runs, the pointer bench's
+# among them. None of them makes a
 # copy or a stamp, so they go side by side once the copies are made.
 ci-late:
 	$(MAKE) eco3-src
 	$(MAKE) -j4 ci-eco3-regress ci-g140-eco3-regress ci-eco3-faults ci-g140-eco3-faults
-	$(MAKE) -j2 ci-eco3-clear ci-eco3-match
+	$(MAKE) -j3 ci-eco3-clear ci-eco3-match ci-eco3-pointer
 
-.PHONY: ci-eco3-regress ci-g140-eco3-regress ci-eco3-faults ci-g140-eco3-faults ci-eco3-clear ci-eco3-match
+.PHONY: ci-eco3-regress ci-g140-eco3-regress ci-eco3-faults ci-g140-eco3-faults ci-eco3-clear ci-eco3-match \
+  ci-eco3-pointer
 ci-eco3-regress:
 	$(call regress,$(ECO3))
 
@@ -96,6 +98,9 @@ ci-eco3-clear:
 
 ci-eco3-match:
 	$(MAKE) eco3-match
+
+ci-eco3-pointer:
+	$(MAKE) eco3-pointer
 
 # Sign-off of both levels of releases 1.3 and 2.2 from their layouts, then
 # the project's own checks on each. Every part runs, and those of a release
