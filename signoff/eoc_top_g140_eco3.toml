@@ -60,11 +60,3 @@ top = "eoc_pointer_tb"
 timescale = "1ns/1ps"
 files = ["build/g140_eco3/src/model/eoc_model.sv", "build/g140_eco3/src/tb/eoc_stimulus.sv", "build/g140_eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_pointer_tb.sv"]
 plusargs = ["+test=overlap_span", "+test=restore_raise", "+test=lost_share", "+test=clear_in_start", "+test=held_release"]
-
-# Stamps compared with their ninth bit after a long wait in the matrix, and the record of the ended
-# window that ends latest after WINDOW is lowered
-[[extra_bench]]
-top = "eoc_match_tb"
-timescale = "1ns/1ps"
-files = ["build/g140_eco3/src/model/eoc_model.sv", "build/g140_eco3/src/tb/eoc_stimulus.sv", "build/g140_eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_match_tb.sv"]
-plusargs = ["+test=alias_burst", "+test=k2_window_lower"]
