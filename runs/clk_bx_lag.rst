@@ -32,7 +32,7 @@ Runs
 ----
 
 Both partitions were laid out with ``bx_lag`` = 1.25 ns and the area
-changes of ``partition_area.rst`` (commits 54af12b and 581cbac), and both
+changes of ``partition_area.rst`` (commits 8394ff8 and d68f572), and both
 tops were laid out again over them with the unchanged top flow::
 
    make eco3-top g140-eco3-top FLOW_THREADS=4

@@ -230,6 +230,34 @@ partition takes the rows that the 52% target gives, up to its cap.
      - 293 rows
      - 51.85%
      - +0.347 / +0.092 ns
+     - superseded by the stamp mend
+   * - 1.3, stamp mend, the flow above
+     - 284 rows
+     -
+     -
+     - floorplan stopped: the cells need 295 rows, 54.33% expected at the
+       cap against a ceiling of 54%
+   * - 2.2, stamp mend, the flow above
+     - 296 rows
+     - 51.88%
+     - +0.309 / +0.119 ns
+     - the tree stage first stopped on a second ``clk_ro`` root delay
+       (RSZ-3017), see "Changes"
+   * - 1.3, stamp mend, trees for the reset and scan enable
+       (``partition_area.rst``), ceiling 55%
+     - 284 rows
+     - 53.62%
+     - +0.85 ns setup
+     - over
+   * - 1.3, as above with the acknowledges through delay cells
+     - 284 rows
+     - 53.90%
+     - +0.856 / +0.101 ns
+     - over; the release
+   * - 2.2, the same flow
+     - 296 rows
+     - 51.37%
+     - +0.266 / +0.101 ns
      - the release
 
 In the test modes ``clk_scan`` reaches both clock pins of the partition.
@@ -247,35 +275,40 @@ the partitions, and both tops route with no violation: release 1.3's at
 partitions, at the flow's estimate.
 
 Outlines: release 1.3's partition 1460.64 x 1081.08 um (1,579,069 um2) and
-top 5962.08 x 1988.28 um; release 2.2's partition 1460.64 x 1115.10 um
-(1,628,760 um2) and top 5962.08 x 2029.86 um (12,102,188 um2).
+top 5962.08 x 1988.28 um; release 2.2's partition 1460.64 x 1126.44 um
+(1,645,323 um2, three rows more than before the stamp mend) and top 5962.08
+x 2041.20 um (12,169,797 um2).
 
 Sign-off
 --------
 
-Each level was signed off once with ``--record`` (``runs/signoff.csv``),
-and the project's own checks ran on both releases (``make eco3-checks
-g140-eco3-checks``)::
+Each level of the stamp mend's layouts was signed off with ``--record``
+(``runs/signoff.csv``), and the project's own checks ran on both releases
+(``make eco3-checks g140-eco3-checks``)::
 
    SIGNOFF PASS eoc_partition_eco3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS eoc_partition_g140_eco3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   SIGNOFF FAIL eoc_top_eco3 (not signed off): 27 passed; failed: antenna; open: parasitics, electrical; ...
-   SIGNOFF OPEN eoc_top_g140_eco3 (not signed off): 28 passed; open: parasitics, electrical; ...
-   fail nets: 1 nets break an antenna rule: net1065 on Metal3 at u_partition_2/cfg_latency[0] (ratio 203.91, at most 200.00)
-   FAIL flat timing shift fast: setup WNS 22.919 ns TNS 0.000 ns, hold WNS -0.028 ns TNS -1.734 ns   (1.3)
-   FAIL flat timing shift fast: setup WNS 22.755 ns TNS 0.000 ns, hold WNS -0.020 ns TNS -0.127 ns   (2.2)
-   FAIL clock tree clk_bx slow: insertion 2.734 ns (limit 2.7), skew 0.223 ns (limit 0.5), 212 registers   (2.2)
-   FAIL utilization: 53.70% lies outside 51% to 53%   (1.3)
+   SIGNOFF OPEN eoc_top_eco3 (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN eoc_top_g140_eco3 (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, rebuilt, faults, record
+   PASS flat timing shift fast: setup WNS 22.764 ns TNS 0.000 ns, hold WNS 0.098 ns TNS 0.000 ns   (1.3)
+   PASS flat timing shift fast: setup WNS 22.857 ns TNS 0.000 ns, hold WNS 0.094 ns TNS 0.000 ns   (2.2)
+   PASS clock tree clk_bx slow: insertion 2.560 ns (limit 2.7), skew 0.184 ns (limit 0.5), 212 registers   (1.3)
+   PASS clock tree clk_bx slow: insertion 1.991 ns (limit 2.7), skew 0.174 ns (limit 0.5), 212 registers   (2.2)
+   FAIL utilization: 53.90% lies outside 51% to 53%   (1.3)
 
-The first sign-off of release 2.2's partition failed ``clocks`` on port
-skew in the test modes, which the ``clk_bx`` root delay mended; its six
-buffers then took the ``clk_bx`` insertion over both levels 34 ps past its
-limit. The first sign-off of release 1.3's top failed the antenna check on
-one net; the ECO stage's new diode pass added its diode to another
-partition input (``hit_credit``), since that net already had one, and the
-same net failed again. The flat shift hold misses were not diagnosed. The
-partitions' mutants left survivors 13, 17, 24 and 92, the tops' survivor 23,
-all in logic that ECO 3 touched. The hand-off views were not built.
+Setup at slow is +0.928 ns (1.3) and +0.265 ns (2.2) in the partitions and
++0.422 and +0.843 ns at the tops; hold is +0.098, +0.094, +0.129 and +0.139
+ns. Both tops pass the antenna check. The partitions' mutants leave survivor 17 (the
+near test of a mark exactly 507 words back, which only a trigger that
+reaches its age limit anyway can meet) and 91 (the record's valid bit when
+a head is recorded, which only the lost count of a non-overlapping ended
+window shows, and no bench loads). The tops' mutants leave survivors 93 (a release lookup in
+FINISH, which only illegal settings can reach) and 108 (the same lost count
+through ``in_previous``). The first top runs stopped in
+``mutants``, because the matching bench reads ``eoc_top``'s hit port by
+hierarchy, which the mutant netlists do not keep; it now runs at the
+partitions only. Every own check passes on release 2.2, and on release 1.3
+all but utilization. The hand-off views were not built for these layouts.
 
 Open
 ----
@@ -285,12 +318,16 @@ Open
   pointer and the restore limit starts without a restore, and a head that
   times out in START can move the limit ahead of unscanned words, which
   only adds truncated bits.
-- Release 1.3's utilization is over the window, its top fails one antenna
-  net, flat timing misses hold in shift mode at the fast corner on both
-  releases, and release 2.2's ``clk_bx`` insertion is over its limit
-  (``signoff/pending``). The antenna net and the flat shift hold were
-  mended later in the top's ECO stage (``partition_pin_antennas.rst``,
-  ``partition_clock_balance.rst``).
+- Release 1.3's utilization is over the window (53.90%, ``signoff/pending``).
+  Its cells need about 295 rows at 52% against the 284 that its locked
+  outline allows.
+- Mutant survivor 91 needs a bench that loads the lost count of a
+  non-overlapping ended window.
+- Found while testing, not mended: a flushed head that waits for credit
+  holds the release at the clear's emptying point, so the buffers can fill
+  and stop the merges although that trigger needs none of their words; and
+  the frame builder's skid register takes one word during a link reset, so
+  one partition regains a credit.
 - Not run: the locked bench at staging depth 3 beyond the runs above, an
   equivalence run of the partition's RTL against ECO 2's, and any
   simulation of the restore limit with Poppy.

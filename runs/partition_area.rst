@@ -119,13 +119,13 @@ tree stage, or to the final database. Area is standard cells without fill.
    * - and cells by reach, hold mended end by end
      - 663,307
      - 52.79%
-   * - commit 2818484 (with 54af12b)
+   * - commit 4bd333a (with 8394ff8)
      - 663,243
      - 52.79%, but the top's shift hold on ``p*_mx_ack`` missed by 0.195 ns
    * - acknowledges through ``sg13g2_dlygate4sd2_1``
      - 667,853
      - 53.16%
-   * - commit 581cbac, acknowledges through ``sg13g2_dlygate4sd3_1``
+   * - commit d68f572, acknowledges through ``sg13g2_dlygate4sd3_1``
      - 666,338
      - 53.03%
 
@@ -146,9 +146,9 @@ budget check also counts the 256 delay cells at the acknowledges.
 
    * - Figure
      - 1.3 before
-     - 1.3, 581cbac
+     - 1.3, d68f572
      - 2.2 before
-     - 2.2, 581cbac
+     - 2.2, d68f572
    * - Utilization
      - 53.70%
      - 53.03%
@@ -220,9 +220,14 @@ Open
 ----
 
 Release 1.3's partition is still 0.03% over the window, and the placement
-noise above is larger than that. The buffered variant (commit 2818484)
+noise above is larger than that. The buffered variant (commit 4bd333a)
 met the window at 52.79% but breaks the top, so it is not used. The flow
 change applies to every product that uses the partition's scripts; releases
 1.0, 1.1 and 2.0 were not laid out again with it. The crosstalk report that
 chose the wide-net cells is the layout tool's own estimate, which sign-off
 does not check. Whole sign-off was not run on either level.
+
+These runs were made on the RTL before ECO 3's stamp mend. With it, which
+adds 7,525 um2 of synthesized area to release 1.3's partition, release 1.3
+routes at 53.90% and release 2.2 at 51.37% in the same flow
+(``eco3.rst``).

@@ -34,19 +34,19 @@ eoc_partition_eco1,wire_length_um,1.8382e+06
 eoc_partition_eco3,bench_column_hits_per_1000_cycles,248
 eoc_partition_eco3,bench_link_words_per_1000_cycles,500
 eoc_partition_eco3,bench_partition_hits_per_1000_cycles,1998
-eoc_partition_eco3,cell_area_um2,674757
+eoc_partition_eco3,cell_area_um2,677263
 eoc_partition_eco3,core_area_um2,1.55772e+06
 eoc_partition_eco3,die_area_um2,1.57907e+06
 eoc_partition_eco3,excepted_endpoints,2
 eoc_partition_eco3,exceptions,9
-eoc_partition_eco3,hold_slack_ns,0.141148
+eoc_partition_eco3,hold_slack_ns,0.09755
 eoc_partition_eco3,max_delays_ns,8
 eoc_partition_eco3,period_ns,8.474
-eoc_partition_eco3,power_mw,37.7375
-eoc_partition_eco3,setup_slack_ns,1.40615
-eoc_partition_eco3,synth_cells,34330
-eoc_partition_eco3,timed_endpoints,56177
-eoc_partition_eco3,wire_length_um,1.84318e+06
+eoc_partition_eco3,power_mw,38.3683
+eoc_partition_eco3,setup_slack_ns,0.927828
+eoc_partition_eco3,synth_cells,34877
+eoc_partition_eco3,timed_endpoints,56645
+eoc_partition_eco3,wire_length_um,1.89854e+06
 eoc_partition_g140,bench_column_hits_per_1000_cycles,248
 eoc_partition_g140,bench_link_words_per_1000_cycles,500
 eoc_partition_g140,bench_partition_hits_per_1000_cycles,1998
@@ -82,19 +82,19 @@ eoc_partition_g140_eco2,wire_length_um,1.85571e+06
 eoc_partition_g140_eco3,bench_column_hits_per_1000_cycles,248
 eoc_partition_g140_eco3,bench_link_words_per_1000_cycles,500
 eoc_partition_g140_eco3,bench_partition_hits_per_1000_cycles,1998
-eoc_partition_g140_eco3,cell_area_um2,677071
-eoc_partition_g140_eco3,core_area_um2,1.60708e+06
-eoc_partition_g140_eco3,die_area_um2,1.62876e+06
+eoc_partition_g140_eco3,cell_area_um2,679373
+eoc_partition_g140_eco3,core_area_um2,1.62354e+06
+eoc_partition_g140_eco3,die_area_um2,1.64532e+06
 eoc_partition_g140_eco3,excepted_endpoints,2
 eoc_partition_g140_eco3,exceptions,9
-eoc_partition_g140_eco3,hold_slack_ns,0.126073
+eoc_partition_g140_eco3,hold_slack_ns,0.09393
 eoc_partition_g140_eco3,max_delays_ns,7
 eoc_partition_g140_eco3,period_ns,7.142
-eoc_partition_g140_eco3,power_mw,44.3336
-eoc_partition_g140_eco3,setup_slack_ns,0.337979
-eoc_partition_g140_eco3,synth_cells,35481
-eoc_partition_g140_eco3,timed_endpoints,56177
-eoc_partition_g140_eco3,wire_length_um,1.83972e+06
+eoc_partition_g140_eco3,power_mw,44.385
+eoc_partition_g140_eco3,setup_slack_ns,0.265308
+eoc_partition_g140_eco3,synth_cells,36126
+eoc_partition_g140_eco3,timed_endpoints,56645
+eoc_partition_g140_eco3,wire_length_um,1.89894e+06
 eoc_top,bench_column_hits_per_1000_cycles,248
 eoc_top,bench_link_words_per_1000_cycles,500
 eoc_top,bench_partition_hits_per_1000_cycles,1998
@@ -130,19 +130,19 @@ eoc_top_eco1,wire_length_um,1.2701e+06
 eoc_top_eco3,bench_column_hits_per_1000_cycles,248
 eoc_top_eco3,bench_link_words_per_1000_cycles,500
 eoc_top_eco3,bench_partition_hits_per_1000_cycles,1998
-eoc_top_eco3,cell_area_um2,210913
+eoc_top_eco3,cell_area_um2,214395
 eoc_top_eco3,core_area_um2,1.17902e+07
 eoc_top_eco3,die_area_um2,1.18543e+07
 eoc_top_eco3,excepted_endpoints,316
 eoc_top_eco3,exceptions,21
-eoc_top_eco3,hold_slack_ns,0.127463
+eoc_top_eco3,hold_slack_ns,0.128712
 eoc_top_eco3,max_delays_ns,8
 eoc_top_eco3,period_ns,8.474
-eoc_top_eco3,power_mw,164.496
-eoc_top_eco3,setup_slack_ns,0.748198
+eoc_top_eco3,power_mw,166.921
+eoc_top_eco3,setup_slack_ns,0.422352
 eoc_top_eco3,synth_cells,7800
 eoc_top_eco3,timed_endpoints,29638
-eoc_top_eco3,wire_length_um,1.23325e+06
+eoc_top_eco3,wire_length_um,1.2474e+06
 eoc_top_g140,bench_column_hits_per_1000_cycles,248
 eoc_top_g140,bench_link_words_per_1000_cycles,500
 eoc_top_g140,bench_partition_hits_per_1000_cycles,1998
@@ -178,16 +178,16 @@ eoc_top_g140_eco2,wire_length_um,1.24922e+06
 eoc_top_g140_eco3,bench_column_hits_per_1000_cycles,248
 eoc_top_g140_eco3,bench_link_words_per_1000_cycles,500
 eoc_top_g140_eco3,bench_partition_hits_per_1000_cycles,1998
-eoc_top_g140_eco3,cell_area_um2,210318
-eoc_top_g140_eco3,core_area_um2,1.20377e+07
-eoc_top_g140_eco3,die_area_um2,1.21022e+07
+eoc_top_g140_eco3,cell_area_um2,213466
+eoc_top_g140_eco3,core_area_um2,1.21052e+07
+eoc_top_g140_eco3,die_area_um2,1.21698e+07
 eoc_top_g140_eco3,excepted_endpoints,316
 eoc_top_g140_eco3,exceptions,21
-eoc_top_g140_eco3,hold_slack_ns,0.015455
+eoc_top_g140_eco3,hold_slack_ns,0.138607
 eoc_top_g140_eco3,max_delays_ns,7
 eoc_top_g140_eco3,period_ns,7.142
-eoc_top_g140_eco3,power_mw,192.499
-eoc_top_g140_eco3,setup_slack_ns,0.521577
+eoc_top_g140_eco3,power_mw,192.515
+eoc_top_g140_eco3,setup_slack_ns,0.843276
 eoc_top_g140_eco3,synth_cells,7734
 eoc_top_g140_eco3,timed_endpoints,29638
-eoc_top_g140_eco3,wire_length_um,1.22155e+06
+eoc_top_g140_eco3,wire_length_um,1.24084e+06

@@ -13,76 +13,69 @@ clock at 118 MHz at the slow corner (1.08 V, 125 C), and release 2.2, the
 speed grade G140, at 140 MHz, which lifts a double column's cap from 29.5
 to 35 Mhits/s. Both carry ECO 1, ECO 2 (an untruncated trigger sends every
 hit it owes when a latency buffer fills) and ECO 3 (clears, resets of one
-domain, settings changed between triggers, lost counts and reset
-crossings), and both are laid out afresh, with a Metal5 grid over the
-partition's rows (`runs/eco3.rst`, `runs/partition_grid.rst`).
+domain, settings changed between triggers, lost counts, reset crossings,
+and stamps compared with a ninth bit so that a hit that waited long is
+never taken for a later one), and both are laid out afresh, with a Metal5
+grid over the partition's rows (`runs/eco3.rst`, `runs/partition_grid.rst`).
 
 ![eoc_top of release 2.2 after routing: four partitions along the north edge, the monitor keep-out on the south edge, the frame builder and derandomizer SRAMs in the east band](doc/images/eoc_top_g140_eco3.png)
 
-The block is **not signed off** as a whole. Both partitions end SIGNOFF
-PASS. Release 2.2's top ended its recorded run SIGNOFF OPEN on the two items
-that the sign-off command cannot judge at a top, and release 1.3's top
-failed on one antenna net into a partition input as well. The top's ECO
-stage now buffers the partitions' inputs at their pins and balances the
-partitions' clocks: sign-off's antenna and timing groups pass on both tops,
-and flat timing across both levels meets hold in every mode, but the whole
-sign-off has not been run again on these layouts
-(`runs/partition_pin_antennas.rst`, `runs/partition_clock_balance.rst`).
-Release 2.2's `clk_bx` insertion is 37 ps over its limit. Release 1.3's partition routes at
-53.70%, over the 51% to 53% utilization window, in the 284 rows that its
-locked outline of 1,580,000 um2 allows; its cells need about 290 rows at
-52%. Neither release has been
-made from a clean checkout yet. The 3,300 matrix ports meet the partitions'
-pins by abutment, so they have no top-level wire to extract and their port
-buffers sit inside the partitions; the floorplan check (`pins:sides`) and
-the partition's own items stand in. `signoff/pending` lists every open item
+The block is **not signed off** as a whole. Both releases' partitions end
+SIGNOFF PASS, and both tops end SIGNOFF OPEN on the two items that the
+sign-off command cannot judge at a top: the 3,300 matrix ports meet the
+partitions' pins by abutment, so they have no top-level wire to extract and
+their port buffers sit inside the partitions, where the floorplan check
+(`pins:sides`) and the partition's own items stand in. Every own check
+passes on release 2.2. Release 1.3's partition routes at **53.90%**, over
+the 51% to 53% utilization window, in the 284 rows that its locked outline
+of 1,580,000 um2 allows: the stamp mend added 7,525 um2 of synthesized
+area, and its cells would need about 295 rows at 52%. Neither release has
+been made from a clean checkout yet. `signoff/pending` lists every open item
 with its reason. The earlier releases (1.1, 2.0, 2.1 and the unfinished
 1.2) and their records are described in `doc/release.rst` and `runs/`, and
 are built at commit 658b32c.
 
 ## Targets and results
 
-Figures come from the sign-off runs (`--record`) and `make eco3-checks
-g140-eco3-checks` on the layouts that `make eco3-layout g140-eco3-layout`
-built from commit cbe1a75 with the top's ECO stage of the commit after it,
-in a working build folder, not from a clean checkout (`runs/eco3.rst`). The
-tops' setup, hold and antenna figures, flat timing, the clock trees and the
-top's hold buffers come from the top's later ECO stage (commit f65fbbd), with
-sign-off's antenna and timing groups alone and the own checks
-(`runs/partition_clock_balance.rst`).
+Figures come from the sign-off runs (`--record`, `runs/signoff.csv`) and
+`make eco3-checks g140-eco3-checks` on the layouts that `make eco3-layout
+g140-eco3-layout` built from commit 61963db's flow and RTL (later commits
+change only benches, sign-off configurations and documents), in a working
+build folder, not from a clean checkout (`runs/eco3.rst`).
 
 | Target | Specification | Release 1.3, 118 MHz | Release 2.2, 140 MHz | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | partition PASS; top FAIL on one antenna net, OPEN on the two tool rows, in its recorded run | partition PASS; top OPEN on the two tool rows alone | `signoff run` |
-| Setup at slow | WNS >= 0 at 8.474 / 7.142 ns | partition +1.406 ns, top +0.750 ns | partition +0.338 ns, top +0.518 ns | sign-off `slack` |
-| Hold, func/shift/capture, slow and fast | >= 0 | partition +0.141 ns, top +0.127 ns | partition +0.126 ns, top +0.134 ns | sign-off `slack` |
-| Flat timing across both levels, every mode, slow and fast | >= 0 | setup +0.754 ns; hold +0.064 ns (shift fast) | setup +0.338 ns; hold +0.035 ns (func fast), +0.039 ns in shift fast | own checks |
-| Antenna ratio at the top | <= 200 | within (203.91 on one net into a partition input before) | within | sign-off `antenna` |
+| Sign-off verdict | SIGNOFF PASS | partition PASS; top OPEN on the two tool rows | partition PASS; top OPEN on the two tool rows | `signoff run` |
+| Setup at slow | WNS >= 0 at 8.474 / 7.142 ns | partition +0.928 ns, top +0.422 ns | partition +0.265 ns, top +0.843 ns | sign-off `slack` |
+| Hold, func/shift/capture, slow and fast | >= 0 | partition +0.098 ns, top +0.129 ns | partition +0.094 ns, top +0.139 ns | sign-off `slack` |
+| Flat timing across both levels, every mode, slow and fast | >= 0 | setup +0.434 ns; hold +0.058 ns (func fast), +0.098 ns in shift fast | setup +0.263 ns; hold +0.094 ns | own checks |
+| Antenna ratio | <= 200 | within at both levels | within at both levels | sign-off `antenna` |
 | Saturated partition, reset settings, one trigger | every in-window hit, not truncated | passes | passes | sign-off `bench` |
 | Partition / column / link rate per 1000 cycles | >= 1980 / 248 / 495 | 1998 / 248 / 500 | 1998 / 248 / 500 | bench `test=workload` |
-| Mutants caught, partition (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 27 of 30 / 19 of 20 | sign-off `mutants` |
-| Mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | sign-off `mutants` |
-| Coverage, lines / branches, top | 90% / 90% | 99.7% / 98.1% | 99.7% / 98.1% | sign-off `coverage` |
-| Cells at synthesis, partition / top | at most 1.5 x 32,000 / 1.5 x 22,000 | 34,330 / 7,800 | 35,481 / 7,734 | sign-off `size` |
-| Partition outline | at most 1,580,000 / 1,660,000 um2 | 1460.64 x 1081.08 um, 1,579,069 um2 (284 rows) | 1460.64 x 1115.10 um, 1,628,760 um2 (293 rows) | sign-off `goals` |
-| Top outline | at most 11,860,000 / 12,230,000 um2 | 5962.08 x 1988.28 um | 5962.08 x 2029.86 um | sign-off `goals` |
-| Utilization in the partition | 52%, routed within 51% to 53% | **53.70%** | 51.85% | own checks |
+| Mutants caught, partition (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | sign-off `mutants` |
+| Mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 | sign-off `mutants` |
+| Coverage, lines / branches, partition and top | 90% / 90% | 99.8% / 98.5% and 99.9% / 98.6% | 99.8% / 98.5% and 99.9% / 98.6% | sign-off `coverage` |
+| Cells at synthesis, partition / top | at most 1.5 x 32,000 / 1.5 x 22,000 | 34,877 / 7,800 | 36,126 / 7,734 | sign-off `size` |
+| Partition outline | at most 1,580,000 / 1,660,000 um2 | 1460.64 x 1081.08 um, 1,579,069 um2 (284 rows) | 1460.64 x 1126.44 um, 1,645,323 um2 (296 rows) | sign-off `goals` |
+| Top outline | at most 11,860,000 / 12,230,000 um2 | 5962.08 x 1988.28 um | 5962.08 x 2041.20 um | sign-off `goals` |
+| Utilization in the partition | 52%, routed within 51% to 53% | **53.90%** | 51.37% | own checks |
 | Channels between partitions | <= 40 um | 39.84 um | 39.84 um | own checks |
-| `clk_ro` insertion / skew over both levels | <= 5.1 / 0.6 ns | 3.300 / 0.425 ns at slow | 3.554 / 0.412 ns at slow | own checks |
-| `clk_bx` insertion / skew | <= 2.7 / 0.5 ns | 2.412 / 0.193 ns | **2.737** / 0.210 ns | own checks |
-| `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 2.091 / 0.165 ns | 2.094 / 0.098 ns | own checks |
-| Hold-buffer area per level | < 8% | 0.98% partition, 1.11% top | 0.96% partition, 1.46% top | own checks |
-| Static IR drop per rail and level | <= 1.5% | partition 0.06%, top 1.06% | partition 0.08%, top 1.27% | sign-off `ir` |
-| Power in the workload, whole block | recorded | 164.5 mW | 192.5 mW | sign-off `power` |
+| `clk_ro` insertion / skew over both levels | <= 5.1 / 0.6 ns | 3.440 / 0.413 ns at slow | 3.042 / 0.600 ns at slow | own checks |
+| `clk_bx` insertion / skew | <= 2.7 / 0.5 ns | 2.560 / 0.184 ns | 1.991 / 0.174 ns | own checks |
+| `clk_link` insertion / skew | <= 2.7 / 0.5 ns | 1.970 / 0.190 ns | 2.094 / 0.168 ns | own checks |
+| Hold-buffer area per level | < 8% | 0.83% partition, 1.36% top | 0.74% partition, 1.39% top | own checks |
+| Static IR drop per rail and level | <= 1.5% | partition 0.05%, top 1.08% | partition 0.07%, top 1.28% | sign-off `ir` |
+| Power in the workload, whole block | recorded | 166.9 mW | 192.5 mW | sign-off `power` |
 | DRC and LVS | clean | clean at both levels | clean at both levels | sign-off `drc`, `lvs` |
 | Scan shift through every chain | every bit out after its chain length | 24 chains pass | 24 chains pass | own checks |
 | No unknown output after reset (four-state) | none | none in 20,800 samples | none in 20,800 samples | own checks |
 | Reset crossings | none | none | none | `make rdc-check` |
 
 Figures in bold miss their target; `signoff/pending` gives each with its
-cause. The top's DRC leaves out the kit's extra rules, as a release run of a
-design of this size does. The hand-off views and their comparison with flat
-timing have not been built for these releases yet.
+cause. Release 2.2's `clk_ro` skew over both levels meets its limit with no
+margin. The top's DRC leaves out the kit's extra rules, as a release run of
+a design of this size does. The hand-off views and their comparison with flat timing have not been
+built for these layouts yet.
 
 ## Using the repository
 
@@ -98,8 +91,8 @@ It runs, on both releases, the locked testbench through the sign-off
 command (with coverage and mutants on release 1.3's top), the partition's
 flow through scan stitching with equivalence of the placed partition and
 its RTL, the early sign-off of both levels, the regression and scan-rate
-benches, ECO 2's completeness runs, ECO 3's clear and matching runs
-(`make eco3-clear`, `make eco3-match`), and the reset-crossing check
+benches, ECO 2's completeness runs, ECO 3's clear, matching and pointer
+runs (`make eco3-clear`, `make eco3-match`, `make eco3-pointer`), and the reset-crossing check
 (`make rdc-check`, plan section "Reset crossings"), which must also fail
 on releases 1.2 and 2.1. It runs the floorplan and scan check on release
 2.2's placed partition, and every own check's bad cases.
@@ -145,7 +138,7 @@ The project needs:
 | `flow/` | layout stages, from floorplan to GDS and hand-off views; `flow/eco/` the ECO stages of earlier releases |
 | `eco/` | ECO 1, ECO 2 and ECO 3: patches of the RTL, model and bench, applied by make to copies in `build/`, their make includes (`eco3.mk` lays out releases 1.3 and 2.2) and a probe |
 | `g140/` | the speed grade G140: its make include, clock patch, the probes of its function and the proposed fixes of its known losses |
-| `tests/` | the regression and scan-rate benches, the fault bench, ECO 2's completeness bench and ECO 3's clear and matching benches, and the cases that each own check must reject |
+| `tests/` | the regression and scan-rate benches, the fault bench, ECO 2's completeness bench and ECO 3's clear, matching and pointer benches, and the cases that each own check must reject |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | plan, interface specification, integration notes, design review, release note |
