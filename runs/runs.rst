@@ -533,3 +533,21 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 211,434, 209,550
      - ``clk_bx_lag.rst``
+   * - eoc_partition
+     - sign-off, releases 1.3 and 2.2 with the stamp mend (1.3 then 2.2)
+     - +0.928, +0.265
+     - 0
+     - +0.098, +0.094
+     - n/a
+     - 0
+     - 677,214, 679,221
+     - ``eco3.rst``
+   * - eoc_top
+     - sign-off, releases 1.3 and 2.2 with the stamp mend (1.3 then 2.2)
+     - +0.422, +0.843
+     - 0
+     - +0.129, +0.139
+     - n/a
+     - 0
+     - 214,395, 213,466
+     - ``eco3.rst``
