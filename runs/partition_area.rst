@@ -1,5 +1,5 @@
 Partition area: wide nets, port cells and hold padding
-=====================================================
+======================================================
 
 Release 1.3's partition came out at 53.70% of its 284 rows, over the 51%
 to 53% window, while its setup slack at sign-off was +1.406 ns. The rows
