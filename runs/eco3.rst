@@ -308,7 +308,8 @@ through ``in_previous``). The first top runs stopped in
 ``mutants``, because the matching bench reads ``eoc_top``'s hit port by
 hierarchy, which the mutant netlists do not keep; it now runs at the
 partitions only. Every own check passes on release 2.2, and on release 1.3
-all but utilization. The hand-off views were not built for these layouts.
+all but utilization. The hand-off views were built from these layouts (``make eco3-handoff
+g140-eco3-handoff``, 30 files each, manifests naming commit 9b7cba5).
 
 Open
 ----

@@ -74,8 +74,13 @@ build folder, not from a clean checkout (`runs/eco3.rst`).
 Figures in bold miss their target; `signoff/pending` gives each with its
 cause. Release 2.2's `clk_ro` skew over both levels meets its limit with no
 margin. The top's DRC leaves out the kit's extra rules, as a release run of
-a design of this size does. The hand-off views and their comparison with flat timing have not been
-built for these layouts yet.
+a design of this size does. The hand-off views (`make eco3-handoff g140-eco3-handoff`, 30 files each)
+were built from these layouts in the working build at commit 9b7cba5. The
+top timed over the partition's Liberty reads within 0.054 ns of flat
+timing's setup and 0.032 ns of its hold on release 1.3. On release 2.2 it
+reads 0.503 ns more setup slack in functional mode at slow, because the
+worst flat path lies inside a partition, and 0.159 ns less hold slack in
+shift mode at slow (`build/*/handoff/reports/abstract_comparison.txt`).
 
 ## Using the repository
 
