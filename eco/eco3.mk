@@ -5,8 +5,12 @@
 # 2.2 at 7.142 ns on release 2.1's. Included by the Makefile after
 # eco/eco2.mk.
 
+# The restore mend (eco3_restore_rtl.patch) keeps a restore from moving the
+# release pointer forward; it has a patch of its own so that its test can be
+# shown failing on the copies without it.
 ECO3_RTL_PATCH := $(wildcard eco/eco3_rtl.patch)
-ECO3_PATCHES := $(ECO2_PATCHES) $(ECO3_RTL_PATCH)
+ECO3_RESTORE_PATCH := eco/eco3_restore_rtl.patch
+ECO3_PATCHES := $(ECO2_PATCHES) $(ECO3_RTL_PATCH) $(ECO3_RESTORE_PATCH)
 ECO3_SOURCES = $(ECO2_SOURCES)
 
 # release 1.3
@@ -24,6 +28,19 @@ G140_ECO3_COPY_PATCHES := $(G140_PATCHES) $(ECO3_PATCHES)
 
 $(G140_ECO3)/design.json: $(call content,$(G140_ECO3_COPY_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
 	python3 eco/copy_sources.py $(G140_ECO3_SRC) $(G140_ECO3_COPY_PATCHES)
+
+# releases 1.3 and 2.2 without the restore mend, on which its test fails
+# (eco3-restore-before, kept out of CI)
+ECO3_UNMENDED := build/eco3_unmended
+G140_ECO3_UNMENDED := build/g140_eco3_unmended
+ECO3_UNMENDED_PATCHES := $(filter-out $(ECO3_RESTORE_PATCH),$(ECO3_COPY_PATCHES))
+G140_ECO3_UNMENDED_PATCHES := $(filter-out $(ECO3_RESTORE_PATCH),$(G140_ECO3_COPY_PATCHES))
+
+$(ECO3_UNMENDED)/design.json: $(call content,$(ECO3_UNMENDED_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
+	python3 eco/copy_sources.py $(ECO3_UNMENDED)/src $(ECO3_UNMENDED_PATCHES)
+
+$(G140_ECO3_UNMENDED)/design.json: $(call content,$(G140_ECO3_UNMENDED_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
+	python3 eco/copy_sources.py $(G140_ECO3_UNMENDED)/src $(G140_ECO3_UNMENDED_PATCHES)
 
 # ECO 3's runs: clears, resets and settings (eoc_clear_tb) and where each
 # hit goes (eoc_match_tb), at both staging depths
