@@ -74,5 +74,5 @@ figure = "bench_column_hits_per_1000_cycles"
 min = 248
 
 [[goal]]
-figure = "die_area_um2"           # outline at 52% utilization outside the SRAMs: 1460.64 x 1073.52 um, and two rows
-max = 1580000
+figure = "die_area_um2"           # 1460.64 um wide, at most 298 rows as in the grade, for ECO 3's cells at 52%: 1460.64 x 1134.00 um
+max = 1660000

@@ -110,5 +110,5 @@ figure = "bench_link_words_per_1000_cycles"
 min = 495
 
 [[goal]]
-figure = "die_area_um2"           # four partitions, three 39.84 um channels, 3:1: 5962.08 x 1988.28 um
-max = 11860000
+figure = "die_area_um2"           # four partitions, three 39.84 um channels, partitions at most 298 rows: 5962.08 x 2048.76 um
+max = 12230000

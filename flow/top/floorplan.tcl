@@ -32,7 +32,7 @@ set partition_height [expr {[$partition getHeight] / 1e3}]
 set die_width [expr {4 * $partition_width + 3 * $channel_width}]
 set rows [expr {int(ceil($die_width / $aspect_ratio / $row_height))}]
 set die_height [expr {$rows * $row_height}]
-# A speed grade whose partitions grew keeps its release's height over them.
+# A product whose partitions grew keeps release 1.1's height over them.
 if {[info exists height_over_partition]} {
   set die_height [expr {$partition_height + $height_over_partition}]
 }
