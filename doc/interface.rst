@@ -541,8 +541,9 @@ furthest word that the scan of an ended trigger reached, because that scan
 may have sent the words before it. Where the note lies further back, or
 the words may have been written over, the scan starts at that word or at
 the release pointer and the trigger's end word carries the truncated bit,
-whatever the scan finds. At the full write rate 507 words take about 172
-crossings at 8.474 ns and 145 at 7.142 ns.
+whatever the scan finds. The same holds for each later trigger whose note
+still lies behind the release pointer. At the full write rate 507 words
+take about 172 crossings at 8.474 ns and 145 at 7.142 ns.
 
 Scan cost
 ~~~~~~~~~
@@ -725,14 +726,13 @@ Resets of one domain
        buffered hits, open triggers and frames are lost, a configuration
        packet that completes during the reset is not written, and the frame
        number restarts at 0. Lost counts after the release cover only
-       windows of triggers accepted after it. The latency buffers take no
-       word until the first crossing after the release has arrived, so hits
-       granted at once wait in the staging buffers for up to about 4
-       crossings. The link finishes the word it is sending, can send up to
-       two words already queued, and then sends idle words, so a frame on
-       the link can end without its trailer. Crossing entries made during
-       the reset are dropped, and ``bx_now`` resumes from the next entry's
-       count.
+       windows of triggers accepted after it. The partitions grant nothing
+       until the first crossing after the release has arrived, so requests
+       wait in the matrix for up to about 4 crossings. The link finishes
+       the word it is sending, can send up to two words already queued, and
+       then sends idle words, so a frame on the link can end without its
+       trailer. Crossing entries made during the reset are dropped, and
+       ``bx_now`` resumes from the next entry's count.
    * - ``rst_link_n``
      - The link sends idle words (all lanes low), and the derandomizer's
        read side restarts at once. Its write side takes the reset through a
