@@ -1,11 +1,15 @@
 # Clear, clk_bx reset and LATENCY raise tests at the ports of eoc_top.
-# Included from eco/eco2.mk, after the copies' rules.
+# Included from eco/eco3.mk, after the copies' rules.
 #
 # eoc_clear_tb runs each test at the clk_ro period of the copy that it is
 # built on, and every copy is built at staging depths 2 and 3. The tests fail
-# on releases 1.2 and 2.1 (eco3-clear-before, kept out of CI) and must pass on
+# on releases 1.2 and 2.1 (eco3-clear-before, kept out of CI), where
+# latency_raise_later fails because its trigger A ends untruncated without a
+# hit of its window. latency_raise_later also fails on releases 1.3 and 2.2
+# without the restore mend (eco3-restore-before, also kept out of CI), because
+# the later trigger B ends truncated without its hits. Every test must pass on
 # the ECO 3 copies (eco3-clear), whose folders ECO3 and G140_ECO3 name.
-CLEAR_TESTS := clear_full_rate reset_bx_full_rate reset_bx_open latency_raise latency_raise_deep
+CLEAR_TESTS := clear_full_rate reset_bx_full_rate reset_bx_open latency_raise latency_raise_deep latency_raise_later
 CLEAR_DEPTHS := 2 3
 CLEAR_JOBS := 2
 CLEAR_BUILD_JOBS := 3
@@ -58,6 +62,20 @@ eco3-clear-before-eco2: $(ECO2)/design.json
 
 eco3-clear-before-g140-eco2: $(G140_ECO2)/design.json
 	$(call clear_tests,$(G140_ECO2))
+
+# latency_raise_later on releases 1.3 and 2.2 without the restore mend;
+# expected to fail. Both copies run even when the first fails.
+.PHONY: eco3-restore-before eco3-restore-before-eco3 eco3-restore-before-g140-eco3
+eco3-restore-before:
+	$(MAKE) --no-print-directory -k eco3-restore-before-eco3 eco3-restore-before-g140-eco3
+
+eco3-restore-before-eco3: CLEAR_TESTS := latency_raise_later
+eco3-restore-before-eco3: $(ECO3_UNMENDED)/design.json
+	$(call clear_tests,$(ECO3_UNMENDED))
+
+eco3-restore-before-g140-eco3: CLEAR_TESTS := latency_raise_later
+eco3-restore-before-g140-eco3: $(G140_ECO3_UNMENDED)/design.json
+	$(call clear_tests,$(G140_ECO3_UNMENDED))
 
 # The ECO 3 copies at 8.474 and 7.142 ns; every test must pass. The copies'
 # own rules make them. Their folders are read when the recipe runs, so the

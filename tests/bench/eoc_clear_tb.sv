@@ -225,6 +225,7 @@ module eoc_clear_tb;
       "reset_bx_open": run_reset_bx_open();
       "latency_raise": run_latency_raise(20, 87, 100, 87, 39, 223, 0);
       "latency_raise_deep": run_latency_raise(100, 87, 140, 47, 40, 140, 1);
+      "latency_raise_later": run_latency_raise_later();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
@@ -511,6 +512,104 @@ module eoc_clear_tb;
       end
     end
     $display("%s: %0d timely hits missing from untruncated end words", test_name, unsent);
+    stop_all();
+    wait_frames(300);
+    wait_link_quiet(200);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // a later trigger after a restore
+
+  // LATENCY 100, WINDOW 8, SETTLE 56 and AGE_LIMIT 47 under 0.8 hits per 1000
+  // region-crossings on every double column, with 4 directed hits in every
+  // partition stamped 206 and 207. Trigger Y at count 248 ends and its frame
+  // leaves, LATENCY goes to 140, and trigger A follows at count 33, 5
+  // crossings after the last data symbol. A's window starts before Y's scan
+  // had ended, so A may end truncated. Trigger B at count 90 selects stamps
+  // 206 to 213, whose words lie after the release pointer of A's start and
+  // before the furthest word that Y's scan reached. A restore that moved the
+  // release pointer forward to that word left B's note behind it, and B ended
+  // truncated without those hits. B must end untruncated with every timely
+  // hit of its window.
+  localparam int LATER_ROUNDS = 3;
+  localparam real LATER_HITS_PER_1000 = 0.8;
+  localparam int LATER_FIRST = -8;
+  localparam int LATER_RESTORE = 33;
+  localparam int LATER_TRIGGER = 90;
+  localparam int LATER_SETTING_GAP = 5;
+  int later_stamp_offsets [2] = '{0, 1};
+
+  task automatic run_latency_raise_later();
+    int unsent;
+    int rate;
+    rule_group = "complete_untruncated";
+    rule_text = "a trigger with unchanged settings after a restore ends untruncated and sends every timely hit of its window";
+    startup();
+    truncation_allowed = 1;
+    configure_from_reset(100, 8, 56, 47);
+    rate = int'(LATER_HITS_PER_1000 * 65536.0 * period_ro / (1000.0 * 25.0));
+    set_all_rates(rate);
+    $display("%0d hits per 65536 region-cycles", rate);
+    unsent = 0;
+    for (int round = 0; round < LATER_ROUNDS; round++) begin
+      int base;
+      int first;
+      int restore;
+      int later;
+      int last_symbol;
+      int write_start;
+      base = 256 * (round + 1);
+      truncation_allowed = 1;
+
+      // directed hits in B's window, columns of both merges
+      foreach (later_stamp_offsets[i]) begin
+        int stamp;
+        stamp = base + LATER_TRIGGER - 140 + later_stamp_offsets[i];
+        wait_crossing(stamp + 1);
+        wait_cycles(1);
+        for (int p = 0; p < 4; p++) begin
+          hit(p, 2 * i + round % 2, (5 * i + p) % 16, i, (stamp + p) % 64);
+          hit(p, 8 + 2 * i + round % 2, (7 * i + p + 3) % 16, i + 1, (stamp + p + 9) % 64);
+        end
+      end
+
+      // Y, then LATENCY 140 with no trigger open
+      wait_crossing(base + LATER_FIRST);
+      first = triggers.size();
+      send_trigger();
+      wait_frames(100);
+      write_start = base + LATER_RESTORE - LATER_SETTING_GAP - 12;
+      expect_true("scenario", crossing < write_start && unresolved_triggers() == 0,
+                  $sformatf("round %0d: Y's frame was not out by count %0d", round, write_start & 255));
+      wait_crossing(write_start);
+      write_setting(4, 140, last_symbol);
+
+      // A and B
+      wait_crossing(base + LATER_RESTORE);
+      restore = triggers.size();
+      send_trigger();
+      expect_true("scenario", triggers[restore].abs_crossing - last_symbol == LATER_SETTING_GAP,
+                  $sformatf("round %0d: A came %0d crossings after the last data symbol", round,
+                            triggers[restore].abs_crossing - last_symbol));
+
+      // B's end words may not carry the truncated bit
+      wait_crossing(base + LATER_TRIGGER);
+      truncation_allowed = 0;
+      later = triggers.size();
+      send_trigger();
+      wait_frames(100);
+      $display("round %0d: Y at count %0d with LATENCY 100, LATENCY 140, A at count %0d and B at count %0d",
+               round, triggers[first].abs_crossing & 255, triggers[restore].abs_crossing & 255,
+               triggers[later].abs_crossing & 255);
+      void'(judge_trigger("restore", restore, 0, 1, $sformatf("round %0d, A", round)));
+      unsent += judge_trigger(rule_group, later, 0, 0, $sformatf("round %0d, B", round));
+
+      // back to LATENCY 100
+      truncation_allowed = 1;
+      write_register(4, 100);
+    end
+    $display("%s: %0d timely hits missing from B's end words", test_name, unsent);
     stop_all();
     wait_frames(300);
     wait_link_quiet(200);
