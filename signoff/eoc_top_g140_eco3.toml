@@ -60,3 +60,11 @@ top = "eoc_pointer_tb"
 timescale = "1ns/1ps"
 files = ["build/g140_eco3/src/model/eoc_model.sv", "build/g140_eco3/src/tb/eoc_stimulus.sv", "build/g140_eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_pointer_tb.sv"]
 plusargs = ["+test=overlap_span", "+test=restore_raise", "+test=lost_share", "+test=clear_in_start", "+test=held_release"]
+
+# A trigger with unchanged settings after a restore, which catches a restore
+# that moves the release pointer forward
+[[extra_bench]]
+top = "eoc_clear_tb"
+timescale = "1ns/1ps"
+files = ["build/g140_eco3/src/model/eoc_model.sv", "build/g140_eco3/src/tb/eoc_stimulus.sv", "build/g140_eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_clear_tb.sv"]
+plusargs = ["+test=latency_raise_later"]
