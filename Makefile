@@ -58,10 +58,10 @@ ci-early:
 	$(SIGNOFF) run signoff/eoc_top_eco3.toml --early $(ECO3_TOP_NETLIST) --out build/ci/top_eco3_early
 	$(SIGNOFF) run signoff/eoc_top_g140_eco3.toml --early $(G140_ECO3_TOP_NETLIST) --out build/ci/top_g140_eco3_early
 
-# Release 1.3's placed partition fails the floorplan check's utilization
-# item (signoff/pending), so the check and its bad cases run on release
-# 2.2's.
+# The floorplan check runs on both products' placed partitions, and its bad
+# cases on release 2.2's.
 ci-checks: checks-bad handoff-bad rdc-check-before
+	$(ECO3_MAKE) flow-check-partition
 	$(G140_ECO3_MAKE) flow-check-partition flow-check-bad
 	$(MAKE) rdc-check RDC_COPY=$(ECO3)
 	$(MAKE) rdc-check RDC_COPY=$(G140_ECO3)
