@@ -319,9 +319,10 @@ Open
   pointer and the restore limit starts without a restore, and a head that
   times out in START can move the limit ahead of unscanned words, which
   only adds truncated bits.
-- Release 1.3's utilization is over the window (53.90%, ``signoff/pending``).
-  Its cells need about 295 rows at 52% against the 284 that its locked
-  outline allows.
+- Release 1.3's utilization is over the window (53.90%). Its cells need
+  about 295 rows at 52% against the 284 that its outline limit allowed.
+  The limit was later raised to 298 rows, in which the partition routes at
+  51.49% (``eco3_restore.rst``).
 - Mutant survivor 91 needs a bench that loads the lost count of a
   non-overlapping ended window.
 - Found while testing, not mended: a flushed head that waits for credit

@@ -230,4 +230,6 @@ does not check. Whole sign-off was not run on either level.
 These runs were made on the RTL before ECO 3's stamp mend. With it, which
 adds 7,525 um2 of synthesized area to release 1.3's partition, release 1.3
 routes at 53.90% and release 2.2 at 51.37% in the same flow
-(``eco3.rst``).
+(``eco3.rst``). The specification's limits then gave release 1.3's
+partition up to 298 rows, and in 295 rows it routes at 51.49%
+(``eco3_restore.rst``).

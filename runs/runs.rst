@@ -551,3 +551,21 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 214,395, 213,466
      - ``eco3.rst``
+   * - eoc_partition
+     - sign-off, releases 1.3 and 2.2 with the restore mend, 295 and 297 rows (1.3 then 2.2); utilization 51.49% and 51.41%
+     - +0.947, +0.241
+     - 0
+     - +0.099, +0.097
+     - n/a
+     - 0
+     - 678,127, 682,719
+     - ``eco3_restore.rst``
+   * - eoc_top
+     - sign-off, releases 1.3 and 2.2 with the restore mend (1.3 then 2.2)
+     - +0.692, +0.567
+     - 0
+     - +0.129, +0.138
+     - n/a
+     - 0
+     - 216,267, 215,585
+     - ``eco3_restore.rst``
