@@ -6,11 +6,14 @@
 # eco/eco2.mk.
 
 # The restore mend (eco3_restore_rtl.patch) keeps a restore from moving the
-# release pointer forward; it has a patch of its own so that its test can be
-# shown failing on the copies without it.
+# release pointer forward, and the record mend (eco3_record_rtl.patch) keeps
+# the ended window that ends latest as the matcher's record. Each has a patch
+# of its own so that its test can be shown failing on the copies without it.
+# The record mend is applied only once its patch exists.
 ECO3_RTL_PATCH := $(wildcard eco/eco3_rtl.patch)
 ECO3_RESTORE_PATCH := eco/eco3_restore_rtl.patch
-ECO3_PATCHES := $(ECO2_PATCHES) $(ECO3_RTL_PATCH) $(ECO3_RESTORE_PATCH)
+ECO3_RECORD_PATCH := eco/eco3_record_rtl.patch
+ECO3_PATCHES := $(ECO2_PATCHES) $(ECO3_RTL_PATCH) $(ECO3_RESTORE_PATCH) $(wildcard $(ECO3_RECORD_PATCH))
 ECO3_SOURCES = $(ECO2_SOURCES)
 
 # release 1.3
@@ -41,6 +44,20 @@ $(ECO3_UNMENDED)/design.json: $(call content,$(ECO3_UNMENDED_PATCHES) eco/copy_s
 
 $(G140_ECO3_UNMENDED)/design.json: $(call content,$(G140_ECO3_UNMENDED_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
 	python3 eco/copy_sources.py $(G140_ECO3_UNMENDED)/src $(G140_ECO3_UNMENDED_PATCHES)
+
+# releases 1.3 and 2.2 without the record mend, on which its test fails
+# (eco3-record-before, kept out of CI). Until the patch exists they are the
+# same as the ECO 3 copies.
+ECO3_PRE_RECORD := build/eco3_pre_record
+G140_ECO3_PRE_RECORD := build/g140_eco3_pre_record
+ECO3_PRE_RECORD_PATCHES := $(filter-out $(ECO3_RECORD_PATCH),$(ECO3_COPY_PATCHES))
+G140_ECO3_PRE_RECORD_PATCHES := $(filter-out $(ECO3_RECORD_PATCH),$(G140_ECO3_COPY_PATCHES))
+
+$(ECO3_PRE_RECORD)/design.json: $(call content,$(ECO3_PRE_RECORD_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
+	python3 eco/copy_sources.py $(ECO3_PRE_RECORD)/src $(ECO3_PRE_RECORD_PATCHES)
+
+$(G140_ECO3_PRE_RECORD)/design.json: $(call content,$(G140_ECO3_PRE_RECORD_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
+	python3 eco/copy_sources.py $(G140_ECO3_PRE_RECORD)/src $(G140_ECO3_PRE_RECORD_PATCHES)
 
 # ECO 3's runs: clears, resets and settings (eoc_clear_tb) and where each
 # hit goes (eoc_match_tb), at both staging depths
