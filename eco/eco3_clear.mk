@@ -7,9 +7,15 @@
 # latency_raise_later fails because its trigger A ends untruncated without a
 # hit of its window. latency_raise_later also fails on releases 1.3 and 2.2
 # without the restore mend (eco3-restore-before, also kept out of CI), because
-# the later trigger B ends truncated without its hits. Every test must pass on
-# the ECO 3 copies (eco3-clear), whose folders ECO3 and G140_ECO3 name.
-CLEAR_TESTS := clear_full_rate reset_bx_full_rate reset_bx_open latency_raise latency_raise_deep latency_raise_later
+# the later trigger B ends truncated without its hits. latency_raise_shared
+# fails on releases 1.3 and 2.2 without the record mend (eco3-record-before,
+# also kept out of CI), because a later trigger B sends again the hits of an
+# ended window that it shares. Every test must pass on the ECO 3 copies
+# (eco3-clear), whose folders ECO3 and G140_ECO3 name. Until the record
+# mend's patch exists those copies lack it, so latency_raise_shared fails
+# there as well.
+CLEAR_TESTS := clear_full_rate reset_bx_full_rate reset_bx_open latency_raise latency_raise_deep latency_raise_later \
+  latency_raise_shared
 CLEAR_DEPTHS := 2 3
 CLEAR_JOBS := 2
 CLEAR_BUILD_JOBS := 3
@@ -76,6 +82,20 @@ eco3-restore-before-eco3: $(ECO3_UNMENDED)/design.json
 eco3-restore-before-g140-eco3: CLEAR_TESTS := latency_raise_later
 eco3-restore-before-g140-eco3: $(G140_ECO3_UNMENDED)/design.json
 	$(call clear_tests,$(G140_ECO3_UNMENDED))
+
+# latency_raise_shared on releases 1.3 and 2.2 without the record mend;
+# expected to fail. Both copies run even when the first fails.
+.PHONY: eco3-record-before eco3-record-before-eco3 eco3-record-before-g140-eco3
+eco3-record-before:
+	$(MAKE) --no-print-directory -k eco3-record-before-eco3 eco3-record-before-g140-eco3
+
+eco3-record-before-eco3: CLEAR_TESTS := latency_raise_shared
+eco3-record-before-eco3: $(ECO3_PRE_RECORD)/design.json
+	$(call clear_tests,$(ECO3_PRE_RECORD))
+
+eco3-record-before-g140-eco3: CLEAR_TESTS := latency_raise_shared
+eco3-record-before-g140-eco3: $(G140_ECO3_PRE_RECORD)/design.json
+	$(call clear_tests,$(G140_ECO3_PRE_RECORD))
 
 # The ECO 3 copies at 8.474 and 7.142 ns; every test must pass. The copies'
 # own rules make them. Their folders are read when the recipe runs, so the

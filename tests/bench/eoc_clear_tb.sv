@@ -14,11 +14,30 @@ module eoc_clear_tb;
   // frame serial (as the model numbers checked frames) of each trigger
   int frame_serial_of [int];
 
+  // words of each trigger's frame and the crossing in which it was whole
+  logic [31:0] frame_words_of [int][$];
+  int frame_crossing_of [int];
+
   function automatic void frame_received(logic [31:0] words[$]);
     int index;
     index = match_trigger(int'(words[0][27:20]));
-    if (index >= 0)
+    if (index >= 0) begin
       frame_serial_of[index] = frames_checked + 1;
+      frame_words_of[index] = words;
+      frame_crossing_of[index] = crossing;
+    end
+  endfunction
+
+  // Hit words of trigger index's frame that carry the hit id
+  function automatic int carried(int index, int id);
+    int count;
+    count = 0;
+    if (!frame_words_of.exists(index))
+      return 0;
+    foreach (frame_words_of[index][w])
+      if (frame_words_of[index][w][31:28] == WORD_HIT && int'(frame_words_of[index][w][27:0]) == hit_key(id))
+        count++;
+    return count;
   endfunction
 
   function automatic bit sent_with(int index, int id);
@@ -226,6 +245,7 @@ module eoc_clear_tb;
       "latency_raise": run_latency_raise(20, 87, 100, 87, 39, 223, 0);
       "latency_raise_deep": run_latency_raise(100, 87, 140, 47, 40, 140, 1);
       "latency_raise_later": run_latency_raise_later();
+      "latency_raise_shared": run_latency_raise_shared();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
@@ -613,6 +633,125 @@ module eoc_clear_tb;
     stop_all();
     wait_frames(300);
     wait_link_quiet(200);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // a later trigger that shares an ended window
+
+  // LATENCY 100, WINDOW 16, SETTLE 56 and AGE_LIMIT 55 with no other load.
+  // One hit stamped 84 in each of double columns 3, 9 and 14 of partition 0
+  // and 9, 10 and 11 of partition 1, and in the same columns one hit stamped
+  // 50 that no window holds. Trigger Y at count 176 selects 76 to 91 and its
+  // frame leaves, LATENCY goes to 140 with the last data symbol in crossing
+  // 195, trigger A at count 200 selects 60 to 75 and trigger B at count 222
+  // selects 82 to 97. A may end truncated, since its note lies behind the
+  // furthest word that Y's scan reached. A ends before Y's window does, so Y
+  // stays the ended window that ends latest, and B must send none of Y's
+  // hits and end untruncated. Case a leaves out the hits stamped 50, so A
+  // starts without a restore. Case b puts A at count 206 (66 to 81, starting
+  // before Y's window and ending inside it) and the extra hits at stamp 70,
+  // in A's window alone. Each case starts from a reset of all three domains.
+  localparam int SHARED_CASES = 3;
+  localparam int SHARED_FIRST = 176;
+  localparam int SHARED_LATER = 222;
+  localparam int SHARED_STAMP = 84;
+  localparam int SHARED_LAST_SYMBOL = 195;
+  localparam int SHARED_HITS = 6;
+  string shared_case_name [SHARED_CASES] = '{"main", "a", "b"};
+  int shared_restore_at [SHARED_CASES] = '{200, 200, 206};
+  int shared_extra_stamp [SHARED_CASES] = '{50, -1, 70};
+  int shared_partition [SHARED_HITS] = '{0, 0, 0, 1, 1, 1};
+  int shared_column [SHARED_HITS] = '{3, 9, 14, 9, 10, 11};
+
+  task automatic run_latency_raise_shared();
+    int resent;
+    rule_group = "sent_once";
+    rule_text = "a hit goes out at most once, and a hit inside the window of a trigger that has ended is not sent again";
+    startup();
+    resent = 0;
+    for (int round = 0; round < SHARED_CASES; round++) begin
+      int base;
+      int first_hit;
+      int first;
+      int restore;
+      int later;
+      int last_symbol;
+      int own [$];
+      int carried_total;
+      string name;
+      base = 256;
+      name = $sformatf("case %s", shared_case_name[round]);
+      if (round > 0)
+        restart();
+      truncation_allowed = 0;
+      configure_from_reset(100, 16, 56, 55);
+      first_hit = hits.size();
+
+      // directed hits, stamp 50 or 70 first
+      if (shared_extra_stamp[round] >= 0) begin
+        wait_crossing(base + shared_extra_stamp[round] + 1);
+        wait_cycles(1);
+        foreach (shared_column[k])
+          hit(shared_partition[k], shared_column[k], (5 * k + 9) % 16, k, (16 * round + 3 * k + 1) % 64);
+      end
+      wait_crossing(base + SHARED_STAMP + 1);
+      wait_cycles(1);
+      foreach (shared_column[k])
+        hit(shared_partition[k], shared_column[k], (5 * k + 2) % 16, k + 8, (16 * round + 3 * k) % 64);
+
+      // Y at LATENCY 100, then LATENCY 140 while its frame leaves
+      wait_crossing(base + SHARED_FIRST);
+      first = triggers.size();
+      send_trigger();
+      wait_crossing(base + SHARED_LAST_SYMBOL - 12);
+      write_setting(4, 140, last_symbol);
+      expect_true("scenario", last_symbol == base + SHARED_LAST_SYMBOL,
+                  $sformatf("%s: last data symbol in crossing %0d", name, last_symbol & 255));
+      expect_true("scenario", frame_crossing_of.exists(first) && frame_crossing_of[first] <= last_symbol,
+                  $sformatf("%s: Y's frame was not out by the last data symbol", name));
+      if (frame_crossing_of.exists(first))
+        $display("%s: Y's frame out in crossing %0d, %0d crossings after Y", name, frame_crossing_of[first] & 255,
+                 frame_crossing_of[first] - triggers[first].abs_crossing);
+
+      // A may end truncated, B may not
+      wait_crossing(base + shared_restore_at[round]);
+      truncation_allowed = 1;
+      restore = triggers.size();
+      send_trigger();
+      truncation_allowed = 0;
+      wait_crossing(base + SHARED_LATER);
+      later = triggers.size();
+      send_trigger();
+      wait_frames(100);
+      $display("%s: Y at count %0d with LATENCY 100, LATENCY 140, A at count %0d and B at count %0d",
+               name, triggers[first].abs_crossing & 255, triggers[restore].abs_crossing & 255,
+               triggers[later].abs_crossing & 255);
+      void'(judge_trigger(rule_group, first, 0, 0, $sformatf("%s, Y", name)));
+      void'(judge_trigger("restore", restore, 0, 1, $sformatf("%s, A", name)));
+      void'(judge_trigger(rule_group, later, 0, 0, $sformatf("%s, B", name)));
+      expect_true("untruncated", triggers[first].truncated_ends == 0,
+                  $sformatf("%s: Y ended truncated (end words of partitions 3 to 0: %b)", name, triggers[first].truncated_ends));
+      expect_true("untruncated", triggers[later].truncated_ends == 0,
+                  $sformatf("%s: B ended truncated (end words of partitions 3 to 0: %b)", name, triggers[later].truncated_ends));
+
+      // Y's own hits, and how many of them B's frame carried again
+      for (int i = first_hit; i < hits.size(); i++)
+        if (hits[i].abs_stamp == base + SHARED_STAMP && sent_with(first, i))
+          own.push_back(i);
+      expect_true("scenario", own.size() == SHARED_HITS,
+                  $sformatf("%s: Y's frame carried %0d of the %0d hits stamped %0d", name, own.size(),
+                            SHARED_HITS, SHARED_STAMP));
+      carried_total = 0;
+      foreach (own[i])
+        carried_total += carried(later, own[i]);
+      $display("%s: B's frame carried %0d of Y's %0d hits", name, carried_total, own.size());
+      expect_true(rule_group, carried_total == 0,
+                  $sformatf("%s: B's frame carried %0d of Y's %0d hits", name, carried_total, own.size()));
+      resent += carried_total;
+      wait_link_quiet(200);
+    end
+    $display("%s: %0d of Y's hits sent again with B", test_name, resent);
     final_checks();
   endtask
 
