@@ -768,9 +768,9 @@ at 7.142 ns and a staging depth of 2. The review bench was derived from
        load at 8.474 ns, the rest through the cause that the patch mends. A
        lowered ``WINDOW`` lets an older window end after the last one, and
        only the last is recorded.
-     - Fixed. A head whose window starts inside the recorded one and ends
-       before it leaves the record as it is, so the record is the ended
-       window that ends latest. The reach pointer then only moves forward.
+     - Fixed. A head whose window ends before the recorded one leaves the
+       record as it is, so the record is the ended window that ends latest.
+       The reach pointer then only moves forward.
      - ``k2_window_lower`` (``make eco3-match``)
    * - K3
      - serious for sign-off

@@ -523,11 +523,28 @@ shares only stamp 246 with the ended window, and sends no hit stamped
 246. The same holds when a raise of
 ``LATENCY`` starts the new window before the ended one.
 
-A trigger whose window starts inside the recorded one and ends before it
-leaves the record as it is, so the record is the ended window that ends
+A trigger whose window ends before the recorded one leaves the record as it
+is, wherever its window starts, so the record is the ended window that ends
 latest. For example, trigger Z selects stamps 124 to 194 and ends,
 ``WINDOW`` is written to 8, and trigger A selects 164 to 171. Z stays
 recorded, and trigger B, which selects 174 to 181, sends none of Z's hits.
+Likewise, trigger Y selects stamps 76 to 91 at ``LATENCY`` 100 and ends,
+``LATENCY`` is written to 140, and trigger A selects 60 to 75 or 66 to 81.
+Y stays recorded, and trigger B, which selects 82 to 97, sends none of Y's
+hits.
+
+The matcher also keeps, for each of the 16 crossings before the recorded
+window's start, whether another ended window holds it, and no trigger sends
+a hit stamped in such a crossing. A trigger whose note does not lie behind
+the release pointer starts its window at most 15 crossings before the
+window start of every ended trigger that did not expire in the queue,
+because the release pointer does not go back past the note that such a
+trigger's own start took. The record and these 16 crossings therefore hold
+every ended window that such a trigger can share a crossing with. A
+trigger that expired in the queue leaves the release pointer where it
+was, so a later window can start further before its own, and the matcher
+then recognizes the expired window only as far as the record and the 16
+crossings reach.
 
 While no trigger is queued, the buffers release every word that the current
 ``LATENCY`` no longer needs. After a raise of ``LATENCY`` the next trigger's
@@ -1098,9 +1115,10 @@ is -0.185 ns, on release 2.0's SRAM read path, as for release 2.0.
 Overlapping windows
 ~~~~~~~~~~~~~~~~~~~
 
-The matcher keeps the recorded ended window's start stamp, its ``WINDOW`` and
-a count of crossings since its start, which saturates at 511 and is cleared
-by a counter clear. When a head starts, the gap from the ended window's
+The matcher keeps the recorded ended window's start stamp, its ``WINDOW``,
+a bit for each of the 16 crossings before its start that another ended
+window holds, and a count of crossings since its start, which saturates at
+511 and is cleared by a counter clear. When a head starts, the gap from the ended window's
 start to the head's window start follows from that count and the head's own
 age. The gap is negative when a raise of ``LATENCY`` starts the head's
 window first. The two windows overlap when they share a crossing, that is
@@ -1108,11 +1126,20 @@ when the gap lies between minus the head's ``WINDOW`` and the ended
 window's own ``WINDOW``, both excluded.
 The matcher then tells the older trigger's words by their stamp's offset
 from the ended window's start, which is exact over that range. Such a word
-is not sent with the head. A window that can no longer overlap is never
-taken for one that does. Once the ended window's start is 224 crossings
+is not sent with the head, and neither is a word of a head that starts
+before the ended window when its stamp lies in one of the 16 marked
+crossings. A window that can no longer overlap is never taken for one that
+does. Once the ended window's start is 224 crossings
 old, its words outside the head's window are no longer recognized, so they
 are neither sent nor counted. The overlap decided at the head's start still
 holds.
+
+When a head ends, it becomes the record unless the record is valid and the
+head's window ends before the recorded one, that is when the gap plus the
+head's ``WINDOW`` is less than the recorded ``WINDOW``. A head that leaves
+the record marks its own crossings among the 16. A head that becomes the
+record marks those of the 16 crossings before its own start that the old
+record or the old marks hold.
 
 Each head counts its own age from its window start while it is open, from
 the second cycle of its start on, and the count saturates at 511. A head
@@ -1127,8 +1154,8 @@ wrong. No load of the project has reached that.
 
 Each buffer keeps two pointers for the lost count. The stop pointer is the
 furthest that any earlier trigger's scan reached, and the reach pointer is
-where the recorded trigger's scan stopped, or further where a trigger inside
-its window read on. A word of the recorded
+where the recorded trigger's scan stopped, or further where a trigger that
+left the record read on. A word of the recorded
 window that the head reads is counted as lost when it lies at or past the
 stop pointer, because no earlier trigger read it. It is also counted when it
 lies at or past the reach pointer, unless its stamp also lies in the window
