@@ -261,9 +261,9 @@ set tap_price 0.002
 set tap_shift 0.05
 set root_buffer sg13g2_buf_8
 set sram_lead 0.8
-# A tap up to 0.25 ns late is taken. Where the best taps lie below the
+# A tap up to 0.3 ns late is taken. Where the best taps lie below the
 # register root, delaying the root moves them with it and gains nothing.
-set sram_lead_tolerance 0.25
+set sram_lead_tolerance 0.3
 set hold_margin 0.1
 
 # SRAM clock pins

@@ -51,12 +51,21 @@ set core_area [expr {($cell_area + $scan_growth) * $layout_growth / $utilization
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 # A product keeps release 1.1's rows where its cells fit them at the target,
 # and else grows by whole rows, to those that the target gives, up to its cap.
+# Over the cap, the cap's rows serve while the estimate there stays under the
+# utilization ceiling.
 if {[info exists outline_rows]} {
   lassign $outline_rows least most
   puts "outline: $rows rows at the target, release $least rows, cap $most rows"
   set rows [expr {max($rows, $least)}]
   if {$rows > $most} {
-    fail [format "the cells need %d rows, over the cap of %d" $rows $most]
+    set free_at_cap [expr {$most * $row_height * $core_width - 2 * $sram_width * $sram_height}]
+    set estimate_at_cap [expr {($cell_area + $scan_growth) * $layout_growth / $free_at_cap}]
+    if {$estimate_at_cap > $utilization_ceiling} {
+      fail [format "the cells need %d rows, over the cap of %d (%.2f%% expected there)" $rows $most \
+        [expr {100 * $estimate_at_cap}]]
+    }
+    puts [format "outline: the cap of %d rows, %.2f%% expected after routing" $most [expr {100 * $estimate_at_cap}]]
+    set rows $most
   }
 }
 set core_height [expr {$rows * $row_height}]

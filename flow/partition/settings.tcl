@@ -4,6 +4,9 @@ set design eoc_partition
 
 # floorplan
 set utilization 0.52
+# At its row cap a product may go up to the top of the 51% to 53% window
+# that the routed partition must meet.
+set utilization_ceiling 0.53
 # Routed standard-cell area over the synthesized area with scan flops: the
 # clock trees, timing and design repair, port and hold buffers (Partition
 # outline in the implementation plan).
