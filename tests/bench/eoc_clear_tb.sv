@@ -642,34 +642,87 @@ module eoc_clear_tb;
   // LATENCY 100, WINDOW 16, SETTLE 56 and AGE_LIMIT 55 with no other load.
   // One hit stamped 84 in each of double columns 3, 9 and 14 of partition 0
   // and 9, 10 and 11 of partition 1, and in the same columns one hit stamped
-  // 50 that no window holds. Trigger Y at count 176 selects 76 to 91 and its
-  // frame leaves, LATENCY goes to 140 with the last data symbol in crossing
-  // 195, trigger A at count 200 selects 60 to 75 and trigger B at count 222
-  // selects 82 to 97. A may end truncated, since its note lies behind the
-  // furthest word that Y's scan reached. A ends before Y's window does, so Y
-  // stays the ended window that ends latest, and B must send none of Y's
-  // hits and end untruncated. Case a leaves out the hits stamped 50, so A
-  // starts without a restore. Case b puts A at count 206 (66 to 81, starting
-  // before Y's window and ending inside it) and the extra hits at stamp 70,
-  // in A's window alone. Each case starts from a reset of all three domains.
-  localparam int SHARED_CASES = 3;
-  localparam int SHARED_FIRST = 176;
-  localparam int SHARED_LATER = 222;
-  localparam int SHARED_STAMP = 84;
-  localparam int SHARED_LAST_SYMBOL = 195;
+  // 50 that no window holds and one stamped 94. Trigger Y at count 176
+  // selects 76 to 91 and its frame leaves, LATENCY goes to 140 with the last
+  // data symbol in crossing 195, trigger A at count 200 selects 60 to 75 and
+  // trigger B at count 222 selects 82 to 97. A may end truncated, since its
+  // note lies behind the furthest word that Y's scan reached. A ends before
+  // Y's window does, so Y stays the ended window that ends latest, and B
+  // must send its own hits stamped 94 and none of Y's, and end untruncated.
+  // Case a leaves out the hits stamped 50, so A starts without a restore.
+  // Case b puts A at count 206 (66 to 81, starting before Y's window and
+  // ending inside it) and the extra hits at stamp 70, in A's window alone.
+  //
+  // Case c covers the crossings marked before the record. Y at count 170
+  // selects 70 to 85, with its hits stamped 78, and LATENCY goes to 140 with
+  // the last data symbol in crossing 180, once Y has ended. The release
+  // pointer then stays on the note of crossing group 64 until about crossing
+  // 222. A at count 194 selects 54 to 69, and the hits stamped 50 put its
+  // note behind that pointer and behind the furthest word of Y's scan, so A
+  // ends truncated and sends nothing. Trigger C at count 206 selects 66 to
+  // 81 and has its note on the release pointer, so it must end untruncated.
+  // C shares 66 to 69 with A's window, where each column has one hit stamped
+  // 67, and 70 to 81 with Y's. Y stays the record and A's crossings are
+  // marked before it, so C must send neither the hits stamped 67 nor Y's.
+  //
+  // Each case starts from a reset of all three domains.
+  localparam int SHARED_CASES = 4;
   localparam int SHARED_HITS = 6;
-  string shared_case_name [SHARED_CASES] = '{"main", "a", "b"};
-  int shared_restore_at [SHARED_CASES] = '{200, 200, 206};
-  int shared_extra_stamp [SHARED_CASES] = '{50, -1, 70};
+  string shared_case_name [SHARED_CASES] = '{"main", "a", "b", "c"};
+  string shared_later_name [SHARED_CASES] = '{"B", "B", "B", "C"};
+  int shared_first_at [SHARED_CASES] = '{176, 176, 176, 170};
+  int shared_last_symbol [SHARED_CASES] = '{195, 195, 195, 180};
+  int shared_restore_at [SHARED_CASES] = '{200, 200, 206, 194};
+  int shared_later_at [SHARED_CASES] = '{222, 222, 222, 206};
+  int shared_extra_stamp [SHARED_CASES] = '{50, -1, 70, 50};
+  int shared_marked_stamp [SHARED_CASES] = '{-1, -1, -1, 67};
+  int shared_stamp [SHARED_CASES] = '{84, 84, 84, 78};
+  int shared_own_stamp [SHARED_CASES] = '{94, 94, 94, -1};
   int shared_partition [SHARED_HITS] = '{0, 0, 0, 1, 1, 1};
   int shared_column [SHARED_HITS] = '{3, 9, 14, 9, 10, 11};
+  int shared_symbol_seen;
+  int shared_ends_seen;
+
+  // End words of trigger index that the link has delivered, in its whole
+  // frame or in the frame still arriving
+  function automatic int ends_received(int index);
+    int count;
+    if (frame_words_of.exists(index))
+      return 4;
+    if (!in_frame || frame_words.size() == 0 || match_trigger(int'(frame_words[0][27:20])) != index)
+      return 0;
+    count = 0;
+    foreach (frame_words[w])
+      if (frame_words[w][31:28] == WORD_END)
+        count++;
+    return count;
+  endfunction
+
+  // Hits from first_hit on with the given stamp that trigger index's frame
+  // carried
+  function automatic int carried_stamped(int index, int first_hit, int stamp);
+    int count;
+    count = 0;
+    for (int i = first_hit; i < hits.size(); i++)
+      if (hits[i].abs_stamp == stamp)
+        count += carried(index, i);
+    return count;
+  endfunction
+
+  // six hits, one in each column
+  function automatic void shared_hits(int round, int region, int pixel, int charge);
+    foreach (shared_column[k])
+      hit(shared_partition[k], shared_column[k], (5 * k + region) % 16, k + pixel, (16 * round + 3 * k + charge) % 64);
+  endfunction
 
   task automatic run_latency_raise_shared();
     int resent;
+    int marked_sent;
     rule_group = "sent_once";
     rule_text = "a hit goes out at most once, and a hit inside the window of a trigger that has ended is not sent again";
     startup();
     resent = 0;
+    marked_sent = 0;
     for (int round = 0; round < SHARED_CASES; round++) begin
       int base;
       int first_hit;
@@ -679,79 +732,149 @@ module eoc_clear_tb;
       int last_symbol;
       int own [$];
       int carried_total;
+      int marked_carried;
+      int marked_stamp;
       string name;
+      string later_name;
       base = 256;
       name = $sformatf("case %s", shared_case_name[round]);
+      later_name = shared_later_name[round];
+      marked_stamp = shared_marked_stamp[round];
       if (round > 0)
         restart();
       truncation_allowed = 0;
       configure_from_reset(100, 16, 56, 55);
       first_hit = hits.size();
 
-      // directed hits, stamp 50 or 70 first
+      // directed hits in stamp order
       if (shared_extra_stamp[round] >= 0) begin
         wait_crossing(base + shared_extra_stamp[round] + 1);
         wait_cycles(1);
-        foreach (shared_column[k])
-          hit(shared_partition[k], shared_column[k], (5 * k + 9) % 16, k, (16 * round + 3 * k + 1) % 64);
+        shared_hits(round, 9, 0, 1);
       end
-      wait_crossing(base + SHARED_STAMP + 1);
+      if (marked_stamp >= 0) begin
+        wait_crossing(base + marked_stamp + 1);
+        wait_cycles(1);
+        shared_hits(round, 12, 10, 3);
+      end
+      wait_crossing(base + shared_stamp[round] + 1);
       wait_cycles(1);
-      foreach (shared_column[k])
-        hit(shared_partition[k], shared_column[k], (5 * k + 2) % 16, k + 8, (16 * round + 3 * k) % 64);
+      shared_hits(round, 2, 8, 0);
+      if (shared_own_stamp[round] >= 0) begin
+        wait_crossing(base + shared_own_stamp[round] + 1);
+        wait_cycles(1);
+        shared_hits(round, 5, 4, 2);
+      end
 
-      // Y at LATENCY 100, then LATENCY 140 while its frame leaves
-      wait_crossing(base + SHARED_FIRST);
+      // Y at LATENCY 100, and a packet for LATENCY 140 that may start
+      // before Y
       first = triggers.size();
-      send_trigger();
-      wait_crossing(base + SHARED_LAST_SYMBOL - 12);
-      write_setting(4, 140, last_symbol);
-      expect_true("scenario", last_symbol == base + SHARED_LAST_SYMBOL,
+      fork
+        begin
+          wait_crossing(base + shared_last_symbol[round] - 12);
+          write_setting(4, 140, shared_symbol_seen);
+        end
+        begin
+          wait_crossing(base + shared_first_at[round]);
+          send_trigger();
+        end
+        begin
+          wait_crossing(base + shared_last_symbol[round]);
+          shared_ends_seen = ends_received(first);
+        end
+      join
+      last_symbol = shared_symbol_seen;
+      expect_true("scenario", last_symbol == base + shared_last_symbol[round],
                   $sformatf("%s: last data symbol in crossing %0d", name, last_symbol & 255));
-      expect_true("scenario", frame_crossing_of.exists(first) && frame_crossing_of[first] <= last_symbol,
-                  $sformatf("%s: Y's frame was not out by the last data symbol", name));
+      expect_true("scenario", triggers.size() == first + 1 && triggers[first].abs_crossing == base + shared_first_at[round],
+                  $sformatf("%s: Y was not sent at count %0d", name, shared_first_at[round]));
+
+      // Y must have ended before the write takes effect. The bench sees its
+      // end words only on the link, so in case c, where Y's frame is still
+      // arriving at the last data symbol, this check fails.
+      $display("%s: %0d of Y's end words in by the last data symbol in crossing %0d", name, shared_ends_seen,
+               last_symbol & 255);
+      expect_true("scenario", shared_ends_seen == 4,
+                  $sformatf("%s: %0d of Y's end words in by the last data symbol in crossing %0d", name,
+                            shared_ends_seen, last_symbol & 255));
+
+      // A may end truncated, the later trigger may not
+      wait_crossing(base + shared_restore_at[round]);
       if (frame_crossing_of.exists(first))
         $display("%s: Y's frame out in crossing %0d, %0d crossings after Y", name, frame_crossing_of[first] & 255,
                  frame_crossing_of[first] - triggers[first].abs_crossing);
-
-      // A may end truncated, B may not
-      wait_crossing(base + shared_restore_at[round]);
       truncation_allowed = 1;
       restore = triggers.size();
       send_trigger();
       truncation_allowed = 0;
-      wait_crossing(base + SHARED_LATER);
+      wait_crossing(base + shared_later_at[round]);
       later = triggers.size();
       send_trigger();
       wait_frames(100);
-      $display("%s: Y at count %0d with LATENCY 100, LATENCY 140, A at count %0d and B at count %0d",
-               name, triggers[first].abs_crossing & 255, triggers[restore].abs_crossing & 255,
+      $display("%s: Y at count %0d with LATENCY 100, LATENCY 140, A at count %0d and %s at count %0d",
+               name, triggers[first].abs_crossing & 255, triggers[restore].abs_crossing & 255, later_name,
                triggers[later].abs_crossing & 255);
       void'(judge_trigger(rule_group, first, 0, 0, $sformatf("%s, Y", name)));
       void'(judge_trigger("restore", restore, 0, 1, $sformatf("%s, A", name)));
-      void'(judge_trigger(rule_group, later, 0, 0, $sformatf("%s, B", name)));
+      void'(judge_trigger(rule_group, later, 0, 0, $sformatf("%s, %s", name, later_name)));
       expect_true("untruncated", triggers[first].truncated_ends == 0,
                   $sformatf("%s: Y ended truncated (end words of partitions 3 to 0: %b)", name, triggers[first].truncated_ends));
       expect_true("untruncated", triggers[later].truncated_ends == 0,
-                  $sformatf("%s: B ended truncated (end words of partitions 3 to 0: %b)", name, triggers[later].truncated_ends));
+                  $sformatf("%s: %s ended truncated (end words of partitions 3 to 0: %b)", name, later_name,
+                            triggers[later].truncated_ends));
 
-      // Y's own hits, and how many of them B's frame carried again
+      // B's own hits
+      if (shared_own_stamp[round] >= 0)
+        for (int p = 0; p < 2; p++) begin
+          int sent;
+          int total;
+          window_hits(later, p, sent, total);
+          expect_true("scenario", total == 3,
+                      $sformatf("%s: %0d timely hits of B's own in partition %0d, 3 expected", name, total, p));
+        end
+
+      // A truncated without the marked hits, so that only the marks keep
+      // them out of C's frame
+      if (marked_stamp >= 0) begin
+        int taken;
+        taken = carried_stamped(restore, first_hit, base + marked_stamp);
+        $display("%s: A's frame carried %0d of the %0d hits stamped %0d", name, taken, SHARED_HITS, marked_stamp);
+        expect_true("scenario", triggers[restore].truncated_ends[1:0] == 2'b11,
+                    $sformatf("%s: A ended untruncated in partition 0 or 1 (end words of partitions 3 to 0: %b)", name,
+                              triggers[restore].truncated_ends));
+        expect_true("scenario", taken == 0,
+                    $sformatf("%s: A's frame carried %0d of the hits stamped %0d", name, taken, marked_stamp));
+      end
+
+      // Y's own hits, and how many of them and of the marked hits the later
+      // trigger's frame carried
       for (int i = first_hit; i < hits.size(); i++)
-        if (hits[i].abs_stamp == base + SHARED_STAMP && sent_with(first, i))
+        if (hits[i].abs_stamp == base + shared_stamp[round] && sent_with(first, i))
           own.push_back(i);
       expect_true("scenario", own.size() == SHARED_HITS,
                   $sformatf("%s: Y's frame carried %0d of the %0d hits stamped %0d", name, own.size(),
-                            SHARED_HITS, SHARED_STAMP));
+                            SHARED_HITS, shared_stamp[round]));
       carried_total = 0;
       foreach (own[i])
         carried_total += carried(later, own[i]);
-      $display("%s: B's frame carried %0d of Y's %0d hits", name, carried_total, own.size());
+      if (marked_stamp >= 0) begin
+        marked_carried = carried_stamped(later, first_hit, base + marked_stamp);
+        $display("%s: %s's frame carried %0d of Y's %0d hits and %0d of the %0d hits stamped %0d", name, later_name,
+                 carried_total, own.size(), marked_carried, SHARED_HITS, marked_stamp);
+        expect_true(rule_group, marked_carried == 0,
+                    $sformatf("%s: %s's frame carried %0d of the hits stamped %0d", name, later_name, marked_carried,
+                              marked_stamp));
+        marked_sent += marked_carried;
+      end else begin
+        $display("%s: %s's frame carried %0d of Y's %0d hits", name, later_name, carried_total, own.size());
+      end
       expect_true(rule_group, carried_total == 0,
-                  $sformatf("%s: B's frame carried %0d of Y's %0d hits", name, carried_total, own.size()));
+                  $sformatf("%s: %s's frame carried %0d of Y's %0d hits", name, later_name, carried_total, own.size()));
       resent += carried_total;
       wait_link_quiet(200);
     end
-    $display("%s: %0d of Y's hits sent again with B", test_name, resent);
+    $display("%s: %0d of Y's hits and %0d hits of A's marked crossings sent with the later trigger", test_name, resent,
+             marked_sent);
     final_checks();
   endtask
 
