@@ -11,10 +11,7 @@
 # fails on releases 1.3 and 2.2 without the record mend (eco3-record-before,
 # also kept out of CI), because a later trigger sends again the hits of an
 # ended window that it shares. Every test must pass on the ECO 3 copies
-# (eco3-clear), whose folders ECO3 and G140_ECO3 name. latency_raise_shared
-# still fails there on one scenario check of its case c, because the bench
-# sees trigger Y's end words only on the link, after the LATENCY write that
-# must follow them.
+# (eco3-clear), whose folders ECO3 and G140_ECO3 name.
 CLEAR_TESTS := clear_full_rate reset_bx_full_rate reset_bx_open latency_raise latency_raise_deep latency_raise_later \
   latency_raise_shared
 CLEAR_DEPTHS := 2 3

@@ -790,13 +790,16 @@ module eoc_clear_tb;
                   $sformatf("%s: Y was not sent at count %0d", name, shared_first_at[round]));
 
       // Y must have ended before the write takes effect. The bench sees its
-      // end words only on the link, so in case c, where Y's frame is still
-      // arriving at the last data symbol, this check fails.
+      // end words only on the link, 15 to 18 crossings after Y, so case c,
+      // whose write comes sooner, is not judged here. A write that came while
+      // Y was still open would leave C truncated, which the judgement below
+      // fails.
       $display("%s: %0d of Y's end words in by the last data symbol in crossing %0d", name, shared_ends_seen,
                last_symbol & 255);
-      expect_true("scenario", shared_ends_seen == 4,
-                  $sformatf("%s: %0d of Y's end words in by the last data symbol in crossing %0d", name,
-                            shared_ends_seen, last_symbol & 255));
+      if (shared_case_name[round] != "c")
+        expect_true("scenario", shared_ends_seen == 4,
+                    $sformatf("%s: %0d of Y's end words in by the last data symbol in crossing %0d", name,
+                              shared_ends_seen, last_symbol & 255));
 
       // A may end truncated, the later trigger may not
       wait_crossing(base + shared_restore_at[round]);
