@@ -62,9 +62,11 @@ files = ["build/g140_eco3/src/model/eoc_model.sv", "build/g140_eco3/src/tb/eoc_s
 plusargs = ["+test=overlap_span", "+test=restore_raise", "+test=lost_share", "+test=clear_in_start", "+test=held_release"]
 
 # A trigger with unchanged settings after a restore, which catches a restore
-# that moves the release pointer forward
+# that moves the release pointer forward, and a trigger that shares an ended
+# window after a raise of LATENCY, which catches a record that is not the
+# ended window that ends latest
 [[extra_bench]]
 top = "eoc_clear_tb"
 timescale = "1ns/1ps"
 files = ["build/g140_eco3/src/model/eoc_model.sv", "build/g140_eco3/src/tb/eoc_stimulus.sv", "build/g140_eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_clear_tb.sv"]
-plusargs = ["+test=latency_raise_later"]
+plusargs = ["+test=latency_raise_later", "+test=latency_raise_shared"]
