@@ -569,3 +569,21 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 216,267, 215,585
      - ``eco3_restore.rst``
+   * - eoc_partition
+     - sign-off, releases 1.3 and 2.2 with the record mend, 297 and 298 rows (1.3 then 2.2); utilization 51.34% and 51.57%
+     - +0.712, +0.142
+     - 0
+     - +0.096, +0.094
+     - n/a
+     - 0
+     - 681,812, 687,649
+     - ``eco3_record.rst``
+   * - eoc_top
+     - sign-off, releases 1.3 and 2.2 with the record mend (1.3 then 2.2)
+     - +0.577, +0.813
+     - 0
+     - +0.140, +0.134
+     - n/a
+     - 0
+     - 214,965, 215,014
+     - ``eco3_record.rst``
