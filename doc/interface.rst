@@ -533,19 +533,6 @@ Likewise, trigger Y selects stamps 76 to 91 at ``LATENCY`` 100 and ends,
 Y stays recorded, and trigger B, which selects 82 to 97, sends none of Y's
 hits.
 
-The matcher also keeps, for each of the 16 crossings before the recorded
-window's start, whether another ended window holds it, and no trigger sends
-a hit stamped in such a crossing. A trigger whose note does not lie behind
-the release pointer starts its window at most 15 crossings before the
-window start of every ended trigger that did not expire in the queue,
-because the release pointer does not go back past the note that such a
-trigger's own start took. The record and these 16 crossings therefore hold
-every ended window that such a trigger can share a crossing with. A
-trigger that expired in the queue leaves the release pointer where it
-was, so a later window can start further before its own, and the matcher
-then recognizes the expired window only as far as the record and the 16
-crossings reach.
-
 While no trigger is queued, the buffers release every word that the current
 ``LATENCY`` no longer needs. After a raise of ``LATENCY`` the next trigger's
 window can therefore start before the release pointer. When that trigger
@@ -561,6 +548,21 @@ the release pointer and the trigger's end word carries the truncated bit,
 whatever the scan finds. The same holds for each later trigger whose note
 still lies behind the release pointer. At the full write rate 507 words
 take about 172 crossings at 8.474 ns and 145 at 7.142 ns.
+
+The matcher also keeps, for each of the 16 crossings before the recorded
+window's start, whether another ended window holds it, and no trigger sends
+a hit stamped in such a crossing. A trigger whose note does not lie behind
+the release pointer starts its window at most 15 crossings before the
+window start of every ended trigger that did not expire in the queue,
+because the release pointer does not go back past the note that such a
+trigger's own start took. The record and these 16 crossings therefore hold
+every ended window that such a trigger can share a crossing with, as long
+as a word was written between the two notes. Equal notes let a hit that
+was delayed into the gap between the windows pass as the later trigger's.
+A trigger that expired in the queue leaves the release pointer where it
+was, so a later window can start further before its own, and the matcher
+then recognizes the expired window only as far as the record and the 16
+crossings reach.
 
 Scan cost
 ~~~~~~~~~
