@@ -7,13 +7,16 @@
 
 # The restore mend (eco3_restore_rtl.patch) keeps a restore from moving the
 # release pointer forward, and the record mend (eco3_record_rtl.patch) keeps
-# the ended window that ends latest as the matcher's record. Each has a patch
-# of its own so that its test can be shown failing on the copies without it.
-# The record mend is applied only once its patch exists.
+# the ended window that ends latest as the matcher's record. The ended-window
+# mend (eco3_ended_rtl.patch) saturates the age of a head that expired in the
+# queue and refuses words that an ended scan passed and that lie before the
+# record's marks. Each has a patch of its own so that its test can be shown
+# failing on the copies without it.
 ECO3_RTL_PATCH := $(wildcard eco/eco3_rtl.patch)
 ECO3_RESTORE_PATCH := eco/eco3_restore_rtl.patch
 ECO3_RECORD_PATCH := eco/eco3_record_rtl.patch
-ECO3_PATCHES := $(ECO2_PATCHES) $(ECO3_RTL_PATCH) $(ECO3_RESTORE_PATCH) $(wildcard $(ECO3_RECORD_PATCH))
+ECO3_ENDED_PATCH := eco/eco3_ended_rtl.patch
+ECO3_PATCHES := $(ECO2_PATCHES) $(ECO3_RTL_PATCH) $(ECO3_RESTORE_PATCH) $(ECO3_RECORD_PATCH) $(ECO3_ENDED_PATCH)
 ECO3_SOURCES = $(ECO2_SOURCES)
 
 # release 1.3
@@ -46,18 +49,31 @@ $(G140_ECO3_UNMENDED)/design.json: $(call content,$(G140_ECO3_UNMENDED_PATCHES) 
 	python3 eco/copy_sources.py $(G140_ECO3_UNMENDED)/src $(G140_ECO3_UNMENDED_PATCHES)
 
 # releases 1.3 and 2.2 without the record mend, on which its test fails
-# (eco3-record-before, kept out of CI). Until the patch exists they are the
-# same as the ECO 3 copies.
+# (eco3-record-before, kept out of CI). The ended-window mend builds on the
+# record mend, so these copies leave out both.
 ECO3_PRE_RECORD := build/eco3_pre_record
 G140_ECO3_PRE_RECORD := build/g140_eco3_pre_record
-ECO3_PRE_RECORD_PATCHES := $(filter-out $(ECO3_RECORD_PATCH),$(ECO3_COPY_PATCHES))
-G140_ECO3_PRE_RECORD_PATCHES := $(filter-out $(ECO3_RECORD_PATCH),$(G140_ECO3_COPY_PATCHES))
+ECO3_PRE_RECORD_PATCHES := $(filter-out $(ECO3_RECORD_PATCH) $(ECO3_ENDED_PATCH),$(ECO3_COPY_PATCHES))
+G140_ECO3_PRE_RECORD_PATCHES := $(filter-out $(ECO3_RECORD_PATCH) $(ECO3_ENDED_PATCH),$(G140_ECO3_COPY_PATCHES))
 
 $(ECO3_PRE_RECORD)/design.json: $(call content,$(ECO3_PRE_RECORD_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
 	python3 eco/copy_sources.py $(ECO3_PRE_RECORD)/src $(ECO3_PRE_RECORD_PATCHES)
 
 $(G140_ECO3_PRE_RECORD)/design.json: $(call content,$(G140_ECO3_PRE_RECORD_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
 	python3 eco/copy_sources.py $(G140_ECO3_PRE_RECORD)/src $(G140_ECO3_PRE_RECORD_PATCHES)
+
+# releases 1.3 and 2.2 without the ended-window mend, on which its tests fail
+# (eco3-ended-before, kept out of CI)
+ECO3_PRE_ENDED := build/eco3_pre_ended
+G140_ECO3_PRE_ENDED := build/g140_eco3_pre_ended
+ECO3_PRE_ENDED_PATCHES := $(filter-out $(ECO3_ENDED_PATCH),$(ECO3_COPY_PATCHES))
+G140_ECO3_PRE_ENDED_PATCHES := $(filter-out $(ECO3_ENDED_PATCH),$(G140_ECO3_COPY_PATCHES))
+
+$(ECO3_PRE_ENDED)/design.json: $(call content,$(ECO3_PRE_ENDED_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
+	python3 eco/copy_sources.py $(ECO3_PRE_ENDED)/src $(ECO3_PRE_ENDED_PATCHES)
+
+$(G140_ECO3_PRE_ENDED)/design.json: $(call content,$(G140_ECO3_PRE_ENDED_PATCHES) eco/copy_sources.py) $(ECO3_SOURCES)
+	python3 eco/copy_sources.py $(G140_ECO3_PRE_ENDED)/src $(G140_ECO3_PRE_ENDED_PATCHES)
 
 # ECO 3's runs: clears, resets and settings (eoc_clear_tb) and where each
 # hit goes (eoc_match_tb), at both staging depths

@@ -111,3 +111,18 @@ eco3-clear-g140-eco3:
 	@test -n "$(G140_ECO3)" || { echo "G140_ECO3 names no copy folder"; exit 1; }
 	$(MAKE) --no-print-directory $(G140_ECO3)/design.json
 	$(call clear_tests,$(G140_ECO3))
+
+# link_reset_expired and latency_raise_equal_notes on releases 1.3 and 2.2
+# without the ended-window mend; expected to fail. Both copies run even when
+# the first fails.
+.PHONY: eco3-ended-before eco3-ended-before-eco3 eco3-ended-before-g140-eco3
+eco3-ended-before:
+	$(MAKE) --no-print-directory -k eco3-ended-before-eco3 eco3-ended-before-g140-eco3
+
+eco3-ended-before-eco3: CLEAR_TESTS := link_reset_expired latency_raise_equal_notes
+eco3-ended-before-eco3: $(ECO3_PRE_ENDED)/design.json
+	$(call clear_tests,$(ECO3_PRE_ENDED))
+
+eco3-ended-before-g140-eco3: CLEAR_TESTS := link_reset_expired latency_raise_equal_notes
+eco3-ended-before-g140-eco3: $(G140_ECO3_PRE_ENDED)/design.json
+	$(call clear_tests,$(G140_ECO3_PRE_ENDED))
