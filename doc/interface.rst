@@ -553,16 +553,20 @@ The matcher also keeps, for each of the 16 crossings before the recorded
 window's start, whether another ended window holds it, and no trigger sends
 a hit stamped in such a crossing. A trigger whose note does not lie behind
 the release pointer starts its window at most 15 crossings before the
-window start of every ended trigger that did not expire in the queue,
-because the release pointer does not go back past the note that such a
-trigger's own start took. The record and these 16 crossings therefore hold
-every ended window that such a trigger can share a crossing with, as long
-as a word was written between the two notes. Equal notes let a hit that
-was delayed into the gap between the windows pass as the later trigger's.
-A trigger that expired in the queue leaves the release pointer where it
-was, so a later window can start further before its own, and the matcher
-then recognizes the expired window only as far as the record and the 16
-crossings reach.
+window start of every ended trigger that did not expire in the queue, as
+long as a word was written between the two notes, because the release
+pointer does not go back past the note that such a trigger's own start
+took. Where the notes are equal, or the ended trigger expired in the queue
+and so left the release pointer where it was, a window can start further
+back. There the matcher no longer tells which ended window holds a stamp.
+It does not send a word that lies before the furthest word that an ended
+trigger's scan reached and whose stamp lies more than 16 crossings before
+the recorded window's start, and the trigger's end word then carries the
+truncated bit. A trigger whose window starts more than 16 crossings before
+the recorded one after a raise of ``LATENCY`` can therefore end truncated
+even when no ended window held those words. A hit of an older window that
+was delayed beyond ``SETTLE``, and so written after that furthest word, can
+still go out with the later trigger.
 
 Scan cost
 ~~~~~~~~~
@@ -1149,10 +1153,14 @@ that has not expired starts within ``LATENCY + AGE_LIMIT`` <= 230 crossings
 of its window start, so the count starts exact. When the
 head ends, that age becomes the span, so the span is exact however long the
 older trigger's end word waited, for example behind a full derandomizer
-while the link is busy. A head that expires in the queue before it starts
-is counted from an 8-bit age too, which wraps if it starts 256 or more
-crossings after its window start, and the next head's overlap is then
-wrong. No load of the project has reached that.
+while the link is busy. A head that expired in the queue can start any
+number of crossings after its window start, because the link holds the
+queue for as long as it stays in reset. Its age is the 9-bit difference
+between ``bx_now`` with its epoch bit and the window start, and it
+saturates at 511 once the trigger has waited 512 crossings or its wait plus
+``LATENCY`` passes 511. A record whose start is 256 crossings
+or more old when its head ends is dropped at once, like any record whose
+start is 224 crossings old.
 
 Each buffer keeps two pointers for the lost count. The stop pointer is the
 furthest that any earlier trigger's scan reached, and the reach pointer is
