@@ -945,6 +945,7 @@ module eoc_match_tb;
       "lost_overlap": run_lost_overlap();
       "k1_latency_restore": run_k1_latency_restore();
       "k2_window_lower": run_k2_window_lower();
+      "overlap_after_quiet": run_overlap_after_quiet();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     end_run();
@@ -1344,6 +1345,85 @@ module eoc_match_tb;
     report(first);
     $display("Z sent %0d hits of B's windows", owed);
     expect_true("scenario", owed > 0, "Z sent no hit in B's window, so B had none to send again");
+  endtask
+
+  // Trigger T0 ends alone at the reset settings, and no trigger follows for
+  // 540 crossings. The queue entry that T0 left has by then noted 512
+  // crossings since T0, although it no longer holds a trigger. Triggers T1
+  // and T2 go into the next two entries, 2 crossings apart, and one double
+  // column is hit in each crossing around both windows, in partition k mod 4
+  // for the k-th crossing. T1's age must be its own, so T1 ends untruncated
+  // and becomes the record, and T2 sends none of the hits in the 6 crossings
+  // it shares with T1.
+  localparam int QUIET_CROSSINGS = 540;
+  localparam int QUIET_SPACING = 2;
+  localparam int HIT_CROSSINGS = 13;
+
+  task automatic run_overlap_after_quiet();
+    int first;
+    int t0;
+    int t1;
+    int t2;
+    int planned;
+    int lowest;
+    int highest;
+    int shared;
+    int shared_sent;
+    int shared_again;
+    startup();
+    wait_crossing(120);
+    first = triggers.size();
+    send_trigger(t0);
+    wait_frame(t0, 200);
+
+    planned = triggers[t0].abs_crossing + QUIET_CROSSINGS;
+    lowest = -1;
+    highest = -1;
+    for (int k = 0; k < HIT_CROSSINGS; k++) begin
+      wait_crossing(planned - latency - 1 + k);
+      column_pixels[k % 4][k] = 1;
+      wait_cycles(2);
+      if (lowest < 0)
+        lowest = pixel_hits[region_queue[k % 4][16 * k][$]].abs_stamp;
+      highest = pixel_hits[region_queue[k % 4][16 * k][$]].abs_stamp;
+    end
+
+    wait_crossing(planned);
+    send_trigger(t1);
+    wait_crossing(planned + QUIET_SPACING);
+    send_trigger(t2);
+    $display("T0 %s, T1 %s, T2 %s; hits stamped %0d to %0d", trigger_text(t0), trigger_text(t1), trigger_text(t2),
+             lowest, highest);
+    expect_true("scenario", triggers[t1].abs_crossing - triggers[t0].abs_crossing == QUIET_CROSSINGS
+                            && triggers[t2].abs_crossing - triggers[t1].abs_crossing == QUIET_SPACING
+                            && !triggers[t1].free && !triggers[t2].free && windows_meet(t1, t2),
+                $sformatf("triggers at crossings %0d, %0d and %0d, or T1's and T2's windows do not meet",
+                          triggers[t0].abs_crossing, triggers[t1].abs_crossing, triggers[t2].abs_crossing));
+    expect_true("scenario", lowest <= window_start(t1) && highest >= window_end(t2),
+                $sformatf("hits stamped %0d to %0d do not cover both windows", lowest, highest));
+    wait_frame(t1, 200);
+    wait_frame(t2, 200);
+    expect_true("scenario", triggers[t1].truncated_ends == 4'b0000 && triggers[t2].truncated_ends == 4'b0000,
+                $sformatf("T1 ended truncated in partitions %b, T2 in %b", triggers[t1].truncated_ends,
+                          triggers[t2].truncated_ends));
+    finish_run();
+    report(first);
+    check_complete();
+
+    shared = 0;
+    shared_sent = 0;
+    shared_again = 0;
+    foreach (pixel_hits[id])
+      if (holds(t1, id) && holds(t2, id)) begin
+        shared++;
+        if (pixel_hits[id].sent_with == t1)
+          shared_sent++;
+        if (pixel_hits[id].sends > 1)
+          shared_again++;
+      end
+    $display("T1 sent %0d of the %0d hits stamped in both windows, %0d of them were sent again", shared_sent, shared,
+             shared_again);
+    expect_true("scenario", shared_sent > 0, "T1 sent no hit that T2's window also holds");
   endtask
 
 endmodule
