@@ -1,11 +1,12 @@
 # Trigger matching at the ports: where each hit goes and what the end words
 # count, in tests/bench/eoc_match_tb.sv at staging depths 2 and 3. The runs
 # fail on releases 1.2 and 2.1 (eco3-match-before), except
-# k1_latency_restore, whose fault came with ECO 3's first restore, and must
-# pass on releases 1.3 and 2.2 (eco3-match, in CI). Included from
-# eco/eco3.mk.
+# k1_latency_restore, whose fault came with ECO 3's first restore, and
+# overlap_after_quiet, which passes there because the queue's lap notes that
+# it checks came with ECO 3's ended-window mend. All must pass on releases
+# 1.3 and 2.2 (eco3-match, in CI). Included from eco/eco3.mk.
 MATCH_RUNS := alias_backlog alias_burst alias_unmask alias_reset k2_window_lower \
-  window_raise window_lower lost_overlap k1_latency_restore
+  window_raise window_lower lost_overlap k1_latency_restore overlap_after_quiet
 MATCH_DEPTHS := 2 3
 MATCH_JOBS := 2
 
@@ -46,8 +47,8 @@ define eco3_match
 	[ -z "$$failed" ] || { echo "failing runs at $$period ns:$$failed"; exit 1; }
 endef
 
-# Releases 1.2 and 2.1; every test but k1_latency_restore fails at least
-# where its fault shows.
+# Releases 1.2 and 2.1; every test but k1_latency_restore and
+# overlap_after_quiet fails at least where its fault shows.
 # Both copies run even when the first fails.
 .PHONY: eco3-match-before eco3-match-before-eco2 eco3-match-before-g140-eco2
 eco3-match-before:
