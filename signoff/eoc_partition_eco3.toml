@@ -51,10 +51,11 @@ timescale = "1ns/1ps"
 files = ["build/eco3/src/rtl/eoc_sync.sv", "build/eco3/src/rtl/eoc_reset_sync.sv", "build/eco3/src/rtl/eoc_clock_mux.sv", "build/eco3/src/rtl/eoc_clock_root.sv", "build/eco3/src/rtl/eoc_command_decoder.sv", "build/eco3/src/rtl/eoc_crossing_counter.sv", "build/eco3/src/rtl/eoc_crossing_sync.sv", "build/eco3/src/rtl/eoc_config.sv", "build/eco3/src/rtl/eoc_frame_builder.sv", "build/eco3/src/rtl/eoc_derandomizer.sv", "build/eco3/src/rtl/eoc_secded_encoder.sv", "build/eco3/src/rtl/eoc_link_tx.sv", "build/eco3/src/rtl/eoc_top.sv", "build/eco3/src/model/eoc_model.sv", "build/eco3/src/tb/eoc_stimulus.sv", "build/eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_clear_tb.sv"]
 plusargs = ["+test=latency_raise_later", "+test=latency_raise_shared"]
 
-# Stamps compared with their ninth bit after a long wait in the matrix, and the record of the ended
-# window that ends latest after WINDOW is lowered
+# Stamps compared with their ninth bit after a long wait in the matrix, the record of the ended
+# window that ends latest after WINDOW is lowered, and two overlapping triggers after 540 crossings
+# without one, which catches a head that reads the lap note of another queue entry
 [[extra_bench]]
 top = "eoc_match_tb"
 timescale = "1ns/1ps"
 files = ["build/eco3/src/rtl/eoc_sync.sv", "build/eco3/src/rtl/eoc_reset_sync.sv", "build/eco3/src/rtl/eoc_clock_mux.sv", "build/eco3/src/rtl/eoc_clock_root.sv", "build/eco3/src/rtl/eoc_command_decoder.sv", "build/eco3/src/rtl/eoc_crossing_counter.sv", "build/eco3/src/rtl/eoc_crossing_sync.sv", "build/eco3/src/rtl/eoc_config.sv", "build/eco3/src/rtl/eoc_frame_builder.sv", "build/eco3/src/rtl/eoc_derandomizer.sv", "build/eco3/src/rtl/eoc_secded_encoder.sv", "build/eco3/src/rtl/eoc_link_tx.sv", "build/eco3/src/rtl/eoc_top.sv", "build/eco3/src/model/eoc_model.sv", "build/eco3/src/tb/eoc_stimulus.sv", "build/eco3/src/tb/eoc_matrix_model.sv", "tests/bench/eoc_match_tb.sv"]
-plusargs = ["+test=alias_burst", "+test=k2_window_lower"]
+plusargs = ["+test=alias_burst", "+test=k2_window_lower", "+test=overlap_after_quiet"]
