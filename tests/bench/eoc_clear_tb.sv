@@ -18,9 +18,35 @@ module eoc_clear_tb;
   logic [31:0] frame_words_of [int][$];
   int frame_crossing_of [int];
 
+  // Hit words received so far by key, and those whose hit had already gone
+  // out in an earlier frame
+  int received_key_count [int];
+  int resent_total = 0;
+
   function automatic void frame_received(logic [31:0] words[$]);
     int index;
+    int frame_count [int];
+    int resent;
     index = match_trigger(int'(words[0][27:20]));
+
+    // more copies of a key than the matrix has delivered and not yet sent
+    resent = 0;
+    foreach (words[w])
+      if (words[w][31:28] == WORD_HIT) begin
+        int key;
+        key = int'(words[w][27:0]);
+        frame_count[key] = frame_count.exists(key) ? frame_count[key] + 1 : 1;
+      end
+    foreach (frame_count[key]) begin
+      int waiting;
+      waiting = captured_by_key.exists(key) ? captured_by_key[key].size() : 0;
+      if (frame_count[key] > waiting && received_key_count.exists(key))
+        resent += frame_count[key] - waiting;
+      received_key_count[key] = received_key_count.exists(key) ? received_key_count[key] + frame_count[key]
+                                                                 : frame_count[key];
+    end
+    resent_total += resent;
+
     if (index >= 0) begin
       frame_serial_of[index] = frames_checked + 1;
       frame_words_of[index] = words;
@@ -43,6 +69,13 @@ module eoc_clear_tb;
   function automatic bit sent_with(int index, int id);
     return hits[id].state == HIT_SENT && frame_serial_of.exists(index)
            && hits[id].frame == frame_serial_of[index];
+  endfunction
+
+  function automatic string end_bits(int index);
+    if (!frame_words_of.exists(index))
+      return "no frame received";
+    return $sformatf("truncated %b, flushed %b (partitions 3 to 0)", triggers[index].truncated_ends,
+                     triggers[index].flushed_ends);
   endfunction
 
   // Timely hits of partition p in the window of trigger index that no older
@@ -246,6 +279,7 @@ module eoc_clear_tb;
       "latency_raise_deep": run_latency_raise(100, 87, 140, 47, 40, 140, 1);
       "latency_raise_later": run_latency_raise_later();
       "latency_raise_shared": run_latency_raise_shared();
+      "latency_raise_equal_notes": run_latency_raise_equal_notes();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
@@ -878,6 +912,211 @@ module eoc_clear_tb;
     end
     $display("%s: %0d of Y's hits and %0d hits of A's marked crossings sent with the later trigger", test_name, resent,
              marked_sent);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // a raise of LATENCY with equal start notes
+
+  // LATENCY 100, WINDOW 16, SETTLE 56 and AGE_LIMIT 45 with no other load.
+  // One hit stamped 85 in each of double columns 6, 7 and 8 of partition 0
+  // and 8, 9 and 10 of partition 3, whose regions hold their requests back
+  // until count 114 (the matrix model's request delay), so that nothing is
+  // written before then. One hit stamped 116 in each of double columns 5, 10
+  // and 15 of partition 0 and 5, 6 and 7 of partition 3. Trigger A at count
+  // 176 selects 76 to 91, trigger Y at count 208 selects 108 to 123, and
+  // both frames leave the link. LATENCY goes to 150 with a packet in the
+  // crossings 216 to 228, and trigger B at count 232 selects 82 to 97. A
+  // must send the hits stamped 85 and Y those stamped 116, both untruncated.
+  // A has ended, so B must send none of A's hits, and it has none of its
+  // own. B may end truncated.
+  localparam int EQUAL_HITS = 6;
+  int equal_partition [EQUAL_HITS] = '{0, 0, 0, 3, 3, 3};
+  int equal_late_column [EQUAL_HITS] = '{6, 7, 8, 8, 9, 10};
+  int equal_own_column [EQUAL_HITS] = '{5, 10, 15, 5, 6, 7};
+  localparam int EQUAL_LATE_STAMP = 85;
+  localparam int EQUAL_REQUEST = 114;
+  localparam int EQUAL_OWN_STAMP = 116;
+  localparam int EQUAL_FIRST = 176;
+  localparam int EQUAL_SECOND = 208;
+  localparam int EQUAL_WRITE = 216;
+  localparam int EQUAL_LAST_SYMBOL = 228;
+  localparam int EQUAL_LATER = 232;
+  localparam int EQUAL_LATE_REGION = 3;
+  int equal_request_seen [EQUAL_HITS];
+  int equal_symbol_seen;
+  int equal_ends_seen;
+
+  // Crossing in which each held request is first high at the matrix port
+  task automatic watch_held_requests(int limit);
+    bit all_seen;
+    foreach (equal_request_seen[k])
+      equal_request_seen[k] = -1;
+    do begin
+      wait_cycles(1);
+      all_seen = 1;
+      foreach (equal_partition[k]) begin
+        if (equal_request_seen[k] < 0
+            && mx_req[equal_partition[k]][16 * equal_late_column[k] + EQUAL_LATE_REGION] === 1'b1)
+          equal_request_seen[k] = crossing;
+        if (equal_request_seen[k] < 0)
+          all_seen = 0;
+      end
+    end while (!all_seen && crossing < limit);
+  endtask
+
+  task automatic run_latency_raise_equal_notes();
+    int base;
+    int first_hit;
+    int resent_before;
+    int delay;
+    int first;
+    int second;
+    int later;
+    int late [$];
+    int own [$];
+    int early;
+    int late_sent;
+    int own_sent;
+    int carried_late;
+    int later_words;
+    rule_group = "sent_once";
+    rule_text = "a hit inside the window of a trigger that has already ended is not sent, and a hit goes out at most once";
+    startup();
+    truncation_allowed = 0;
+    configure_from_reset(100, 16, 56, 45);
+    base = 256;
+    first_hit = hits.size();
+    resent_before = resent_total;
+
+    // hits stamped 85, held in the matrix until count 114
+    wait_crossing(base + EQUAL_LATE_STAMP + 1);
+    wait_cycles(1);
+    delay = $rtoi(((base + EQUAL_REQUEST - crossing) * 25.0 + 12.5) / period_ro) - 2;
+    foreach (equal_partition[k])
+      hit(equal_partition[k], equal_late_column[k], EQUAL_LATE_REGION, k, 5 * k + 1, delay);
+    fork
+      watch_held_requests(base + EQUAL_REQUEST + 4);
+    join_none
+
+    // hits stamped 116
+    wait_crossing(base + EQUAL_OWN_STAMP + 1);
+    wait_cycles(1);
+    foreach (equal_partition[k])
+      hit(equal_partition[k], equal_own_column[k], 2 * k + 1, k + 6, 5 * k + 3);
+
+    // A and Y at LATENCY 100
+    wait_crossing(base + EQUAL_FIRST);
+    first = triggers.size();
+    send_trigger();
+    wait_crossing(base + EQUAL_SECOND);
+    second = triggers.size();
+    send_trigger();
+
+    // LATENCY 150 once both frames are out
+    fork
+      begin
+        wait_crossing(base + EQUAL_WRITE);
+        write_setting(4, 150, equal_symbol_seen);
+      end
+      begin
+        wait_crossing(base + EQUAL_LAST_SYMBOL);
+        equal_ends_seen = ends_received(second);
+      end
+    join
+    expect_true("scenario", equal_symbol_seen == base + EQUAL_LAST_SYMBOL,
+                $sformatf("last data symbol in crossing %0d", equal_symbol_seen & 255));
+    $display("A's frame out in crossing %0d, %0d of Y's end words in by the last data symbol in crossing %0d",
+             frame_crossing_of.exists(first) ? frame_crossing_of[first] & 255 : -1, equal_ends_seen,
+             equal_symbol_seen & 255);
+    expect_true("scenario", frame_words_of.exists(first) && frame_crossing_of[first] <= base + EQUAL_LAST_SYMBOL
+                            && equal_ends_seen == 4,
+                $sformatf("A's frame or Y's end words not in by the last data symbol in crossing %0d",
+                          equal_symbol_seen & 255));
+
+    // B, which may end truncated
+    wait_crossing(base + EQUAL_LATER);
+    truncation_allowed = 1;
+    later = triggers.size();
+    send_trigger();
+    truncation_allowed = 0;
+    wait_frames(150);
+    $display("A at count %0d (window %0d..%0d) and Y at count %0d (window %0d..%0d) with LATENCY 100, B at count %0d (window %0d..%0d) with LATENCY %0d",
+             triggers[first].abs_crossing & 255, window_start(first) & 255, window_end(first) & 255,
+             triggers[second].abs_crossing & 255, window_start(second) & 255, window_end(second) & 255,
+             triggers[later].abs_crossing & 255, window_start(later) & 255, window_end(later) & 255,
+             triggers[later].latency);
+    expect_true("scenario", window_start(later) == base + 82 && triggers[later].latency == 150,
+                $sformatf("B selects %0d to %0d", window_start(later) & 255, window_end(later) & 255));
+
+    // held requests and captures
+    $display("held requests first high in crossings %0d, %0d, %0d, %0d, %0d and %0d", equal_request_seen[0] & 255,
+             equal_request_seen[1] & 255, equal_request_seen[2] & 255, equal_request_seen[3] & 255,
+             equal_request_seen[4] & 255, equal_request_seen[5] & 255);
+    foreach (equal_partition[k])
+      expect_true("scenario", equal_request_seen[k] == base + EQUAL_REQUEST,
+                  $sformatf("partition %0d column %0d region %0d raised its request in crossing %0d", equal_partition[k],
+                            equal_late_column[k], EQUAL_LATE_REGION, equal_request_seen[k] & 255));
+    early = 0;
+    for (int i = first_hit; i < hits.size(); i++) begin
+      if (hits[i].state != HIT_CAPTURED && hits[i].state != HIT_SENT)
+        continue;
+      if (hits[i].capture_abs < base + EQUAL_REQUEST)
+        early++;
+      if (hits[i].abs_stamp == base + EQUAL_LATE_STAMP)
+        late.push_back(i);
+      else if (hits[i].abs_stamp == base + EQUAL_OWN_STAMP)
+        own.push_back(i);
+    end
+    expect_true("scenario", early == 0 && late.size() == EQUAL_HITS && own.size() == EQUAL_HITS,
+                $sformatf("%0d hits captured before count %0d, %0d hits stamped %0d and %0d stamped %0d captured", early,
+                          EQUAL_REQUEST, late.size(), EQUAL_LATE_STAMP, own.size(), EQUAL_OWN_STAMP));
+    // The ports do not show the buffers, so that B's note is the release
+    // pointer rests on the captures above.
+    $display("nothing written before count %0d, so B's note is the release pointer (not seen at the ports)", EQUAL_REQUEST);
+
+    // A and Y send their own hits, untruncated
+    void'(judge_trigger("complete", first, 0, 0, "A"));
+    void'(judge_trigger("complete", second, 0, 0, "Y"));
+    late_sent = 0;
+    foreach (late[k])
+      late_sent += sent_with(first, late[k]);
+    own_sent = 0;
+    foreach (own[k])
+      own_sent += sent_with(second, own[k]);
+    $display("A's frame carried %0d of the %0d hits stamped %0d, Y's %0d of the %0d stamped %0d", late_sent, late.size(),
+             EQUAL_LATE_STAMP, own_sent, own.size(), EQUAL_OWN_STAMP);
+    expect_true("complete", late_sent == EQUAL_HITS,
+                $sformatf("A's frame carried %0d of the %0d hits stamped %0d", late_sent, EQUAL_HITS, EQUAL_LATE_STAMP));
+    expect_true("complete", own_sent == EQUAL_HITS,
+                $sformatf("Y's frame carried %0d of the %0d hits stamped %0d", own_sent, EQUAL_HITS, EQUAL_OWN_STAMP));
+    expect_true("untruncated", frame_words_of.exists(first) && triggers[first].truncated_ends == 0,
+                $sformatf("A ended truncated (%s)", end_bits(first)));
+    expect_true("untruncated", frame_words_of.exists(second) && triggers[second].truncated_ends == 0,
+                $sformatf("Y ended truncated (%s)", end_bits(second)));
+
+    // B sends none of A's hits and has none of its own
+    void'(judge_trigger(rule_group, later, 0, 1, "B"));
+    carried_late = 0;
+    foreach (late[k])
+      carried_late += carried(later, late[k]);
+    later_words = 0;
+    if (frame_words_of.exists(later))
+      foreach (frame_words_of[later][w])
+        if (frame_words_of[later][w][31:28] == WORD_HIT)
+          later_words++;
+    $display("B's frame carried %0d hit words, %0d of them A's hits stamped %0d; B %s", later_words, carried_late,
+             EQUAL_LATE_STAMP, end_bits(later));
+    expect_true(rule_group, frame_words_of.exists(later), "B has no frame");
+    expect_true(rule_group, carried_late == 0,
+                $sformatf("B's frame carried %0d of A's %0d hits stamped %0d", carried_late, late.size(), EQUAL_LATE_STAMP));
+    expect_true(rule_group, later_words == carried_late,
+                $sformatf("B's frame carried %0d hit words that are not A's", later_words - carried_late));
+    expect_true(rule_group, resent_total == resent_before,
+                $sformatf("%0d hit words went out a second time", resent_total - resent_before));
+    stop_all();
+    wait_frames(300);
+    wait_link_quiet(200);
     final_checks();
   endtask
 
