@@ -198,6 +198,18 @@ module eoc_clear_tb;
     #(0.03);
   endtask
 
+  // The derandomizer is emptied, so the receiver waits for the next header.
+  task automatic assert_link_reset();
+    @(negedge clk_link);
+    rst_link_n = 1'b0;
+    link_in_reset = 1;
+    aligned = 0;
+    have_upper = 0;
+    frame_cut = 1;
+    in_frame = 0;
+    link_reset();
+  endtask
+
   // ------------------------------------------------------------------
   // commands
 
@@ -279,6 +291,7 @@ module eoc_clear_tb;
       "latency_raise_deep": run_latency_raise(100, 87, 140, 47, 40, 140, 1);
       "latency_raise_later": run_latency_raise_later();
       "latency_raise_shared": run_latency_raise_shared();
+      "link_reset_expired": run_link_reset_expired();
       "latency_raise_equal_notes": run_latency_raise_equal_notes();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
@@ -912,6 +925,250 @@ module eoc_clear_tb;
     end
     $display("%s: %0d of Y's hits and %0d hits of A's marked crossings sent with the later trigger", test_name, resent,
              marked_sent);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // a long link reset with triggers queued
+
+  // Reset settings and light random hits in every double column, each
+  // column at a rate of its own. Triggers at counts 83, 91 and 100, then
+  // rst_link_n from 4 crossings after the last of them, for 164 crossings in
+  // case a and 420 in case b. The frame builder stops, the partitions run
+  // out of credit and the queued triggers reach their age limit while they
+  // wait, so the trigger of count 100 becomes the head about 276 crossings
+  // after its window start in case a and about 532 in case b. Triggers at
+  // counts 14, 16 and 18 follow in the 2nd, 4th and 6th crossings after the
+  // release and select 170 to 177, 172 to 179 and 174 to 181. Each sends
+  // every timely hit of its window that no older one of them holds, so count
+  // 16's frame holds only hits stamped 178 and 179 and count 18's only 180
+  // and 181, and no hit goes out twice. Counts 14 and 16 must end
+  // untruncated. Count 18 may reach its age limit, because it waits behind
+  // the scans of counts 14 and 16.
+  //
+  // Columns take 4 to 8 hits per 1000 region-crossings in case a and 4 to 7
+  // in case b. With up to 14, two scans take long enough that count 16 can
+  // reach its age limit as well. In case b the first head keeps about 540
+  // crossings of words unreleased, which still fit in a buffer at these
+  // rates. A full buffer would hold hits in the matrix for longer than their
+  // stamps can tell apart.
+  localparam int EXPIRED_ROUNDS = 6;
+  string expired_case_name [EXPIRED_ROUNDS] = '{"a", "a", "a", "b", "b", "b"};
+  int expired_reset_length [EXPIRED_ROUNDS] = '{164, 164, 164, 420, 420, 420};
+  int expired_least_rate [EXPIRED_ROUNDS] = '{4, 4, 4, 4, 4, 4};
+  int expired_most_rate [EXPIRED_ROUNDS] = '{8, 8, 8, 7, 7, 7};
+  int expired_queued_at [3] = '{83, 91, 100};
+  int expired_later_after [3] = '{2, 4, 6};
+  localparam int EXPIRED_RESET_DELAY = 4;
+
+  // Hit words of trigger later's frame whose key trigger earlier's frame
+  // also carried
+  function automatic int common_words(int earlier, int later);
+    int keys [int];
+    int count;
+    count = 0;
+    if (!frame_words_of.exists(earlier) || !frame_words_of.exists(later))
+      return 0;
+    foreach (frame_words_of[earlier][w])
+      if (frame_words_of[earlier][w][31:28] == WORD_HIT)
+        keys[int'(frame_words_of[earlier][w][27:0])] = 1;
+    foreach (frame_words_of[later][w])
+      if (frame_words_of[later][w][31:28] == WORD_HIT && keys.exists(int'(frame_words_of[later][w][27:0])))
+        count++;
+    return count;
+  endfunction
+
+  // Hit words of trigger index's frame stamped outside first to last
+  // (8-bit counts) that none of the earlier triggers' frames carried
+  function automatic int foreign_words(int index, int first, int last, int earlier [$]);
+    int keys [int];
+    int count;
+    count = 0;
+    if (!frame_words_of.exists(index))
+      return 0;
+    foreach (earlier[e])
+      if (frame_words_of.exists(earlier[e]))
+        foreach (frame_words_of[earlier[e]][w])
+          if (frame_words_of[earlier[e]][w][31:28] == WORD_HIT)
+            keys[int'(frame_words_of[earlier[e]][w][27:0])] = 1;
+    foreach (frame_words_of[index][w]) begin
+      logic [31:0] word;
+      int offset;
+      word = frame_words_of[index][w];
+      offset = (int'(word[13:6]) - first) & 255;
+      if (word[31:28] == WORD_HIT && offset > ((last - first) & 255) && !keys.exists(int'(word[27:0])))
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic run_link_reset_expired();
+    int unsigned first_seed;
+    int resent_rounds;
+    rule_group = "sent_once";
+    rule_text = "a hit goes out at most once, with the oldest accepted trigger whose window holds its stamp";
+    first_seed = 3;
+    void'($value$plusargs("seed=%d", first_seed));
+    startup();
+    resent_rounds = 0;
+    for (int round = 0; round < EXPIRED_ROUNDS; round++) begin
+      int base;
+      int first_hit;
+      int resent_before;
+      int asserted_at;
+      int released_at;
+      int queued [3];
+      int later [3];
+      int own_first [3];
+      int earlier [$];
+      int untimely;
+      int longest;
+      int shared_stamps;
+      string name;
+      base = 256;
+      name = $sformatf("case %s, seed %0d", expired_case_name[round], first_seed + round);
+      if (round > 0)
+        restart();
+      seed(first_seed + round);
+      truncation_allowed = 1;
+      first_hit = hits.size();
+      resent_before = resent_total;
+      earlier.delete();
+
+      // a rate of its own for every double column
+      for (int p = 0; p < 4; p++)
+        for (int d = 0; d < 16; d++) begin
+          real per_1000;
+          per_1000 = expired_least_rate[round]
+                     + (expired_most_rate[round] - expired_least_rate[round]) * random_below(1001) / 1000.0;
+          hit_rate[p][d] = int'(per_1000 * 65536.0 * period_ro / (1000.0 * 25.0));
+        end
+
+      // three triggers, then the link reset
+      foreach (expired_queued_at[t]) begin
+        wait_crossing(base + expired_queued_at[t]);
+        queued[t] = triggers.size();
+        send_trigger();
+      end
+      wait_crossing(base + expired_queued_at[2] + EXPIRED_RESET_DELAY);
+      asserted_at = crossing;
+      assert_link_reset();
+      wait_crossing(asserted_at + expired_reset_length[round]);
+      released_at = crossing;
+      release_link_reset();
+
+      // three triggers after the release, the last of which may end truncated
+      foreach (expired_later_after[t]) begin
+        wait_crossing(released_at + expired_later_after[t]);
+        truncation_allowed = t == 2;
+        later[t] = triggers.size();
+        send_trigger();
+      end
+      truncation_allowed = 1;
+      wait_frames(300);
+      $display("%s: triggers at counts %0d, %0d and %0d, rst_link_n from count %0d for %0d crossings, triggers at counts %0d, %0d and %0d",
+               name, triggers[queued[0]].abs_crossing & 255, triggers[queued[1]].abs_crossing & 255,
+               triggers[queued[2]].abs_crossing & 255, asserted_at & 255, released_at - asserted_at,
+               triggers[later[0]].abs_crossing & 255, triggers[later[1]].abs_crossing & 255,
+               triggers[later[2]].abs_crossing & 255);
+      foreach (queued[t])
+        $display("%s: trigger of count %0d: %s", name, triggers[queued[t]].abs_crossing & 255, end_bits(queued[t]));
+      foreach (later[t])
+        if (frame_words_of.exists(later[t]))
+          $display("%s: the frame of count %0d in %0d crossings after its trigger", name,
+                   triggers[later[t]].abs_crossing & 255, frame_crossing_of[later[t]] - triggers[later[t]].abs_crossing);
+
+      // The trigger of count 100 cannot finish before its age limit with no
+      // credit coming back. The bench sees that only when the header of its
+      // frame comes after the release; an earlier one goes with the
+      // derandomizer's words.
+      if (frame_words_of.exists(queued[2]))
+        expect_true("scenario", triggers[queued[2]].truncated_ends == 4'b1111,
+                    $sformatf("%s: the trigger of count %0d ended untruncated in a partition (%s)", name,
+                              triggers[queued[2]].abs_crossing & 255, end_bits(queued[2])));
+      else
+        $display("%s: the frame of count %0d left before the link reset or was emptied with it", name,
+                 triggers[queued[2]].abs_crossing & 255);
+
+      // every hit of the three windows captured in time
+      untimely = 0;
+      longest = 0;
+      for (int i = first_hit; i < hits.size(); i++) begin
+        int delay;
+        if (hits[i].state != HIT_CAPTURED && hits[i].state != HIT_SENT)
+          continue;
+        delay = hits[i].capture_abs - hits[i].abs_stamp;
+        if (delay > longest)
+          longest = delay;
+        if (hits[i].abs_stamp >= window_start(later[0]) && hits[i].abs_stamp <= window_end(later[2])
+            && delay > settle - TIMELY_MARGIN)
+          untimely++;
+      end
+      $display("%s: longest wait from stamp to capture %0d crossings", name, longest);
+      expect_true("scenario", untimely == 0,
+                  $sformatf("%s: %0d hits stamped %0d to %0d captured more than %0d crossings after their stamp",
+                            name, untimely, window_start(later[0]) & 255, window_end(later[2]) & 255,
+                            settle - TIMELY_MARGIN));
+
+      // every timely hit once, counts 14 and 16 untruncated
+      foreach (later[t]) begin
+        void'(judge_trigger("complete", later[t], 0, t == 2, $sformatf("%s", name)));
+        if (t < 2)
+          expect_true("untruncated", frame_words_of.exists(later[t]) && triggers[later[t]].truncated_ends == 0,
+                      $sformatf("%s: the trigger of count %0d ended truncated (%s)", name,
+                                triggers[later[t]].abs_crossing & 255, end_bits(later[t])));
+      end
+
+      // count 14's hits of 172 to 177 only in its own frame
+      shared_stamps = 0;
+      if (frame_words_of.exists(later[0]))
+        foreach (frame_words_of[later[0]][w]) begin
+          int offset;
+          offset = (int'(frame_words_of[later[0]][w][13:6]) - window_start(later[1])) & 255;
+          if (frame_words_of[later[0]][w][31:28] == WORD_HIT && offset < 6)
+            shared_stamps++;
+        end
+      $display("%s: the frame of count %0d carried %0d hits stamped %0d to %0d", name,
+               triggers[later[0]].abs_crossing & 255, shared_stamps, window_start(later[1]) & 255,
+               (window_start(later[1]) + 5) & 255);
+      expect_true("scenario", shared_stamps > 0,
+                  $sformatf("%s: the frame of count %0d carried no hit stamped %0d to %0d", name,
+                            triggers[later[0]].abs_crossing & 255, window_start(later[1]) & 255,
+                            (window_start(later[1]) + 5) & 255));
+      for (int t = 1; t < 3; t++) begin
+        int common;
+        int foreign;
+        int first_own;
+        int last_own;
+        common = 0;
+        for (int e = 0; e < t; e++)
+          common += common_words(later[e], later[t]);
+        earlier.push_back(later[t - 1]);
+        first_own = window_end(later[t - 1]) + 1;
+        last_own = window_end(later[t]);
+        foreign = foreign_words(later[t], first_own & 255, last_own & 255, earlier);
+        $display("%s: the frame of count %0d carried %0d hits of earlier frames and %0d others stamped outside %0d to %0d",
+                 name, triggers[later[t]].abs_crossing & 255, common, foreign, first_own & 255, last_own & 255);
+        expect_true(rule_group, common == 0,
+                    $sformatf("%s: the frame of count %0d carried %0d hits that the frames of counts %0d to %0d carried",
+                              name, triggers[later[t]].abs_crossing & 255, common,
+                              triggers[later[0]].abs_crossing & 255, triggers[later[t - 1]].abs_crossing & 255));
+        expect_true(rule_group, foreign == 0,
+                    $sformatf("%s: the frame of count %0d carried %0d hits stamped outside %0d to %0d", name,
+                              triggers[later[t]].abs_crossing & 255, foreign, first_own & 255, last_own & 255));
+      end
+
+      // no hit twice in any frame of the round
+      $display("%s: %0d hit words went out a second time", name, resent_total - resent_before);
+      expect_true(rule_group, resent_total == resent_before,
+                  $sformatf("%s: %0d hit words went out a second time", name, resent_total - resent_before));
+      if (resent_total != resent_before)
+        resent_rounds++;
+      stop_all();
+      wait_frames(300);
+      wait_link_quiet(200);
+    end
+    $display("%s: hits went out twice in %0d of %0d rounds", test_name, resent_rounds, EXPIRED_ROUNDS);
     final_checks();
   endtask
 
