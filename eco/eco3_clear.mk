@@ -10,10 +10,18 @@
 # the later trigger B ends truncated without its hits. latency_raise_shared
 # fails on releases 1.3 and 2.2 without the record mend (eco3-record-before,
 # also kept out of CI), because a later trigger sends again the hits of an
-# ended window that it shares. Every test must pass on the ECO 3 copies
-# (eco3-clear), whose folders ECO3 and G140_ECO3 name.
+# ended window that it shares. link_reset_expired and
+# latency_raise_equal_notes fail on releases 1.3 and 2.2 without the
+# ended-window mend (eco3-ended-before, also kept out of CI). In the first, a
+# trigger that expired in the queue during a long link reset is recorded with
+# a wrapped age, and a later trigger sends again the hits of the trigger
+# before it. In the second, a trigger after a raise of LATENCY sends again the
+# hits of an ended window that lies more than 16 crossings before the recorded
+# one, because no word was written between the two start notes. Every test
+# must pass on the ECO 3 copies (eco3-clear), whose folders ECO3 and G140_ECO3
+# name.
 CLEAR_TESTS := clear_full_rate reset_bx_full_rate reset_bx_open latency_raise latency_raise_deep latency_raise_later \
-  latency_raise_shared
+  latency_raise_shared link_reset_expired latency_raise_equal_notes
 CLEAR_DEPTHS := 2 3
 CLEAR_JOBS := 2
 CLEAR_BUILD_JOBS := 3
