@@ -1078,14 +1078,16 @@ module eoc_clear_tb;
           $display("%s: the frame of count %0d in %0d crossings after its trigger", name,
                    triggers[later[t]].abs_crossing & 255, frame_crossing_of[later[t]] - triggers[later[t]].abs_crossing);
 
-      // The trigger of count 100 cannot finish before its age limit with no
-      // credit coming back. The bench sees that only when the header of its
-      // frame comes after the release; an earlier one goes with the
-      // derandomizer's words.
+      // A partition in which the trigger of count 100 reached its age limit
+      // has it end truncated. The ports do not tell whether it was still
+      // queued then, and a partition with few hits in its window can finish
+      // the scan before credit runs out. The bench sees the end words only
+      // when the frame's header comes after the release, since an earlier
+      // one is emptied with the derandomizer.
       if (frame_words_of.exists(queued[2]))
-        expect_true("scenario", triggers[queued[2]].truncated_ends == 4'b1111,
-                    $sformatf("%s: the trigger of count %0d ended untruncated in a partition (%s)", name,
-                              triggers[queued[2]].abs_crossing & 255, end_bits(queued[2])));
+        expect_true("scenario", triggers[queued[2]].truncated_ends != 4'b0000,
+                    $sformatf("%s: the trigger of count %0d ended untruncated in every partition", name,
+                              triggers[queued[2]].abs_crossing & 255));
       else
         $display("%s: the frame of count %0d left before the link reset or was emptied with it", name,
                  triggers[queued[2]].abs_crossing & 255);
