@@ -1152,9 +1152,9 @@ module eoc_clear_tb;
         $display("%s: the frame of count %0d carried %0d hits of earlier frames and %0d others stamped outside %0d to %0d",
                  name, triggers[later[t]].abs_crossing & 255, common, foreign, first_own & 255, last_own & 255);
         expect_true(rule_group, common == 0,
-                    $sformatf("%s: the frame of count %0d carried %0d hits that the frames of counts %0d to %0d carried",
-                              name, triggers[later[t]].abs_crossing & 255, common,
-                              triggers[later[0]].abs_crossing & 255, triggers[later[t - 1]].abs_crossing & 255));
+                    $sformatf("%s: the frame of count %0d carried %0d hits that the frame of count %0d%s carried",
+                              name, triggers[later[t]].abs_crossing & 255, common, triggers[later[0]].abs_crossing & 255,
+                              t == 2 ? $sformatf(" or %0d", triggers[later[1]].abs_crossing & 255) : ""));
         expect_true(rule_group, foreign == 0,
                     $sformatf("%s: the frame of count %0d carried %0d hits stamped outside %0d to %0d", name,
                               triggers[later[t]].abs_crossing & 255, foreign, first_own & 255, last_own & 255));
