@@ -936,8 +936,9 @@ module eoc_clear_tb;
   // rst_link_n from 4 crossings after the last of them, for 164 crossings in
   // case a and 420 in case b. The frame builder stops, the partitions run
   // out of credit and the queued triggers reach their age limit while they
-  // wait, so the trigger of count 100 becomes the head about 276 crossings
-  // after its window start in case a and about 532 in case b. Triggers at
+  // wait, so in most partitions the trigger of count 100 becomes the head
+  // about 276 crossings after its window start in case a and about 532 in
+  // case b. Triggers at
   // counts 14, 16 and 18 follow in the 2nd, 4th and 6th crossings after the
   // release and select 170 to 177, 172 to 179 and 174 to 181. Each sends
   // every timely hit of its window that no older one of them holds, so count
