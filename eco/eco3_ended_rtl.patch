@@ -30,7 +30,16 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    logic                           start_done;
    logic                           abort;
    logic                           head_retired;
-@@ -247,6 +253,7 @@
+@@ -226,6 +232,8 @@
+   logic [7:0]                     scan_first_write;
+   logic [7:0]                     scan_crossing_q;
+   logic [7:0]                     start_age;
++  logic [8:0]                     first_write_epoch;
++  logic [8:0]                     start_age_epoch;
+   logic                           start_lookup;
+   logic [6:STEP_BITS]             lookup_index;
+   logic [9:0]                     start_lead [BUFFERS];
+@@ -247,6 +255,7 @@
    logic [BUFFERS-1:0]             after_reach;
    logic [BUFFERS-1:0]             in_older;
    logic [BUFFERS-1:0]             in_earlier;
@@ -38,7 +47,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    logic [9:0]                     reach_distance [BUFFERS];
    logic [9:0]                     reach_lag [BUFFERS];
    logic [9:0]                     floor_lead [BUFFERS];
-@@ -282,7 +289,9 @@
+@@ -282,7 +291,9 @@
    assign head_expired = queue_expired_q[head_q];
    assign head_flushed = queue_flushed_q[head_q];
  
@@ -49,7 +58,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        strobe_q <= 1'b0;
-@@ -301,11 +310,21 @@
+@@ -301,11 +312,21 @@
          queue_crossing_q[e] <= '0;
          queue_expired_q[e] <= 1'b0;
          queue_flushed_q[e] <= 1'b0;
@@ -71,7 +80,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
          if (strobe_q && !queue_flushed_q[e] && (queue_crossing_q[e][7:0] == expire_crossing_q)) begin
            queue_expired_q[e] <= 1'b1;
          end
-@@ -502,8 +521,13 @@
+@@ -502,8 +523,13 @@
            if (abort) begin
              truncated_q <= !head_flushed;
              state_q <= FINISH;
@@ -87,7 +96,30 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
            end
          end
          default: begin
-@@ -659,6 +683,11 @@
+@@ -572,6 +598,12 @@
+ 
+   assign scan_span = head_finish_q - scan_crossing_q;
+   assign start_age = bx_now - start_crossing;
++
++  // A head that expired in the queue may start 256 or more crossings after its note, which the 8-bit age would
++  // take for a recent one, and the floor would then move to a later word. The note counts as held only for a
++  // head that has waited less than 128 crossings, for which the 9-bit age is exact.
++  assign first_write_epoch = queue_crossing_q[head_q] - {1'b0, latency} - {1'b0, STAMP_MARGIN};
++  assign start_age_epoch = {bx_epoch, bx_now} - {first_write_epoch[8:STEP_BITS], {STEP_BITS{1'b0}}};
+   assign start_lookup = (state_q == START) && (start_count_q == 2'd0);
+   assign lookup_index = start_lookup ? start_crossing[6:STEP_BITS] : record_crossing[6:STEP_BITS];
+ 
+@@ -579,7 +611,8 @@
+     if (!rst_n) begin
+       start_known_q <= 1'b0;
+     end else if (start_lookup) begin
+-      start_known_q <= !start_age[7] && (start_age != 8'd0);
++      start_known_q <= (start_age_epoch[8:7] == 2'b00) && (start_age != 8'd0) && (head_wait[8:7] == 2'b00)
++                       && !queue_half_q[head_q];
+     end
+   end
+ 
+@@ -659,6 +692,11 @@
        in_overlap[b] = overlapping_q && (previous_offset_q[b] < {1'b0, previous_window_q});
        in_older[b] = previous_offset_q[b] < {1'b0, older_share_q};
        in_earlier[b] = earlier_active_q && (previous_offset_q[b][8:4] == 5'b11111) && earlier_q[~previous_offset_q[b][3:0]];
@@ -99,7 +131,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        in_window[b] = window_offset_q[b] < {1'b0, window};
        // The count runs to the window's end plus the settling time. Once the end has moved, no word is late by the
        // count, and the time rule ends the scan. A word stamped past the end is written at most 2 crossings before
-@@ -670,7 +699,7 @@
+@@ -670,7 +708,7 @@
        beyond[b] = (window_offset_q[b][8:7] == 2'b00) && (window_offset_q[b][7:0] >= window_settle_q) && !moved_q
                    && near_end[b];
        outgoing_free[b] = !outgoing_full[b] || taken[b];
@@ -108,7 +140,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        send[b] = found[b] && outgoing_free[b];
        rewind[b] = found[b] && !outgoing_free[b];
        stop[b] = late[b] || (checking[b] && !in_previous[b] && !in_window[b] && beyond[b]);
-@@ -820,9 +849,9 @@
+@@ -820,9 +858,9 @@
    // last ended window
    // The record is the ended window that ends latest. A head whose window ends before the recorded one leaves the
    // record as it is, wherever it starts, so neither a lowered WINDOW nor a raised LATENCY can hide an older window
@@ -121,7 +153,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
    assign record_valid = previous_valid_q && (previous_span_q != 9'h1FF);
    assign ends_before = (previous_gap[9] && gap_end[9]) || (gap_end < {2'b00, previous_window_q});
    assign record_head = !(record_valid && ends_before);
-@@ -841,7 +870,7 @@
+@@ -841,7 +879,7 @@
        previous_start_q <= head_start_q;
        previous_window_q <= window;
        older_share_q <= overlapping_q ? overlap_q : '0;
@@ -130,7 +162,7 @@ diff -ruN a/rtl/eoc_trigger_matcher.sv b/rtl/eoc_trigger_matcher.sv
        previous_valid_q <= 1'b0;
      end
    end
-@@ -907,13 +936,21 @@
+@@ -907,13 +945,21 @@
    // then counts crossings up to 511, so that a head held long at its end word still leaves an exact span. Like
    // the span it trails bx_now by a strobe cycle, so from the next cycle on the span less the age is the gap from
    // the last ended window's start to the head's, whether or not a strobe came between.
