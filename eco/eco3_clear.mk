@@ -20,16 +20,30 @@
 # one, because no word was written between the two start notes. Every test
 # must pass on the ECO 3 copies (eco3-clear), whose folders ECO3 and G140_ECO3
 # name.
+#
+# Each test runs at its default seed. CLEAR_SEEDS adds runs at other seeds, as
+# test:seed, wherever its test is among CLEAR_TESTS. Seed 9 of
+# link_reset_expired gives an expired head that starts 256 or more crossings
+# after its start note. A matcher that judges that note by its 8-bit age takes
+# a newer note of the same count for the head's own, and counts 14 and 16 then
+# end truncated without their hits. Such a matcher still passes at seed 3.
 CLEAR_TESTS := clear_full_rate reset_bx_full_rate reset_bx_open latency_raise latency_raise_deep latency_raise_later \
   latency_raise_shared link_reset_expired latency_raise_equal_notes
+CLEAR_SEEDS := link_reset_expired:9
 CLEAR_DEPTHS := 2 3
 CLEAR_JOBS := 2
 CLEAR_BUILD_JOBS := 3
 
+# The runs of CLEAR_TESTS: each test, then each entry of CLEAR_SEEDS whose
+# test is among them
+clear_runs = $(CLEAR_TESTS) $(foreach run,$(CLEAR_SEEDS),$(if $(filter $(firstword $(subst :, ,$(run))),$(CLEAR_TESTS)),$(run)))
+
 # $(call clear_tests,COPY): copies COPY's RTL into COPY/clear_depthN with
-# STAGING_DEPTH set to N, builds the bench there and runs every test at the
-# copy's period, two at a time. One verdict line per test and depth; a log
-# without a verdict counts as a failure.
+# STAGING_DEPTH set to N, builds the bench there and runs every run of
+# clear_runs at the copy's period, two at a time. A run at another seed logs
+# to TEST_seedN.log. One verdict line per run and depth; a log without a
+# verdict counts as a failure. The seed's plusarg brings its own leading
+# space, because xargs -L joins a line that ends in a blank to the next one.
 define clear_tests
 	@test -n "$(1)" && test -f "$(1)/design.json" || { echo "no copy in '$(1)': $(1)/design.json is missing"; exit 1; }
 	@for depth in $(CLEAR_DEPTHS); do \
@@ -48,19 +62,21 @@ define clear_tests
 	    || { tail -30 $$folder/build.log; exit 1; }; \
 	done
 	@period=$$(python3 -c 'import json; print(json.load(open("$(1)/design.json"))["clocks"][0]["period_ns"])'); \
-	{ for depth in $(CLEAR_DEPTHS); do for test in $(CLEAR_TESTS); do \
-	    echo "$(1)/clear_depth$$depth/obj/Veoc_clear_tb $$test $$period $(1)/clear_depth$$depth/$$test.log"; \
+	{ for depth in $(CLEAR_DEPTHS); do for run in $(clear_runs); do \
+	    test=$${run%%:*}; seed=$${run#$$test}; seed=$${seed#:}; \
+	    echo "$(1)/clear_depth$$depth/obj/Veoc_clear_tb $$test $$period $(1)/clear_depth$$depth/$$test$${seed:+_seed$$seed}.log$${seed:+ +seed=$$seed}"; \
 	  done; done; } \
-	  | xargs -P $(CLEAR_JOBS) -L 1 sh -c '"$$0" +test=$$1 +period_ns=$$2 > "$$3" 2>&1' || true; \
+	  | xargs -P $(CLEAR_JOBS) -L 1 sh -c '"$$0" +test=$$1 $$4 +period_ns=$$2 > "$$3" 2>&1' || true; \
 	failed=""; \
-	for depth in $(CLEAR_DEPTHS); do for test in $(CLEAR_TESTS); do \
-	  log=$(1)/clear_depth$$depth/$$test.log; \
+	for depth in $(CLEAR_DEPTHS); do for run in $(clear_runs); do \
+	  test=$${run%%:*}; seed=$${run#$$test}; seed=$${seed#:}; \
+	  log=$(1)/clear_depth$$depth/$$test$${seed:+_seed$$seed}.log; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
-	  echo "$$test depth $$depth at $$period ns: $$last"; \
+	  echo "$$test$${seed:+ seed $$seed} depth $$depth at $$period ns: $$last"; \
 	  grep -h "^$$test: " $$log | sed 's/^/  /'; \
-	  [ "$$last" = "BENCH PASS" ] || failed="$$failed $$test/$$depth"; \
+	  [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run/$$depth"; \
 	done; done; \
-	[ -z "$$failed" ] || { echo "failing tests at $$period ns (test/depth):$$failed"; exit 1; }
+	[ -z "$$failed" ] || { echo "failing runs at $$period ns (test[:seed]/depth):$$failed"; exit 1; }
 endef
 
 # Releases 1.2 and 2.1, which have the faults; expected to fail. Both copies
