@@ -79,8 +79,10 @@ define clear_tests
 	[ -z "$$failed" ] || { echo "failing runs at $$period ns (test[:seed]/depth):$$failed"; exit 1; }
 endef
 
-# Releases 1.2 and 2.1, which have the faults; expected to fail. Both copies
-# run even when the first fails.
+# Releases 1.2 and 2.1, which have the faults; expected to fail. On release
+# 1.2 link_reset_expired fails only at seed 9, where the three triggers after
+# the link reset end untruncated without their hits. Both copies run even
+# when the first fails.
 .PHONY: eco3-clear-before eco3-clear-before-eco2 eco3-clear-before-g140-eco2
 eco3-clear-before:
 	$(MAKE) --no-print-directory -k eco3-clear-before-eco2 eco3-clear-before-g140-eco2
