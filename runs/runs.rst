@@ -587,3 +587,21 @@ placed standard-cell area without fill, decap and taps.
      - 0
      - 214,965, 215,014
      - ``eco3_record.rst``
+   * - eoc_partition
+     - sign-off, releases 1.3 and 2.2 with the ended-window mend, 298 rows each (1.3 then 2.2); utilization 51.46% and 51.73%
+     - +0.940, +0.165
+     - 0
+     - +0.099, +0.096
+     - n/a
+     - 0
+     - 686,180, 689,760
+     - ``eco3_ended.rst``
+   * - eoc_top
+     - sign-off, releases 1.3 and 2.2 with the ended-window mend (1.3 then 2.2)
+     - +1.330, +1.043
+     - 0
+     - +0.141, +0.126
+     - n/a
+     - 0
+     - 215,590, 216,170
+     - ``eco3_ended.rst``

@@ -34,19 +34,19 @@ eoc_partition_eco1,wire_length_um,1.8382e+06
 eoc_partition_eco3,bench_column_hits_per_1000_cycles,248
 eoc_partition_eco3,bench_link_words_per_1000_cycles,500
 eoc_partition_eco3,bench_partition_hits_per_1000_cycles,1998
-eoc_partition_eco3,cell_area_um2,681812
-eoc_partition_eco3,core_area_um2,1.62902e+06
-eoc_partition_eco3,die_area_um2,1.65084e+06
+eoc_partition_eco3,cell_area_um2,686184
+eoc_partition_eco3,core_area_um2,1.63451e+06
+eoc_partition_eco3,die_area_um2,1.65637e+06
 eoc_partition_eco3,excepted_endpoints,2
 eoc_partition_eco3,exceptions,9
-eoc_partition_eco3,hold_slack_ns,0.095654
+eoc_partition_eco3,hold_slack_ns,0.098982
 eoc_partition_eco3,max_delays_ns,8
 eoc_partition_eco3,period_ns,8.474
-eoc_partition_eco3,power_mw,38.0755
-eoc_partition_eco3,setup_slack_ns,0.711492
-eoc_partition_eco3,synth_cells,35418
-eoc_partition_eco3,timed_endpoints,56798
-eoc_partition_eco3,wire_length_um,1.91909e+06
+eoc_partition_eco3,power_mw,38.0818
+eoc_partition_eco3,setup_slack_ns,0.939624
+eoc_partition_eco3,synth_cells,35684
+eoc_partition_eco3,timed_endpoints,56942
+eoc_partition_eco3,wire_length_um,1.93547e+06
 eoc_partition_g140,bench_column_hits_per_1000_cycles,248
 eoc_partition_g140,bench_link_words_per_1000_cycles,500
 eoc_partition_g140,bench_partition_hits_per_1000_cycles,1998
@@ -82,19 +82,19 @@ eoc_partition_g140_eco2,wire_length_um,1.85571e+06
 eoc_partition_g140_eco3,bench_column_hits_per_1000_cycles,248
 eoc_partition_g140_eco3,bench_link_words_per_1000_cycles,500
 eoc_partition_g140_eco3,bench_partition_hits_per_1000_cycles,1998
-eoc_partition_g140_eco3,cell_area_um2,687649
+eoc_partition_g140_eco3,cell_area_um2,689762
 eoc_partition_g140_eco3,core_area_um2,1.63451e+06
 eoc_partition_g140_eco3,die_area_um2,1.65637e+06
 eoc_partition_g140_eco3,excepted_endpoints,2
 eoc_partition_g140_eco3,exceptions,9
-eoc_partition_g140_eco3,hold_slack_ns,0.094439
+eoc_partition_g140_eco3,hold_slack_ns,0.096425
 eoc_partition_g140_eco3,max_delays_ns,7
 eoc_partition_g140_eco3,period_ns,7.142
-eoc_partition_g140_eco3,power_mw,45.2386
-eoc_partition_g140_eco3,setup_slack_ns,0.141568
-eoc_partition_g140_eco3,synth_cells,36737
-eoc_partition_g140_eco3,timed_endpoints,56798
-eoc_partition_g140_eco3,wire_length_um,1.92897e+06
+eoc_partition_g140_eco3,power_mw,44.8846
+eoc_partition_g140_eco3,setup_slack_ns,0.165136
+eoc_partition_g140_eco3,synth_cells,37040
+eoc_partition_g140_eco3,timed_endpoints,56942
+eoc_partition_g140_eco3,wire_length_um,1.92505e+06
 eoc_top,bench_column_hits_per_1000_cycles,248
 eoc_top,bench_link_words_per_1000_cycles,500
 eoc_top,bench_partition_hits_per_1000_cycles,1998
@@ -130,19 +130,19 @@ eoc_top_eco1,wire_length_um,1.2701e+06
 eoc_top_eco3,bench_column_hits_per_1000_cycles,248
 eoc_top_eco3,bench_link_words_per_1000_cycles,500
 eoc_top_eco3,bench_partition_hits_per_1000_cycles,1998
-eoc_top_eco3,cell_area_um2,214965
-eoc_top_eco3,core_area_um2,1.21277e+07
-eoc_top_eco3,die_area_um2,1.21923e+07
+eoc_top_eco3,cell_area_um2,215591
+eoc_top_eco3,core_area_um2,1.21502e+07
+eoc_top_eco3,die_area_um2,1.22149e+07
 eoc_top_eco3,excepted_endpoints,316
 eoc_top_eco3,exceptions,21
-eoc_top_eco3,hold_slack_ns,0.140093
+eoc_top_eco3,hold_slack_ns,0.14103
 eoc_top_eco3,max_delays_ns,8
 eoc_top_eco3,period_ns,8.474
-eoc_top_eco3,power_mw,165.828
-eoc_top_eco3,setup_slack_ns,0.577019
+eoc_top_eco3,power_mw,165.959
+eoc_top_eco3,setup_slack_ns,1.33007
 eoc_top_eco3,synth_cells,7800
 eoc_top_eco3,timed_endpoints,29638
-eoc_top_eco3,wire_length_um,1.27178e+06
+eoc_top_eco3,wire_length_um,1.26517e+06
 eoc_top_g140,bench_column_hits_per_1000_cycles,248
 eoc_top_g140,bench_link_words_per_1000_cycles,500
 eoc_top_g140,bench_partition_hits_per_1000_cycles,1998
@@ -178,16 +178,16 @@ eoc_top_g140_eco2,wire_length_um,1.24922e+06
 eoc_top_g140_eco3,bench_column_hits_per_1000_cycles,248
 eoc_top_g140_eco3,bench_link_words_per_1000_cycles,500
 eoc_top_g140_eco3,bench_partition_hits_per_1000_cycles,1998
-eoc_top_g140_eco3,cell_area_um2,215014
+eoc_top_g140_eco3,cell_area_um2,216168
 eoc_top_g140_eco3,core_area_um2,1.21502e+07
 eoc_top_g140_eco3,die_area_um2,1.22149e+07
 eoc_top_g140_eco3,excepted_endpoints,316
 eoc_top_g140_eco3,exceptions,21
-eoc_top_g140_eco3,hold_slack_ns,0.134071
+eoc_top_g140_eco3,hold_slack_ns,0.125889
 eoc_top_g140_eco3,max_delays_ns,7
 eoc_top_g140_eco3,period_ns,7.142
-eoc_top_g140_eco3,power_mw,196.47
-eoc_top_g140_eco3,setup_slack_ns,0.812808
+eoc_top_g140_eco3,power_mw,194.897
+eoc_top_g140_eco3,setup_slack_ns,1.04291
 eoc_top_g140_eco3,synth_cells,7734
 eoc_top_g140_eco3,timed_endpoints,29638
-eoc_top_g140_eco3,wire_length_um,1.23597e+06
+eoc_top_g140_eco3,wire_length_um,1.23863e+06
