@@ -683,10 +683,12 @@ by H1's fix.
        the next head can take a false overlap or miss a real one. Found by
        reading. The reviewer's load got an expired head to start 238
        crossings after its window start, not 256.
-     - Open. An expired head's true age is the 8-bit age plus 256 while
-       that is below ``LATENCY + AGE_LIMIT`` + 256, which would give the
-       ninth bit.
-     - reading only
+     - Fixed. Each queue entry notes waits of 256 and 512 crossings, and a
+       head's age is the 9-bit difference from its window start, saturating
+       at 511 once it could wrap. A record 256 crossings old or more is
+       dropped, and an expired head's start note is held only while its age
+       is exact.
+     - ``link_reset_expired`` (``make eco3-clear``, also at seed 9)
    * - J2
      - serious where settings change between triggers
      - The overlap takes the current ``WINDOW`` as the ended window's
