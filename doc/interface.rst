@@ -1160,7 +1160,9 @@ between ``bx_now`` with its epoch bit and the window start, and it
 saturates at 511 once the trigger has waited 512 crossings or its wait plus
 ``LATENCY`` passes 511. A record whose start is 256 crossings
 or more old when its head ends is dropped at once, like any record whose
-start is 224 crossings old.
+start is 224 crossings old. Such a head takes its start note only while it
+has waited fewer than 128 crossings, so it never takes a later note of the
+same count for its own, and the floor never moves to such a note.
 
 Each buffer keeps two pointers for the lost count. The stop pointer is the
 furthest that any earlier trigger's scan reached, and the reach pointer is
